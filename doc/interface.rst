@@ -1,0 +1,404 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst
+   Ports, formats, registers and ordering rules
+   ----------------------------------------------------------------------------
+
+================================
+MSRX interface specification
+================================
+
+MSRX checks received MACsec frames for four 400GbE ports. For each frame head
+it finds the secure channel (SC) and secure association (SA), recovers the
+extended packet number (XPN), drops late frames and issues a descriptor to the
+AES-GCM engine. On each in-order verdict from the engine it gives a result for
+the frame, advances the SA's replay window and counts the frame. This document
+states everything seen at the ports and registers. Cycle numbers count rising
+edges of ``clk`` unless ``hclk`` is named.
+
+1 Top-level ports
+=================
+
+The top level ``msrx_top`` has the ports below. ``N`` is the port number 0 to
+3. Every data input and output is synchronous to the clock given, except
+``rst_n``, which is asynchronous.
+
+.. table:: Top-level ports
+
+   ==========================  =====  ====  ======  =========================================
+   Port                        Dir    Bits  Clock   Function
+   ==========================  =====  ====  ======  =========================================
+   ``clk``                     in     1             port clock, 1.0 GHz, from the MAC
+   ``hclk``                    in     1             AHB-Lite clock, 500 MHz, asynchronous
+   ``rst_n``                   in     1     async   port-domain reset, active low
+   ``macN_head_valid``         in     1     clk     frame head valid
+   ``macN_head_ready``         out    1     clk     frame head accepted when both are high
+   ``macN_head_data``          in     256   clk     first 32 bytes of the frame
+   ``gcmN_desc_valid``         out    1     clk     descriptor valid
+   ``gcmN_desc_ready``         in     1     clk     engine takes the descriptor
+   ``gcmN_desc_data``          out    80    clk     descriptor, section 3.2
+   ``gcmN_vrd_valid``          in     1     clk     verdict valid
+   ``gcmN_vrd_ready``          out    1     clk     verdict accepted when both are high
+   ``gcmN_vrd_data``           in     73    clk     verdict, section 3.3
+   ``gcmN_res_valid``          out    1     clk     result of one verdict, in verdict order
+   ``gcmN_res_accept``         out    1     clk     release the frame (1) or discard it (0)
+   ``ahb_hresetn``             in     1     hclk    AHB reset, active low
+   ``ahb_hsel`` and the rest   in/out       hclk    AHB-Lite slave, section 5
+   ``scan_en``                 in     1             scan shift enable
+   ``scan_mode``               in     1             test mode, bypasses reset synchronizers
+   ``scan_in``                 in     48            scan chain inputs
+   ``scan_out``                out    48            scan chain outputs
+   ==========================  =====  ====  ======  =========================================
+
+The AHB-Lite group is ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+``ahb_hwdata[31:0]``, ``ahb_hready`` (inputs) and ``ahb_hreadyout``,
+``ahb_hrdata[31:0]``, ``ahb_hresp`` (outputs). ``ahb_hburst`` and ``ahb_hprot``
+are accepted and ignored.
+
+The scan chains are stitched after placement. Chains 0 to 39 run through the
+port partitions (chain ``10*N+k`` is chain ``k`` of port ``N``), and chains 40
+to 47 through the top's own registers. In the RTL every ``scan_out`` bit is 0.
+
+2 Partition ports
+=================
+
+The port partition ``msrx_port`` is placed four times. Its head, descriptor,
+verdict and result ports are the top ports of its number, without the prefix
+(``mac_head_valid``, ``desc_data``, ``vrd_ready``, ``res_accept`` and so on).
+Every partition output is driven by a register and every input is captured by
+a register before any logic. The other partition ports are listed below.
+
+.. table:: Partition-only ports
+
+   =================  =====  ====  ====================================================
+   Port               Dir    Bits  Function
+   =================  =====  ====  ====================================================
+   ``clk``            in     1     port clock
+   ``rst_n``          in     1     synchronous reset from the top, active low
+   ``cnt_valid``      out    1     counter update valid
+   ``cnt_sa``         out    8     SA of the update
+   ``cnt_ok``         out    1     1: count as OK, 0: count as dropped
+   ``cnt_credit``     in     1     one credit returned per cycle in which it is high
+   ``cfg_valid``      in     1     configuration request, one cycle
+   ``cfg_write``      in     1     1: write, 0: read
+   ``cfg_addr``       in     11    word address in the port page (byte offset / 4)
+   ``cfg_wdata``      in     32    write data
+   ``cfg_done``       out    1     request finished, one cycle
+   ``cfg_error``      out    1     with ``cfg_done``: the request had no effect
+   ``cfg_rdata``      out    32    read data, with ``cfg_done``
+   ``scan_en``        in     1     scan shift enable
+   ``scan_mode``      in     1     test mode
+   ``scan_in``        in     10    scan chain inputs
+   ``scan_out``       out    10    scan chain outputs, 0 in the RTL
+   =================  =====  ====  ====================================================
+
+The partition has exactly one configuration request outstanding. The top
+raises ``cfg_valid`` for one cycle and waits for ``cfg_done`` before it sends
+another request. ``cfg_done`` comes within 16 cycles of ``cfg_valid``.
+
+Counter updates use credits. The partition comes out of reset with no credit,
+takes one for each cycle in which ``cnt_credit`` is high, and spends one for
+each cycle in which it raises ``cnt_valid``. The top returns 16 credits per
+port once the counters have been cleared after reset, and one more for each
+update it has taken from its input queue.
+
+3 Data formats
+==============
+
+3.1 Frame head
+--------------
+
+``head_data`` holds the first 32 bytes of the frame. Byte 0 (the first byte of
+the destination address) is ``head_data[255:248]`` and byte ``i`` is
+``head_data[255-8i -: 8]``. The fields used are listed below.
+
+.. table:: Frame head fields
+
+   ==============  =======  ===================  ======================================
+   Field           Bytes    Bits                 Use
+   ==============  =======  ===================  ======================================
+   Source address  6 to 11  ``[207:160]``        implicit SCI
+   EtherType       12, 13   ``[159:144]``        must be 0x88E5
+   TCI and AN      14       ``[143:136]``        V, ES, SC, SCB, E, C, AN[1:0]
+   Short length    15       ``[135:128]``        bits 7 and 6 must be 0
+   Packet number   16 to 19 ``[127:96]``         32-bit PN, must not be 0
+   SCI             20 to 27 ``[95:32]``          explicit SCI, only when SC is 1
+   ==============  =======  ===================  ======================================
+
+In the TCI byte, bit 7 is V, 6 is ES, 5 is SC, 4 is SCB, 3 is E, 2 is C and bits
+1 and 0 are the AN. A head is malformed, and dropped and counted in
+``BAD_TAG_COUNT``, when any of these holds: the EtherType is not 0x88E5, V is
+1, SC and ES are both 1, SC and SCB are both 1, short length bit 7 or 6 is 1,
+or the PN is 0. With SC set the SCI is the explicit one. Otherwise the SCI is
+the source address followed by port identifier 0x0001, that is
+``{head_data[207:160], 16'h0001}``.
+
+3.2 Descriptor
+--------------
+
+The descriptor is ``{sa[7:0], pn[63:0], flags[7:0]}``, with ``sa`` in bits
+79:72 and ``pn``, the recovered XPN, in bits 71:8. ``flags[7:6]`` are 0,
+``flags[5:4]`` are the cipher suite from the policy, ``flags[3]`` is the TCI's
+E bit, ``flags[2]`` its C bit and ``flags[1:0]`` the AN.
+
+3.3 Verdict and result
+----------------------
+
+The verdict is ``{ok, sa[7:0], pn[63:0]}``: ``ok`` in bit 72, ``sa`` in bits
+71:64 and ``pn`` in bits 63:0. The engine returns exactly one verdict for each
+descriptor, in descriptor order, with the descriptor's SA and PN. ``ok`` is 1
+when the frame authenticated.
+
+For each verdict accepted the port raises ``res_valid`` for one cycle, exactly
+4 cycles after the accepting edge, in verdict order. ``res_accept`` is 1 when
+the frame may be released and 0 when it must be discarded (section 4.4). The
+result has no ready signal, so the receiver takes one result per cycle.
+
+3.4 Hash indices
+----------------
+
+Each SCI has one candidate row in each bank. ``fold(x)`` is the XOR of the
+eleven 6-bit slices ``x[5:0]``, ``x[11:6]``, ..., ``x[59:54]`` and
+``{2'b00, x[63:60]}``. The bank 0 row is ``fold(sci)`` and the bank 1 row is
+``fold(sci ^ (sci << 7))``, the shift taken in 64 bits.
+
+3.5 Policy word
+---------------
+
+Each SC has a 64-bit policy word. Bits ``8a+7:8a`` hold the SA number for AN
+``a`` (a = 0 to 3), bits 35:32 say which ANs are valid, bits 37:36 are the cipher
+suite, and bits 63:38 are reserved and written as 0. Suites 2 and 3 are the XPN
+suites. Suites 0 and 1 have a 32-bit PN.
+
+4 Operation of a port
+=====================
+
+4.1 Lookup
+----------
+
+A head is accepted on an edge where ``mac_head_valid`` and ``mac_head_ready`` are
+both high. The port parses the SecTAG, finds the SCI in the stash (four
+entries) and in the two bank rows given by the hash, and then takes the SA
+number for the frame's AN from the policy. A stash hit takes precedence over
+bank 0, and bank 0 over bank 1. An entry hits when its valid bit is set and its
+key equals the SCI. A head that hits no entry is counted in ``NO_SC_COUNT``; one
+whose AN is not valid in the policy is counted in ``NO_SA_COUNT``. Both are
+dropped without a descriptor or counter update.
+
+For a head that finds its SA, the port reads the SA's lowest acceptable packet
+number (LAPN) from window copy A and recovers the XPN. For suites 0 and 1 the
+XPN is ``{32'b0, pn}``. For suites 2 and 3 the upper half is ``LAPN[63:32]``
+when ``pn >= LAPN[31:0]``, and ``LAPN[63:32] + 1`` otherwise (modulo 2^32).
+When ``CTRL.REPLAY_PROTECT`` is set and ``XPN < LAPN``, the frame is late. A
+late frame gets no descriptor, and sends a counter update (``cnt_ok`` = 0) for
+its SA. Every other head gets a descriptor, in head order.
+
+The lookup latency is 9 cycles: a head accepted on edge ``k`` is on
+``desc_data`` with ``desc_valid`` high in the cycle after edge ``k+8``, and is
+taken on edge ``k+9`` if ``desc_ready`` is high, provided the queue was empty.
+The limit is 10.
+
+4.2 Back-pressure
+-----------------
+
+The descriptor queue holds ``DESC_DEPTH`` entries (8). ``mac_head_ready`` falls
+when the queue has two or fewer free entries, when the counter update FIFO is
+nearly full (it fills when the top returns no credits), or for one cycle when
+a table read takes the lookup's read slot (section 6). It is registered, and
+the lookup stalls as a whole while it is low. With ``desc_ready`` high, free
+credits and no table access, the port accepts one head every cycle.
+
+4.3 Verdicts
+------------
+
+A verdict is accepted on an edge where ``vrd_valid`` and ``vrd_ready`` are both
+high. ``vrd_ready`` falls when the counter update FIFO is nearly full, or for one
+cycle when a window read or write takes the verdict pipeline's slot. With neither, the port accepts one verdict
+every cycle, including back-to-back verdicts on one SA.
+
+4.4 Window update and result
+----------------------------
+
+Verdicts are numbered in order, and so are the descriptors written to the
+queue. Verdict ``i`` belongs to descriptor ``i``. Each verdict is handled as
+follows, using the SA's current LAPN, which includes the effect of every
+earlier verdict and window write:
+
+1. Stale: the verdict's number lies below an active fence of its SA (section
+   4.5). ``STALE_COUNT`` is incremented, no counter update is sent, the window
+   is unchanged and ``res_accept`` is 0.
+2. Failed: ``ok`` is 0. A counter update with ``cnt_ok`` = 0 is sent,
+   ``res_accept`` is 0 and the window is unchanged.
+3. Late: ``CTRL.REPLAY_PROTECT`` is set and ``pn < LAPN``. A counter update with
+   ``cnt_ok`` = 0 is sent and ``res_accept`` is 0.
+4. Good: otherwise. A counter update with ``cnt_ok`` = 1 is sent,
+   ``res_accept`` is 1, and the LAPN becomes
+   ``max(LAPN, pn + 1 - REPLAY_WINDOW)``, where a negative difference counts
+   as 0 and ``pn + 1`` does not wrap (it is taken in 65 bits, and a result at
+   2^64 is written as 2^64 - 1).
+
+A frame's own replay is caught here even when both heads passed the lookup's
+check before the first verdict returned: the second verdict is late, and its
+result discards the frame. Every result, every counter update and every
+window value equals that of handling the verdicts one at a time in order.
+
+4.5 Window writes and fences
+----------------------------
+
+A window write from the register port sets the SA's LAPN in both copies. It
+also opens a fence for that SA, because descriptors built from the old LAPN may
+still be in the lookup, in the queue or at the engine. The fence covers every
+descriptor built from a head that read window copy A before the write, and
+expires when all their verdicts have been handled. A head accepted after the
+write's ``cfg_done`` is never covered. Verdicts handled before the write takes
+effect use the old LAPN as usual. The fence table holds four entries; a window
+write while four fences are active has no effect and ends with ``cfg_error``,
+so the register port answers ERROR and software retries later.
+
+Copy A is read only by the lookup and may lag copy B by a few cycles. LAPN only
+grows between window writes, so the lag can let a late frame pass the lookup's
+check but never drops a good one; the verdict-side check is final.
+
+4.6 Counter updates
+-------------------
+
+Late frames from the lookup and verdicts of kinds 2 to 4 each send one counter
+update, in the order in which the port produced them. Both can arise in the
+same cycle, so a FIFO of 16 entries holds them while the link carries one per
+cycle. When both arise in the same cycle the verdict's update goes first.
+Updates are never lost: the FIFO's registered nearly-full flag, set at 8
+entries, stops both heads and verdicts, and the verdicts and heads already in
+flight fit in the rest.
+
+5 Register port
+===============
+
+5.1 Transfers
+-------------
+
+The AHB-Lite slave takes 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
+addresses. Any other size, an unaligned address, an address outside the map,
+a write to a read-only register or to a counter, a window write with four
+fences active, and any transfer that needs the port domain while ``rst_n`` is
+low or the counters are being cleared get the two-cycle ERROR response and
+have no effect. Transfers that need the port domain cross to ``clk``, take one
+request at a time, and hold ``ahb_hreadyout`` low until they finish. Each takes
+at most 40 ``hclk`` cycles. ``ID`` and ``STATUS`` are answered in the ``hclk``
+domain with no wait state.
+
+5.2 Register map
+----------------
+
+The byte address map is listed below. Port ``p`` (0 to 3) has an 8 KB page at
+``0x2000 * (p + 1)``.
+
+.. table:: Address map
+
+   ================  =========================  =======  ======================================
+   Address           Register                   Access   Description
+   ================  =========================  =======  ======================================
+   0x0000            ``ID``                     RO       0x4D535258
+   0x0004            ``STATUS``                 RW1C     bit 0: port domain was reset (sticky)
+   page + 0x0000     ``CTRL``                   RW       bit 0: ``REPLAY_PROTECT``, reset 1
+   page + 0x0004     ``REPLAY_WINDOW``          RW       32 bits, reset 0
+   page + 0x0008     ``FENCE_STATUS``           RO       bits 3:0: fence entries active
+   page + 0x0010     ``BAD_TAG_COUNT``          RO       malformed heads, wraps at 2^32
+   page + 0x0014     ``NO_SC_COUNT``            RO       heads with no SC, wraps
+   page + 0x0018     ``NO_SA_COUNT``            RO       heads with no SA for their AN, wraps
+   page + 0x001C     ``STALE_COUNT``            RO       stale verdicts, wraps
+   page + 0x0100     ``ROW_VALID[0..3]``        RW       valid bits of bank rows, 4 words
+   page + 0x0110     ``STASH_VALID``            RW       bits 3:0: stash entries valid
+   page + 0x0200     ``STASH[0..3]``            RW       entry i at +16i: key lo, hi, policy lo, hi
+   page + 0x0400     ``KEY[b][r]``              RW       bank b, row r at +8*(64b + r), 64 bits
+   page + 0x0800     ``POLICY[b][r]``           RW       bank b, row r at +8*(64b + r), 64 bits
+   page + 0x1000     ``WINDOW[sa]``             RW       LAPN of SA ``sa`` at +8*sa, 64 bits
+   0xA000            ``COUNT[p][sa]``           RO       at +8*(256p + sa): OK count, drop count
+   ================  =========================  =======  ======================================
+
+``ROW_VALID`` word ``w`` holds bank ``w / 2``, rows ``32*(w % 2)`` to
+``32*(w % 2) + 31``, one bit a row. After ``rst_n`` every valid bit and every
+register above is at its reset value: ``rst_n`` empties the SC table at once,
+although the key and policy memories keep their contents.
+
+5.3 64-bit words
+----------------
+
+Keys, policies, stash halves, windows and counters are 64-bit words. A write to
+the low half (``+0``) is held in the port. A write to the high half (``+4``)
+writes the whole word, with the held low half, in one operation. A read of the
+low half reads the whole word, returns its low half and holds its high half,
+which a read of ``+4`` returns. Software reads and writes the low half first.
+For a counter, the low half is the OK count and the high half the drop count,
+each 32 bits, wrapping at 2^32.
+
+6 Access costs and ordering
+===========================
+
+The table below gives what each register access costs the traffic and what a
+head, verdict or update sees when they meet on the same entry.
+
+.. table:: Access against traffic
+
+   ===================  ===========================  ===============================================
+   Access               Cost                         Meeting traffic on the same entry
+   ===================  ===========================  ===============================================
+   Key, policy write    none (write port)            heads in the lookup may see old or new data
+   Key, policy read     one lookup cycle             none
+   Stash, valid write   none                         heads in the lookup may see old or new data
+   Window write         one verdict cycle            fence, section 4.5
+   Window read          one verdict cycle            returns copy B, with every verdict handled
+                                                     before the slot
+   Counter read         one slot of the bank         see below
+   ===================  ===========================  ===============================================
+
+Software changes an SC entry by clearing its valid bit, writing key and policy,
+and setting the valid bit again. A head accepted after the final write's
+response sees the new entry.
+
+A counter read during traffic returns a value no greater than the number of
+updates that the port sent before the response, and no less than the value of
+an earlier read of the same counter. Once the ports have been idle for 64
+cycles, a read returns the exact count.
+
+7 Counter banks
+===============
+
+Counters live in eight banks of 128 rows. The global SA number is
+``{port[1:0], sa[7:0]}``. Its row is ``{port[1:0], sa[7:3]}`` and its bank is
+``sa[2:0] ^ sa[5:3] ^ {port[1:0], 1'b0} ^ {1'b0, sa[7:6]}``. This spreads SA
+numbers with a constant AN, and strides of powers of two, over all eight banks.
+After ``rst_n`` the top clears all 1,024 counters (128 cycles) before it returns
+the first credits. The four ports together retire at least 2.4 updates per cycle,
+including when each port sends every update to one SA.
+
+8 Resets
+========
+
+8.1 Port reset ``rst_n``
+------------------------
+
+``rst_n`` is asserted asynchronously and taken through a three-stage
+synchronizer on both edges, so every register sees it on a clock edge. It must
+be held low for at least 16 ``clk`` cycles and 4 ``hclk`` cycles. It clears
+the lookup, the queues, the verdict pipeline, the fences, the SC valid bits,
+the stash, the port registers and the credit counts, and then every counter
+row. The window, key and policy memories keep their contents. While it is in
+effect, ``mac_head_ready`` and ``vrd_ready`` are 0, ``desc_valid``,
+``res_valid`` and ``cnt_valid`` are 0, and transfers on the register port that
+need the port domain get ERROR. The sticky bit ``STATUS[0]`` records the
+reset. The MAC and the engine must be reset with ``rst_n``, because a verdict
+for a descriptor issued before the reset cannot be recognized after it.
+Heads are accepted again at most 8 cycles after ``rst_n`` rises; counter
+updates wait for the credits, which return at most 140 cycles after it rises.
+
+8.2 Bus reset ``ahb_hresetn``
+-----------------------------
+
+``ahb_hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires,
+and must be held low for at least 4 ``hclk`` cycles. It clears the AHB slave
+and both sides of the clock crossing. A request already passed to a port
+finishes there, and its answer is discarded; the next request waits for it. A
+held low half of a 64-bit write is cleared. Traffic on the ports continues
+undisturbed. A transfer in the first ``hclk`` cycle after the release is
+handled normally.
