@@ -1,0 +1,78 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst
+   Plan review findings and their coverage
+   ----------------------------------------------------------------------------
+
+=======================
+MSRX plan review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed by readers who had only the requirements and the plan,
+and who worked concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it. Partition bench runs are named
+``port:RUN`` and top bench runs ``top:RUN``.
+
+.. table:: Review findings
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   O1    Per-port queues ahead of the crossbar block at   high      crossbar writes each update straight into its   ``top:workload_uniform``,
+         their heads: 2.13 updates per cycle at                     bank's pending table, four per cycle            ``top:workload_one_sa``
+         saturation, below 2.4
+   O2    Window advance underflows on a new SA            high      as R1                                           as R1
+   O3    No lookup stall, so queue depth sets the head    high      as R3                                           as R3
+         rate
+   O4    Late drops and verdict updates reach             high      16-entry FIFO with a registered nearly-full     ``port:review``
+         ``cnt_send`` together for 14 cycles                        flag that stalls heads and verdicts
+   R1    ``pn + 1 - window`` wraps to 2^64 - 62 on a      high      candidate in 65 bits, held at zero              ``port:review``, model self-test
+         fresh SA, so every later frame is late
+   R2    Verdicts of an SA's old owner advance the        high      window write records a fence; older verdicts    ``port:fences``, window model
+         re-installed SA's window                                   are stale
+   R3    At depth 4 a stall-free lookup loses             high      whole-lookup stall on a registered nearly-full  ``port:stalls``,
+         descriptors or runs at 50%                                 flag, read data held across a stall             ``make bench-depths``
+   R4    An AHB write right after the bus reset is        high      ``ahb_hresetn`` used directly, released by the  ``top:resets``
+         acknowledged and lost                                      bus synchronously
+   R5    Reset clears flop state but not the macros;      medium    row valid bits in flops; counters cleared       four-state check, ``port:reset``
+         stale rows still hit                                       after reset; sticky reset status bit
+   B1    A window copy of four stacked macros is taller   high      two stacks of two per copy, copies facing       partition floorplan run
+         than the partition                                         across two replay columns
+   B2    One SA per port overloads a single-port bank     high      merging pending table of at least four rows     ``top:workload_one_sa``
+   B3    No rows between the die edge and the             medium    5 um edge strip and rows in the notch channel   top floorplan run
+         partitions for port buffers and hold repair
+   B4    Area allowance for the tree and repair too       low       20% growth budgeted                             partition utilization at
+         small                                                                                                      placement
+   B5    Two counts wrong (512 write pins, 98 AHB bits)   low       corrected                                       none needed
+   ====  ===============================================  ========  ==============================================  ================================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each has a test that was
+run on the design.
+
+.. table:: Second review findings
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   S1    The fence counts only descriptors already        high      fence stays open until every head that read     ``port:fences``, window model
+         issued; old descriptors still in the queue or              the old window has left stage 8
+         lookup advance the new SA's window
+   S2    The final late check has no output, so a         high      per-port result output (``res_valid``,          ``port:review``
+         replay that passed the early check is                      ``res_accept``), one per verdict in order
+         released
+   S3    After ``ahb_hresetn`` alone an old             high        outstanding flag per port that only ``rst_n``   ``top:cdc_reset_sweep``
+         ``cfg_done`` answers a new request                         clears; the old answer is discarded
+   S4    Asynchronously asserted resets reach             high      both edges of every reset synchronized,         ``top:resets``, crossing check
+         synchronous-reset flops between clock edges                minimum lengths from the slower clock
+   S5    Constant-AN numbering uses two counter banks     high      bank is an XOR of SA fields and port            ``top:workload_const_an``
+         and halves the update rate
+   S6    A fifth window write waits on a stalled engine   high      refused at once with an ERROR response          ``port:fences``, ``top:ahb_errors``
+         and hangs the bus
+   ====  ===============================================  ========  ==============================================  ================================

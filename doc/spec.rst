@@ -1,0 +1,289 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst
+   MSRX design specification
+   ----------------------------------------------------------------------------
+
+==========================
+MSRX design specification
+==========================
+
+1 Design
+========
+
+MSRX is the MACsec ingress secure-channel lookup and replay checker for one
+group of four 400GbE receive ports, built in ASAP7 at 1.0 GHz. Each port
+parses the SecTAG of a 256-bit frame head, finds the secure channel (SC) by
+its 64-bit SCI in a hashed exact-match table, maps the association number
+(AN) to one of 256 secure associations (SAs), recovers the 64-bit extended
+packet number (XPN), drops late frames and issues an 80-bit descriptor to an
+AES-GCM engine outside the block. The engine answers in order with a 73-bit
+verdict. On each verdict the port gives a release or discard result for the
+frame, advances the SA's replay window and sends one counter update to the
+top, which keeps per-SA OK and drop counters and the AHB-Lite register and
+table port.
+
+Each port sustains one frame head and one verdict per cycle. A 400GbE port
+at minimum frame size needs 0.6 of each. The ports, formats, registers and
+ordering rules are given in the interface specification. This document gives
+the structure, the pipelines, the memories, the clocks and resets, power and
+test.
+
+The design has two levels. ``msrx_port`` is hardened once and placed four
+times as ``u_port0`` to ``u_port3``. ``msrx_top`` holds the counters, the
+register port and the four partitions.
+
+.. table:: Levels
+
+   ============  ==========================  =======  ======================================
+   Level         Instances                   Macros   Planned size
+   ============  ==========================  =======  ======================================
+   msrx_port     ``u_port0`` to ``u_port3``  12 each  about 22,000 cells
+   msrx_top      one                         8        about 16,000 cells of its own
+   ============  ==========================  =======  ======================================
+
+2 Memory release
+================
+
+The memory release withdraws the two-port ``fakeregfile_128x64`` on which the
+architecture was frozen. The window memory moves to the two-port
+``fakeregfile_64x64`` at unchanged latencies. The flow builds a run-time copy
+of the ASAP7 platform without the withdrawn macro's LEF, Liberty, GDS and
+Verilog, and every stage reads that copy, so an instance of it cannot link.
+
+The rebanked memory map is listed below. A ``fakeregfile_64x64`` holds 4,096
+bits and a ``fakeram7_128x64`` or ``fakeregfile_128x64`` 8,192.
+
+.. table:: Rebanked memory map
+
+   ==================  ======================  ======================  ========  ==========
+   Memory              Frozen macros           New macros              Bits      Access
+   ==================  ======================  ======================  ========  ==========
+   SC key, 2 banks     2 x 64x64 per port      2 x 64x64 per port      8,192     lookup read, table write
+   SC policy, 2 banks  2 x 64x64 per port      2 x 64x64 per port      8,192     lookup read, table write
+   Window copy A       2 x regfile 128x64      4 x regfile 64x64       16,384    lookup read, update write
+   Window copy B       2 x regfile 128x64      4 x regfile 64x64       16,384    verdict read, update write
+   SA counters         8 x ram 128x64 (top)    8 x ram 128x64 (top)    65,536    read-modify-write
+   Total macros        32 + 8 = 40             48 + 8 = 56             262,144
+   ==================  ======================  ======================  ========  ==========
+
+Bits are per port except for the counters and the totals. A window copy holds
+256 SAs of 64 bits. Each copy's bank is ``sa[7:6]`` and its row ``sa[5:0]``.
+The frozen design selected between two banks in stage 6 of the lookup. The
+new design selects among four in the same stage, and the window read cycle
+(macro clock to output, bank select, capture) is timed at the slow corner and
+reported in the run records.
+
+No macro is reset. The 128 bank row valid bits and the four-entry stash are
+flip-flops, so ``rst_n`` empties the SC table at once. The counter rows are
+cleared by the top after each reset.
+
+The register file returns the old data when a row is read and written on the
+same edge, and holds its read data while the read enable is low. The
+single-port SRAM leaves its read data unchanged on a write. The simulation
+models in ``models/`` follow these rules.
+
+3 Port partition
+================
+
+3.1 Units
+---------
+
+The partition contains the units below, in data-flow order.
+
+.. table:: Port units
+
+   =================  ============================================================
+   Unit               Function
+   =================  ============================================================
+   ``head_in``        head input register and ready generation
+   ``sectag_parse``   EtherType, TCI, AN, short length, 32-bit PN, SCI
+   ``sc_hash``        the two 6-bit bank rows of the SCI
+   ``sc_lookup``      key and policy read in both banks, row valid bits, stash,
+                      hit select, AN to SA
+   ``replay_check``   window copy A read, XPN recovery, late check, descriptor
+   ``desc_queue``     ``DESC_DEPTH`` entries, output register, nearly-full flag
+   ``replay_update``  verdict pipeline, window copy B, forwarding, compare,
+                      advance, write of both copies, fences, results
+   ``cnt_send``       merges late drops and verdict outcomes into one update
+                      stream through a FIFO, counts credits
+   ``port_regs``      configuration decode, registers, counters, table access
+   =================  ============================================================
+
+3.2 Lookup pipeline
+-------------------
+
+The lookup runs from the edge that accepts a head to the cycle in which its
+descriptor is valid at ``desc_valid``. The stages are listed below.
+
+.. table:: Lookup stages
+
+   =====  ==================================================================
+   Stage  Work
+   =====  ==================================================================
+   1      head register, field extraction
+   2      SCI select, both hash rows, stash compare
+   3      key and policy macro read in both banks
+   4      key compare with the row valid bits, hit select, policy registered
+   5      SA from the AN, window copy A address
+   6      macro data through the 4:1 bank select, registered
+   7      XPN recovery from the LAPN
+   8      late check, descriptor build, queue write
+   9      queue output register, ``desc_valid``
+   =====  ==================================================================
+
+The lookup latency is therefore 9 cycles against a limit of 10. The lookup
+stalls as a whole on a registered stall, set when the queue has two or fewer
+free entries, when the counter FIFO is nearly full, or for a table read slot.
+The read data of every macro is held across a stall. With ``desc_ready`` high
+the head rate is one per cycle at every depth from 4 to 16, and the depth sets
+only how long a cipher stall is absorbed.
+
+3.3 Verdict pipeline
+--------------------
+
+The verdict pipeline accepts one verdict per cycle.
+
+.. table:: Verdict stages
+
+   =====  ==================================================================
+   Stage  Work
+   =====  ==================================================================
+   V1     verdict register, copy B read
+   V2     bank-selected LAPN registered, candidate ``pn + 1 - window`` in
+          65 bits, held at 0 when negative
+   V3     the loop: current LAPN by forwarding, classification, advance
+          ``max(current, candidate)``, result registered
+   V4     write of copy A and copy B, counter update, result output
+   =====  ==================================================================
+
+The loop from one result register back to the next compare and select is one
+cycle. The current LAPN is the newest in-flight result for the same SA if
+there is one, else the value read. Forwarding covers every update whose write
+is not yet visible to a read already issued, including a write on the same
+edge as the read. The write data is 64 bits into eight macros, 512 pins, so
+the result register is duplicated per copy and placed between the copies.
+
+Copy A is read only by the lookup and may lag copy B by the write latency.
+LAPN only grows between window writes, so a stale read can let a late frame
+past the early check but never drops a good one. The verdict-side check is
+final, and its result output tells the receiver to discard a late frame.
+
+3.4 Fences
+----------
+
+A window write from the register port re-installs an SA while descriptors
+built from the old LAPN may still be in the lookup, in the queue or at the
+engine. Descriptors and verdicts are numbered by 16-bit counters. The write
+records a fence for the SA. The fence stays open, following the descriptor
+count, until every head that read copy A on or before the write's edge has
+left stage 8, and then freezes. Verdicts of that SA numbered below the fence
+are stale: they update neither the window nor the counters, only the port's
+stale-verdict counter, and their frames are discarded. A fence expires when
+the verdict count reaches it. The numbering assumes fewer than 32,768
+descriptors outstanding at the engine. The fence table has four entries, and
+a fifth window write is refused with an error so that the bus never waits on
+the engine.
+
+4 Top level
+===========
+
+The top contains the AHB-Lite slave ``ahb_slave`` (hclk), the clock crossing
+``ahb_cdc`` (a four-phase request and acknowledge handshake with held data),
+``reg_decode``, the counter crossbar ``cnt_xbar`` with four 16-entry credit
+queues, eight ``cnt_bank`` merging read-modify-write engines, the reset
+synchronizers and the four partitions.
+
+A single-port ``fakeram7_128x64`` read-modify-write takes two cycles, so a
+bank retires at most 0.5 updates per cycle to distinct rows. One SA at the
+minimum-frame rate sends 0.6 per cycle. Each bank therefore holds a pending
+table that accepts up to four updates per cycle and merges updates to one row
+into a single write-back. The crossbar delivers each port's update straight
+into its bank's pending table, so no update waits behind another port's
+update for a busy bank. Per-port queues that blocked at their heads would
+retire about 2.1 updates per cycle at saturation, below the 2.4 needed.
+
+The counter bank and row follow from the global SA number as given in the
+interface specification. The exclusive-OR bank map spreads constant-AN
+numbering and strides of powers of two over all eight banks.
+
+5 Clocks and modes
+==================
+
+The clocks and modes are listed below.
+
+.. table:: Clocks
+
+   ========  ===========  ==========  =======================================
+   Clock     ``func``     ``shift``   Domain
+   ========  ===========  ==========  =======================================
+   ``clk``   1.000 ns     10.0 ns     ports, counters, clk side of crossing
+   ``hclk``  2.000 ns     10.0 ns     AHB slave, hclk side of crossing
+   ========  ===========  ==========  =======================================
+
+The two clocks are asynchronous. The only crossings are the handshake and
+held data of ``ahb_cdc`` and the reset synchronizers. Each crossing path is
+bounded by a maximum delay of at most one ``clk`` period. ``clk`` enters at
+the outer edge of the short arm and is balanced across the four partitions'
+clock pins, the top's registers and the eight counter macros, using each
+partition's clock latency from its timing view.
+
+6 Resets
+========
+
+Every register takes its reset synchronously, because the ASAP7 scan flops
+have no asynchronous reset. Every reset, including each copy sent to the
+other domain, is therefore synchronized on both edges by a three-stage
+synchronizer, so that no register sees a reset edge between clock edges.
+``scan_mode`` bypasses the synchronizers.
+
+.. table:: Resets
+
+   ================  ===============================  =====================================
+   Reset             Minimum length                   Clears
+   ================  ===============================  =====================================
+   ``rst_n``         16 ``clk`` and 4 ``hclk`` cycles  ports, counters, clk side and hclk
+                                                      side of the crossing
+   ``ahb_hresetn``   4 ``hclk`` cycles                AHB slave, both sides of the crossing
+   ================  ===============================  =====================================
+
+The minimum lengths follow from the synchronizers. A pulse is sampled by a
+synchronizer when it spans a full period of its clock plus the capture
+window. Two ``hclk`` periods (4 ns) cover that in the slower domain, and the
+lengths above double it for margin. ``rst_n`` must also reach every stage of
+the lookup and verdict pipelines, which the synchronous reset clears in one
+cycle after the three synchronizer stages and the partition's input register.
+A reset of one domain alone resets both sides of the crossing, so no
+handshake is left half finished. A request already passed to a port finishes
+there, and the register decoder discards its answer before it sends the next
+request.
+
+7 Power
+=======
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, with supply pins
+on M6. The top adds M7 straps and an M8 and M9 mesh fed at bump sites on M9.
+Of the 3% static drop allowed per rail, 1.0% is allocated to the partition and
+2.0% to the top, since their drops add. Macro power is 1.2 mW for each
+``fakeregfile_64x64`` and 1.5 mW for each ``fakeram7_128x64``.
+
+8 Test
+======
+
+The design is full scan with chains of at most 600 flops, one clock per
+chain. Each partition has 10 chains and the top 8 of its own, declared in the
+RTL and stitched by location after placement. ASAP7 scan flops have only an
+inverted output, so every chain inverts between flops. Clock gates are the
+kit's integrated clock gate, with the test enable on ``scan_en``.
+
+9 Verification
+==============
+
+The Python reference model in ``model/`` covers the lookup, the XPN recovery,
+the late check, the window advance with its saturation at zero, the fences,
+the results and the counters with their bank mapping. Two Murphi models check
+the message protocol between the ports, the engine, the counter banks and the
+table port, and the window pipeline cycle by cycle. The partition bench runs
+the port at full rate, with back-to-back verdicts on one SA, and prints the
+lookup latency, the head rate and the verdict rate. The top bench saturates
+all four ports and prints the counter update rate and the lookup latency.
