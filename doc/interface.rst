@@ -284,7 +284,9 @@ fences active, and any transfer that needs the port domain while ``rst_n`` is
 low or the counters are being cleared get the two-cycle ERROR response and
 have no effect. Transfers that need the port domain cross to ``clk``, take one
 request at a time, and hold ``ahb_hreadyout`` low until they finish. Each takes
-at most 40 ``hclk`` cycles. ``ID`` and ``STATUS`` are answered in the ``hclk``
+at most 40 ``hclk`` cycles. A transfer that the port domain does not answer
+within 36 ``hclk`` cycles gets ERROR. The port still finishes the request,
+and the next request to that port waits for it. ``ID`` and ``STATUS`` are answered in the ``hclk``
 domain with no wait state.
 
 5.2 Register map
@@ -316,6 +318,9 @@ The byte address map is listed below. Port ``p`` (0 to 3) has an 8 KB page at
    0xA000            ``COUNT[p][sa]``           RO       at +8*(256p + sa): OK count, drop count
    ================  =========================  =======  ======================================
 
+``STATUS[0]`` is set while ``rst_n`` is in effect and is cleared only by
+writing 1 to it. ``ahb_hresetn`` does not change it.
+
 ``ROW_VALID`` word ``w`` holds bank ``w / 2``, rows ``32*(w % 2)`` to
 ``32*(w % 2) + 31``, one bit a row. After ``rst_n`` every valid bit and every
 register above is at its reset value: ``rst_n`` empties the SC table at once,
@@ -330,7 +335,8 @@ writes the whole word, with the held low half, in one operation. A read of the
 low half reads the whole word, returns its low half and holds its high half,
 which a read of ``+4`` returns. Software reads and writes the low half first.
 For a counter, the low half is the OK count and the high half the drop count,
-each 32 bits, wrapping at 2^32.
+each 32 bits, wrapping at 2^32. One counter high half is held for the whole
+bus, from the last counter low-half read, and it is 0 after either reset.
 
 6 Access costs and ordering
 ===========================
@@ -358,8 +364,10 @@ response sees the new entry.
 
 A counter read during traffic returns a value no greater than the number of
 updates that the port sent before the response, and no less than the value of
-an earlier read of the same counter. Once the ports have been idle for 64
-cycles, a read returns the exact count.
+an earlier read of the same counter. Once the ports have been idle for 160
+cycles, a read returns the exact count. The 16 credits of each port allow 64
+updates in flight to distinct rows of one bank, which take up to 142 cycles
+to retire at one read-modify-write every two cycles.
 
 7 Counter banks
 ===============
@@ -386,7 +394,9 @@ the stash, the port registers and the credit counts, and then every counter
 row. The window, key and policy memories keep their contents. While it is in
 effect, ``mac_head_ready`` and ``vrd_ready`` are 0, ``desc_valid``,
 ``res_valid`` and ``cnt_valid`` are 0, and transfers on the register port that
-need the port domain get ERROR. The sticky bit ``STATUS[0]`` records the
+need the port domain get ERROR. These outputs are 0 from the 6th ``clk`` edge
+after ``rst_n`` falls (three synchronizer stages, the top's register for each
+partition, the partition's input register and the output register). The sticky bit ``STATUS[0]`` records the
 reset. The MAC and the engine must be reset with ``rst_n``, because a verdict
 for a descriptor issued before the reset cannot be recognized after it.
 Heads are accepted again at most 8 cycles after ``rst_n`` rises; counter
@@ -399,6 +409,8 @@ updates wait for the credits, which return at most 140 cycles after it rises.
 and must be held low for at least 4 ``hclk`` cycles. It clears the AHB slave
 and both sides of the clock crossing. A request already passed to a port
 finishes there, and its answer is discarded; the next request waits for it. A
-held low half of a 64-bit write is cleared. Traffic on the ports continues
+held low half of a 64-bit write stays in the port, which never sees
+``ahb_hresetn``, so software writes the low half again after the bus reset.
+Traffic on the ports continues
 undisturbed. A transfer in the first ``hclk`` cycle after the release is
 handled normally.
