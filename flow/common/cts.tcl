@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree, then setup and hold repair at SS and FF
+# ----------------------------------------------------------------------------
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/floorplan.tcl
+
+set in_dir  $::env(OUT_DIR)/2_place
+set out_dir $::env(OUT_DIR)/3_cts
+file mkdir $out_dir
+
+# Design at two corners
+
+define_corners slow fast
+read_libraries {{SS slow} {FF fast}}
+read_db $in_dir/2_place.odb
+read_constraints $::env(SDC)
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock tree
+
+# LVT buffers keep the insertion delay short; the tree is routed on the
+# level's clock layers.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the clock's mean arrival at the registers, which
+# exists only now, so the constraints are read again over the tree.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair
+
+repair_timing -setup -setup_margin 0.01
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_design_area
+
+set faults [count_unconstrained_endpoints]
+incr faults [count_macro_faults $orients]
+incr faults [count_unconnected_supplies]
+save_stage $out_dir 3_cts
+if {$faults} {
+    error "clock tree: $faults faults"
+}

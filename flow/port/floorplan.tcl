@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Partition outline, macros, pins, taps, scan flops and grid
+# ----------------------------------------------------------------------------
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/floorplan.tcl
+read_netlist msrx_port
+
+# Outline
+
+# Core 99.36 x 108.0 um (1840 sites by 400 rows), derived in
+# doc/floorplan.rst. The 1.08 um ring outside the core keeps the edge pins
+# clear of the grid's straps.
+set core_width  99.36
+set core_height 108.0
+set core_margin 1.08
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macro positions
+
+# The 1.08 um halo (four rows) keeps cell shapes off the 210 pins on each
+# macro's M4 edge.
+set macro_width  8.36
+set macro_height 28.0
+set halo         1.08
+
+# Lookup row: the key pair faces one channel and the policy pair another,
+# each 16.2 um so that 14 um of rows remain between the halos. The outer
+# macros sit flush with the core edges, and the hit select takes the
+# 33.5 um between the pairs.
+set head_height    10.8
+set lookup_channel 16.2
+set lookup_y       $head_height
+set key0_x         0.0
+set key1_x         [expr {$key0_x + $macro_width + $lookup_channel}]
+set policy1_x      [expr {$core_width - $macro_width}]
+set policy0_x      [expr {$policy1_x - $lookup_channel - $macro_width}]
+put_macro *u_sc_lookup*u_key0*u_macro    $key0_x    $lookup_y MY
+put_macro *u_sc_lookup*u_key1*u_macro    $key1_x    $lookup_y R0
+put_macro *u_sc_lookup*u_policy0*u_macro $policy0_x $lookup_y MY
+put_macro *u_sc_lookup*u_policy1*u_macro $policy1_x $lookup_y R0
+
+# Window stacks: copy A mirrored on the outside, copy B facing it across a
+# 20 um replay column. The upper bank sits one row pitch above the lower
+# (28.08 um) so that both stay on the row grid. Banks 0 and 1 sit flush
+# with the left core edge, banks 2 and 3 with the right one, so no short
+# rows are left behind them.
+set replay_column 20.0
+set stack_pitch   [expr {ceil($macro_height / 0.27) * 0.27}]
+# A 4.4 um gap above the lookup row carries its wiring to the windows and
+# puts the stack on the row grid at 43.2 um.
+set window_y      [expr {$lookup_y + $macro_height + 4.4}]
+set window_x      [list 0.0 [expr {$core_width - 2 * $macro_width - $replay_column}]]
+foreach bank {0 1 2 3} {
+    set x [lindex $window_x [expr {$bank / 2}]]
+    set y [expr {$window_y + ($bank % 2) * $stack_pitch}]
+    put_macro *u_replay_update*u_win_a${bank}*u_macro $x $y MY
+    put_macro *u_replay_update*u_win_b${bank}*u_macro \
+        [expr {$x + $macro_width + $replay_column}] $y R0
+}
+
+# Taps
+
+# Taps every 25 um along each well leave no cell more than 12.5 um from one,
+# under half the kit's 30 um, which covers rows cut short by halos.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Scan flops
+
+scan_swap scan_en
+
+# Power grid
+
+source $flow_dir/port/pdn.tcl
+
+# Pins
+
+# Side pins go on the left edge beside the head rows, the only stretch of
+# that edge with no macro behind it; at the top this edge faces the channel
+# that carries the clock, reset and scan_en trees to each partition.
+set_io_pin_constraint -region bottom:* -pin_names [port_names {mac_head_*}]
+set_io_pin_constraint -region top:* \
+    -pin_names [port_names {desc_* vrd_* res_* cnt_* cfg_*}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_margin [expr {$core_margin + $head_height}]] \
+    -pin_names [port_names {clk rst_n scan_*}]
+place_pins -hor_layers M4 -ver_layers M5
+
+# Gates
+
+finish_floorplan $out_dir

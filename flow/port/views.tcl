@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# views.tcl
+# Partition abstract and timing view for the top
+# ----------------------------------------------------------------------------
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/setup.tcl
+
+set stage   $::env(VIEW_STAGE)
+set corner  $::env(CORNER)
+set out_dir $::env(OUT_DIR)/views
+file mkdir $out_dir
+
+read_technology
+read_corner $corner
+read_db $::env(OUT_DIR)/$stage/$stage.odb
+
+# Abstract
+
+# Every layer the partition uses is blocked over its whole area, so the
+# top routes around it and reaches only the edge pins.
+write_abstract_lef -bloat_occupied_layers $out_dir/msrx_port.lef
+
+# Timing view
+
+# The view is read without the SDC's driving cells, or the clock port's
+# driver would be counted into every arc.
+source $flow_dir/common/checks.tcl
+set tree_built [expr {$stage ni {1_floorplan 2_place}}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
+read_constraints $::env(SDC) {set_driving_cell}
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_wire_values
+estimate_parasitics -placement
+write_timing_model -library_name msrx_port_$corner $out_dir/msrx_port_$corner.lib
