@@ -249,8 +249,11 @@ window value equals that of handling the verdicts one at a time in order.
 A window write from the register port sets the SA's LAPN in both copies. It
 also opens a fence for that SA, because descriptors built from the old LAPN may
 still be in the lookup, in the queue or at the engine. The fence covers every
-descriptor built from a head that read window copy A before the write, and
-expires when all their verdicts have been handled. A head accepted after the
+descriptor built from a head that read window copy A on or before the edge on
+which the write reaches copy A (a read on that edge returns the old value),
+and expires when all their verdicts have been handled. Descriptors and
+verdicts are numbered modulo 2^16, so fewer than 32,768 descriptors may be
+outstanding at the engine. A head accepted after the
 write's ``cfg_done`` is never covered. Verdicts handled before the write takes
 effect use the old LAPN as usual. The fence table holds four entries; a window
 write while four fences are active has no effect and ends with ``cfg_error``,
@@ -268,8 +271,9 @@ update, in the order in which the port produced them. Both can arise in the
 same cycle, so a FIFO of 16 entries holds them while the link carries one per
 cycle. When both arise in the same cycle the verdict's update goes first.
 Updates are never lost: the FIFO's registered nearly-full flag, set at 8
-entries, stops both heads and verdicts, and the verdicts and heads already in
-flight fit in the rest.
+entries, stops both heads and verdicts. The FIFO holds at most 9 entries when the flag
+rises, up to 5 verdicts already accepted still add their updates, and the
+stalled lookup adds at most 2 late drops, so the 16 entries never overflow.
 
 5 Register port
 ===============
@@ -396,7 +400,10 @@ effect, ``mac_head_ready`` and ``vrd_ready`` are 0, ``desc_valid``,
 ``res_valid`` and ``cnt_valid`` are 0, and transfers on the register port that
 need the port domain get ERROR. These outputs are 0 from the 6th ``clk`` edge
 after ``rst_n`` falls (three synchronizer stages, the top's register for each
-partition, the partition's input register and the output register). The sticky bit ``STATUS[0]`` records the
+partition, the partition's input register and the output register). At the
+partition's own ``rst_n`` they are 0 in the cycle after the 2nd edge that
+samples ``rst_n`` low: the 1st edge loads the partition's reset register and
+the 2nd clears the output registers. The sticky bit ``STATUS[0]`` records the
 reset. The MAC and the engine must be reset with ``rst_n``, because a verdict
 for a descriptor issued before the reset cannot be recognized after it.
 Heads are accepted again at most 8 cycles after ``rst_n`` rises; counter
