@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# MSRX build, checks and sign-off
+# ----------------------------------------------------------------------------
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+BUILD        := build
+PLATFORM_DIR := $(BUILD)/platform/asap7
+STAMP        = $(PYTHON) flow/inputs.py stamp
+export PLATFORM_DIR THREADS
+
+-include flow/flow.mk
+
+.PHONY: FORCE
+FORCE:
+
+# Each stage's stamp holds a hash of its inputs and is rewritten only when
+# that hash changes, so a new date alone redoes nothing.
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+PLATFORM_STAMP := $(BUILD)/platform/inputs.stamp
+
+$(PLATFORM_STAMP): FORCE
+	@$(STAMP) $@ flow/setup_platform.py --value "$(FLOW_HOME)"
+
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_STAMP)
+	$(PYTHON) flow/setup_platform.py --out $(PLATFORM_DIR)
+	touch $@
+
+.PHONY: setup
+setup: $(PLATFORM_DIR)/config.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+PORT_FILES     := $(shell $(PYTHON) flow/inputs.py files designs/msrx_port.json)
+TOP_FILES      := $(shell $(PYTHON) flow/inputs.py files design.json)
+PORT_SDC_FILES := $(wildcard flow/constraints/common.sdc flow/constraints/msrx_port*.sdc)
+TOP_SDC_FILES  := $(wildcard flow/constraints/common.sdc flow/constraints/msrx_top*.sdc)
+
+PORT_SYNTH     := $(BUILD)/port/synth
+TOP_SYNTH      := $(BUILD)/top/synth
+
+# synthesize(folder, top, files, functional sdc, black boxes, resets, views)
+define synthesize
+	mkdir -p $(1)
+	SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOX="$(5)" \
+	SYNTH_RESETS="$(6)" SYNTH_VIEWS="$(7)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	    $(SYNTH_RUN) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	printf 'source %s\n' $(abspath $(4)) > $(1)/$(2).sdc
+	$(SYNTH_SUMMARY) $(1)/synth.log
+endef
+
+$(PORT_SYNTH)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(PORT_FILES) $(PORT_SDC_FILES) $(SYNTH_SCRIPT) --value "$(SYNTH) $(SYNTH_PARAMETERS)"
+
+$(PORT_SYNTH)/msrx_port.v: $(PORT_SYNTH)/inputs.stamp $(PLATFORM_DIR)/config.mk
+	$(call synthesize,$(PORT_SYNTH),msrx_port,$(PORT_FILES),flow/constraints/msrx_port_func.sdc,,rst_n)
+
+# The partition stays a black box, timed by its slow view once one exists
+PORT_SLOW_VIEW := $(wildcard $(BUILD)/port/views/msrx_port_SS.lib)
+
+$(TOP_SYNTH)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(TOP_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(PORT_SLOW_VIEW) --value "$(SYNTH)"
+
+$(TOP_SYNTH)/msrx_top.v: $(TOP_SYNTH)/inputs.stamp $(PLATFORM_DIR)/config.mk
+	$(call synthesize,$(TOP_SYNTH),msrx_top,$(TOP_FILES),flow/constraints/msrx_top_func.sdc,msrx_port,rst_n ahb_hresetn,$(PORT_SLOW_VIEW))
+
+.PHONY: synth synth-port synth-top
+synth: synth-port synth-top
+synth-port: $(PORT_SYNTH)/msrx_port.v
+synth-top: $(TOP_SYNTH)/msrx_top.v
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR   := $(BUILD)/equiv
+EQUIV_PORT  = $(EQUIV_RUN) --top msrx_port --clock clk --constant scan_en=0 --constant scan_mode=0 \
+              --libraries $(PORT_SYNTH)/libraries.txt --stages $(PORT_SYNTH)/stages
+PORT_DIR    ?= $(BUILD)/port
+PLACED_PORT  = $(PORT_DIR)/2_place
+
+$(EQUIV_DIR)/port/passed: $(PORT_SYNTH)/msrx_port.v
+	$(EQUIV_PORT) --work $(EQUIV_DIR)/port --netlist $< $(PORT_FILES)
+	touch $@
+
+# The placed netlist has its chains stitched, so the scan outputs are
+# compared in neither design and the tap cells are dropped.
+$(EQUIV_DIR)/placed/msrx_port.v: $(PLACED_PORT)/2_place.odb
+	mkdir -p $(@D)
+	DEF=$(PLACED_PORT)/2_place.def NETLIST=$@ $(PNR) $(PNR_FLAGS) $(PNR_NETLIST) > $(@D)/netlist.log 2>&1 \
+	    || (tail -20 $(@D)/netlist.log; exit 1)
+
+$(EQUIV_DIR)/port_placed/passed: $(EQUIV_DIR)/placed/msrx_port.v $(PORT_SYNTH)/msrx_port.v
+	$(EQUIV_PORT) --work $(EQUIV_DIR)/port_placed --netlist $< --remove-port scan_out \
+	    --ignore-cell TAPCELL_ASAP7_75t_R $(PORT_FILES)
+	touch $@
+
+.PHONY: equiv-port equiv-port-placed
+equiv-port: $(EQUIV_DIR)/port/passed
+equiv-port-placed: $(EQUIV_DIR)/port_placed/passed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF    := signoff
+PORT_FINAL := $(BUILD)/port/final/msrx_port.def $(BUILD)/port/final/msrx_port.gds
+TOP_FINAL  := $(BUILD)/top/final/msrx_top.def $(BUILD)/top/final/msrx_top.gds
+
+.PHONY: signoff signoff-port signoff-top port-corner-views
+signoff: signoff-top
+
+signoff-port: setup synth-port $(PORT_FINAL)
+	$(SIGNOFF) run signoff/msrx_port.toml -j $(THREADS)
+
+# One session for each corner, so the fast view keeps its own clock-to-output
+port-corner-views:
+	$(MAKE) port-views CORNER=FF
+	$(MAKE) port-views CORNER=TT
+	$(MAKE) port-views CORNER=SS
+
+signoff-top: signoff-port synth-top port-corner-views $(TOP_FINAL)
+	$(SIGNOFF) run signoff/msrx_top.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Models and depth runs
+# ----------------------------------------------------------------------------
+
+.PHONY: model bench-depths
+model:
+	$(MAKE) -C model/murphi
+
+bench-depths:
+	bash tests/run_depths.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-port-bench ci-top-bench ci-port-early ci-top-early
+ci-port-bench:
+	$(SIGNOFF) run signoff/msrx_port.toml --only lock,design,bench --out $(CI_DIR)/port_bench -j $(THREADS)
+
+ci-top-bench:
+	$(SIGNOFF) run signoff/msrx_top.toml --only lock,design,bench --out $(CI_DIR)/top_bench -j $(THREADS)
+
+ci-port-early: place-port-ci
+	$(SIGNOFF) run signoff/msrx_port.toml --early $(PLACED_PORT)/2_place.def --out $(CI_DIR)/port_early -j $(THREADS)
+
+ci-top-early: synth-top
+	$(SIGNOFF) run signoff/msrx_top.toml --early $(TOP_SYNTH)/msrx_top.v --out $(CI_DIR)/top_early -j $(THREADS)
+
+CI_STEPS := ci-port-bench ci-top-bench setup synth-port synth-top place-port-ci equiv-port-placed \
+            ci-port-early ci-top-early
+
+# Every step runs, and the closing line counts them
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_DIR)/$$step.log; then \
+	        echo "PASS $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-present
+tools-present:
+	@for command in $(TOOL_COMMANDS) signoff openroad klayout verilator; do \
+	    command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done

@@ -1,0 +1,146 @@
+..
+   ----------------------------------------------------------------------------
+   constraints.rst
+   Clocks, modes, port budgets and timing exceptions
+   ----------------------------------------------------------------------------
+
+=============================
+MSRX timing constraints
+=============================
+
+MSRX is timed at the slow corner in two modes, functional (``func``) and scan
+shift (``shift``), at both levels. The constraints are written in ps and fF,
+the units of the ASAP7 libraries. Every port budget counts from the mean clock
+arrival at the registers (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), so
+the same files serve synthesis, the layout stages before the clock tree and
+sign-off after it.
+
+1 Files
+=======
+
+Each level has one file per mode, which creates the clocks and fixes the test
+inputs, and one file of interfaces that both modes read. The files are listed
+below.
+
+.. table:: Constraint files
+
+   ========================================  ==================================================
+   File                                      Content
+   ========================================  ==================================================
+   ``flow/constraints/msrx_port_func.sdc``   partition clock and test cases, functional mode
+   ``flow/constraints/msrx_port_shift.sdc``  partition clock and test cases, shift mode
+   ``flow/constraints/msrx_port.sdc``        partition interfaces and register file derate
+   ``flow/constraints/msrx_top_func.sdc``    top clocks, resets and clock crossings, functional
+   ``flow/constraints/msrx_top_shift.sdc``   top shift clock and reset cases
+   ``flow/constraints/msrx_top.sdc``         top interfaces and memory derates
+   ``flow/constraints/common.sdc``           uncertainty, test cases, drive, load and derates
+   ========================================  ==================================================
+
+2 Clocks and modes
+==================
+
+The clocks and the values that each mode holds by case analysis are given
+below. In shift mode the tester drives ``clk`` and ``hclk`` from one shift
+clock, so the top has a single clock named ``clk`` on both ports and no clock
+crossing. Both resets are held inactive while the chains shift.
+
+.. table:: Clocks and case analysis
+
+   ======  =========  ==========  =============  ===========  =========  ===============
+   Mode    ``clk``    ``hclk``    ``scan_mode``  ``scan_en``  ``rst_n``  ``ahb_hresetn``
+   ======  =========  ==========  =============  ===========  =========  ===============
+   func    1000 ps    2000 ps     0              0            free       free
+   shift   10000 ps   with clk    1              1            1          1
+   ======  =========  ==========  =============  ===========  =========  ===============
+
+Every clock has 30 ps of setup and 10 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The register file and SRAM macros have a
+typical view only and are derated by 10% on their cell delays.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+3 Top-level budgets
+===================
+
+The top-level budgets are the specification's external delays. The minimum
+delay of every budget is 0 ps. Scan chain 47 holds the ``hclk`` registers, so
+its ports count from ``hclk``. Shift mode keeps every budget, with both clock
+ports on the one shift clock.
+
+.. table:: Top-level port budgets
+
+   ====================================================  ======  ==========
+   Ports                                                 Clock   Budget
+   ====================================================  ======  ==========
+   ``macN_head_valid``, ``macN_head_data``,
+   ``macN_head_ready``                                   clk     450 ps
+   ``gcmN_desc_*``, ``gcmN_vrd_*``, ``gcmN_res_*``       clk     350 ps
+   AHB-Lite inputs and outputs but ``ahb_hresetn``       hclk    1000 ps
+   ``scan_in``, ``scan_out`` of chains 0 to 46           clk     half period
+   ``scan_in[47]``, ``scan_out[47]``                     hclk    half period
+   ====================================================  ======  ==========
+
+4 Partition budgets
+===================
+
+A partition port sees the top's budget plus the delay of the top wiring
+between the chip port and the partition pin. That delay is estimated from the
+floorplan with the platform's signal wire values (32 ohm and 0.17 fF per um)
+and the slow-corner ``BUFx4_ASAP7_75t_R``, which takes about 40 ps into 6 fF
+and 70 ps into 23 fF.
+
+The head pins sit about 5 um inside the die edge. The port buffer drives
+1 fF of wire and the partition's input, about 40 ps, and with the 5% derate
+and hold-repair cells in the edge strip the top uses about 50 ps. The
+partition's head budget is therefore 450 + 50 = 500 ps.
+
+The descriptor, verdict and result pins of partitions 0 and 1 sit about
+150 um from the notch edge, and those of partitions 2 and 3 cross only the
+12 um channel. The wire of 150 um has 4.8 kohm and 26 fF. Driven by the port
+buffer it adds 0.38 RC, about 48 ps, to a buffer delay of about 45 ps, so the
+top uses about 95 ps, or 100 ps with the derate. One hardened partition serves
+all four places, so the farther pair sets its budget: 350 + 100 = 450 ps.
+
+The counter and configuration links and the synchronized ``rst_n`` run
+between registers of the partition and of the top. The 1000 ps period is
+split so that the top, which carries these signals up to about 400 um through
+repeaters, has 600 ps, and the partition 400 ps for its output register or
+its input capture. The scan ports keep half the period at both levels.
+
+The partition budgets below stand as ``[[timing.port]]`` entries in
+``signoff/msrx_port.toml``.
+
+.. table:: Partition port budgets
+
+   ==========================================================  ========
+   Ports                                                       Budget
+   ==========================================================  ========
+   ``mac_head_valid``, ``mac_head_data``, ``mac_head_ready``   500 ps
+   ``desc_*``, ``vrd_*``, ``res_*``                            450 ps
+   ``cnt_*``, ``cfg_*``, ``rst_n``                             600 ps
+   ``scan_in``, ``scan_out``                                   half period
+   ==========================================================  ========
+
+5 Exceptions
+============
+
+The exceptions of the functional mode at the top are listed below. The
+partition has none beyond case analysis. Every bound is 1000 ps, one
+``clk`` period, and ignores clock latency.
+
+.. table:: Timing exceptions
+
+   ===============================  =========================  ===================================================
+   Path                             Exception                  Reason
+   ===============================  =========================  ===================================================
+   from ``rst_n``                   max delay, no hold         asynchronous assertion, taken only by the reset
+                                                               synchronizers of both clocks
+   from ``ahb_hresetn``             max delay, no hold         enters a ``clk`` synchronizer directly, where an
+                                                               ``hclk`` input delay would use up the bound
+   ``clk`` to ``hclk`` and back     max delay, no hold         request and acknowledge pass synchronizers, and
+                                                               the data is held while the other side samples it
+   ===============================  =========================  ===================================================
+
+The ``ahb_hresetn`` bound gives the ``hclk`` registers the same 1000 ps as
+the bus budget, but its hold check is not made. The bus holds the reset for
+at least 4 ``hclk`` cycles and releases it on an ``hclk`` edge.
