@@ -150,8 +150,9 @@ The verdict is ``{ok, sa[7:0], pn[63:0]}``: ``ok`` in bit 72, ``sa`` in bits
 descriptor, in descriptor order, with the descriptor's SA and PN. ``ok`` is 1
 when the frame authenticated.
 
-For each verdict accepted the port raises ``res_valid`` for one cycle, exactly
-4 cycles after the accepting edge, in verdict order. ``res_accept`` is 1 when
+For each verdict accepted the port raises ``res_valid`` for one cycle, in
+verdict order: a verdict accepted on edge ``k`` gives ``res_valid`` high in
+the cycle after edge ``k+4``. ``res_accept`` is 1 when
 the frame may be released and 0 when it must be discarded (section 4.4). The
 result has no ready signal, so the receiver takes one result per cycle.
 
@@ -196,7 +197,8 @@ its SA. Every other head gets a descriptor, in head order.
 
 The lookup latency is 9 cycles: a head accepted on edge ``k`` is on
 ``desc_data`` with ``desc_valid`` high in the cycle after edge ``k+8``, and is
-taken on edge ``k+9`` if ``desc_ready`` is high, provided the queue was empty.
+taken on edge ``k+9`` if ``desc_ready`` is high, provided the queue was empty
+and ``mac_head_ready`` stayed high.
 The limit is 10.
 
 4.2 Back-pressure
@@ -308,7 +310,7 @@ The byte address map is listed below. Port ``p`` (0 to 3) has an 8 KB page at
    0x0004            ``STATUS``                 RW1C     bit 0: port domain was reset (sticky)
    page + 0x0000     ``CTRL``                   RW       bit 0: ``REPLAY_PROTECT``, reset 1
    page + 0x0004     ``REPLAY_WINDOW``          RW       32 bits, reset 0
-   page + 0x0008     ``FENCE_STATUS``           RO       bits 3:0: fence entries active
+   page + 0x0008     ``FENCE_STATUS``           RO       bit i: fence entry i active
    page + 0x0010     ``BAD_TAG_COUNT``          RO       malformed heads, wraps at 2^32
    page + 0x0014     ``NO_SC_COUNT``            RO       heads with no SC, wraps
    page + 0x0018     ``NO_SA_COUNT``            RO       heads with no SA for their AN, wraps
@@ -408,6 +410,10 @@ reset. The MAC and the engine must be reset with ``rst_n``, because a verdict
 for a descriptor issued before the reset cannot be recognized after it.
 Heads are accepted again at most 8 cycles after ``rst_n`` rises; counter
 updates wait for the credits, which return at most 140 cycles after it rises.
+Transfers that need the port domain are answered normally from 140 ``clk``
+cycles after ``rst_n`` rises. A transfer under way when ``rst_n`` falls
+answers ERROR, and whether a table or window write in it took effect is not
+defined, because software re-installs the port's tables after the reset.
 
 8.2 Bus reset ``ahb_hresetn``
 -----------------------------

@@ -89,8 +89,18 @@ module cnt_send (
     end
 
     // overflow check
+    // The check is armed by the first reset only, because the fill count is
+    // arbitrary until the reset has reached this register. The flag feeds
+    // nothing but the assertion, so synthesis removes it.
+    logic check_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n)
+        if (!rst_n)
+            check_armed <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (check_armed && rst_n)
             assert (fill_next <= 5'(DEPTH))
                 else $error("counter update FIFO overflow");
     end

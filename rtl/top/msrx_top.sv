@@ -98,9 +98,17 @@ module msrx_top (
         .rst_out_n (port_rst_hclk_n)
     );
 
+    // The bus reset crosses from a register, so that the port keeps an
+    // ordinary hclk budget and hold check and the crossing starts at a flop.
+    logic bus_rst_hclk_n;
+
+    always_ff @(posedge hclk) begin
+        bus_rst_hclk_n <= ahb_hresetn;
+    end
+
     reset_sync u_bus_reset_sync (
         .clk       (clk),
-        .rst_in_n  (ahb_hresetn),
+        .rst_in_n  (bus_rst_hclk_n),
         .scan_mode (scan_mode),
         .rst_out_n (bus_rst_clk_n)
     );
