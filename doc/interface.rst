@@ -67,7 +67,8 @@ The port partition ``msrx_port`` is placed four times. Its head, descriptor,
 verdict and result ports are the top ports of its number, without the prefix
 (``mac_head_valid``, ``desc_data``, ``vrd_ready``, ``res_accept`` and so on).
 Every partition output is driven by a register and every input is captured by
-a register before any logic. The other partition ports are listed below.
+a register before any logic, except ``desc_ready``, which is the load enable of
+the descriptor output register so that a descriptor can move every cycle. The other partition ports are listed below.
 
 .. table:: Partition-only ports
 
@@ -207,7 +208,8 @@ The limit is 10.
 The descriptor queue holds ``DESC_DEPTH`` entries (8). ``mac_head_ready`` falls
 when the queue has two or fewer free entries, when the counter update FIFO is
 nearly full (it fills when the top returns no credits), or for one cycle when
-a table read takes the lookup's read slot (section 6). It is registered, and
+a table read takes the lookup's read slot (section 6), repeated every 6 cycles
+while the read still waits behind a stall. It is registered, and
 the lookup stalls as a whole while it is low. With ``desc_ready`` high, free
 credits and no table access, the port accepts one head every cycle.
 
@@ -253,7 +255,9 @@ also opens a fence for that SA, because descriptors built from the old LAPN may
 still be in the lookup, in the queue or at the engine. The fence covers every
 descriptor built from a head that read window copy A on or before the edge on
 which the write reaches copy A (a read on that edge returns the old value),
-and expires when all their verdicts have been handled. Descriptors and
+and expires when the verdicts of all descriptors numbered below its count, of
+any SA, have been handled, because the count is taken on the port's one
+descriptor sequence. Descriptors and
 verdicts are numbered modulo 2^16, so fewer than 32,768 descriptors may be
 outstanding at the engine. A head accepted after the
 write's ``cfg_done`` is never covered. Verdicts handled before the write takes
@@ -339,7 +343,9 @@ Keys, policies, stash halves, windows and counters are 64-bit words. A write to
 the low half (``+0``) is held in the port. A write to the high half (``+4``)
 writes the whole word, with the held low half, in one operation. A read of the
 low half reads the whole word, returns its low half and holds its high half,
-which a read of ``+4`` returns. Software reads and writes the low half first.
+which a read of ``+4`` returns. A read of ``+4`` returns the high half held by
+the latest low-half read, and a write of ``+4`` uses the latest held low half,
+whatever their addresses. Software reads and writes the low half first.
 For a counter, the low half is the OK count and the high half the drop count,
 each 32 bits, wrapping at 2^32. One counter high half is held for the whole
 bus, from the last counter low-half read, and it is 0 after either reset.
@@ -405,7 +411,9 @@ after ``rst_n`` falls (three synchronizer stages, the top's register for each
 partition, the partition's input register and the output register). At the
 partition's own ``rst_n`` they are 0 in the cycle after the 2nd edge that
 samples ``rst_n`` low: the 1st edge loads the partition's reset register and
-the 2nd clears the output registers. The sticky bit ``STATUS[0]`` records the
+the 2nd clears the output registers. They leave their reset values from the
+2nd edge after ``rst_n`` rises, and heads are accepted again 3 cycles after
+the release. The sticky bit ``STATUS[0]`` records the
 reset. The MAC and the engine must be reset with ``rst_n``, because a verdict
 for a descriptor issued before the reset cannot be recognized after it.
 Heads are accepted again at most 8 cycles after ``rst_n`` rises; counter
