@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module msrx_port #(
-    parameter int DESC_DEPTH = 8
+    parameter int DESC_DEPTH = 16
 ) (
     input  logic         mac_head_valid,
     output logic         mac_head_ready,
