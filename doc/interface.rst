@@ -242,9 +242,10 @@ earlier verdict and window write:
    as 0 and ``pn + 1`` does not wrap (it is taken in 65 bits, and a result at
    2^64 is written as 2^64 - 1).
 
-A frame's own replay is caught here even when both heads passed the lookup's
-check before the first verdict returned: the second verdict is late, and its
-result discards the frame. Every result, every counter update and every
+With ``REPLAY_WINDOW`` 0 a frame's replay is caught here even when both heads
+passed the lookup's check before the first verdict returned: the second
+verdict is late, and its result discards the frame. With a larger window, a
+repeated PN at or above the new LAPN is good again, as IEEE 802.1AE allows. Every result, every counter update and every
 window value equals that of handling the verdicts one at a time in order.
 
 4.5 Window writes and fences
@@ -261,7 +262,14 @@ descriptor sequence. Descriptors and
 verdicts are numbered modulo 2^16, so fewer than 32,768 descriptors may be
 outstanding at the engine. A head accepted after the
 write's ``cfg_done`` is never covered. Verdicts handled before the write takes
-effect use the old LAPN as usual. The fence table holds four entries; a window
+effect use the old LAPN as usual. A window read or write takes the verdict
+slot on one edge: every verdict accepted before that edge is handled before
+it, and every verdict accepted after it is handled after it. ``cfg_done`` of
+a window write comes after the edge on which the write reaches copy A.
+``FENCE_STATUS`` shows an entry from the write until it expires, so an entry
+stays active for a few cycles after a write even with no traffic, and as long
+as the lookup stalls. A late head that read the old window is counted as a
+drop of its SA, like any late head, because its frame is dropped. The fence table holds four entries; a window
 write while four fences are active has no effect and ends with ``cfg_error``,
 so the register port answers ERROR and software retries later.
 
