@@ -30,6 +30,7 @@ PNR_NETLIST  = tools/write_netlist.tcl
 # ----------------------------------------------------------------------------
 
 SIM          = poppy
+SIM_NETLIST  = $(SIM) sim -nospecify --threads $(THREADS) --top
 
 # ----------------------------------------------------------------------------
 # Equivalence
