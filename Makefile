@@ -15,6 +15,7 @@ STAMP        = $(PYTHON) flow/inputs.py stamp
 export PLATFORM_DIR THREADS
 
 -include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: FORCE
 FORCE:

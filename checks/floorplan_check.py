@@ -24,7 +24,8 @@ TARGETS = {
         "pin_sides": [
             ("mac_head_*", "bottom"), ("desc_*", "top"), ("vrd_*", "top"),
             ("res_*", "top"), ("cnt_*", "top"), ("cfg_*", "top"),
-            ("clk", "left"), ("rst_n", "left"), ("scan_*", "left"),
+            ("clk", "left"), ("rst_n", "left"), ("scan_in*", "top"),
+            ("scan_out*", "top"), ("scan_*", "left"),
         ],
         "layers": {"signal": 6, "supply_pins": 6},
         "chains": 10,

@@ -59,6 +59,13 @@ are accepted and ignored.
 The scan chains are stitched after placement. Chains 0 to 39 run through the
 port partitions (chain ``10*N+k`` is chain ``k`` of port ``N``), and chains 40
 to 47 through the top's own registers. In the RTL every ``scan_out`` bit is 0.
+Chain 47 holds the registers clocked by ``hclk``, and chains 40 to 46 the
+top's ``clk`` registers. While the chains shift, ``clk`` and ``hclk`` are
+driven from one 100 MHz test clock, ``scan_mode`` and ``scan_en`` are 1, and
+``rst_n`` and ``ahb_hresetn`` are held at 1. Each scan flop shifts through an
+inverting output, so a bit leaves ``scan_out[b]`` as many shift cycles after
+it entered ``scan_in[b]`` as the chain has flops, inverted when that number
+is odd.
 
 2 Partition ports
 =================

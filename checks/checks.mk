@@ -1,0 +1,257 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Project checks beyond the sign-off command
+# ----------------------------------------------------------------------------
+
+BUILD         ?= build
+PLATFORM_DIR  ?= $(BUILD)/platform/asap7
+PYTHON        ?= python3
+YOSYS         ?= yosys
+CHECK_THREADS ?= 3
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_CASES   := tests/cases
+
+CHECK_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+CHECK_LEF_DIR  = $(PLATFORM_DIR)/lef
+CHECK_LEFS     = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(CHECK_LEF_DIR)/fakeregfile_64x64.lef $(CHECK_LEF_DIR)/fakeram7_128x64.lef
+MACRO_MODELS   = models/fakeregfile_64x64.sv models/fakeram7_128x64.sv
+PORT_INSTANCES = u_port0 u_port1 u_port2 u_port3
+WINDOW_MACROS  = A u_replay_update.u_win_a*.u_macro B u_replay_update.u_win_b*.u_macro
+TIMING_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS)
+TIMING_TOOL    = $(PNR) $(PNR_FLAGS)
+TIMING_SESSION = $(TIMING_ENV) $(TIMING_TOOL)
+
+# ----------------------------------------------------------------------------
+# Layout inputs
+# ----------------------------------------------------------------------------
+
+# Each level is checked on its final layout with the parasitics that sign-off
+# extracted, once both exist. Until then it is checked on its newest saved
+# database (final, tree or placement) with parasitics estimated from
+# placement. The newest is taken, not the latest stage, because a stage that
+# a rerun has not reached yet no longer matches the chain list written at
+# placement. A level with no database at all fails every check.
+
+# layout_inputs(level, design)
+define layout_inputs
+$(1)_SAVED     := $$(wildcard $(BUILD)/$(1)/final/$(2).odb $(BUILD)/$(1)/3_cts/3_cts.odb \
+                             $(BUILD)/$(1)/2_place/2_place.odb)
+$(1)_DATABASE  := $$(if $$($(1)_SAVED),$$(firstword $$(shell ls -t $$($(1)_SAVED))))
+$(1)_STAGE     := $$(notdir $$(patsubst %/,%,$$(dir $$($(1)_DATABASE))))
+$(1)_EXTRACTED := $$(and $$(wildcard $(BUILD)/$(1)/final/$(2).def), \
+                         $$(wildcard $(BUILD)/signoff/$(2)/parasitics/SS.spef))
+ifneq ($$($(1)_EXTRACTED),)
+$(1)_NETLIST   := $(BUILD)/$(1)/final/$(2).v
+$(1)_SPEF      := $(BUILD)/signoff/$(2)/parasitics/CORNER.spef
+$(1)_DEF       := $(BUILD)/$(1)/final/$(2).def
+else
+$(1)_NETLIST   := $(CHECKS_DIR)/$(1)/$(2).v
+$(1)_SPEF      := $(CHECKS_DIR)/$(1)/$(2)_CORNER.spef
+$(1)_DEF       := $$($(1)_DATABASE:.odb=.def)
+endif
+$(1)_CLOCKS    := $$(if $$(filter 2_place,$$($(1)_STAGE)),ideal,propagated)
+endef
+
+$(eval $(call layout_inputs,port,msrx_port))
+$(eval $(call layout_inputs,top,msrx_top))
+
+PORT_VIEWS      = $(BUILD)/port/views/msrx_port_CORNER.lib
+PORT_BLOCK_LEF  = $(BUILD)/port/views/msrx_port.lef
+CHECK_ESTIMATED = $(if $(and $(port_EXTRACTED),$(top_EXTRACTED)),,--estimated)
+
+# The flow's databases are read, never made: no check names them as a
+# prerequisite, so running a check cannot start a stage of the flow.
+# layout_views(level, design, environment)
+define layout_views
+	@database=$($(1)_DATABASE); out=$(CHECKS_DIR)/$(1); \
+	if [ -z "$($(1)_EXTRACTED)" ] && [ ! $$out/$(2)_SS.spef -nt $$database ]; then \
+	    echo "checks: netlist and estimated parasitics of $$database"; mkdir -p $$out; \
+	    DATABASE=$$database NETLIST=$$out/$(2).v SPEF=$$out/$(2).spef $(3) $(TIMING_SESSION) \
+	        checks/layout_views.tcl > $$out/layout_views.log 2>&1 || (tail -20 $$out/layout_views.log; exit 1); \
+	fi
+endef
+
+.PHONY: check-layouts
+check-layouts:
+	@test -n "$(port_STAGE)" || (echo "checks: no partition layout in $(BUILD)/port"; exit 1)
+	@test -n "$(top_STAGE)" || (echo "checks: no top layout in $(BUILD)/top"; exit 1)
+	$(call layout_views,port,msrx_port,)
+	$(call layout_views,top,msrx_top,BLOCK_VIEWS=$(PORT_VIEWS))
+	@echo "checks: partition from $(port_STAGE), top from $(top_STAGE)$(if $(CHECK_ESTIMATED), with estimated parasitics)"
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+CELL_MODELS := $(CHECKS_DIR)/cells/cells.v
+CELL_LIBS    = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+PORT_CHAINS  = $(BUILD)/port/2_place/scan_chains.txt
+TOP_CHAINS   = $(BUILD)/top/2_place/scan_chains.txt
+
+# Functional models of every cell, from the typical Liberty files
+$(CELL_MODELS): $(CELL_LIBS)
+	@test -n "$(CELL_LIBS)" || (echo "checks: no cell Liberty in $(CHECK_LIB_DIR)"; exit 1)
+	mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/cells.log -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	    write_verilog -noattr $@" > /dev/null
+
+# The simulator command comes from tools/tools.mk and takes the bench's top
+# module, then the file list.
+SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+             --simulator "$(SIM_NETLIST) scan_shift_tb"
+
+.PHONY: check-simulator check-scan check-scan-port check-scan-top check-scan-bad
+check-simulator:
+	@test -n "$(SIM_NETLIST)" || (echo "checks: SIM_NETLIST is not set in tools/tools.mk"; exit 1)
+
+check-scan-port check-scan-top check-scan-bad: THREADS = $(CHECK_THREADS)
+
+check-scan: check-scan-port check-scan-top
+
+check-scan-port: check-simulator check-layouts $(CELL_MODELS)
+	$(SCAN_SHIFT) --top msrx_port --netlist $(port_NETLIST) --chains $(PORT_CHAINS) --work $(CHECKS_DIR)/scan/port
+
+check-scan-top: check-simulator check-layouts $(CELL_MODELS)
+	$(SCAN_SHIFT) --top msrx_top --netlist $(top_NETLIST) $(port_NETLIST) --chains $(TOP_CHAINS) \
+	    --partition-chains $(PORT_CHAINS) --partition-copies 4 --work $(CHECKS_DIR)/scan/top
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+TOP_MODES = func=flow/constraints/msrx_top_func.sdc shift=flow/constraints/msrx_top_shift.sdc
+
+.PHONY: check-flat-timing
+check-flat-timing: check-layouts
+	$(TIMING_ENV) $(PYTHON) checks/flat_timing.py --tool "$(TIMING_TOOL)" --top msrx_top \
+	    --top-netlist $(top_NETLIST) --top-spef $(top_SPEF) \
+	    --partition-netlist $(port_NETLIST) --partition-spef $(port_SPEF) --partition-views $(PORT_VIEWS) \
+	    --instances $(PORT_INSTANCES) --sdc $(TOP_MODES) --clocks $(top_CLOCKS) $(CHECK_ESTIMATED) \
+	    --report $(BUILD)/signoff/msrx_top/report.json --work $(CHECKS_DIR)/flat
+
+# ----------------------------------------------------------------------------
+# Window read cycle and clock spread
+# ----------------------------------------------------------------------------
+
+# timing_script(script, log, environment)
+define timing_script
+	mkdir -p $(dir $(2))
+	$(3) $(TIMING_SESSION) $(1) > $(2) 2>&1 || (grep -v '^read ' $(2) | tail -30; exit 1)
+	grep -E '^(window_path|clock_spread):' $(2)
+endef
+
+PORT_TIMING = TOP=msrx_port TOP_NETLIST=$(port_NETLIST) TOP_SPEF=$(port_SPEF) \
+              SDC=flow/constraints/msrx_port_func.sdc CLOCKS=$(port_CLOCKS)
+FLAT_TIMING = TOP=msrx_top TOP_NETLIST=$(top_NETLIST) TOP_SPEF=$(top_SPEF) \
+              PARTITION_NETLIST=$(port_NETLIST) PARTITION_SPEF=$(port_SPEF) \
+              PARTITION_INSTANCES="$(PORT_INSTANCES)" SDC=flow/constraints/msrx_top_func.sdc \
+              CLOCKS=$(top_CLOCKS)
+
+.PHONY: check-window-path check-clock-spread
+check-window-path: check-layouts
+	$(call timing_script,checks/window_path.tcl,$(CHECKS_DIR)/window/window_path.log,\
+	    $(PORT_TIMING) CORNERS=SS WINDOW_MACROS="$(WINDOW_MACROS)")
+
+check-clock-spread: check-layouts
+	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/SS.log,$(FLAT_TIMING) CORNERS=SS)
+	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/FF.log,$(FLAT_TIMING) CORNERS=FF)
+
+# ----------------------------------------------------------------------------
+# Utilization, SLVT share and partition placement
+# ----------------------------------------------------------------------------
+
+.PHONY: check-layout-targets
+check-layout-targets: check-layouts
+	$(PYTHON) checks/layout_targets.py --lef $(CHECK_LEFS) $(PORT_BLOCK_LEF) \
+	    --partition-def $(port_DEF) --partition-netlist $(port_NETLIST) \
+	    --top-def $(top_DEF) --top-netlist $(top_NETLIST) --stage $(port_STAGE)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+CHECKS     := check-scan-port check-scan-top check-flat-timing check-window-path check-clock-spread \
+              check-layout-targets
+BAD_CHECKS := check-scan-bad check-flat-timing-bad check-window-path-bad check-clock-spread-bad \
+              check-layout-targets-bad
+
+# Every check runs, and the closing line counts them
+# run_all(targets, log folder)
+define run_all
+	@mkdir -p $(2); passed=0; failed=0; \
+	for check in $(1); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(2)/$$check.log 2>&1; then \
+	        tail -3 $(2)/$$check.log; echo "PASS $$check"; passed=$$((passed + 1)); \
+	    else \
+	        tail -8 $(2)/$$check.log; echo "FAIL $$check"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: checks checks-bad
+checks:
+	$(call run_all,$(CHECKS),$(CHECKS_DIR)/logs)
+
+checks-bad:
+	$(call run_all,$(BAD_CHECKS),$(CHECKS_DIR)/logs)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each target below runs a check on a broken case and passes only when the
+# check rejects it for the planted fault, not for a fault of its own run.
+
+# expect_failure(name, expected message, command)
+define expect_failure
+	@if $(3) > $(CHECKS_DIR)/bad/$(1).log 2>&1; then \
+	    cat $(CHECKS_DIR)/bad/$(1).log; echo "$(1) passed a bad case"; exit 1; \
+	elif ! grep -q "$(2)" $(CHECKS_DIR)/bad/$(1).log; then \
+	    tail -20 $(CHECKS_DIR)/bad/$(1).log; echo "$(1) failed, but not on the planted fault"; exit 1; \
+	else \
+	    grep -E 'FAIL|Error' $(CHECKS_DIR)/bad/$(1).log | tail -6; echo "$(1) rejected the bad case, as it should"; \
+	fi
+endef
+
+COMMA      := ,
+SCAN_BAD    = $(CHECK_CASES)/scan_bad
+TIMING_BAD  = $(CHECK_CASES)/timing_bad
+LAYOUT_BAD  = $(CHECK_CASES)/layout_bad
+BAD_TIMING  = TOP=msrx_top TOP_NETLIST=$(TIMING_BAD)/msrx_top.v TOP_SPEF=$(TIMING_BAD)/msrx_top.spef \
+              PARTITION_NETLIST=$(TIMING_BAD)/msrx_port.v PARTITION_SPEF=$(TIMING_BAD)/msrx_port.spef \
+              PARTITION_INSTANCES="u_port0 u_port1" SDC=$(TIMING_BAD)/msrx_top.sdc CLOCKS=propagated
+
+$(CHECKS_DIR)/bad:
+	mkdir -p $@
+
+check-scan-bad: check-simulator $(CELL_MODELS) | $(CHECKS_DIR)/bad
+	$(call expect_failure,scan_shift,1 of 2 chains shift wrongly,\
+	    $(SCAN_SHIFT) --top scan_bad --netlist $(SCAN_BAD)/scan_bad.v --chains $(SCAN_BAD)/scan_chains.txt \
+	    --work $(CHECKS_DIR)/bad/scan)
+
+check-flat-timing-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,flat_timing,negative slack: setup func SS,\
+	    $(TIMING_ENV) $(PYTHON) checks/flat_timing.py --tool "$(TIMING_TOOL)" --top msrx_top \
+	    --top-netlist $(TIMING_BAD)/msrx_top.v --top-spef $(TIMING_BAD)/msrx_top.spef \
+	    --partition-netlist $(TIMING_BAD)/msrx_port.v --partition-spef $(TIMING_BAD)/msrx_port.spef \
+	    --instances u_port0 u_port1 --sdc func=$(TIMING_BAD)/msrx_top.sdc --clocks propagated \
+	    --work $(CHECKS_DIR)/bad/flat)
+
+check-window-path-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,window_path,window read cycle fails at SS in copy A,\
+	    $(BAD_TIMING) CORNERS=SS WINDOW_MACROS="A u_port0/u_win_a0.u_macro" $(TIMING_SESSION) checks/window_path.tcl)
+
+check-clock-spread-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,clock_spread,over its limit: clk at SS,\
+	    $(BAD_TIMING) CORNERS=SS $(TIMING_SESSION) checks/clock_spread.tcl)
+
+check-layout-targets-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,layout_targets,FAIL: utilization$(COMMA) slvt partition$(COMMA) partitions,\
+	    $(PYTHON) checks/layout_targets.py --lef $(CHECK_LEFS) $(LAYOUT_BAD)/msrx_port.lef \
+	    --partition-def $(LAYOUT_BAD)/msrx_port.def --partition-netlist $(LAYOUT_BAD)/msrx_port.v \
+	    --top-def $(LAYOUT_BAD)/msrx_top.def --top-netlist $(LAYOUT_BAD)/msrx_top.v)

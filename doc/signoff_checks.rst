@@ -1,0 +1,149 @@
+..
+   ----------------------------------------------------------------------------
+   signoff_checks.rst
+   Project checks beside the sign-off command
+   ----------------------------------------------------------------------------
+
+=====================
+MSRX project checks
+=====================
+
+MSRX is signed off by the sign-off command at each level, together with a
+small set of checks of its own for what that command does not measure: scan
+shift, timing across the partition boundary, and the floorplan, Vt and clock
+targets of the specification. The checks live in ``checks/`` and run from the
+project root with ``make checks``. Each is a make target of
+``checks/checks.mk`` and writes its work to ``build/checks/``.
+
+1 Inputs
+========
+
+Each level is checked on its final layout and the parasitics that the
+sign-off command extracted from it (``build/signoff/NAME/parasitics``), once
+both exist. Until then a level is checked on its latest saved database
+(final, clock tree or placement), from which a netlist and parasitics
+estimated from placement are written. Every check then prints that its
+figures rest on estimates. A placed database without a clock tree is timed
+with ideal clocks. The checks never start a stage of the flow, and a level
+without any database fails every check.
+
+2 Checks
+========
+
+The checks, their inputs and their limits are listed below.
+
+.. table:: Project checks
+
+   ========================  ==============================  ==========================================  ===================================
+   Target                    Reads                           Passes when                                 Leaves out
+   ========================  ==============================  ==========================================  ===================================
+   ``check-scan-port``       partition netlist, chain list   every bit out of every chain matches        capture, stuck-at coverage
+   ``check-scan-top``        top and partition netlists,     the same, for all 48 chains                 as above
+                             both chain lists
+   ``check-flat-timing``     both netlists and parasitics,   setup and hold slack is not negative in     recovery, removal, pulse width,
+                             top SDC of each mode            ``func`` and ``shift`` at SS and FF         the TT corner
+   ``check-window-path``     partition netlist and           each window copy's read path has            the lookup and verdict paths
+                             parasitics, functional SDC      positive setup slack at SS                  behind the capture register
+   ``check-clock-spread``    both netlists and parasitics    insertion delay of one clock spreads over   macro clock pins
+                                                             at most 10% of its period, SS and FF
+   ``check-layout-targets``  partition DEF and netlist,      utilization 45 to 54%, SLVT at most 35%,    routing inside the channels
+                             top DEF and netlist, LEF        channels at most 12 um, four partitions
+                                                             placed as planned
+   ========================  ==============================  ==========================================  ===================================
+
+2.1 Scan shift
+--------------
+
+The chain lists are those written at placement
+(``build/LEVEL/2_place/scan_chains.txt``). At the top, chain ``10*N+k`` is
+chain ``k`` of partition ``N``, so its length is taken from the partition's
+list. The netlist is simulated without timing, with the kit's cells modelled
+from their typical Liberty files, the macro models of ``models/`` and
+``scan_mode`` and ``scan_en`` at 1. The shift period is 10 ns. Each scan flop
+shifts through its inverted output, so a chain of odd length inverts the
+data.
+
+Each clock gets its own phase, in which only that clock runs and every chain
+on it is flushed with a random pattern 64 bits longer than its longest chain.
+A chain that holds a flop of another clock then stops and fails. An unknown
+or wrong bit, a chain missing from the list or longer than 600 flops, or a
+simulation that stops early fails the check.
+
+2.2 Flat timing
+---------------
+
+The top is linked with its four partition instances, and each instance gets
+the partition's parasitics on its own path. Setup and hold are timed for
+both modes at SS and FF with the top's SDC of each mode. Worst and total
+negative slack are printed beside the top's own figures, which come from the
+sign-off report of the top where it exists and otherwise from a timing run
+of the top on the partition's Liberty views. Only the flat figures decide the
+result.
+
+2.3 Window read cycle
+---------------------
+
+The window read cycle is timed in the partition alone at SS in mode
+``func``. For each window copy the worst path from a macro's read clock
+through its read data and the 4:1 bank select to the capture register is
+reported with its slack.
+
+2.4 Clock spread
+----------------
+
+The insertion delay of every edge-triggered register is measured from the
+top's clock port, one corner per run, and grouped by partition instance and
+the top's own registers. The bound is 10% of the clock period (100 ps for
+``clk``). Paths across the partition boundary run from register to register
+with only wire and port buffers between them, and the partition budgets give
+them most of the cycle, so skew may not take more. The check fails on a
+layout without a clock tree.
+
+2.5 Layout targets
+------------------
+
+Utilization is the area of standard cells and macros over the partition's
+core, which is the box of its rows. Fill and decap cells are not counted, and
+tap cells are. The upper bound is the specification's 54%. The lower bound of
+45% is 54% less the 20% of growth from the scan netlist to the routed one for
+which the core was sized. Below it the core is larger than anything planned
+for it.
+
+The SLVT share is counted over the standard cells of each level's own
+netlist, without tap, fill and decap cells. At the top the partitions are
+not counted, since each has its own share.
+
+From the top DEF the check requires exactly the instances ``u_port0`` to
+``u_port3``, placed in one row in that order, in R0 or MY, inside the die,
+with ``u_port2`` and ``u_port3`` wholly under the notch. Each gap between
+neighbours, and each gap from a partition's top edge to the die's notch edge
+above it, is at most 12 um.
+
+3 Failure cases
+===============
+
+Each check was seen to fail on a broken case in ``tests/cases/``. The targets
+below pass only when the check rejects its case for the planted fault.
+``make checks-bad`` runs them all.
+
+.. table:: Failure cases
+
+   ============================  ================  ==========================================================
+   Target                        Case              Planted fault
+   ============================  ================  ==========================================================
+   ``check-scan-bad``            ``scan_bad``      chain 1 skips a flop that its list holds
+   ``check-flat-timing-bad``     ``timing_bad``    a 300 ps clock and a clock branch 440 ps late
+   ``check-window-path-bad``     ``timing_bad``    a window read path longer than the clock period
+   ``check-clock-spread-bad``    ``timing_bad``    one partition's clock behind twelve buffers
+   ``check-layout-targets-bad``  ``layout_bad``    75% utilization, 60% SLVT, a 20 um channel, a flipped
+                                                   partition, a partition off the row
+   ============================  ================  ==========================================================
+
+4 Not covered
+=============
+
+The lookup latency and the update rate are limits of the sign-off command's
+goals, measured by the benches, and are not checked again here. The
+four-state reset simulation and the floorplan check at placement are
+separate targets. The layout tools and the simulator that the checks use
+are listed in ``tools/README.rst``.
