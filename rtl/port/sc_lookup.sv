@@ -59,18 +59,24 @@ module sc_lookup (
             row_valid   <= '0;
             stash_valid <= '0;
         end else begin
-            if (row_valid_write)
-                row_valid[32*row_valid_word +: 32] <= row_valid_data;
+            for (int word = 0; word < 4; word++) begin
+                if (row_valid_write && row_valid_word == 2'(word))
+                    row_valid[32*word +: 32] <= row_valid_data;
+            end
             if (stash_valid_write)
                 stash_valid <= stash_valid_data;
         end
     end
 
+    // Writes and selects by a variable index are spelled out per entry, so
+    // that every tool reads them as plain multiplexers.
     always_ff @(posedge clk) begin
-        if (stash_write && !stash_write_policy)
-            stash_key[64*stash_index +: 64] <= stash_write_data;
-        if (stash_write && stash_write_policy)
-            stash_policy[64*stash_index +: 64] <= stash_write_data;
+        for (int entry = 0; entry < 4; entry++) begin
+            if (stash_write && !stash_write_policy && stash_index == 2'(entry))
+                stash_key[64*entry +: 64] <= stash_write_data;
+            if (stash_write && stash_write_policy && stash_index == 2'(entry))
+                stash_policy[64*entry +: 64] <= stash_write_data;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -132,6 +138,16 @@ module sc_lookup (
     logic [1:0]  an3;
     logic [63:0] stash_select;
 
+    function automatic logic [7:0] sa_byte(input logic [63:0] policy, input logic [1:0] an);
+        logic [7:0] sa;
+        sa = policy[7:0];
+        for (int index = 1; index < 4; index++) begin
+            if (an == 2'(index))
+                sa = policy[8*index +: 8];
+        end
+        return sa;
+    endfunction
+
     assign an3 = head3.flags[1:0];
 
     always_comb begin
@@ -155,7 +171,7 @@ module sc_lookup (
             row_valid0_4    <= row_valid[{1'b0, head3.row0}];
             row_valid1_4    <= row_valid[{1'b1, head3.row1}];
             stash_hit4      <= |stash_match3;
-            stash_sa4       <= stash_select[8*an3 +: 8];
+            stash_sa4       <= sa_byte(stash_select, an3);
             stash_an_valid4 <= stash_select[6'd32 + 6'(an3)];
             stash_suite4    <= stash_select[37:36];
         end
@@ -321,11 +337,11 @@ module sc_lookup (
                 suite5    <= stash_suite4;
             end else if (bank0_hit) begin
                 an_valid5 <= policy0[6'd32 + 6'(an4)];
-                sa5       <= policy0[8*an4 +: 8];
+                sa5       <= sa_byte(policy0, an4);
                 suite5    <= policy0[37:36];
             end else begin
                 an_valid5 <= policy1[6'd32 + 6'(an4)];
-                sa5       <= policy1[8*an4 +: 8];
+                sa5       <= sa_byte(policy1, an4);
                 suite5    <= policy1[37:36];
             end
         end
