@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. floorplan.rst
-.. Floorplans of the port partition and the top
+.. Floorplans and layouts of the port partition and the top
 .. ----------------------------------------------------------------------------
 
 =====================
@@ -26,18 +26,20 @@ die holds the edge pins clear of the power straps.
 
 The height is set by the macros. From the bottom, the column holds the head
 rows, the lookup row, a routing gap, the two-bank window stack and the queue
-rows, as the table below shows.
+rows, as the table below shows. Each macro's lower edge lies on a multiple
+of 2.16 um from the die corner, where the row grid (0.27 um) meets the M4
+track pitch (0.048 um), so that the macros' M4 pins lie on routing tracks.
 
 .. table:: Core height
 
    =====================  ===========  =====================================
    Band                   Height (um)  Holds
    =====================  ===========  =====================================
-   Head rows              10.8         head register, parser, hash
+   Head rows              11.88        head register, parser, hash
    Lookup row             28.0         key and policy macros
    Gap                    4.4          lookup to window wiring
    Window stack           56.08        two macros on a 28.08 um pitch
-   Top rows               8.72         descriptor queue, verdict, links
+   Top rows               7.64         descriptor queue, verdict, links
    Total                  108.0
    =====================  ===========  =====================================
 
@@ -69,36 +71,43 @@ descriptor queue. The macro arrangement below needs at least 89.6 um.
 
 Each ``fakeregfile_64x64`` is 8.36 by 28.0 um with its pins on the left edge
 (M4), so a macro that serves logic to its right is mirrored (MY). The
-positions are listed below, by instance pattern.
+positions are listed below, by instance pattern, as lower left corners from
+the die corner.
 
 .. table:: Partition macros
 
    ========================================  =======  =======  ======
    Instance pattern                          x        y        Orient
    ========================================  =======  =======  ======
-   ``*u_sc_lookup*u_key0*u_macro``           1.080    11.880   MY
-   ``*u_sc_lookup*u_key1*u_macro``           25.596   11.880   R0
-   ``*u_sc_lookup*u_policy0*u_macro``        67.500   11.880   MY
-   ``*u_sc_lookup*u_policy1*u_macro``        92.070   11.880   R0
-   ``*u_replay_update*u_win_a0*u_macro``     1.080    44.280   MY
-   ``*u_replay_update*u_win_a1*u_macro``     1.080    72.360   MY
-   ``*u_replay_update*u_win_b0*u_macro``     29.430   44.280   R0
-   ``*u_replay_update*u_win_b1*u_macro``     29.430   72.360   R0
-   ``*u_replay_update*u_win_a2*u_macro``     63.720   44.280   MY
-   ``*u_replay_update*u_win_a3*u_macro``     63.720   72.360   MY
-   ``*u_replay_update*u_win_b2*u_macro``     92.070   44.280   R0
-   ``*u_replay_update*u_win_b3*u_macro``     92.070   72.360   R0
+   ``*u_sc_lookup*u_key0*u_macro``           1.080    12.960   MY
+   ``*u_sc_lookup*u_key1*u_macro``           25.596   12.960   R0
+   ``*u_sc_lookup*u_policy0*u_macro``        67.500   12.960   MY
+   ``*u_sc_lookup*u_policy1*u_macro``        92.070   12.960   R0
+   ``*u_replay_update*u_win_a0*u_macro``     1.080    45.360   MY
+   ``*u_replay_update*u_win_a1*u_macro``     1.080    73.440   MY
+   ``*u_replay_update*u_win_b0*u_macro``     25.596   45.360   MY
+   ``*u_replay_update*u_win_b1*u_macro``     25.596   73.440   MY
+   ``*u_replay_update*u_win_b2*u_macro``     67.500   45.360   R0
+   ``*u_replay_update*u_win_b3*u_macro``     67.500   73.440   R0
+   ``*u_replay_update*u_win_a2*u_macro``     92.070   45.360   R0
+   ``*u_replay_update*u_win_a3*u_macro``     92.070   73.440   R0
    ========================================  =======  =======  ======
 
 The four lookup macros stand in a row above the head rows. Key banks 0 and 1
 face each other across a 16.2 um channel, and so do the two policy banks, and
 the hit select takes the 33.5 um between the pairs. Each window copy stands as
-two stacks of two. Banks 0 and 1 of copy A face banks 0 and 1 of copy B across
-a 20 um replay column at the left edge, and banks 2 and 3 face each other
-across a second column at the right edge. The middle 25.9 um between the
-stacks holds the 4:1 bank select. The upper macro of a stack sits 28.08 um
-above the lower one, which keeps both on the row grid. Macros at the core
-edge stand flush with it.
+two stacks of two, one stack above each lookup macro. Copy B's stacks face
+the middle, where the bank select reads them, and copy A's stacks face the
+two outer channels. The upper macro of a stack sits 28.08 um above the lower
+one, which keeps both on the row grid. Macros at the core edge stand flush
+with it.
+
+Macros block M1 to M4, so horizontal wires cross a stack on M6 alone. With
+copy A and copy B facing each other across a column at each side, the read
+data of both copies of two banks crossed a stack to the middle, and global
+routing overflowed along the stacks' edges. Since the placer pulls the read
+logic to the middle in any case, copy B now faces the middle, and only copy
+A's read data crosses a stack.
 
 1.3 Rows, halos and taps
 ------------------------
@@ -126,16 +135,21 @@ those on the left edge on M4.
    Ports                                       Edge      Span (um from the die corner)
    ==========================================  ========  ==============================
    ``mac_head_*``                              bottom    whole edge
-   ``desc_*``, ``vrd_*``, ``res_*``            top       whole edge
-   ``cnt_*``, ``cfg_*``                        top       whole edge
-   ``clk``, ``rst_n``, ``scan_*``              left      1.08 to 11.88
+   ``desc_*``, ``vrd_*``, ``res_*``            top       9.72 to 100.44
+   ``cnt_*``, ``cfg_*``                        top       9.72 to 100.44
+   ``scan_in*``, ``scan_out*``                 top       1.08 to 9.72
+   ``clk``, ``rst_n``, ``scan_en``,            left      1.08 to 12.96
+   ``scan_mode``
    ==========================================  ========  ==============================
 
-The clock, reset and scan pins are on the left edge beside the head rows,
-the only stretch of that edge with no macro behind it. At the top this edge
-faces the channel to the neighbouring partition, which carries the clock,
-reset and scan enable trees, so these nets reach all four partitions without
-crossing the head or cipher buses.
+The clock, reset and scan control pins are on the left edge beside the head
+rows, the only stretch of that edge with no macro behind it. At the top this
+edge faces the channel to the neighbouring partition, which carries the
+clock, reset and scan enable trees, so these nets reach all four partitions
+without crossing the head or cipher buses. The chain ends take the left end
+of the top edge, the point of the partition nearest to the top's scan pins.
+From the lower left corner, the top's wires to them ran up to 450 um and
+missed the half-period budget of the scan ports.
 
 1.5 Power grid
 --------------
@@ -175,24 +189,27 @@ shows, and the width is twice the height.
    Band                         Height (um)
    ===========================  ===========
    Core margin                  2.16
-   Port buffer rows             5.4
+   Port buffer rows             4.32
    Partition die                110.16
-   Channel under the notch      6.12
+   Channel under the notch      7.2
    Core margin                  2.16
    Half height                  126.0
    ===========================  ===========
 
-The channel under the notch is within the 12 um limit and still holds 5.0 um
-of rows, outside the 1.08 um halo, for the descriptor and verdict buffers of
-ports 2 and 3. The counter and configuration links of those ports run
+The partitions' lower edge lies at 6.48 um, on the 2.16 um grid on which
+their M4 pins meet the top's tracks. The channel under the notch is within
+the 12 um limit and holds 6.1 um of rows, outside the 1.08 um halo, for the
+descriptor and verdict buffers of ports 2 and 3. The counter and configuration links of those ports run
 through it as well, since M7 is vertical and M8 carries power.
 
 2.2 Partitions and memories
 ---------------------------
 
 The block positions are listed below. The partitions stand in a row along the
-bottom edge with 5.4 um channels between them, port 3 flush with the right
-core edge. Ports 2 and 3 lie under the notch and ports 0 and 1 under the
+bottom edge with channels of 5.2 to 5.6 um between them, port 3 within
+0.3 um of the right core edge. Each partition's x is a multiple of 0.432 um
+from the die corner, where the site grid meets the M5 track pitch, so that
+its M5 pins lie on the top's tracks. Ports 2 and 3 lie under the notch and ports 0 and 1 under the
 upper left quarter. The 77.4 um of rows left of port 0 hold the bus buffers
 and the trees of the clocks, reset and scan enable.
 
@@ -201,16 +218,18 @@ and the trees of the clocks, reset and scan enable.
    ========================================  =======  =======  ======
    Instance pattern                          x        y        Orient
    ========================================  =======  =======  ======
-   ``u_port0``                               79.542   7.560    R0
-   ``u_port1``                               186.462  7.560    R0
-   ``u_port2``                               293.382  7.560    R0
-   ``u_port3``                               400.302  7.560    R0
-   ``*u_cnt_bank0*u_sram*u_macro`` to 3      179.658  125.820  MY
-   ``*u_cnt_bank4*u_sram*u_macro`` to 7      215.838  125.820  R0
+   ``u_port0``                               79.488   6.480    R0
+   ``u_port1``                               186.192  6.480    R0
+   ``u_port2``                               293.328  6.480    R0
+   ``u_port3``                               400.032  6.480    R0
+   ``*u_cnt_bank0*u_sram*u_macro`` to 3      179.658  125.280  MY
+   ``*u_cnt_bank4*u_sram*u_macro`` to 7      215.838  125.280  R0
    ========================================  =======  =======  ======
 
-Counter banks 0 to 3 and 4 to 7 stand as two stacks of four, 21.6 um apart in
-y, near the inner corner of the L. Their pins face a 19.44 um channel of bank
+Counter banks 0 to 3 and 4 to 7 stand as two stacks of four on a 23.76 um
+pitch in y, near the inner corner of the L. The 2.16 um between memories is
+the halos' width. Abutted memories broke the M4 spacing where wires reach
+the pins at the foot of the upper one. Their pins face a 19.44 um channel of bank
 logic between the stacks. The 17.28 um of rows between the right stack and
 the notch edge hold the buffers of the port 0 and port 1 cipher pins.
 
@@ -220,7 +239,7 @@ the notch edge hold the buffers of the port 0 and port 1 cipher pins.
 The partitions and memories have a halo of 2.7 um at the sides and 1.08 um
 above and below. At the sides it removes the rows from the 5.4 um channels
 between partitions, which would be too short for taps and serve for routing
-only. Above and below it leaves 4.3 um of port buffer rows under the
+only. Above and below it leaves 3.24 um of port buffer rows under the
 partitions. Memory channels are sized, like the partition's, to leave 14 um
 of rows inside the halos. Taps stand every 25 um along each well, as in the
 partition.
@@ -230,7 +249,9 @@ partition.
 
 Pins are placed one by one on routing tracks, in groups centred as the table
 below gives. Pins on horizontal edges are on M5, those on vertical edges on
-M4. No pin lies on the notch of the die.
+M4. Every pin lies wholly inside the die. The router counts the notch as an
+obstruction of wide metal, so the pins on the two notch edges stand
+0.096 um off them.
 
 .. table:: Top pins
 
@@ -247,8 +268,8 @@ M4. No pin lies on the notch of the die.
 
 The clock, reset and test pins take the inner end of the short arm's top
 edge, the point of that edge nearest to the side pins of all four
-partitions. The scan ports of the partitions' chains travel up to 400 um
-from there.
+partitions. The scan ports of the partitions' chains travel up to 340 um
+from there to the chain ends at the left end of each partition's top edge.
 
 2.5 Power grid and bumps
 ------------------------
@@ -292,15 +313,17 @@ timing-driven placement. The chains of each level are listed below.
    =========  ========================  ======  =========================
    Level      Ports                     Chains  Flops per chain
    =========  ========================  ======  =========================
-   Partition  ``scan_in[9:0]``,         10      361 or 362 (clk)
+   Partition  ``scan_in[9:0]``,         10      425 or 426 (clk)
               ``scan_out[9:0]``
-   Top        ``scan_in[47:40]``,       8       540 or 541 (clk),
-              ``scan_out[47:40]``               112 (hclk)
+   Top        ``scan_in[47:40]``,       8       540 or 541 (clk, chains 40
+              ``scan_out[47:40]``               to 46), 113 (hclk, chain 47)
    =========  ========================  ======  =========================
 
 Each chain holds flops of one clock and at most 600 of them. Each clock gets
 the fewest chains that keep that limit, and spare chains go to the clocks
-with the longest ones. A chain is a wedge of its clock's flops seen from the
+with the longest ones. The clocks take their port bits in order of size,
+the largest first, so the top's ``hclk`` chain is always chain 47, whose
+ports the constraints time against ``hclk``. A chain is a wedge of its clock's flops seen from the
 scan pins. It runs outward along one half of the wedge and back along the
 other, in serpentine rings 2.16 um deep, so both ends lie next to the pins.
 The last flop of a chain drives the scan output pin, so it is never a
@@ -314,8 +337,8 @@ to ``2_place/scan_chains.txt`` of each level for the shift bench. The scan
 enable net gets a buffer tree from the placement's repair, with a fanout
 bound of 24.
 
-4 Placement and clock tree
-==========================
+4 Placement, clock tree and routing
+==================================
 
 4.1 Settings
 ------------
@@ -323,91 +346,204 @@ bound of 24.
 Placement runs at the slow corner with the constraints of the functional
 mode. The clock tree stage loads the slow and the fast corner, reads the
 constraints again over the built tree, so that port budgets count from the
-clock's mean arrival, and repairs setup and then hold. Each level's settings
-are in its ``settings.tcl``, and their values are listed below.
+clock's mean arrival, and repairs setup and then hold. Global routing
+repairs setup and hold again on the routed wires at both corners, and
+detailed routing and fill follow. Each level's settings are in its
+``settings.tcl``, and their values are listed below.
 
-.. table:: Placement and clock tree settings
+.. table:: Placement, clock tree and routing settings
 
    ===============================  ===========  ===========  ==========================================
    Setting                          Partition    Top          Reason
    ===============================  ===========  ===========  ==========================================
    Target density                   0.60         0.60         40% of each bin left for tree, hold, repair
    Fanout bound during repair       24           24           buffer tree on the scan enable
-   Port buffers                     all          by repair    one small load on each partition input
-   Output buffer                    BUFx6f       none         drives 100 to 400 um of top wire
+   Port buffers                     all          all          one small load and a known driver per port
+   Output buffer                    BUFx6f       BUFx4        drives 100 to 400 um of top wire
    Setup margin of repair           10 ps        10 ps
-   Hold margin of repair            10 ps        0            partition hold reads worse in flat timing
+   Hold margin of repair            10 ps        15 ps        partition: flat timing; top: shift mode
+   Slew kept in hand at routing     3%           3%           sign-off's extraction reads a little higher
    Clock buffers                    BUFx4 to 12  BUFx4 to 12  LVT, short insertion delay
+   Macro clock balance              off          15 ps        memories and partitions against registers
+   Shift clock balance              none         hclk to clk  one tester clock drives both in shift
+   Routing capacity kept back       20%, M6 10%  10%, M6 5%   M6 straps already take 7% of M6
    ===============================  ===========  ===========  ==========================================
 
 The output buffers of the partition are kept at their size, since the
 partition's own slack on an output says nothing of the top's share of the
 same cycle.
 
-4.2 Results
+4.2 Clock balance at the top
+----------------------------
+
+The tree builder hangs the memories and the partitions on a macro tree of
+its own and balances it only coarsely against the registers. After the
+tree, each macro clock pin is compared with the mean arrival of the
+registers of its clock at the slow corner. A partition's pin counts with its
+own latency from clock pin to registers, read from the ``max_clock_tree_path``
+table of its slow view at the pin's transition (about 198 ps). A pin more
+than 15 ps early gets a BUFx4 in front of it, and another, up to four, until
+it is within 15 ps. A pin that stays early stops the stage, and a late one
+is reported. In the final top, each memory took one buffer and ends within
+8 ps of the registers, and the partitions' registers end between 13 ps
+early and 3 ps late.
+
+In shift mode the tester drives ``clk`` and ``hclk`` from one clock, so
+every path between the two domains is timed for hold. The ``hclk`` tree is
+about 350 ps shorter than the ``clk`` tree, which missed hold on 90 such
+paths and on the bus outputs in shift mode. The tree stage therefore puts
+buffers after the ``hclk`` port, one at a time, while the next one, judged
+by the delay that the last one added, brings the mean arrival of its
+registers nearer to that of the ``clk`` registers. BUFx4 buffers (RVT,
+about 33 ps at SS) come first and BUFx2 buffers (SLVT, about 15 ps) finish.
+The final top has ten of the first and one of the second, and ``hclk``
+arrives 1 ps after ``clk``. The paths between the two domains are false
+paths in functional mode, so no hold repair of the flow pads them, and the
+residue of the balance decides their hold in shift mode. Left 14 ps early,
+a few paths from ``hclk`` to ``clk`` missed hold by 3 ps there, and left
+20 ps late, the scan inputs of chain 47 missed by 30 ps. In functional mode the two clocks are asynchronous and the
+bus budgets count from ``hclk``'s own mean arrival, so the longer tree costs
+nothing there.
+
+4.3 Routing and fill
+--------------------
+
+Signals are routed on M2 to M6 in the partition and M2 to M7 at the top.
+In the partition, global routing keeps 20% of each layer's capacity back
+for the detailed router, and 10% on M6, whose straps already take 7% of its
+tracks. At 25% the partition's M6 crossings over the window stacks
+overflowed by a track in a few places. The top fills 6% of its tracks and
+keeps back 10%, and 5% on M6. At 20% the channel under the notch, which
+carries the links of ports 2 and 3 to the left, overflowed by one or two
+tracks in some runs.
+
+Repair on the global routes keeps 3% of each slew limit in hand, since
+sign-off's extraction put a few scan enable pins 2 ps over the 320 ps limit
+that the estimates had just met. A margin of 10% lengthened the top's paths
+by chains of slew buffers and cost 70 ps of setup. The kit has no antenna
+rules and no diode cell, so the antenna check after global and detailed
+routing finds nothing to repair.
+Fill uses the decap cells and then the plain fillers of all three Vt
+flavours, since a gap takes only the fill of its neighbours' implant. The
+finish stage stops if any row site stays empty. The tap cells stay.
+
+4.4 Results
 -----------
 
-The results of the first layouts of both levels are given below. Slack is
-at SS for setup and at FF for hold, from placement estimates of the wires.
+The results of the final layouts of both levels are given below. Slack is
+at SS for setup and at FF for hold, from placement estimates of the wires
+up to the tree and global-route estimates at global routing, and from the
+extracted wires once routed. The last column gives the global router's
+overflow in tracks on the global row and the detailed router's violations
+after fill on the final row.
 
 .. table:: Results
 
-   =========  =====  ========  ========  ========  ===========  ========
-   Level      Stage  WNS (ps)  TNS (ps)  Hold      Util. (%)    Overflow
-                                         WNS (ps)
-   =========  =====  ========  ========  ========  ===========  ========
-   Partition  place  +61       0                   48.8         0.099
-   Partition  tree   +46       0         +0.7      49.9
-   Top        place  -8        -8                  40.9         0.100
-   Top        tree   -44       -358      +6.4      41.0
-   =========  =====  ========  ========  ========  ===========  ========
+   =========  ===========  ========  ========  ========  ===========  ============
+   Level      Stage        WNS (ps)  TNS (ps)  Hold      Util. (%)    Overflow or
+                                               WNS (ps)               violations
+   =========  ===========  ========  ========  ========  ===========  ============
+   Partition  place        +71       0                   53
+   Partition  tree         +63       0         +10.0     55
+   Partition  global       +56       0         +10.0     55           0
+   Partition  final        +72       0         +9.0      55           0
+   Top        place        +58       0                   41
+   Top        tree         +3.9      0         +15.0     41
+   Top        global       +40       0         +15.0     42           0
+   Top        final        +42       0         +9.2      42           0
+   =========  ===========  ========  ========  ========  ===========  ============
 
-The partition's tree has 187 to 204 ps of insertion delay and 17 ps of skew,
-and hold repair adds about 1,000 buffers. The top's tree does not yet balance the
-partitions' clock pins against the latency in their timing views (260 to
-457 ps of insertion delay across its sinks), and its setup misses are on the
-scan ports. The top's utilization counts the partitions as macros, and its
-own cells take 2,990 um2, about 4% of its free area.
+The final partition holds 22,382 standard cells besides its 28,987 fill
+cells, among them 4,257 flops and 2,395 taps, and its twelve register files.
+The final top holds 33,832 standard cells of its own besides 133,104 fill
+cells, among them 3,896 flops and 5,806 taps, with its eight memories and
+four partitions. The top's utilization counts the partitions as
+macros. Each stage of either level runs in under 25 s on 8 threads.
 
 5 Stages and checks
 ===================
 
+5.1 Stages
+----------
+
 Each stage starts from the database that the previous stage saved, and saves
-its own database and DEF in ``build/port`` or ``build/top``. The make targets
-are listed below.
+its own database and DEF in ``build/port`` or ``build/top``. Each stage also
+has a stamp beside its database that holds a hash of its input files, its
+scripts, the level's settings and constraints, and its environment. The
+stamp is rewritten only when that hash changes, and a stage is redone only
+when its stamp is. A stage that is run again and saves the same database
+therefore redoes nothing after it, and a change to the routing settings
+redoes the route and what follows. The stages and their make targets are
+listed below.
 
 .. table:: Make targets
 
-   =========================  ==============================================================
-   Target                     Result
-   =========================  ==============================================================
-   ``port-floorplan``         ``1_floorplan``: outline, macros, taps, scan flops, grid, pins
-   ``port-place``             ``2_place``: placed, stitched, repaired partition
-   ``port-cts``               ``3_cts``: clock tree, setup and hold repair
-   ``port-views``             ``views``: abstract LEF and Liberty of ``CORNER``
-   ``port-check``             floorplan and scan targets held on the placed partition
-   ``place-port-ci``          floorplan, placement and check, from the synthesized netlist
-   ``top-floorplan``          top ``1_floorplan``
-   ``top-place``              top ``2_place``
-   ``top-cts``                top ``3_cts``
-   ``top-check``              floorplan and scan targets held on the placed top
-   ``port-picture``           ``2_place/msrx_port.png``
-   ``top-picture``            ``2_place/msrx_top.png``
-   ``floorplan-check-bad``    passes only if the checker rejects ``tests/cases/floorplan_bad``
-   =========================  ==============================================================
+   ===========================  ===============================================================
+   Target                       Result
+   ===========================  ===============================================================
+   ``port-floorplan``           ``1_floorplan``: outline, macros, taps, scan flops, grid, pins
+   ``port-place``               ``2_place``: placed, stitched, repaired partition
+   ``port-cts``                 ``3_cts``: clock tree, setup and hold repair
+   ``port-groute``              ``4_route/4_1_groute``: global route, repair, antenna check
+   ``port-route``               ``4_route/4_route``: detailed route
+   ``port-finish``              ``5_finish`` and ``final``: fill, database, DEF, netlist
+   ``port-gds``                 ``final/msrx_port.gds``
+   ``port-views``               ``views``: abstract LEF and Liberty of ``CORNER``
+   ``port-all-views``           ``views``: Liberty of FF, TT and SS, each in its own session
+   ``port-check``               floorplan and scan targets held on the placed partition
+   ``place-port-ci``            floorplan, placement and check, from the synthesized netlist
+   ``top-floorplan``            top ``1_floorplan``
+   ``top-place``                top ``2_place``
+   ``top-cts``                  top ``3_cts``, with the macro clock balance
+   ``top-groute``               top ``4_route/4_1_groute``
+   ``top-route``                top ``4_route/4_route``
+   ``top-finish``               top ``5_finish`` and ``final``
+   ``top-gds``                  ``final/msrx_top.gds``, with the partitions' GDS merged in
+   ``top-check``                floorplan and scan targets held on the placed top
+   ``port-picture``             ``2_place/msrx_port.png``
+   ``top-picture``              ``2_place/msrx_top.png``
+   ``port-final-picture``       ``final/msrx_port.png``
+   ``top-final-picture``        ``final/msrx_top.png``
+   ``floorplan-check-bad``      passes only if the checker rejects ``tests/cases/floorplan_bad``
+   ===========================  ===============================================================
+
+The final database, DEF and netlist of each level are
+``final/msrx_port.odb``, ``.def`` and ``.v`` (``msrx_top`` at the top). The
+netlist leaves out the fill and decap cells and keeps the taps. The routed
+database ``4_route/4_route.odb`` is kept for later ECOs.
+
+5.2 Checks
+----------
 
 Each stage stops on a constraint that matches no object, on an unconstrained
 timing endpoint, on a macro that is not fixed, lies outside the core, off
 the site grid, in another orientation or over another macro, and on a supply
 pin or supply net that does not reach the grid. A partition input that its
-timing view leaves unread is listed but does not stop the top.
+timing view leaves unread is listed but does not stop the top, and neither
+does a gate input that a case constant blocks (the scan bypass of a reset
+synchronizer). The clock tree stage of the top also stops on a memory or
+partition clock pin that stays early, and the finish stage on an empty row
+site. The finish stage runs the detailed router's check on the filled
+layout and writes its violations to ``5_finish/drc.rpt``.
 
 ``checks/floorplan_check.py`` reads the placed DEF, the chain list and the
 level's ``settings.tcl``. It checks utilization, the halos' keep-outs, pin edges and
 layers, macro orientation and fixing, the top signal layer, and the count,
 length and ends of the scan chains.
 
-The partition's views are written from its latest stage, ``3_cts`` by
-default. The Liberty views are written one corner per session
-(``make port-views CORNER=FF``, then ``TT`` and ``SS``), from the
-constraints without their driving cells.
+5.3 Views and GDS
+-----------------
+
+The partition's views are written from its final database, ``5_finish`` by
+default, with the extracted wires. The Liberty views are written one corner
+per session (``make port-views CORNER=FF``, then ``TT`` and ``SS``, or
+``make port-all-views``), from the constraints without their driving cells.
+
+``flow/common/gds.py`` streams each level's final DEF with the platform's
+layer map and replaces each cell read from LEF with the cell's own layout,
+so that the cells stay instances. The register files and memories have no
+layout and stay empty cells, and any other empty cell stops the stream. At
+the top, the partition's stream is merged into the partition's cell. The
+DEF's pins are streamed on the pin datatype (251) alone, so they are copied
+to the drawing datatype, where the top's wires that end on a partition pin
+meet them in metal.

@@ -15,73 +15,151 @@ PICTURE_TOOL ?= openroad
 KLAYOUT      ?= klayout
 PYTHON       ?= python3
 THREADS      ?= 8
+STAMP        ?= $(PYTHON) flow/inputs.py stamp
 
 BUILD        ?= build
 PLATFORM_DIR ?= $(BUILD)/platform/asap7
 FLOW         := flow
-FLOW_COMMON  := $(wildcard $(FLOW)/common/*.tcl) $(wildcard $(FLOW)/constraints/*.sdc)
+FLOW_BASE    := $(addprefix $(FLOW)/common/,setup.tcl checks.tcl scan.tcl floorplan.tcl)
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage rules
+# ----------------------------------------------------------------------------
+
+# Each stage has a stamp that holds a hash of its input files and its
+# environment, rewritten only when that hash changes. A stage is redone
+# only when its stamp changes, so a stage that is run again and saves the
+# same database redoes nothing after it.
 
 # stage(environment, script, log)
+# The log ends with the stage's wall time.
 define stage
 	mkdir -p $(dir $(3))
-	$(1) $(PNR) $(PNR_FLAGS) $(2) > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	start=$$(date +%s); \
+	$(1) $(PNR) $(PNR_FLAGS) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+	echo "stage time $$(( $$(date +%s) - start )) s" >> $(3)
 endef
 
-# picture(level folder, design, block LEFs, drawn width, stored width)
+# stage_rules(level folder, stage folder, stage name, script, inputs, environment)
+define stage_rules
+$(1)/$(2)/$(3).stamp: $(5) FORCE
+	@$$(STAMP) $$@ $(5) --value "$(6)"
+
+$(1)/$(2)/$(3).odb: $(1)/$(2)/$(3).stamp
+	$$(call stage,$(6),$(4),$(1)/logs/$(3).log)
+endef
+
+# level_rules(level folder, level, netlist, common inputs, environment)
+# The floorplan is the level's own script; later stages are shared. The
+# final files and the targets port-place, top-route and so on come with
+# the stages.
+define level_rules
+$(call stage_rules,$(1),1_floorplan,1_floorplan,$(FLOW)/$(2)/floorplan.tcl, \
+    $(3) $(4) $(FLOW)/$(2)/floorplan.tcl $(FLOW)/$(2)/pdn.tcl $(FLOW)/common/pdn.tcl,$(5))
+$(call stage_rules,$(1),2_place,2_place,$(FLOW)/common/place.tcl, \
+    $(1)/1_floorplan/1_floorplan.odb $(4) $(FLOW)/common/place.tcl,$(5))
+$(call stage_rules,$(1),3_cts,3_cts,$(FLOW)/common/cts.tcl, \
+    $(1)/2_place/2_place.odb $(4) $(FLOW)/common/cts.tcl $(FLOW)/common/balance.tcl,$(5))
+$(call stage_rules,$(1),4_route,4_1_groute,$(FLOW)/common/groute.tcl, \
+    $(1)/3_cts/3_cts.odb $(4) $(FLOW)/common/groute.tcl,$(5))
+$(call stage_rules,$(1),4_route,4_route,$(FLOW)/common/droute.tcl, \
+    $(1)/4_route/4_1_groute.odb $(4) $(FLOW)/common/droute.tcl,$(5))
+$(call stage_rules,$(1),5_finish,5_finish,$(FLOW)/common/finish.tcl, \
+    $(1)/4_route/4_route.odb $(4) $(FLOW)/common/finish.tcl,$(5))
+
+$(addprefix $(1)/final/msrx_$(2),.odb .def .v): $(1)/5_finish/5_finish.odb ;
+
+.PHONY: $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-finish
+$(2)-floorplan: $(1)/1_floorplan/1_floorplan.odb
+$(2)-place: $(1)/2_place/2_place.odb
+$(2)-cts: $(1)/3_cts/3_cts.odb
+$(2)-groute: $(1)/4_route/4_1_groute.odb
+$(2)-route: $(1)/4_route/4_route.odb
+$(2)-finish: $(addprefix $(1)/final/msrx_$(2),.odb .def .v)
+endef
+
+# picture(DEF, image, block LEFs, drawn width, stored width, log, routed)
 # Cells are drawn only at about 0.25 um a pixel or finer, so a large level
-# is drawn wide and then scaled down.
+# is drawn wide and then scaled down. A routed layout is drawn with its
+# signal wires, a placed one with its cells and pins alone.
 define picture
-	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(3)" DEF=$(1)/2_place/2_place.def \
-	    IMAGE=$(1)/2_place/$(2).png IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
-	    $(PICTURE_TOOL) -no_splash -exit $(FLOW)/common/picture.tcl > $(1)/logs/picture.log 2>&1 \
-	    || (tail -20 $(1)/logs/picture.log; exit 1)
-	IMAGE=$(1)/2_place/$(2).png WIDTH=$(5) QT_QPA_PLATFORM=offscreen \
-	    $(KLAYOUT) -zz -r $(FLOW)/common/shrink_image.py >> $(1)/logs/picture.log 2>&1 \
-	    || (tail -20 $(1)/logs/picture.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(3)" DEF=$(1) IMAGE=$(2) IMAGE_WIDTH=$(4) \
+	    ROUTED=$(7) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -no_splash -exit $(FLOW)/common/picture.tcl > $(6) 2>&1 \
+	    || (tail -20 $(6); exit 1)
+	IMAGE=$(2) WIDTH=$(5) QT_QPA_PLATFORM=offscreen \
+	    $(KLAYOUT) -zz -r $(FLOW)/common/shrink_image.py >> $(6) 2>&1 \
+	    || (tail -20 $(6); exit 1)
 endef
 
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# gds(design folder, design, block LEFs, block GDS)
+# The register files and memories have no layout and stay empty cells.
+define gds
+	DEF=$(1)/final/$(2).def GDS=$(1)/final/$(2).gds TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(3)" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="$(4)" \
+	    ALLOW_EMPTY="fake.*" $(KLAYOUT) -zz -r $(FLOW)/common/gds.py > $(1)/logs/gds.log 2>&1 \
+	    || (tail -20 $(1)/logs/gds.log; exit 1)
+endef
 
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 
-PORT_DIR     ?= $(BUILD)/port
-PORT_NETLIST ?= $(PORT_DIR)/synth/msrx_port.v
-PORT_SDC     ?= $(FLOW)/constraints/msrx_port_func.sdc
-PORT_ENV      = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) \
-                OUT_DIR=$(abspath $(PORT_DIR)) NETLIST=$(abspath $(PORT_NETLIST)) \
-                SDC=$(abspath $(PORT_SDC)) SETTINGS=$(abspath $(FLOW)/port/settings.tcl)
+PORT_DIR         ?= $(BUILD)/port
+PORT_NETLIST     ?= $(PORT_DIR)/synth/msrx_port.v
+PORT_SDC         ?= $(FLOW)/constraints/msrx_port_func.sdc
+PORT_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraints/msrx_port*.sdc)
+PORT_BASE         = $(FLOW_BASE) $(FLOW)/port/settings.tcl $(PORT_CONSTRAINTS)
+PORT_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_port \
+                    OUT_DIR=$(abspath $(PORT_DIR)) NETLIST=$(abspath $(PORT_NETLIST)) \
+                    SDC=$(abspath $(PORT_SDC)) SETTINGS=$(abspath $(FLOW)/port/settings.tcl)
 
-$(PORT_DIR)/1_floorplan/1_floorplan.odb: $(PORT_NETLIST) $(wildcard $(FLOW)/port/*.tcl) $(FLOW_COMMON)
-	$(call stage,$(PORT_ENV),$(FLOW)/port/floorplan.tcl,$(PORT_DIR)/logs/1_floorplan.log)
+PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 
-$(PORT_DIR)/2_place/2_place.odb: $(PORT_DIR)/1_floorplan/1_floorplan.odb $(FLOW)/port/settings.tcl
-	$(call stage,$(PORT_ENV),$(FLOW)/common/place.tcl,$(PORT_DIR)/logs/2_place.log)
+$(eval $(call level_rules,$(PORT_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_ENV)))
 
-$(PORT_DIR)/3_cts/3_cts.odb: $(PORT_DIR)/2_place/2_place.odb $(FLOW)/port/settings.tcl
-	$(call stage,$(PORT_ENV),$(FLOW)/common/cts.tcl,$(PORT_DIR)/logs/3_cts.log)
+$(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py FORCE
+	@$(STAMP) $@ $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py $(CELL_GDS) $(CELL_LEFS)
 
-# Hand-off views: the LEF from the latest saved stage, Liberty one corner
-# per session (make port-views CORNER=FF, then TT, then SS).
-PORT_VIEW_STAGE ?= 3_cts
+$(PORT_GDS): $(PORT_DIR)/final/gds.stamp
+	$(call gds,$(PORT_DIR),msrx_port,,)
+
+# Hand-off views: the LEF and a Liberty view of each corner (SS, TT, FF),
+# each in a session of its own, from the final database.
+PORT_VIEW_STAGE ?= 5_finish
 CORNER          ?= SS
+PORT_VIEW_DB     = $(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT_VIEW_STAGE).odb
 
-$(PORT_DIR)/views/msrx_port_$(CORNER).lib: $(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT_VIEW_STAGE).odb $(FLOW)/port/views.tcl
-	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=$(CORNER),$(FLOW)/port/views.tcl,$(PORT_DIR)/logs/views_$(CORNER).log)
+$(PORT_DIR)/views/msrx_port_%.stamp: $(PORT_VIEW_DB) $(FLOW)/port/views.tcl FORCE
+	@$(STAMP) $@ $(PORT_VIEW_DB) $(FLOW)/port/views.tcl $(FLOW)/common/setup.tcl $(FLOW)/common/checks.tcl \
+	    $(PORT_CONSTRAINTS) --value "$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=$*"
 
-$(PORT_DIR)/views/msrx_port.lef: $(PORT_DIR)/views/msrx_port_$(CORNER).lib ;
+$(PORT_DIR)/views/msrx_port_%.lib: $(PORT_DIR)/views/msrx_port_%.stamp
+	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=$*,$(FLOW)/port/views.tcl,$(PORT_DIR)/logs/views_$*.log)
 
-.PHONY: port-floorplan port-place port-cts port-views port-picture port-check place-port-ci
+$(PORT_DIR)/views/msrx_port.lef: $(PORT_DIR)/views/msrx_port_SS.lib ;
 
-port-floorplan: $(PORT_DIR)/1_floorplan/1_floorplan.odb
-port-place: $(PORT_DIR)/2_place/2_place.odb
-port-cts: $(PORT_DIR)/3_cts/3_cts.odb
+.PRECIOUS: $(PORT_DIR)/views/msrx_port_%.stamp
+
+.PHONY: port-gds port-views port-all-views port-picture port-final-picture port-check place-port-ci
+
+port-gds: $(PORT_GDS)
 port-views: $(PORT_DIR)/views/msrx_port_$(CORNER).lib
+port-all-views: $(foreach corner,FF TT SS,$(PORT_DIR)/views/msrx_port_$(corner).lib)
 
 port-picture: $(PORT_DIR)/2_place/2_place.odb
-	$(call picture,$(PORT_DIR),msrx_port,,480,480)
+	$(call picture,$(PORT_DIR)/2_place/2_place.def,$(PORT_DIR)/2_place/msrx_port.png,,480,480,$(PORT_DIR)/logs/picture.log,0)
+
+port-final-picture: $(PORT_DIR)/final/msrx_port.def
+	$(call picture,$(PORT_DIR)/final/msrx_port.def,$(PORT_DIR)/final/msrx_port.png,,960,720,$(PORT_DIR)/logs/final_picture.log,1)
 
 port-check: $(PORT_DIR)/2_place/2_place.odb
 	$(PYTHON) checks/floorplan_check.py --level msrx_port --flow $(FLOW)/port \
@@ -108,36 +186,40 @@ floorplan-check-bad:
 # Top
 # ----------------------------------------------------------------------------
 
-TOP_DIR     ?= $(BUILD)/top
-TOP_NETLIST ?= $(TOP_DIR)/synth/msrx_top.v
-TOP_SDC     ?= $(FLOW)/constraints/msrx_top_func.sdc
-TOP_BLOCKS  ?= $(PORT_DIR)/views/msrx_port.lef
-TOP_LIBS    ?= $(PORT_DIR)/views/msrx_port_SS.lib
-TOP_ENV      = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) \
-               OUT_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_NETLIST)) \
-               SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
-               BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(FLOW)/top/settings.tcl)
+TOP_DIR         ?= $(BUILD)/top
+TOP_NETLIST     ?= $(TOP_DIR)/synth/msrx_top.v
+TOP_SDC         ?= $(FLOW)/constraints/msrx_top_func.sdc
+TOP_BLOCKS      ?= $(PORT_DIR)/views/msrx_port.lef
+TOP_LIBS        ?= $(PORT_DIR)/views/msrx_port_SS.lib
+TOP_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraints/msrx_top*.sdc)
+# The tree and later stages read the fast view as well.
+TOP_VIEWS        = $(TOP_BLOCKS) $(TOP_LIBS) $(subst _SS.lib,_FF.lib,$(TOP_LIBS))
+TOP_BASE         = $(FLOW_BASE) $(FLOW)/top/settings.tcl $(TOP_CONSTRAINTS) $(TOP_VIEWS)
+TOP_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_top \
+                   OUT_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_NETLIST)) \
+                   SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
+                   BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(FLOW)/top/settings.tcl)
 
-$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_NETLIST) $(TOP_BLOCKS) $(TOP_LIBS) \
-        $(wildcard $(FLOW)/top/*.tcl) $(FLOW_COMMON)
-	$(call stage,$(TOP_ENV),$(FLOW)/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
+TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 
-$(TOP_DIR)/2_place/2_place.odb: $(TOP_DIR)/1_floorplan/1_floorplan.odb $(FLOW)/top/settings.tcl
-	$(call stage,$(TOP_ENV),$(FLOW)/common/place.tcl,$(TOP_DIR)/logs/2_place.log)
+$(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV)))
 
-# The top's tree needs the partition's fast view for hold.
-$(TOP_DIR)/3_cts/3_cts.odb: $(TOP_DIR)/2_place/2_place.odb $(FLOW)/top/settings.tcl
-	test -f $(PORT_DIR)/views/msrx_port_FF.lib || $(MAKE) port-views CORNER=FF
-	$(call stage,$(TOP_ENV),$(FLOW)/common/cts.tcl,$(TOP_DIR)/logs/3_cts.log)
+$(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(FLOW)/common/gds.py FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(TOP_BLOCKS) $(FLOW)/common/gds.py \
+	    $(CELL_GDS) $(CELL_LEFS)
 
-.PHONY: top-floorplan top-place top-cts top-picture top-check
+$(TOP_GDS): $(TOP_DIR)/final/gds.stamp
+	$(call gds,$(TOP_DIR),msrx_top,$(TOP_BLOCKS),$(PORT_GDS))
 
-top-floorplan: $(TOP_DIR)/1_floorplan/1_floorplan.odb
-top-place: $(TOP_DIR)/2_place/2_place.odb
-top-cts: $(TOP_DIR)/3_cts/3_cts.odb
+.PHONY: top-gds top-picture top-final-picture top-check
+
+top-gds: $(TOP_GDS)
 
 top-picture: $(TOP_DIR)/2_place/2_place.odb
-	$(call picture,$(TOP_DIR),msrx_top,$(TOP_BLOCKS),2200,1400)
+	$(call picture,$(TOP_DIR)/2_place/2_place.def,$(TOP_DIR)/2_place/msrx_top.png,$(TOP_BLOCKS),2200,1400,$(TOP_DIR)/logs/picture.log,0)
+
+top-final-picture: $(TOP_DIR)/final/msrx_top.def
+	$(call picture,$(TOP_DIR)/final/msrx_top.def,$(TOP_DIR)/final/msrx_top.png,$(TOP_BLOCKS),2200,1400,$(TOP_DIR)/logs/final_picture.log,1)
 
 top-check: $(TOP_DIR)/2_place/2_place.odb
 	$(PYTHON) checks/floorplan_check.py --level msrx_top --flow $(FLOW)/top \

@@ -68,6 +68,12 @@ proc count_unconstrained_endpoints {} {
             puts "unread block input: [get_full_name $pin]"
             continue
         }
+        # A gate input that a case constant blocks (the scan bypass of a
+        # reset synchronizer) ends its path without being a timing check.
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+            puts "blocked gate input: [get_full_name $pin]"
+            continue
+        }
         puts "unconstrained endpoint: [get_full_name $pin]"
         incr count
     }

@@ -5,6 +5,7 @@
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/balance.tcl
 
 set in_dir  $::env(OUT_DIR)/2_place
 set out_dir $::env(OUT_DIR)/3_cts
@@ -36,9 +37,26 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Macro and block clock pins
+
+set faults 0
+if {$balance_macros} {
+    set views [dict create]
+    if {[info exists ::env(BLOCK_LIBS)]} {
+        foreach lib $::env(BLOCK_LIBS) {
+            dict set views [string map {_SS.lib ""} [file tail $lib]] $lib
+        }
+    }
+    incr faults [balance_macro_clocks $views BUFx4_ASAP7_75t_L $balance_tolerance 4]
+}
+foreach {early_clock late_clock} $shift_clock_pair {
+    incr faults [balance_clock_roots $early_clock $late_clock {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \
+                     $balance_tolerance 24]
+}
+
 # Repair
 
-repair_timing -setup -setup_margin 0.01
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -52,7 +70,7 @@ report_tns
 report_clock_skew
 report_design_area
 
-set faults [count_unconstrained_endpoints]
+incr faults [count_unconstrained_endpoints]
 incr faults [count_macro_faults $orients]
 incr faults [count_unconnected_supplies]
 save_stage $out_dir 3_cts

@@ -34,6 +34,18 @@ proc read_libraries {{corners {{SS ""}}}} {
     }
 }
 
+# From the tree on, both corners are loaded and the constraints are read
+# over the built tree, whose mean arrival the port budgets count from.
+proc read_tree_design {database} {
+    define_corners slow fast
+    read_libraries {{SS slow} {FF fast}}
+    read_db $database
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set_wire_values
+}
+
 proc read_netlist {top} {
     global dont_use_cells
     read_libraries
@@ -60,14 +72,44 @@ proc find_macro {pattern} {
 }
 
 # Positions are core-relative in microns, snapped down to the site grid
-# (0.054 by 0.27 um) so that rows end cleanly at every macro edge.
+# (0.054 by 0.27 um) so that rows end cleanly at every macro edge. Block
+# pins lie on the 0.048 um M4 and M5 track pitch from the block's origin,
+# so the origin is also snapped down onto that pitch in each direction in
+# which the block has pins; otherwise the router finds no access to them
+# (DRT-0073).
 proc put_macro {pattern x y orient} {
     global core_margin
     set inst [find_macro $pattern]
-    set x [expr {$core_margin + floor($x / 0.054 + 1e-6) * 0.054}]
-    set y [expr {$core_margin + floor($y / 0.27 + 1e-6) * 0.27}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set directions {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend directions [[$box getTechLayer] getDirection]
+            }
+        }
+    }
+    set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+    set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
+    if {"VERTICAL" in $directions} {
+        while {![on_track_pitch [expr {$core_margin + $x}]]} {
+            set x [expr {$x - 0.054}]
+        }
+    }
+    if {"HORIZONTAL" in $directions} {
+        while {![on_track_pitch [expr {$core_margin + $y}]]} {
+            set y [expr {$y - 0.27}]
+        }
+    }
+    set location [list [expr {$core_margin + $x}] [expr {$core_margin + $y}]]
+    place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
     $inst setPlacementStatus FIRM
+}
+
+proc on_track_pitch {position} {
+    return [expr {abs($position / 0.048 - round($position / 0.048)) < 1e-6}]
 }
 
 # Pins

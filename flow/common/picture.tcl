@@ -17,11 +17,15 @@ read_def $::env(DEF)
 
 # Cells, macros and pins
 
-# Only M4 and M5 are shown, for the pins. The grid and the tap cells are
-# hidden, since a placed stage has no signal wires and they would hide the
-# cells.
+# The grid and the tap and fill cells are hidden, since they would cover
+# the cells. A placed stage shows only M4 and M5, for the pins; a routed
+# one shows its signal wires as well.
+set hidden {M1 M8 M9 Pad V1 V8 V9}
+if {!$::env(ROUTED)} {
+    lappend hidden M2 M3 M6 M7 V2 V3 V4 V5 V6 V7
+}
 set options {}
-foreach layer {M1 M2 M3 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 foreach control {Nets/Power Nets/Ground Instances/Physical/* Misc/Instances/Names Misc/Instances/Pins} {

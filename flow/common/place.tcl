@@ -49,7 +49,7 @@ if {$output_buffer ne ""} {
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.01
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -194,9 +194,17 @@ proc scan_stitch {in_port out_port bits max_length no_last_pattern report_file} 
         incr used
     }
 
+    # Clocks take their port bits in order of size, the largest first, so
+    # that a small bus clock's chain takes the last bit on every run.
+    set sizes {}
+    dict for {clock flops} $domains {
+        lappend sizes [list $clock [llength $flops]]
+    }
     set report [open $report_file w]
     set bit_index 0
-    dict for {clock flops} $domains {
+    foreach size [lsort -integer -decreasing -index 1 $sizes] {
+        set clock [lindex $size 0]
+        set flops [dict get $domains $clock]
         set pin [scan_pin_location $block "$out_port\[[lindex $bits $bit_index]\]"]
         foreach chain [scan_order $flops [dict get $counts $clock] {*}$pin] {
             set bit [lindex $bits $bit_index]

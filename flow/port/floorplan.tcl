@@ -35,7 +35,7 @@ set halo         1.08
 # each 16.2 um so that 14 um of rows remain between the halos. The outer
 # macros sit flush with the core edges, and the hit select takes the
 # 33.5 um between the pairs.
-set head_height    10.8
+set head_height    11.88
 set lookup_channel 16.2
 set lookup_y       $head_height
 set key0_x         0.0
@@ -47,23 +47,25 @@ put_macro *u_sc_lookup*u_key1*u_macro    $key1_x    $lookup_y R0
 put_macro *u_sc_lookup*u_policy0*u_macro $policy0_x $lookup_y MY
 put_macro *u_sc_lookup*u_policy1*u_macro $policy1_x $lookup_y R0
 
-# Window stacks: copy A mirrored on the outside, copy B facing it across a
-# 20 um replay column. The upper bank sits one row pitch above the lower
-# (28.08 um) so that both stay on the row grid. Banks 0 and 1 sit flush
-# with the left core edge, banks 2 and 3 with the right one, so no short
-# rows are left behind them.
-set replay_column 20.0
-set stack_pitch   [expr {ceil($macro_height / 0.27) * 0.27}]
+# Window stacks: one stack of two banks above each lookup macro. Copy B's
+# stacks face the middle, where the bank select reads them, and copy A's
+# the two outer channels, so that no more than one copy's read data crosses
+# a stack on M6. The upper bank
+# sits one row pitch above the lower (28.08 um) so that both stay on the
+# row grid.
+set stack_pitch [expr {ceil($macro_height / 0.27) * 0.27}]
 # A 4.4 um gap above the lookup row carries its wiring to the windows and
 # puts the stack on the row grid at 43.2 um.
-set window_y      [expr {$lookup_y + $macro_height + 4.4}]
-set window_x      [list 0.0 [expr {$core_width - 2 * $macro_width - $replay_column}]]
+set window_y [expr {$lookup_y + $macro_height + 4.4}]
 foreach bank {0 1 2 3} {
-    set x [lindex $window_x [expr {$bank / 2}]]
     set y [expr {$window_y + ($bank % 2) * $stack_pitch}]
-    put_macro *u_replay_update*u_win_a${bank}*u_macro $x $y MY
-    put_macro *u_replay_update*u_win_b${bank}*u_macro \
-        [expr {$x + $macro_width + $replay_column}] $y R0
+    if {$bank < 2} {
+        put_macro *u_replay_update*u_win_a${bank}*u_macro $key0_x    $y MY
+        put_macro *u_replay_update*u_win_b${bank}*u_macro $key1_x    $y MY
+    } else {
+        put_macro *u_replay_update*u_win_b${bank}*u_macro $policy0_x $y R0
+        put_macro *u_replay_update*u_win_a${bank}*u_macro $policy1_x $y R0
+    }
 }
 
 # Taps
@@ -86,12 +88,18 @@ source $flow_dir/port/pdn.tcl
 
 # Side pins go on the left edge beside the head rows, the only stretch of
 # that edge with no macro behind it; at the top this edge faces the channel
-# that carries the clock, reset and scan_en trees to each partition.
+# that carries the clock, reset and scan_en trees to each partition. The
+# chain ends take the left end of the top edge instead, the point of the
+# partition nearest to the top's scan pins, which are up to 450 um away
+# from the lower left corner and missed their budget from there.
+set scan_span 8.64
 set_io_pin_constraint -region bottom:* -pin_names [port_names {mac_head_*}]
-set_io_pin_constraint -region top:* \
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $core_margin [expr {$core_margin + $scan_span}]] \
+    -pin_names [port_names {scan_in* scan_out*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$core_margin + $scan_span}] [expr {$die_width - $core_margin}]] \
     -pin_names [port_names {desc_* vrd_* res_* cnt_* cfg_*}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_margin [expr {$core_margin + $head_height}]] \
-    -pin_names [port_names {clk rst_n scan_*}]
+    -pin_names [port_names {clk rst_n scan_en scan_mode}]
 place_pins -hor_layers M4 -ver_layers M5
 
 # Gates

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # settings.tcl
-# Partition settings for placement and clock tree
+# Partition settings for placement, clock tree and routing
 # ----------------------------------------------------------------------------
 
 # Layers and macros
@@ -31,6 +31,24 @@ set sync_first_stage {*_sync.stage1*}
 
 # Clock tree
 
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone,
-# so the partition keeps 10 ps.
-set hold_margin 0.010
+# Margins are in ps, the libraries' time unit. Hold inside a partition
+# reads 4 to 6 ps worse in flat timing than alone, so the partition keeps
+# 10 ps.
+set setup_margin 10.0
+set hold_margin  10.0
+
+# The register files stay on the tree builder's own macro tree, which the
+# partition's timing closes as it is.
+set balance_macros    0
+set balance_tolerance 15.0
+
+# The partition has one clock.
+set shift_clock_pair {}
+
+# Global route
+
+# Capacity kept back on each layer for the detailed router, less on M6,
+# whose straps already take 7% of its tracks. At 0.25 the M6 crossings over
+# the window stacks overflowed by a track here and there, since the macros
+# block M1 to M4 and M6 is the only horizontal layer over them.
+set route_adjustments {M2-M5 0.2 M6 0.1}

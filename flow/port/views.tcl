@@ -35,5 +35,9 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 set_wire_values
-estimate_parasitics -placement
+if {$stage in {4_route 5_finish}} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name msrx_port_$corner $out_dir/msrx_port_$corner.lib

@@ -31,14 +31,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Macro positions
 
-# Partitions: a row along the bottom edge above 5.4 um of port-buffer rows,
-# port 3 flush with the right core edge, 5.4 um routing channels between
-# them for the side pins. The halo below removes the channels' rows, which
+# Partitions: a row along the bottom edge above 4.32 um of port-buffer
+# rows, port 3 flush with the right core edge, 5.4 um routing channels
+# between them for the side pins. The halo below removes the channels' rows, which
 # would be too short for taps.
 set core_width      [expr {$die_width - 2 * $core_margin}]
 set partition       [[find_macro u_port0] getMaster]
 set partition_width [expr {double([$partition getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set buffer_strip    5.4
+set buffer_strip    4.32
 set channel         5.4
 foreach port {0 1 2 3} {
     set x [expr {$core_width - (4 - $port) * $partition_width - (3 - $port) * $channel}]
@@ -49,15 +49,18 @@ foreach port {0 1 2 3} {
 # 19.44 um channel of bank logic, and 17.28 um of rows between the right
 # stack and the notch edge for the port-0 and port-1 descriptor buffers.
 # Channels leave 14 um of rows inside the halos, so every row gets taps.
+# Memories of a stack stand 2.16 um apart, the halos' width: abutted, the
+# wires to the pins at the foot of one memory broke the M4 spacing to the
+# one below.
 set memory_width   16.72
-set memory_height  21.6
+set memory_pitch   23.76
 set memory_channel 19.44
 set notch_rows     17.28
-set memory_y       [expr {$notch_y - $core_margin}]
+set memory_y       [expr {$notch_y - $core_margin - 0.72}]
 set right_stack_x  [expr {$notch_x - 2 * $core_margin - $notch_rows - $memory_width}]
 set left_stack_x   [expr {$right_stack_x - $memory_channel - $memory_width}]
 foreach bank {0 1 2 3 4 5 6 7} {
-    set y [expr {$memory_y + ($bank % 4) * $memory_height}]
+    set y [expr {$memory_y + ($bank % 4) * $memory_pitch}]
     if {$bank < 4} {
         put_macro *u_cnt_bank${bank}*u_sram*u_macro $left_stack_x $y MY
     } else {
@@ -87,16 +90,26 @@ write_bump_sites $out_dir/bump_sites.txt
 
 # Pins are set one by one along their edge, on M5 for horizontal edges and
 # M4 for vertical ones, on tracks at the given pitch, as a group centred on
-# the given point of the edge.
+# the given point of the edge. Each pin lies wholly inside the die, and
+# every edge but the two at zero has the die below it or to its left. The
+# router counts the notch as an obstruction, which the spacing table takes
+# for wide metal, so a pin on a notch edge also stands off it by 0.096 um,
+# over the 0.072 um that wide metal needs.
 proc put_pins {patterns edge position center pitch} {
+    global notch_x notch_y
     set names [port_names $patterns]
     set offset [expr {$center - $pitch * ([llength $names] - 1) / 2.0}]
+    set inset 0.096
+    if {($edge eq "horizontal" && $position == $notch_y) || ($edge eq "vertical" && $position == $notch_x)} {
+        set inset [expr {$inset + 0.096}]
+    }
+    set inside [expr {$position == 0 ? $inset : $position - $inset}]
     foreach name $names {
         set track [expr {floor($offset / 0.048) * 0.048 + 0.012}]
         if {$edge eq "horizontal"} {
-            place_pin -pin_name $name -layer M5 -location [list $track $position] -pin_size {0.024 0.192}
+            place_pin -pin_name $name -layer M5 -location [list $track $inside] -pin_size {0.024 0.192}
         } else {
-            place_pin -pin_name $name -layer M4 -location [list $position $track] -pin_size {0.192 0.024}
+            place_pin -pin_name $name -layer M4 -location [list $inside $track] -pin_size {0.192 0.024}
         }
         set offset [expr {$offset + $pitch}]
     }

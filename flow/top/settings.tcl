@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # settings.tcl
-# Top settings for placement and clock tree
+# Top settings for placement, clock tree and routing
 # ----------------------------------------------------------------------------
 
 # Layers and macros
@@ -17,9 +17,9 @@ set orients       {R0 MY}
 # only bounds their local crowding near the partitions' pins.
 set density 0.60
 
-# The top's ports are buffered by repair where sign-off's driver and load
-# need it; a buffer on every port would only lengthen the head paths.
-set output_buffer ""
+# Every port gets a buffer, as sign-off asks of each digital port; the
+# outputs drive the cipher engines and the bus over up to 100 um.
+set output_buffer BUFx4_ASAP7_75t_R
 
 # Scan
 
@@ -30,5 +30,28 @@ set sync_first_stage {*_sync.stage1*}
 
 # Clock tree
 
-# The top's own paths need no margin for a level above them.
-set hold_margin 0.0
+# Margins are in ps, the libraries' time unit. The top's own paths need no
+# hold margin for a level above them, but the shift mode does: there the
+# bus ports count from clk's mean arrival, which the lengthened hclk tree
+# meets only to within its tolerance.
+set setup_margin 10.0
+set hold_margin  15.0
+
+# The counter memories and the partitions are held within 15 ps of the
+# registers' mean arrival, the partitions with their view's own latency.
+set balance_macros    1
+set balance_tolerance 15.0
+
+# The tester drives clk and hclk from one shift clock. The hclk tree is
+# about 350 ps shorter than the clk tree, which missed hold in shift mode on
+# every path between the two, so hclk is lengthened to clk's arrival.
+set shift_clock_pair {hclk clk}
+
+# Global route
+
+# Capacity kept back on each layer for the detailed router. The top fills
+# 6% of its tracks and routes clean in detail, so it keeps back 10%, and
+# 5% on M6 beside its straps. At 20% the channel under the notch, which
+# carries the links of ports 2 and 3 to the left, overflowed by one or two
+# tracks in some runs.
+set route_adjustments {M2-M5 0.1 M6 0.05 M7 0.1}

@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# balance.tcl
+# Macro and block clock pins against the register tree
+# ----------------------------------------------------------------------------
+
+# Block latency from its timing view
+
+# A hardened block's view gives the delay from its clock pin to its
+# registers as max_clock_tree_path tables over the pin's transition. The
+# table of the named pin is read from the view and interpolated.
+proc view_clock_latency {view pin slew} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+
+    set templates [dict create]
+    foreach {-> name index} [regexp -all -inline \
+            {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\s*\("([^"]*)"\)} $text] {
+        dict set templates $name [split $index ,]
+    }
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "$view has no pin $pin"
+    }
+    set end [string first "max_clock_tree_path" $text $start]
+    if {$end < 0} {
+        error "$view gives no clock tree latency for $pin"
+    }
+    if {![regexp -start $end {cell_rise\((\w+)\)\s*\{\s*values\s*\("([^"]*)"\)} $text -> template values]} {
+        error "$view: unreadable clock tree latency for $pin"
+    }
+    set index  [dict get $templates $template]
+    set values [split $values ,]
+
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set i [expr {min($i, $last - 1)}]
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Register arrivals
+
+# Late arrival at the slow corner of each register clock pin, by clock,
+# leaving out clock gates; macro and block clock pins go to clock_pins.
+proc register_arrivals {{clock_pins_var ""}} {
+    if {$clock_pins_var ne ""} {
+        upvar $clock_pins_var clock_pins
+    }
+    set clock_pins {}
+    set arrivals [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked]} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || [get_property $pin clocks] eq ""} {
+                continue
+            }
+            if {[$master isBlock]} {
+                lappend clock_pins $pin
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                foreach clock [get_property $pin clocks] {
+                    dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
+                }
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Macro and block clock pins
+
+# The tree builder hangs macros and blocks on a tree of their own, which it
+# balances only coarsely against the registers. Each macro clock pin, plus
+# a block's own latency from its view, is held to the mean arrival of the
+# registers of its clock at the slow corner. An early pin gets buffers in
+# front of it, one at a time, until it is within the tolerance, and counts
+# as a fault if it stays early. A late pin is only reported, since only a
+# new tree could mend it.
+proc balance_macro_clocks {views buffer tolerance max_buffers} {
+    set register_arrivals [register_arrivals clock_pins]
+    set faults 0
+    set added 0
+    foreach pin $clock_pins {
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        set target [mean [dict get $register_arrivals $clock]]
+        set master_name [get_property [get_property $pin instance] ref_name]
+        set pin_name [get_property $pin name]
+
+        for {set count 0} {1} {incr count} {
+            set latency 0.0
+            if {[dict exists $views $master_name]} {
+                set latency [view_clock_latency [dict get $views $master_name] $pin_name \
+                                 [get_property $pin slew_max_rise]]
+            }
+            set offset [expr {[get_property $pin arrival_max_rise] + $latency - $target}]
+            if {$offset > -$tolerance || $count == $max_buffers} {
+                break
+            }
+            set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]_balance
+            set inserted [insert_buffer -buffer_cell $buffer -load_pins $pin \
+                              -buffer_name $name -net_name $name]
+            set_dont_touch $inserted
+            estimate_parasitics -placement
+            incr added
+        }
+        puts [format "clock balance: %s latency %.1f offset %.1f ps after %d buffers" \
+                  [get_full_name $pin] $latency $offset $count]
+        if {$offset < -$tolerance} {
+            puts "clock balance: [get_full_name $pin] stays [format %.1f $offset] ps early"
+            incr faults
+        } elseif {$offset > $tolerance} {
+            puts "clock balance: [get_full_name $pin] is [format %.1f $offset] ps late"
+        }
+    }
+    puts "clock balance: $added buffers"
+    return $faults
+}
+
+# Clock roots
+
+# Clocks that one tester clock drives in shift mode must reach their
+# registers together there, or the paths between them miss hold, which no
+# functional hold repair sees. The clock with the shorter tree gets buffers
+# after its port, one at a time, while the next buffer, judged by the delay
+# that the last one added, brings its registers' mean arrival nearer to the
+# other's. Coarse buffers come first and fine ones finish. Left 14 ps early,
+# the paths into the other clock missed hold by 3 ps, and left 20 ps late,
+# its scan inputs missed by 30 ps. A clock that ends more than the
+# tolerance off counts as a fault.
+proc balance_clock_roots {early_clock late_clock buffers tolerance max_buffers} {
+    set root [get_full_name [get_nets -of_objects [get_ports $early_clock]]]
+    set count 0
+    foreach buffer $buffers {
+        set step ""
+        set previous ""
+        while {1} {
+            set arrivals [register_arrivals]
+            set gap [expr {[mean [dict get $arrivals $late_clock]] - [mean [dict get $arrivals $early_clock]]}]
+            if {$previous ne ""} {
+                set step [expr {$previous - $gap}]
+            }
+            if {$count == $max_buffers || $gap <= 0 || ($step ne "" && $gap < $step / 2.0)} {
+                break
+            }
+            set name ${early_clock}_delay
+            set inserted [insert_buffer -buffer_cell $buffer -net $root -buffer_name $name -net_name $name]
+            set_dont_touch $inserted
+            estimate_parasitics -placement
+            set previous $gap
+            incr count
+        }
+    }
+    puts [format "clock balance: %s %.1f ps before %s after %d buffers" $early_clock $gap $late_clock $count]
+    return [expr {abs($gap) > $tolerance}]
+}
