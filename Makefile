@@ -121,6 +121,7 @@ TOP_FINAL  := $(BUILD)/top/final/msrx_top.def $(BUILD)/top/final/msrx_top.gds
 
 .PHONY: signoff signoff-port signoff-top port-corner-views
 signoff: signoff-top
+	$(MAKE) checks
 
 signoff-port: setup synth-port $(PORT_FINAL)
 	$(SIGNOFF) run signoff/msrx_port.toml -j $(THREADS)
@@ -190,3 +191,16 @@ tools-present:
 	@for command in $(TOOL_COMMANDS) signoff openroad klayout verilator; do \
 	    command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+# Generated from the final layouts and scaled for the README
+.PHONY: doc-images
+doc-images: port-final-picture top-final-picture
+	mkdir -p doc/images
+	cp $(BUILD)/top/final/msrx_top.png doc/images/msrx_top.png
+	cp $(BUILD)/port/final/msrx_port.png doc/images/msrx_port.png
+	IMAGE=doc/images/msrx_top.png WIDTH=700 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
+	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py

@@ -1,0 +1,48 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst
+   Table of implementation runs
+   ----------------------------------------------------------------------------
+
+=========
+MSRX runs
+=========
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the commit it ran on.
+Setup slack is at SS and hold slack at FF, from the flow's own extraction
+unless the stage is sign-off. Utilization is standard cells plus macros over
+the core. A dash marks a figure that the stage does not give.
+
+.. table:: Runs
+
+   ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
+   Run   Commit      Level      Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area, util.
+   ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
+   R01   dd39ba9     port       synthesis          met       0         --         --        --     13,792 cells
+   R01   dd39ba9     top        synthesis          met       0         --         --        --     18,519 cells
+   R02   e223d79     port       placement          +61       0         --         0.099     --     48.8%
+   R02   e223d79     top        placement          -8        -8        --         0.100     --     40.9%
+   R03   e223d79     port       clock tree         +46       0         +0.7       --        --     49.9%
+   R03   e223d79     top        clock tree         -44       -358      +6.4       --        --     41.0%
+   R04   d08b253     port       GDS                +72       0         +9.0       0         0      55%
+   R04   d08b253     top        GDS                +42       0         +9.2       0         0      42%
+   R05   5b9c4ba     port       sign-off           +80       0         +8.9       0         0      54.8%
+   R06   see R06     port       sign-off (ir)      +61       0         +9.4       0         0      --
+   R07   see R07     port       sign-off           +28       0         +9.2       0         0      --
+   ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
+
+The records below give the cause and fix of each.
+
+2 Records
+=========
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_placement
+   r04_route_to_gds
+   r05_port_signoff
+   r06_port_power_grid
