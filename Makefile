@@ -154,10 +154,10 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-port-bench ci-top-bench ci-port-early ci-top-early
 ci-port-bench:
-	$(SIGNOFF) run signoff/msrx_port.toml --only lock,design,bench --out $(CI_DIR)/port_bench -j $(THREADS)
+	$(SIGNOFF) run signoff/msrx_port.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/port_bench -j $(THREADS)
 
 ci-top-bench:
-	$(SIGNOFF) run signoff/msrx_top.toml --only lock,design,bench --out $(CI_DIR)/top_bench -j $(THREADS)
+	$(SIGNOFF) run signoff/msrx_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_bench -j $(THREADS)
 
 ci-port-early: place-port-ci
 	$(SIGNOFF) run signoff/msrx_port.toml --early $(PLACED_PORT)/2_place.def --out $(CI_DIR)/port_early -j $(THREADS)

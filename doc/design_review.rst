@@ -76,3 +76,33 @@ run on the design.
    S6    A fifth window write waits on a stalled engine   high      refused at once with an ERROR response          ``port:fences``, ``top:ahb_errors``
          and hangs the bus
    ====  ===============================================  ========  ==============================================  ================================
+
+3 Findings during implementation
+================================
+
+The cases below were found by the protocol models, the benches and the
+sign-off runs after the plan was fixed. Each changed the specification or
+the design, and each has a test or run.
+
+.. table:: Implementation findings
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   M1    A window read three cycles after a good verdict  high      V3 also forwards the result written on the      window model, ``port:models``
+         on the same SA returned the old LAPN, because              edge of its own copy B read
+         the write and the read met on one edge
+   M2    A refused window write that waits for a fence    high      refused at once with ERROR (as S6)              message model, ``port:models``
+         holds the verdict slot, and the verdicts that
+         would expire the fence never enter
+   M3    A late head leaving stage 8 on the edge a        medium    the head is ordered before the write; the       window model, ``port:models``
+         window write is handled was compared with the              fence covers it
+         new window
+   I1    The counter FIFO of 8 entries cannot hold the    high      16 entries, nearly full at 8                    ``port:review``, FIFO assertion
+         updates of verdicts already accepted when its
+         registered flag rises
+   I2    ``ahb_hresetn`` entered a ``clk`` synchronizer   medium    the bus reset crosses from an ``hclk``          crossing check at sign-off
+         directly, so its hold check had to be dropped              register
+   I3    A window write cut by ``rst_n`` took effect but  low       outcome stated as undefined, since software     ``top:cdc_reset_sweep``
+         answered ERROR                                             re-installs the tables after a reset
+   ====  ===============================================  ========  ==============================================  ================================
