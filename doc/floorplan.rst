@@ -20,8 +20,8 @@ that run them are listed in ``tools/README.rst``.
 1.1 Outline
 -----------
 
-The partition core is 99.36 um wide and 108.0 um high (1840 sites by 400
-rows), inside a die of 101.52 by 110.16 um. The 1.08 um ring between core and
+The partition core is 101.52 um wide and 108.0 um high (1880 sites by 400
+rows), inside a die of 103.68 by 110.16 um. The 1.08 um ring between core and
 die holds the edge pins clear of the power straps.
 
 The height is set by the macros. From the bottom, the column holds the head
@@ -62,9 +62,11 @@ core, and the target is 54% at the end of the flow.
    Core at 54%                               10,394
    ========================================  =============
 
-A core of 10,394 um2 at 108 um high is 96.2 um wide. The width is raised to
-99.36 um, so the final estimate is 52.3% and the margin holds a deeper
-descriptor queue. The macro arrangement below needs at least 89.6 um.
+A core of 10,394 um2 at 108 um high is 96.2 um wide. The width was first
+raised to 99.36 um, for an estimate of 52.3% with a margin for a deeper
+descriptor queue. With the queue at 16 entries the routed partition measured
+54.8% (run R05), so the core was widened to 101.52 um, which gives 53.6%.
+The macro arrangement below needs at least 89.6 um.
 
 1.2 Macros
 ----------

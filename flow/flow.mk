@@ -197,7 +197,8 @@ TOP_VIEWS        = $(TOP_BLOCKS) $(TOP_LIBS) $(subst _SS.lib,_FF.lib,$(TOP_LIBS)
 TOP_BASE         = $(FLOW_BASE) $(FLOW)/top/settings.tcl $(TOP_CONSTRAINTS) $(TOP_VIEWS)
 TOP_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_top \
                    OUT_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_NETLIST)) \
-                   SDC=$(abspath $(TOP_SDC)) BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
+                   SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(FLOW)/constraints/msrx_top_shift.sdc) \
+                   BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
                    BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(FLOW)/top/settings.tcl)
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds

@@ -7,7 +7,7 @@
 # 5.4 um (20 rows) on M5 (vertical) and M6 (horizontal) tie the M1 and M2
 # rails together often enough to keep the rail drop inside the partition's
 # 1.0% share, and M6 carries them to the vertical M7 straps of the top.
-proc define_core_grid {pin_layer} {
+proc define_core_grid {pin_layer {strap_pitch 5.4}} {
     add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
     global_connect
@@ -16,7 +16,7 @@ proc define_core_grid {pin_layer} {
     define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}

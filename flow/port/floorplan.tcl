@@ -9,10 +9,10 @@ read_netlist msrx_port
 
 # Outline
 
-# Core 99.36 x 108.0 um (1840 sites by 400 rows), derived in
+# Core 101.52 x 108.0 um (1880 sites by 400 rows), derived in
 # doc/floorplan.rst. The 1.08 um ring outside the core keeps the edge pins
 # clear of the grid's straps.
-set core_width  99.36
+set core_width  101.52
 set core_height 108.0
 set core_margin 1.08
 set die_width   [expr {$core_width + 2 * $core_margin}]
