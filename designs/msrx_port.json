@@ -45,7 +45,8 @@
             "+test=fences +seed=3",
             "+test=review +seed=4",
             "+test=malformed +seed=5",
-            "+test=reset +seed=6"
+            "+test=reset +seed=6",
+            "+test=models"
         ]
     },
     "spec": "doc/spec.rst",

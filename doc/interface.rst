@@ -212,7 +212,7 @@ The limit is 10.
 4.2 Back-pressure
 -----------------
 
-The descriptor queue holds ``DESC_DEPTH`` entries (8). ``mac_head_ready`` falls
+The descriptor queue holds ``DESC_DEPTH`` entries (16). ``mac_head_ready`` falls
 when the queue has two or fewer free entries, when the counter update FIFO is
 nearly full (it fills when the top returns no credits), or for one cycle when
 a table read takes the lookup's read slot (section 6), repeated every 6 cycles
@@ -270,8 +270,11 @@ verdicts are numbered modulo 2^16, so fewer than 32,768 descriptors may be
 outstanding at the engine. A head accepted after the
 write's ``cfg_done`` is never covered. Verdicts handled before the write takes
 effect use the old LAPN as usual. A window read or write takes the verdict
-slot on one edge: every verdict accepted before that edge is handled before
-it, and every verdict accepted after it is handled after it. ``cfg_done`` of
+slot on one edge, the edge that ends the cycle in which ``vrd_ready`` is low
+for it: every verdict accepted before that edge is handled before it, and
+every verdict accepted after it is handled after it. A window write reaches
+copy A on the 5th edge after its slot edge, and a head accepted on edge ``k``
+reads copy A on edge ``k+5``. ``cfg_done`` of
 a window write comes after the edge on which the write reaches copy A.
 ``FENCE_STATUS`` shows an entry from the write until it expires, so an entry
 stays active for a few cycles after a write even with no traffic, and as long

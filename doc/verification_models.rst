@@ -166,8 +166,8 @@ crossing or more than one port.
 5 Decisions the specification must state
 ========================================
 
-The models needed the following rules, which doc/interface.rst does not yet
-state in these words.
+The models needed the following rules. The interface specification now
+states each of them, in the section given.
 
 1. A window read or write takes the verdict slot on one edge. Every verdict
    accepted before that edge is handled before it, and every later verdict
@@ -183,9 +183,9 @@ state in these words.
 4. A head that read the old window and is late sends a counter update with
    ``cnt_ok`` = 0 for its SA, which is then charged to the new installation.
    The pipeline model shows that such heads are exactly those that leave
-   stage 8 while a fence of their SA is open. The proposed rule is that these
-   heads count in ``STALE_COUNT`` and send no counter update (sections 4.1
-   and 4.6).
+   stage 8 while a fence of their SA is open. Counting them in
+   ``STALE_COUNT`` instead was considered; the specification keeps the drop
+   update, because the frame is dropped like any late frame (section 4.5).
 5. The models check that no replay is released only with ``REPLAY_WINDOW`` 0.
    By the rule of section 4.4 a repeated PN at or above
    ``pn + 1 - REPLAY_WINDOW`` of the highest good PN is good again, so the

@@ -1,0 +1,16 @@
+name,figure,value
+msrx_port,bench_head_rate_pct,100
+msrx_port,bench_lookup_latency,9
+msrx_port,bench_verdict_rate_pct,100
+msrx_port,cell_area_um2,3019.34
+msrx_port,core_area_um2,10964.2
+msrx_port,die_area_um2,11421.4
+msrx_port,excepted_endpoints,0
+msrx_port,exceptions,3
+msrx_port,hold_slack_ns,0.009145
+msrx_port,period_ns,1
+msrx_port,power_mw,89.5191
+msrx_port,setup_slack_ns,0.057953
+msrx_port,synth_cells,16015
+msrx_port,timed_endpoints,19177
+msrx_port,wire_length_um,161321
