@@ -59,17 +59,7 @@ foreach {early_clock late_clock} $shift_clock_pair {
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Shift-mode hold
-# One test clock drives both domains in shift mode, so the paths between
-# them, which the functional constraints exempt from hold, are repaired
-# under the shift constraints too.
-if {[info exists ::env(SHIFT_SDC)]} {
-    read_constraints $::env(SHIFT_SDC)
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $hold_margin
-    read_constraints $::env(SDC)
-    set_propagated_clock [all_clocks]
-}
+repair_shift_hold
 
 detailed_placement
 check_placement

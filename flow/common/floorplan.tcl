@@ -135,3 +135,21 @@ proc finish_floorplan {out_dir} {
         error "floorplan: $faults faults"
     }
 }
+
+# Shift-mode hold
+# One test clock drives both domains in shift mode, so the paths between
+# them, and the bus inputs timed against clk there, need hold repair that
+# the functional constraints do not ask for. The level asks for it by
+# naming its shift constraints; the functional ones are read back after.
+proc repair_shift_hold {} {
+    global shift_hold_margin
+    if {![info exists ::env(SHIFT_SDC)]} {
+        return
+    }
+    read_constraints $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $shift_hold_margin
+    report_worst_slack -min
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+}

@@ -34,6 +34,7 @@ report_tns
 repair_design -slew_margin 3
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt

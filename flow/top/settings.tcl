@@ -37,6 +37,10 @@ set sync_first_stage {*_sync.stage1*}
 set setup_margin 10.0
 set hold_margin  15.0
 
+# Shift-mode hold is repaired at the tree stage only, and routing later moved
+# the bus inputs into the hclk registers by 8 ps, so it keeps a wider margin.
+set shift_hold_margin 40.0
+
 # The counter memories and the partitions are held within 15 ps of the
 # registers' mean arrival, the partitions with their view's own latency.
 set balance_macros    1
