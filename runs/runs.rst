@@ -12,6 +12,8 @@ MSRX runs
 ===========
 
 Each run that decided something is listed below with the commit it ran on.
+R06 ran on the layout of 5b9c4ba with the macro straps of R06, and R08 on
+the same layouts with the partition's grid of R06.
 Setup slack is at SS and hold slack at FF, from the flow's own extraction
 unless the stage is sign-off. Utilization is standard cells plus macros over
 the core. A dash marks a figure that the stage does not give.
@@ -30,8 +32,11 @@ the core. A dash marks a figure that the stage does not give.
    R04   d08b253     port       GDS                +72       0         +9.0       0         0      55%
    R04   d08b253     top        GDS                +42       0         +9.2       0         0      42%
    R05   5b9c4ba     port       sign-off           +80       0         +8.9       0         0      54.8%
-   R06   see R06     port       sign-off (ir)      +61       0         +9.4       0         0      --
-   R07   see R07     port       sign-off           +28       0         +9.2       0         0      --
+   R06   5b9c4ba     port       sign-off (ir)      +61       0         +9.4       0         0      --
+   R07   ee56420     port       sign-off (ir)      +40       0         +9.2       0         0      --
+   R08   5b9c4ba     top        sign-off           +32       0         -2.1       0         0      --
+   R09   ee56420     port       sign-off PASS      +58       0         +9.1       0         0      53.8%
+   R10   6340ae1     top        sign-off           +28       0         +8.9       0         0      --
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -46,3 +51,6 @@ The records below give the cause and fix of each.
    r04_route_to_gds
    r05_port_signoff
    r06_port_power_grid
+   r08_top_signoff
+   r09_port_signoff_pass
+   r10_top_signoff

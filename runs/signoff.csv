@@ -14,3 +14,17 @@ msrx_port,setup_slack_ns,0.057953
 msrx_port,synth_cells,16015
 msrx_port,timed_endpoints,19177
 msrx_port,wire_length_um,161321
+msrx_top,bench_lookup_latency,9
+msrx_top,bench_update_rate,3.246
+msrx_top,cell_area_um2,4287.63
+msrx_top,core_area_um2,123711
+msrx_top,die_area_um2,127008
+msrx_top,excepted_endpoints,174
+msrx_top,exceptions,10
+msrx_top,hold_slack_ns,0.008924
+msrx_top,max_delays_ns,1
+msrx_top,period_ns,1
+msrx_top,setup_slack_ns,0.02828
+msrx_top,synth_cells,18397
+msrx_top,timed_endpoints,20014
+msrx_top,wire_length_um,304469
