@@ -166,7 +166,7 @@ ci-top-early: synth-top
 	$(SIGNOFF) run signoff/msrx_top.toml --early $(TOP_SYNTH)/msrx_top.v --out $(CI_DIR)/top_early -j $(THREADS)
 
 CI_STEPS := ci-port-bench ci-top-bench setup synth-port synth-top place-port-ci equiv-port-placed \
-            ci-port-early ci-top-early
+            ci-port-early ci-top-early floorplan-check-bad
 
 # Every step runs, and the closing line counts them
 ci:

@@ -28,7 +28,8 @@ listed below.
    ``clk``, ``hclk``, ``rst_n``, scan      outer edge of the short arm
    ======================================  ====================================
 
-The block routes signals up to M7. M8 and M9 carry the power mesh, which the
+Pins on the two notch edges stand 0.192 um inside the notch, and every other
+pin lies wholly inside the die. The block routes signals up to M7. M8 and M9 carry the power mesh, which the
 chip feeds at the bump sites given in the floorplan document.
 
 2 Clocks and resets

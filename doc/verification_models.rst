@@ -16,7 +16,7 @@ pipeline and the lookup's window read one clock edge at a time. Both run at
 the smallest size at which requests collide, with two SAs and PN values of two
 bits.
 
-The sizes and fence helpers common to both are kept in ``msrx_sizes.m`` and
+The sizes and fence procedures common to both are kept in ``msrx_sizes.m`` and
 ``msrx_common.m``, which the Makefile inserts at their ``include`` lines.
 ``make model`` builds and runs the models with rumur (Debian package
 ``rumur``) into ``build/model``. It is not part of CI. A run passes only when the verifier

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl
-# Design reading, macro and pin helpers for both levels
+# Design reading, macro and pin procedures for both levels
 # ----------------------------------------------------------------------------
 
 source $flow_dir/common/setup.tcl

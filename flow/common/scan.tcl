@@ -258,7 +258,7 @@ proc scan_choose_last {chain no_last_pattern} {
     return [concat [lreplace $chain $best $best] [list [lindex $chain $best]]]
 }
 
-# Port and net helpers
+# Port and net procedures
 
 proc scan_pin_location {block port} {
     set bterm [$block findBTerm $port]

@@ -1,6 +1,6 @@
 -- ----------------------------------------------------------------------------
 -- msrx_common.m
--- Window and fence helpers shared by both models
+-- Window and fence procedures shared by both models
 -- ----------------------------------------------------------------------------
 
 function candidate(pn: pn_t): lapn_t;
