@@ -204,3 +204,26 @@ doc-images: port-final-picture top-final-picture
 	cp $(BUILD)/port/final/msrx_port.png doc/images/msrx_port.png
 	IMAGE=doc/images/msrx_top.png WIDTH=700 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlists, the sign-off runs' extracted SPEF and the SDC
+# of both levels, gathered after make signoff. Figures that rest on the
+# register files' typical-only views are estimates.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: port-all-views top-all-views
+	mkdir -p $(HANDOFF)/msrx_port $(HANDOFF)/msrx_top
+	cp $(BUILD)/port/final/msrx_port.gds $(BUILD)/port/final/msrx_port.v $(HANDOFF)/msrx_port/
+	cp $(BUILD)/port/views/msrx_port.lef $(BUILD)/port/views/msrx_port_*.lib $(HANDOFF)/msrx_port/
+	for corner in SS TT FF; do \
+	    cp $(BUILD)/signoff/msrx_port/parasitics/$$corner.spef $(HANDOFF)/msrx_port/msrx_port_$$corner.spef; \
+	    cp $(BUILD)/signoff/msrx_top/parasitics/$$corner.spef $(HANDOFF)/msrx_top/msrx_top_$$corner.spef; \
+	done
+	cp $(BUILD)/top/final/msrx_top.gds $(BUILD)/top/final/msrx_top.v $(HANDOFF)/msrx_top/
+	cp $(BUILD)/top/views/msrx_top.lef $(BUILD)/top/views/msrx_top_*.lib $(HANDOFF)/msrx_top/
+	cp flow/constraints/common.sdc flow/constraints/msrx_port*.sdc $(HANDOFF)/msrx_port/
+	cp flow/constraints/common.sdc flow/constraints/msrx_top*.sdc $(HANDOFF)/msrx_top/

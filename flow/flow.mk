@@ -138,12 +138,12 @@ PORT_VIEW_STAGE ?= 5_finish
 CORNER          ?= SS
 PORT_VIEW_DB     = $(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT_VIEW_STAGE).odb
 
-$(PORT_DIR)/views/msrx_port_%.stamp: $(PORT_VIEW_DB) $(FLOW)/port/views.tcl FORCE
-	@$(STAMP) $@ $(PORT_VIEW_DB) $(FLOW)/port/views.tcl $(FLOW)/common/setup.tcl $(FLOW)/common/checks.tcl \
+$(PORT_DIR)/views/msrx_port_%.stamp: $(PORT_VIEW_DB) $(FLOW)/common/views.tcl FORCE
+	@$(STAMP) $@ $(PORT_VIEW_DB) $(FLOW)/common/views.tcl $(FLOW)/common/setup.tcl $(FLOW)/common/checks.tcl \
 	    $(PORT_CONSTRAINTS) --value "$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=$*"
 
 $(PORT_DIR)/views/msrx_port_%.lib: $(PORT_DIR)/views/msrx_port_%.stamp
-	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=$*,$(FLOW)/port/views.tcl,$(PORT_DIR)/logs/views_$*.log)
+	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=$*,$(FLOW)/common/views.tcl,$(PORT_DIR)/logs/views_$*.log)
 
 $(PORT_DIR)/views/msrx_port.lef: $(PORT_DIR)/views/msrx_port_SS.lib ;
 
@@ -226,3 +226,18 @@ top-check: $(TOP_DIR)/2_place/2_place.odb
 	$(PYTHON) checks/floorplan_check.py --level msrx_top --flow $(FLOW)/top \
 	    --def $(TOP_DIR)/2_place/2_place.def --chains $(TOP_DIR)/2_place/scan_chains.txt \
 	    --lef $(CELL_LEFS) $(TOP_BLOCKS)
+
+# Hand-off views of the top, one corner per session as for the partition
+TOP_VIEW_DB := $(TOP_DIR)/5_finish/5_finish.odb
+
+$(TOP_DIR)/views/msrx_top_%.stamp: $(TOP_VIEW_DB) $(FLOW)/common/views.tcl FORCE
+	@$(STAMP) $@ $(TOP_VIEW_DB) $(FLOW)/common/views.tcl $(FLOW)/common/setup.tcl $(FLOW)/common/checks.tcl \
+	    $(TOP_CONSTRAINTS) $(TOP_VIEWS)
+
+$(TOP_DIR)/views/msrx_top_%.lib: $(TOP_DIR)/views/msrx_top_%.stamp
+	$(call stage,$(TOP_ENV) VIEW_STAGE=5_finish CORNER=$*,$(FLOW)/common/views.tcl,$(TOP_DIR)/logs/views_$*.log)
+
+.PRECIOUS: $(TOP_DIR)/views/msrx_top_%.stamp
+
+.PHONY: top-all-views
+top-all-views: $(foreach corner,FF TT SS,$(TOP_DIR)/views/msrx_top_$(corner).lib)

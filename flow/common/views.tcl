@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Partition abstract and timing view for the top
+# Abstract and timing view of a level for its user
 # ----------------------------------------------------------------------------
 
 set flow_dir [file normalize [file dirname [info script]]/..]
@@ -11,15 +11,22 @@ set corner  $::env(CORNER)
 set out_dir $::env(OUT_DIR)/views
 file mkdir $out_dir
 
+set design $::env(DESIGN)
+
 read_technology
 read_corner $corner
+if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+        read_liberty [string map [list _SS.lib _$corner.lib] $lib]
+    }
+}
 read_db $::env(OUT_DIR)/$stage/$stage.odb
 
 # Abstract
 
-# Every layer the partition uses is blocked over its whole area, so the
-# top routes around it and reaches only the edge pins.
-write_abstract_lef -bloat_occupied_layers $out_dir/msrx_port.lef
+# Every layer the level uses is blocked over its whole area, so its user
+# routes around it and reaches only the edge pins.
+write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 
 # Timing view
 
@@ -40,4 +47,4 @@ if {$stage in {4_route 5_finish}} {
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -library_name msrx_port_$corner $out_dir/msrx_port_$corner.lib
+write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
