@@ -32,7 +32,7 @@ only windows written in the run, the whole run of
    ========================  ===============  ===============
    Setup slack, SS           +80 ps           +58 ps
    Hold slack, FF            +8.9 ps          +9.1 ps
-   Drop VDD, VSS             1.53%, 1.02%     0.55%, 0.49%
+   Drop VDD, VSS             1.53%, 1.02%     0.54%, 0.55%
    Utilization               54.8%            53.8%
    Gate-level runs           8 of 18          20 of 20
    ========================  ===============  ===============
