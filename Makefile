@@ -133,6 +133,7 @@ port-corner-views:
 	$(MAKE) port-views CORNER=SS
 
 signoff-top: signoff-port synth-top port-corner-views $(TOP_FINAL)
+	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top.toml -j $(THREADS)
 
 # ----------------------------------------------------------------------------

@@ -169,13 +169,39 @@ check-layout-targets: check-layouts
 	    --top-def $(top_DEF) --top-netlist $(top_NETLIST) --stage $(port_STAGE)
 
 # ----------------------------------------------------------------------------
+# Static drop of both levels
+# ----------------------------------------------------------------------------
+
+# Sign-off feeds the top's grid at the bump sites that its floorplan stage
+# wrote, so the committed list must match the current layout.
+BUMP_SITES   = $(BUILD)/top/1_floorplan/bump_sites.txt
+BUMP_SOURCES = signoff/msrx_top.bumps.toml
+
+.PHONY: bump-sources check-bump-sources
+bump-sources:
+	$(PYTHON) flow/top/bump_sources.py $(BUMP_SITES) $(BUMP_SOURCES)
+
+check-bump-sources:
+	$(PYTHON) flow/top/bump_sources.py $(BUMP_SITES) $(BUMP_SOURCES) --check
+
+# The levels' drops add, so the worst of each, taken from sign-off's own
+# analysis at its typical corner (0.70 V), must stay within 3% per rail.
+DROP_VOLTS     = 0.70
+DROP_LIMIT_PCT = 3.0
+
+.PHONY: check-drop-sum
+check-drop-sum:
+	$(PYTHON) checks/drop_sum.py --partition $(BUILD)/signoff/msrx_port/ir --top $(BUILD)/signoff/msrx_top/ir \
+	    --volts $(DROP_VOLTS) --limit-pct $(DROP_LIMIT_PCT)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 CHECKS     := check-scan-port check-scan-top check-flat-timing check-window-path check-clock-spread \
-              check-layout-targets
+              check-layout-targets check-bump-sources check-drop-sum
 BAD_CHECKS := check-scan-bad check-flat-timing-bad check-window-path-bad check-clock-spread-bad \
-              check-layout-targets-bad
+              check-layout-targets-bad check-drop-sum-bad
 
 # Every check runs, and the closing line counts them
 # run_all(targets, log folder)
@@ -222,6 +248,7 @@ COMMA      := ,
 SCAN_BAD    = $(CHECK_CASES)/scan_bad
 TIMING_BAD  = $(CHECK_CASES)/timing_bad
 LAYOUT_BAD  = $(CHECK_CASES)/layout_bad
+DROP_BAD    = $(CHECK_CASES)/drop_bad
 BAD_TIMING  = TOP=msrx_top TOP_NETLIST=$(TIMING_BAD)/msrx_top.v TOP_SPEF=$(TIMING_BAD)/msrx_top.spef \
               PARTITION_NETLIST=$(TIMING_BAD)/msrx_port.v PARTITION_SPEF=$(TIMING_BAD)/msrx_port.spef \
               PARTITION_INSTANCES="u_port0 u_port1" SDC=$(TIMING_BAD)/msrx_top.sdc CLOCKS=propagated
@@ -255,3 +282,8 @@ check-layout-targets-bad: | $(CHECKS_DIR)/bad
 	    $(PYTHON) checks/layout_targets.py --lef $(CHECK_LEFS) $(LAYOUT_BAD)/msrx_port.lef \
 	    --partition-def $(LAYOUT_BAD)/msrx_port.def --partition-netlist $(LAYOUT_BAD)/msrx_port.v \
 	    --top-def $(LAYOUT_BAD)/msrx_top.def --top-netlist $(LAYOUT_BAD)/msrx_top.v)
+
+check-drop-sum-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,drop_sum,over the limit: VDD,\
+	    $(PYTHON) checks/drop_sum.py --partition $(DROP_BAD)/partition --top $(DROP_BAD)/top \
+	    --volts $(DROP_VOLTS) --limit-pct $(DROP_LIMIT_PCT))

@@ -15,6 +15,7 @@ from pathlib import Path
 CORNERS = ("SS", "FF")
 SCRIPT  = Path(__file__).with_name("flat_timing.tcl")
 FIGURE  = re.compile(r"figure (\w+) (\w+) setup (\S+) (\S+) hold (\S+) (\S+)$")
+PATH    = re.compile(r"path (\w+) (\w+) (setup|hold) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+)$")
 
 
 def fail(message):
@@ -28,6 +29,7 @@ def run_session(tool, environment, log):
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
                                 env={**os.environ, **environment}).returncode
     figures = {}
+    paths = []
     for line in Path(log).read_text().splitlines():
         if line.startswith(("Error", "[ERROR")):
             fail(f"{line} (see {log})")
@@ -37,9 +39,23 @@ def run_session(tool, environment, log):
                 fail(f"unparsed line in {log}: {line!r}")
             values = [float(value) for value in match.groups()[2:]]
             figures[(match[1], match[2])] = dict(zip(("setup_wns", "setup_tns", "hold_wns", "hold_tns"), values))
+        if line.startswith("path "):
+            match = PATH.match(line)
+            if not match:
+                fail(f"unparsed line in {log}: {line!r}")
+            paths.append(match.groups())
     if status != 0:
         fail(f"timing session exited with {status}, see {log}")
-    return figures
+    return figures, paths
+
+
+# Five worst endpoints of each mode, corner and side, flat and top alone
+def write_paths(path, rows):
+    with open(path, "w") as output:
+        output.write("view,mode,corner,side,rank,slack_ps,start,start_kind,end,end_kind\n")
+        for view, fields in rows:
+            output.write(",".join((view,) + tuple(fields)) + "\n")
+    print(f"flat_timing: five worst endpoints of each mode, corner and side in {path}")
 
 
 # Sign-off's figures of the top alone, where its report exists
@@ -88,15 +104,25 @@ def main():
               "CORNERS": " ".join(CORNERS)}
     flat = {}
     alone = {}
+    paths = []
     for mode, sdc in modes.items():
         session = {**common, "MODE": mode, "SDC": sdc}
-        flat.update(run_session(args.tool, {**session, "PARTITION_NETLIST": args.partition_netlist,
-                                            "PARTITION_SPEF": args.partition_spef,
-                                            "PARTITION_INSTANCES": " ".join(args.instances)},
-                                work / f"flat_{mode}.log"))
+        figures, found = run_session(args.tool, {**session, "PARTITION_NETLIST": args.partition_netlist,
+                                                 "PARTITION_SPEF": args.partition_spef,
+                                                 "PARTITION_INSTANCES": " ".join(args.instances)},
+                                     work / f"flat_{mode}.log")
+        flat.update(figures)
+        paths += [("flat", fields) for fields in found]
         if args.partition_views:
-            alone.update(run_session(args.tool, {**session, "BLOCK_VIEWS": args.partition_views},
-                                     work / f"top_{mode}.log"))
+            figures, found = run_session(args.tool, {**session, "BLOCK_VIEWS": args.partition_views},
+                                         work / f"top_{mode}.log")
+            alone.update(figures)
+            paths += [("top", fields) for fields in found]
+    for (mode, corner) in flat:
+        for side in ("setup", "hold"):
+            if not any(view == "flat" and fields[:3] == (mode, corner, side) for view, fields in paths):
+                fail(f"no worst paths listed for {mode} {corner} {side}")
+    write_paths(work / "worst_paths.csv", paths)
 
     if args.estimated:
         print("flat_timing: parasitics ESTIMATED from placement, not extracted; clocks "
