@@ -156,8 +156,11 @@ missed the half-period budget of the scan ports.
 1.5 Power grid
 --------------
 
-The partition grid is given below. The supply pins are the M6 straps, which
-the top reaches from its M7 straps.
+The partition grid is given below. The supply pins are the pieces of the M6
+straps under the top's M7 straps, which the top draws over each partition
+from the partition's own origin: VSS centred at 1.62 um plus a multiple of
+5.4 um, and VDD 0.744 um to its right. Each strap carries 19 pins of each
+rail, 390 for VDD and 388 for VSS in all.
 
 .. table:: Partition grid
 
@@ -166,9 +169,16 @@ the top reaches from its M7 straps.
    =====  ==========  ===========  =========  ===================================
    M1     horizontal  0.018        0.54       rails
    M2     horizontal  0.018        0.54       rails
-   M5     vertical    0.12         5.4        straps, vias to rails and macro M4
-   M6     horizontal  0.288        5.4        straps, supply pins
+   M5     vertical    0.12         2.7        straps, vias to rails and macro M4
+   M6     horizontal  0.288        5.4        straps, supply pins at the M7 crossings
    =====  ==========  ===========  =========  ===================================
+
+Pins at the crossings make both levels' drop analyses draw the partition's
+current where the vias are. With the whole straps as pins, the top's analysis
+drew each strap's share at its middle, which put 17% of drop on the top
+(run R11). With crossings every 10.8 um the current carried along M6 between
+them raised the partition's own drop from 0.55% to 1.04%, over its 1.0%
+share, so the crossings stand every 5.4 um.
 
 Straps every 20 rows keep the rail drop within the partition's 1.0% share.
 The macros' M4 rails take vias from the M5 straps that pass over them.
@@ -284,21 +294,27 @@ partitions, and adds the layers below.
    ========  ==========  ===========  =========  =========================================
    Layer     Direction   Width (um)   Pitch      Use
    ========  ==========  ===========  =========  =========================================
-   M1 to M6                                      as in the partition
-   M7        vertical    0.544        10.8       crosses the top's M6 and partitions' pins
-   M8        horizontal  1.6          25.0       mesh
-   M9        vertical    1.6          25.0       mesh, bump landing, supply pins
+   M1 to M6                                      as in the partition, outside the partitions
+   M7        vertical    0.544        10.8       crosses the top's M6 straps
+   M7        vertical    0.544        5.4        over each partition, on its supply pins
+   M8        horizontal  1.8          5.6        mesh
+   M9        vertical    1.8          5.6        mesh, bump landing, supply pins
    ========  ==========  ===========  =========  =========================================
 
-The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9
-at 0.114 um, since the default arrays break the kit's via spacing rules.
+M8 and M9 carry only the supply. Their straps are as wide as the kit allows
+(2.0 um) less a margin, at the 1.0 um spacing of wide metal, which gives
+each rail a third of both layers. The vias from M6 to M7 are cut at a pitch
+of 0.078 um and those from M8 to M9 at 0.5 um, since the default arrays
+break the kit's via spacing rules.
 
-The mesh is fed at bump sites on M9. Each rail's bumps stand 50 um apart on
-every second M9 strap of that rail, starting at y = 25 um for VDD and
-y = 50 um for VSS, and only where the strap lies in the die. The floorplan
-stage writes the sites to ``build/top/1_floorplan/bump_sites.txt`` (70 sites,
-one per line as net, layer, x and y), which is the feed for the drop
-analysis. The top's share of the static drop is 2.0%.
+The mesh is fed at bumps on M9. The bumps stand in rows 50 um apart,
+starting at y = 25 um, and VDD and VSS alternate every 25 um along a row, so
+each rail has a bump every 50 um in both directions. A bump's pad is 16 um
+square and centred on an M9 strap of its rail, and it feeds the three
+straps of that rail under it. The floorplan stage writes the feed points to
+``build/top/1_floorplan/bump_sites.txt``, one every 2 um along those straps,
+and ``make bump-sources`` turns them into ``signoff/msrx_top.bumps.toml``
+for the drop analysis. The top's share of the static drop is 2.0%.
 
 Signals are routed on M2 to M7 and the clock on M4 to M7.
 

@@ -3,7 +3,7 @@
 # Top level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/msrx_top.limits.toml"
+include = ["signoff/msrx_top.limits.toml", "signoff/msrx_top.bumps.toml"]
 design  = "design.json"
 
 [files]

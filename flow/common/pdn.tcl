@@ -22,3 +22,16 @@ proc define_core_grid {pin_layer {strap_pitch 5.4}} {
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 }
+
+# Partition supply straps
+
+# The top draws M7 straps over each partition from the partition's own
+# origin, so all four copies see them at the same place: VSS centred at the
+# offset plus a multiple of the pitch and VDD one strap width and spacing to
+# its right. The partition's supply pins are cut to these crossings. At
+# 10.8 um the current that the M6 straps carry between crossings added 0.5%
+# at the window stacks, 1.04% in all against the partition's 1.0% share.
+set partition_strap_width   0.544
+set partition_strap_spacing 0.2
+set partition_strap_pitch   5.4
+set partition_strap_offset  1.62
