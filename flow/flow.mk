@@ -212,7 +212,7 @@ $(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(FLOW)/co
 $(TOP_GDS): $(TOP_DIR)/final/gds.stamp
 	$(call gds,$(TOP_DIR),msrx_top,$(TOP_BLOCKS),$(PORT_GDS))
 
-.PHONY: top-gds top-picture top-final-picture top-check
+.PHONY: top-gds top-picture top-final-picture top-grid-picture top-check
 
 top-gds: $(TOP_GDS)
 
@@ -221,6 +221,9 @@ top-picture: $(TOP_DIR)/2_place/2_place.odb
 
 top-final-picture: $(TOP_DIR)/final/msrx_top.def
 	$(call picture,$(TOP_DIR)/final/msrx_top.def,$(TOP_DIR)/final/msrx_top.png,$(TOP_BLOCKS),2200,1400,$(TOP_DIR)/logs/final_picture.log,1)
+
+top-grid-picture: $(TOP_DIR)/final/msrx_top.def
+	$(call picture,$(TOP_DIR)/final/msrx_top.def,$(TOP_DIR)/final/msrx_top_grid.png,$(TOP_BLOCKS),2200,1400,$(TOP_DIR)/logs/grid_picture.log,1 GRID=1)
 
 top-check: $(TOP_DIR)/2_place/2_place.odb
 	$(PYTHON) checks/floorplan_check.py --level msrx_top --flow $(FLOW)/top \

@@ -37,6 +37,8 @@ the core. A dash marks a figure that the stage does not give.
    R08   5b9c4ba     top        sign-off           +32       0         -2.1       0         0      --
    R09   ee56420     port       sign-off PASS      +58       0         +9.1       0         0      53.8%
    R10   6340ae1     top        sign-off           +28       0         +8.9       0         0      --
+   R11   828c243     port       sign-off PASS      +57       0         +8.7       0         0      53.8%
+   R11   828c243     top        sign-off PASS      +27       0         +11.4      0         0      --
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -54,3 +56,4 @@ The records below give the cause and fix of each.
    r08_top_signoff
    r09_port_signoff_pass
    r10_top_signoff
+   r11_supply_grid
