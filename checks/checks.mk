@@ -176,6 +176,7 @@ check-layout-targets: check-layouts
 # wrote, so the committed list must match the current layout.
 BUMP_SITES   = $(BUILD)/top/1_floorplan/bump_sites.txt
 BUMP_SOURCES = signoff/msrx_top.bumps.toml
+BUMP_BAD     = $(CHECK_CASES)/bump_bad
 
 .PHONY: bump-sources check-bump-sources
 bump-sources:
@@ -201,7 +202,7 @@ check-drop-sum:
 CHECKS     := check-scan-port check-scan-top check-flat-timing check-window-path check-clock-spread \
               check-layout-targets check-bump-sources check-drop-sum
 BAD_CHECKS := check-scan-bad check-flat-timing-bad check-window-path-bad check-clock-spread-bad \
-              check-layout-targets-bad check-drop-sum-bad
+              check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad
 
 # Every check runs, and the closing line counts them
 # run_all(targets, log folder)
@@ -287,3 +288,7 @@ check-drop-sum-bad: | $(CHECKS_DIR)/bad
 	$(call expect_failure,drop_sum,over the limit: VDD,\
 	    $(PYTHON) checks/drop_sum.py --partition $(DROP_BAD)/partition --top $(DROP_BAD)/top \
 	    --volts $(DROP_VOLTS) --limit-pct $(DROP_LIMIT_PCT))
+
+check-bump-sources-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,bump_sources,differs from the floorplan's bump list,\
+	    $(PYTHON) flow/top/bump_sources.py $(BUMP_BAD)/bump_sites.txt $(BUMP_BAD)/msrx_top.bumps.toml --check)

@@ -10,8 +10,9 @@ MSRX project checks
 
 MSRX is signed off by the sign-off command at each level, together with a
 small set of checks of its own for what that command does not measure: scan
-shift, timing across the partition boundary, and the floorplan, Vt and clock
-targets of the specification. The checks live in ``checks/`` and run from the
+shift, timing across the partition boundary, the static drop of both levels
+added together, and the floorplan, Vt and clock targets of the
+specification. The checks live in ``checks/`` and run from the
 project root with ``make checks``. Each is a make target of
 ``checks/checks.mk`` and writes its work to ``build/checks/``.
 
@@ -49,6 +50,10 @@ The checks, their inputs and their limits are listed below.
    ``check-layout-targets``  partition DEF and netlist,      utilization 45 to 54%, SLVT at most 35%,    routing inside the channels
                              top DEF and netlist, LEF        channels at most 12 um, four partitions
                                                              placed as planned
+   ``check-bump-sources``    the floorplan's bump list and   the committed feed points equal those of    whether the bumps suit a package
+                             the committed feed points       the current floorplan
+   ``check-drop-sum``        both levels' drop analyses      worst drop of the partition plus worst      where the two worst points lie,
+                             from the sign-off command       drop of the top is at most 3% per rail      dynamic drop
    ========================  ==============================  ==========================================  ===================================
 
 2.1 Scan shift
@@ -79,6 +84,10 @@ negative slack are printed beside the top's own figures, which come from the
 sign-off report of the top where it exists and otherwise from a timing run
 of the top on the partition's Liberty views. Only the flat figures decide the
 result.
+
+The check also lists the five worst endpoints of each mode, corner and side,
+flat and top alone, with the start and end point of each and their kind
+(port, register, macro pin), in ``build/checks/flat/worst_paths.csv``.
 
 2.3 Window read cycle
 ---------------------
@@ -119,6 +128,19 @@ with ``u_port2`` and ``u_port3`` wholly under the notch. Each gap between
 neighbours, and each gap from a partition's top edge to the die's notch edge
 above it, is at most 12 um.
 
+2.6 Static drop of both levels
+------------------------------
+
+The drops of the two levels add, since the top delivers the partition's
+supply to its pins and the partition's own grid loses more inside. The check
+reads the pin voltages that the sign-off command's drop analysis wrote for
+each level (``build/signoff/NAME/ir/RAIL.voltage.csv``), takes the worst
+drop of each rail at each level, and fails when the two add to more than 3%
+of the 0.70 V supply of the analysed corner. It adds the worst points
+wherever they lie, which overstates the sum when, as here, they are far
+apart. A missing file, an unexpected header or an unparsed line fails the
+check.
+
 3 Failure cases
 ===============
 
@@ -137,6 +159,8 @@ below pass only when the check rejects its case for the planted fault.
    ``check-clock-spread-bad``    ``timing_bad``    one partition's clock behind twelve buffers
    ``check-layout-targets-bad``  ``layout_bad``    75% utilization, 60% SLVT, a 20 um channel, a flipped
                                                    partition, a partition off the row
+   ``check-bump-sources-bad``    ``bump_bad``      one feed point moved by 2 um
+   ``check-drop-sum-bad``        ``drop_bad``      1.43% in the partition and 2.86% at the top on VDD
    ============================  ================  ==========================================================
 
 4 Not covered

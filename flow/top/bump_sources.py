@@ -63,9 +63,9 @@ def main():
             with open(args[1]) as handle:
                 committed = handle.read()
         except OSError as error:
-            sys.exit(f"bump sources: cannot read {args[1]}: {error}")
+            sys.exit(f"bump sources: FAIL: cannot read {args[1]}: {error}")
         if committed != text:
-            sys.exit(f"bump sources: {args[1]} differs from the floorplan's bump list {args[0]}")
+            sys.exit(f"bump sources: FAIL: {args[1]} differs from the floorplan's bump list {args[0]}")
         print(f"bump sources: {args[1]} matches {args[0]}")
         return
     with open(args[1], "w") as handle:
