@@ -140,9 +140,14 @@ signoff-top: signoff-port synth-top port-corner-views $(TOP_FINAL)
 # Models and depth runs
 # ----------------------------------------------------------------------------
 
-.PHONY: model bench-depths
+.PHONY: model bench-depths proofs
 model:
 	$(MAKE) -C model/murphi
+
+# The merge bound of the counter bank, and the trace that shows the bound
+# check failing at 24 merges
+proofs:
+	$(MAKE) -C tests/proofs bound_128 bound_32 reach_24 WORK=$(abspath $(BUILD))/proofs
 
 bench-depths:
 	bash tests/run_depths.sh

@@ -68,7 +68,8 @@
             "+test=cdc_reset_sweep +seed=5 +hclk_ns=1.93",
             "+test=ahb_errors +seed=6",
             "+test=stalls +seed=7 +hclk_ns=2.07",
-            "+test=workload_uniform +seed=8 +hclk_ns=1.95"
+            "+test=workload_uniform +seed=8 +hclk_ns=1.95",
+            "+test=drop_carry +seed=9 +hclk_ns=2.05"
         ]
     },
     "spec": "doc/spec.rst",
