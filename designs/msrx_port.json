@@ -46,6 +46,7 @@
             "+test=review +seed=4",
             "+test=malformed +seed=5",
             "+test=reset +seed=6",
+            "+test=reset_phases +seed=7",
             "+test=models"
         ]
     },
