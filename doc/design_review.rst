@@ -105,4 +105,11 @@ the design, and each has a test or run.
          directly, so its hold check had to be dropped              register
    I3    A window write cut by ``rst_n`` took effect but  low       outcome stated as undefined, since software     ``top:cdc_reset_sweep``
          answered ERROR                                             re-installs the tables after a reset
+   I4    Fed at its bumps, the top's grid dropped 17%:    high      pins at the top's M7 crossings every 5.4 um,    sign-off ``ir`` at both levels,
+         the analysis drew each partition pin strap's               1.8 um M8 and M9 straps every 5.6 um, 16 um     ``check-drop-sum``, run R11
+         current at its middle, and 1.6 um M8/M9 straps             bump pads
+         every 25 um could not spread 0.58 A
+   I5    The interface said that ``rst_n`` clears the     low       the text now names the stash valid bits, and    not tested: no run reads a stash
+         stash, while the stash keys and policies have              says that keys and policies keep their          entry that a reset left
+         no reset                                                   contents, as the key and policy memories do     unwritten
    ====  ===============================================  ========  ==============================================  ================================

@@ -351,8 +351,9 @@ writing 1 to it. ``ahb_hresetn`` does not change it.
 
 ``ROW_VALID`` word ``w`` holds bank ``w / 2``, rows ``32*(w % 2)`` to
 ``32*(w % 2) + 31``, one bit a row. After ``rst_n`` every valid bit and every
-register above is at its reset value: ``rst_n`` empties the SC table at once,
-although the key and policy memories keep their contents.
+register above with a reset value is at it: ``rst_n`` empties the SC table at
+once, although the key and policy memories and the stash keys and policies
+keep their contents.
 
 5.3 64-bit words
 ----------------
@@ -420,8 +421,9 @@ including when each port sends every update to one SA.
 synchronizer on both edges, so every register sees it on a clock edge. It must
 be held low for at least 16 ``clk`` cycles and 4 ``hclk`` cycles. It clears
 the lookup, the queues, the verdict pipeline, the fences, the SC valid bits,
-the stash, the port registers and the credit counts, and then every counter
-row. The window, key and policy memories keep their contents. While it is in
+the stash valid bits, the port registers and the credit counts, and then
+every counter row. The window, key and policy memories and the stash keys and
+policies keep their contents. While it is in
 effect, ``mac_head_ready`` and ``vrd_ready`` are 0, ``desc_valid``,
 ``res_valid`` and ``cnt_valid`` are 0, and transfers on the register port that
 need the port domain get ERROR. These outputs are 0 from the 6th ``clk`` edge
