@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Formal proofs of the counter bank
+# Formal proofs of the counter bank and the head input's run reset
 # ----------------------------------------------------------------------------
 
 SBY  ?= sby
@@ -15,3 +15,14 @@ all: bound_128
 $(TASKS):
 	mkdir -p $(WORK)
 	$(SBY) -f -d $(WORK)/cnt_bank_merge_$@ cnt_bank_merge.sby $@
+
+# The partition with and without the reset of head_in's run register.
+# head_in_raw compares every output every cycle and passes when it finds the
+# difference on desc_data while desc_valid is 0; head_in_valid compares data
+# only with its valid and head_in_prove does so without a bound.
+HEAD_IN_TASKS := head_in_raw head_in_valid head_in_prove
+
+.PHONY: $(HEAD_IN_TASKS)
+$(HEAD_IN_TASKS):
+	mkdir -p $(WORK)
+	$(SBY) -f -d $(WORK)/head_in_run_$(@:head_in_%=%) head_in_run.sby $(@:head_in_%=%)
