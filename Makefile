@@ -132,7 +132,14 @@ port-corner-views:
 	$(MAKE) port-views CORNER=TT
 	$(MAKE) port-views CORNER=SS
 
-signoff-top: signoff-port synth-top port-corner-views $(TOP_FINAL)
+# Synthesis of the top reads the partition's slow view when it exists, and
+# make looks for it only when it starts, so the views are written first and
+# the top is built by a make of its own. Before, a clean build synthesized
+# the top without the view and missed setup by 65 ps at the partitions'
+# desc_ready pins (run R12).
+signoff-top: signoff-port
+	$(MAKE) port-corner-views
+	$(MAKE) synth-top $(TOP_FINAL)
 	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top.toml -j $(THREADS)
 
