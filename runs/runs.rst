@@ -39,6 +39,8 @@ the core. A dash marks a figure that the stage does not give.
    R10   6340ae1     top        sign-off           +28       0         +8.9       0         0      --
    R11   828c243     port       sign-off PASS      +57       0         +8.7       0         0      53.8%
    R11   828c243     top        sign-off PASS      +27       0         +11.4      0         0      --
+   R12   6536e96     top        clean sign-off     -65       -125      +16.2      0         0      --
+   R12   25e3a6f     both       clean sign-off     +57, +27  0         +8.7       0         0      53.8%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -57,3 +59,4 @@ The records below give the cause and fix of each.
    r09_port_signoff_pass
    r10_top_signoff
    r11_supply_grid
+   r12_clean_signoff
