@@ -147,7 +147,7 @@ signoff-top: signoff-port
 # Models and depth runs
 # ----------------------------------------------------------------------------
 
-.PHONY: model bench-depths proofs
+.PHONY: model bench-depths proofs unit
 model:
 	$(MAKE) -C model/murphi
 
@@ -158,6 +158,10 @@ proofs:
 
 bench-depths:
 	bash tests/run_depths.sh
+
+# The SA counters across 2^32, from a counter row preloaded in the model
+unit:
+	sh tests/unit/run.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

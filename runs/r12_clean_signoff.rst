@@ -95,6 +95,13 @@ release``).
                                                       in 12 cycles, and no unbounded result
    =====  ==========================================  ================================================
 
+No run takes a port's head counters (``NO_SC_COUNT`` and the others) past
+bit 16, since bit 31 would need 2^31 heads and these registers are read
+only. The per-SA OK and drop counters are counted across 2^32 by the unit
+test ``make unit`` (three seeds pass), which preloads a counter row in the
+memory model; it reaches into the design, so it stands outside the sign-off
+bench.
+
 The message of commit 6536e96 says that no port-visible difference was
 found for the second survivor. The bounded comparison in ``tests/proofs``
 found the ``desc_data`` difference afterwards, as the table says.
