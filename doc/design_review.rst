@@ -67,7 +67,7 @@ run on the design.
    S2    The final late check has no output, so a         high      per-port result output (``res_valid``,          ``port:review``
          replay that passed the early check is                      ``res_accept``), one per verdict in order
          released
-   S3    After ``ahb_hresetn`` alone an old             high        outstanding flag per port that only ``rst_n``   ``top:cdc_reset_sweep``
+   S3    After ``ahb_hresetn`` alone an old               high      outstanding flag per port that only ``rst_n``   ``top:cdc_reset_sweep``
          ``cfg_done`` answers a new request                         clears; the old answer is discarded
    S4    Asynchronously asserted resets reach             high      both edges of every reset synchronized,         ``top:resets``, crossing check
          synchronous-reset flops between clock edges                minimum lengths from the slower clock

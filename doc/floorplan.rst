@@ -356,7 +356,7 @@ enable net gets a buffer tree from the placement's repair, with a fanout
 bound of 24.
 
 4 Placement, clock tree and routing
-==================================
+===================================
 
 4.1 Settings
 ------------

@@ -43,7 +43,7 @@ The top level ``msrx_top`` has the ports below. ``N`` is the port number 0 to
    ``gcmN_res_valid``          out    1     clk     result of one verdict, in verdict order
    ``gcmN_res_accept``         out    1     clk     release the frame (1) or discard it (0)
    ``ahb_hresetn``             in     1     hclk    AHB reset, active low
-   ``ahb_hsel`` and the rest   in/out       hclk    AHB-Lite slave, section 5
+   ``ahb_hsel`` and the rest   both         hclk    AHB-Lite slave, section 5
    ``scan_en``                 in     1             scan shift enable
    ``scan_mode``               in     1             test mode, bypasses reset synchronizers
    ``scan_in``                 in     48            scan chain inputs
@@ -123,16 +123,16 @@ the destination address) is ``head_data[255:248]`` and byte ``i`` is
 
 .. table:: Frame head fields
 
-   ==============  =======  ===================  ======================================
-   Field           Bytes    Bits                 Use
-   ==============  =======  ===================  ======================================
-   Source address  6 to 11  ``[207:160]``        implicit SCI
-   EtherType       12, 13   ``[159:144]``        must be 0x88E5
-   TCI and AN      14       ``[143:136]``        V, ES, SC, SCB, E, C, AN[1:0]
-   Short length    15       ``[135:128]``        bits 7 and 6 must be 0
-   Packet number   16 to 19 ``[127:96]``         32-bit PN, must not be 0
-   SCI             20 to 27 ``[95:32]``          explicit SCI, only when SC is 1
-   ==============  =======  ===================  ======================================
+   ==============  ========  ===================  ======================================
+   Field           Bytes     Bits                 Use
+   ==============  ========  ===================  ======================================
+   Source address  6 to 11   ``[207:160]``        implicit SCI
+   EtherType       12, 13    ``[159:144]``        must be 0x88E5
+   TCI and AN      14        ``[143:136]``        V, ES, SC, SCB, E, C, AN[1:0]
+   Short length    15        ``[135:128]``        bits 7 and 6 must be 0
+   Packet number   16 to 19  ``[127:96]``         32-bit PN, must not be 0
+   SCI             20 to 27  ``[95:32]``          explicit SCI, only when SC is 1
+   ==============  ========  ===================  ======================================
 
 In the TCI byte, bit 7 is V, 6 is ES, 5 is SC, 4 is SCB, 3 is E, 2 is C and bits
 1 and 0 are the AN. A head is malformed, and dropped and counted in

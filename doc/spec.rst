@@ -239,13 +239,13 @@ synchronizer, so that no register sees a reset edge between clock edges.
 
 .. table:: Resets
 
-   ================  ===============================  =====================================
-   Reset             Minimum length                   Clears
-   ================  ===============================  =====================================
+   ================  ================================  =====================================
+   Reset             Minimum length                    Clears
+   ================  ================================  =====================================
    ``rst_n``         16 ``clk`` and 4 ``hclk`` cycles  ports, counters, clk side and hclk
-                                                      side of the crossing
-   ``ahb_hresetn``   4 ``hclk`` cycles                AHB slave, both sides of the crossing
-   ================  ===============================  =====================================
+                                                       side of the crossing
+   ``ahb_hresetn``   4 ``hclk`` cycles                 AHB slave, both sides of the crossing
+   ================  ================================  =====================================
 
 The minimum lengths follow from the synchronizers. A pulse is sampled by a
 synchronizer when it spans a full period of its clock plus the capture
