@@ -400,6 +400,50 @@ cycles, a read returns the exact count. The 16 credits of each port allow 64
 updates in flight to distinct rows of one bank, which take up to 142 cycles
 to retire at one read-modify-write every two cycles.
 
+The outcome of each pair of requests that can meet on one address or
+resource is listed below. Where the outcome says that the order is free,
+either result is correct and software or the MAC must not rely on one.
+
+.. table:: Requests that meet
+
+   ==================================  ====================================================================
+   Requests                            Outcome
+   ==================================  ====================================================================
+   Key, policy or valid write, and     A head whose descriptor or drop came out before the transfer's
+   a lookup of the same SC             address phase used the old entry. A head accepted after the
+                                       response used the new entry. For heads in between the order
+                                       is free, and each sees the old or the new key, policy and valid
+                                       bit of each word that the transfer writes.
+   Window write and a verdict of the   The verdict slot orders them (section 4.5). A verdict accepted
+   same SA                             before the slot edge is checked against the old LAPN, and one
+                                       accepted after it against the new LAPN and the fence.
+   Window write and a head of the      A head accepted on edge ``k`` reads copy A on edge ``k+5``, and a
+   same SA                             read on the edge on which the write reaches copy A returns the
+                                       old LAPN (section 4.5).
+   Counter read and an update of the   The order is free within the bounds of section 6. The read never
+   same row                            returns less than an earlier read of that counter, nor more
+                                       than the updates the port sent before the response, and after
+                                       160 idle cycles it is exact.
+   Updates of several ports to one     Every update is counted exactly once. The order between ports is
+   counter in one cycle                free, and updates of one row may be retired by one
+                                       read-modify-write.
+   Counter clear and the first         They never meet. The first credits return only after the clear
+   updates after ``rst_n``             has passed every row, so every update after a reset counts from
+                                       zero. A counter read during the clear answers ERROR.
+   Verdict and late drop in one        The verdict's update is sent first (section 4.6).
+   cycle
+   AHB transfer while ``rst_n`` is     A transfer that needs the port domain answers ERROR and has no
+   low or the counters are cleared     effect. ``ID`` and ``STATUS`` answer normally, and ``STATUS[0]``
+                                       reads 1.
+   AHB transfer while                  The slave takes no transfer. ``ahb_hreadyout`` is 1 and
+   ``ahb_hresetn`` is low              ``ahb_hresp`` OKAY, a transfer whose address phase falls in the
+                                       reset is dropped with no effect, and its read data is undefined.
+                                       A transfer in the first cycle after the release is handled
+                                       normally (section 8.2).
+   ``STATUS`` write of 1 while         The reset wins and ``STATUS[0]`` stays 1.
+   ``rst_n`` is in effect
+   ==================================  ====================================================================
+
 7 Counter banks
 ===============
 
