@@ -227,8 +227,8 @@ doc-images: port-final-picture top-final-picture
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, Liberty, netlists, the sign-off runs' extracted SPEF and the SDC
-# of both levels, gathered after make signoff. Figures that rest on the
-# register files' typical-only views are estimates.
+# of both levels, gathered after make signoff. The kit has one set of
+# extraction rules, so the three corners' SPEF files are equal.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
@@ -244,3 +244,4 @@ handoff: port-all-views top-all-views
 	cp $(BUILD)/top/views/msrx_top.lef $(BUILD)/top/views/msrx_top_*.lib $(HANDOFF)/msrx_top/
 	cp flow/constraints/common.sdc flow/constraints/msrx_port*.sdc $(HANDOFF)/msrx_port/
 	cp flow/constraints/common.sdc flow/constraints/msrx_top*.sdc $(HANDOFF)/msrx_top/
+	cd $(HANDOFF) && md5sum msrx_port/* msrx_top/* > MANIFEST.md5
