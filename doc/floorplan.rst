@@ -556,6 +556,12 @@ The partition's views are written from its final database, ``5_finish`` by
 default, with the extracted wires. The Liberty views are written one corner
 per session (``make port-views CORNER=FF``, then ``TT`` and ``SS``, or
 ``make port-all-views``), from the constraints without their driving cells.
+The top's views are written the same way from its ``5_finish`` database,
+each with the partition's view of the same corner. ``make handoff`` gathers
+both levels' GDS, LEF, Liberty views, final netlists, the sign-off runs'
+SPEF files and the SDC files of both modes in ``build/handoff``, with a list
+of checksums. The kit has one set of extraction rules, so the SPEF files of
+the three corners are equal.
 
 ``flow/common/gds.py`` streams each level's final DEF with the platform's
 layer map and replaces each cell read from LEF with the cell's own layout,
