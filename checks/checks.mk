@@ -149,10 +149,16 @@ FLAT_TIMING = TOP=msrx_top TOP_NETLIST=$(top_NETLIST) TOP_SPEF=$(top_SPEF) \
               PARTITION_INSTANCES="$(PORT_INSTANCES)" SDC=flow/constraints/msrx_top_func.sdc \
               CLOCKS=$(top_CLOCKS)
 
+# The window table is written into the specification. Name the layout run
+# that it was timed on whenever the layouts change.
+WINDOW_TABLE  = doc/window_read.rst
+WINDOW_RUN   ?= R12
+
 .PHONY: check-window-path check-clock-spread
 check-window-path: check-layouts
 	$(call timing_script,checks/window_path.tcl,$(CHECKS_DIR)/window/window_path.log,\
-	    $(PORT_TIMING) CORNERS=SS WINDOW_MACROS="$(WINDOW_MACROS)")
+	    $(PORT_TIMING) CORNERS=SS WINDOW_MACROS="$(WINDOW_MACROS)" WINDOW_TABLE=$(WINDOW_TABLE) \
+	    WINDOW_RUN=$(WINDOW_RUN))
 
 check-clock-spread: check-layouts
 	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/SS.log,$(FLAT_TIMING) CORNERS=SS)

@@ -51,28 +51,52 @@ architecture was frozen. The window memory moves to the two-port
 of the ASAP7 platform without the withdrawn macro's LEF, Liberty, GDS and
 Verilog, and every stage reads that copy, so an instance of it cannot link.
 
-The rebanked memory map is listed below. A ``fakeregfile_64x64`` holds 4,096
-bits and a ``fakeram7_128x64`` or ``fakeregfile_128x64`` 8,192.
+2.1 Memory map
+--------------
+
+The memories of the frozen and the rebanked design are listed below. Counts,
+bits and areas are per partition, except for the SA counters, which are in
+the top. A macro's area is its outline from the SIZE of its LEF, taken for
+``fakeregfile_128x64`` from the installed ASAP7 kit.
 
 .. table:: Rebanked memory map
 
-   ==================  ======================  ======================  ========  ==========
-   Memory              Frozen macros           New macros              Bits      Access
-   ==================  ======================  ======================  ========  ==========
-   SC key, 2 banks     2 x 64x64 per port      2 x 64x64 per port      8,192     lookup read, table write
-   SC policy, 2 banks  2 x 64x64 per port      2 x 64x64 per port      8,192     lookup read, table write
-   Window copy A       2 x regfile 128x64      4 x regfile 64x64       16,384    lookup read, update write
-   Window copy B       2 x regfile 128x64      4 x regfile 64x64       16,384    verdict read, update write
-   SA counters         8 x ram 128x64 (top)    8 x ram 128x64 (top)    65,536    read-modify-write
-   Total macros        32 + 8 = 40             48 + 8 = 56             262,144
-   ==================  ======================  ======================  ========  ==========
+   ===============  ======  ======================  =====  ============  ======  ==========  ===========  ================  ===================
+   Memory           Design  Macro                   Count  Words x bits  Bits    Area (um2)  Total (um2)  Bank              Row
+   ===============  ======  ======================  =====  ============  ======  ==========  ===========  ================  ===================
+   SC keys          frozen  ``fakeregfile_64x64``   2      64 x 64       8,192   234.080     468.160      hash bank 0 or 1  hash row, 6 bits
+   SC keys          new     ``fakeregfile_64x64``   2      64 x 64       8,192   234.080     468.160      hash bank 0 or 1  hash row, 6 bits
+   SC policies      frozen  ``fakeregfile_64x64``   2      64 x 64       8,192   234.080     468.160      hash bank 0 or 1  hash row, 6 bits
+   SC policies      new     ``fakeregfile_64x64``   2      64 x 64       8,192   234.080     468.160      hash bank 0 or 1  hash row, 6 bits
+   Window copy A    frozen  ``fakeregfile_128x64``  2      128 x 64      16,384  280.896     561.792      ``sa[7]``         ``sa[6:0]``
+   Window copy A    new     ``fakeregfile_64x64``   4      64 x 64       16,384  234.080     936.320      ``sa[7:6]``       ``sa[5:0]``
+   Window copy B    frozen  ``fakeregfile_128x64``  2      128 x 64      16,384  280.896     561.792      ``sa[7]``         ``sa[6:0]``
+   Window copy B    new     ``fakeregfile_64x64``   4      64 x 64       16,384  234.080     936.320      ``sa[7:6]``       ``sa[5:0]``
+   SA counters      frozen  ``fakeram7_128x64``     8      128 x 64      65,536  361.152     2,889.216    XOR map, 3 bits   ``{port, sa[7:3]}``
+   SA counters      new     ``fakeram7_128x64``     8      128 x 64      65,536  361.152     2,889.216    XOR map, 3 bits   ``{port, sa[7:3]}``
+   ===============  ======  ======================  =====  ============  ======  ==========  ===========  ================  ===================
 
-Bits are per port except for the counters and the totals. A window copy holds
-256 SAs of 64 bits. Each copy's bank is ``sa[7:6]`` and its row ``sa[5:0]``.
-The frozen design selected between two banks in stage 6 of the lookup. The
-new design selects among four in the same stage, and the window read cycle
-(macro clock to output, bank select, capture) is timed at the slow corner and
-reported in the run records.
+A key and its policy share a bank and row. Both banks are read for every
+head, at the rows that the hash of the interface specification (section 3.4)
+gives. A window copy holds 256 SAs, and the counter bank is the exclusive-OR
+map of the interface specification (section 7).
+
+The totals are listed below. Bits are the same in both designs.
+
+.. table:: Memory totals
+
+   ===============  =============  ===========  =======  =================  ===============
+   Level            Frozen macros  New macros   Bits     Frozen area (um2)  New area (um2)
+   ===============  =============  ===========  =======  =================  ===============
+   One partition    8              12           49,152   2,059.904          2,808.960
+   Four partitions  32             48           196,608  8,239.616          11,235.840
+   Top              8              8            65,536   2,889.216          2,889.216
+   Block            40             56           262,144  11,128.832         14,125.056
+   ===============  =============  ===========  =======  =================  ===============
+
+Four ``fakeregfile_64x64`` take 374.528 um2 more than two
+``fakeregfile_128x64``, so each partition gains 749.056 um2 of macro area and
+the block 2,996.224 um2.
 
 No macro is reset. The 128 bank row valid bits and the four-entry stash are
 flip-flops, so ``rst_n`` empties the SC table at once. The counter rows are
@@ -82,6 +106,31 @@ The register file returns the old data when a row is read and written on the
 same edge, and holds its read data while the read enable is low. The
 single-port SRAM leaves its read data unchanged on a write. The simulation
 models in ``models/`` follow these rules.
+
+2.2 Window read cycle
+---------------------
+
+The frozen design selected between two window banks by ``sa[7]``. The new
+design selects among four by ``sa[7:6]`` in the same stage, which is stage 6
+of the lookup for copy A and stage V2 of the verdict pipeline for copy B.
+``make check-window-path`` times the read cycle of every window macro at SS,
+from its read clock through its read data and the select to the capture
+register, and fails on a negative slack. It writes the tables below, which
+are for the final partition layout of run R12.
+
+.. include:: window_read.rst
+
+No frozen layout exists, so the frozen figures are estimates. The withdrawn
+``fakeregfile_128x64`` Liberty of the installed ASAP7 kit was read in a
+separate timing session. Its read clock to output is 218 ps at every clock
+slew and load, as for ``fakeregfile_64x64``, so the macro term is the same in
+both designs. The estimate drops the first select cell of each present path,
+which is one level of the select, and keeps the clock arrivals, the setup,
+the other cells and the wire delay as measured. Keeping the wire delay
+assumes that a frozen macro's read data runs as far to its capture register
+as the present one's. One cell is the most that halving the select can save.
+Where a path has only two cells, a 2:1 select may well have needed two levels
+as well, so the frozen slack is an upper bound.
 
 3 Port partition
 ================
