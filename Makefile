@@ -226,22 +226,24 @@ doc-images: port-final-picture top-final-picture
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty, netlists, the sign-off runs' extracted SPEF and the SDC
-# of both levels, gathered after make signoff. The kit has one set of
-# extraction rules, so the three corners' SPEF files are equal.
+# GDS, LEF, Liberty, netlists, the sign-off runs' extracted SPEF, the SDC of
+# each mode resolved on the final database, and the scan chain orders of both
+# levels, gathered after make signoff. The kit has one set of extraction
+# rules, so the three corners' SPEF files are equal.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: port-all-views top-all-views
+handoff: port-all-views top-all-views port-all-sdc top-all-sdc
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/msrx_port $(HANDOFF)/msrx_top
-	cp $(BUILD)/port/final/msrx_port.gds $(BUILD)/port/final/msrx_port.v $(HANDOFF)/msrx_port/
-	cp $(BUILD)/port/views/msrx_port.lef $(BUILD)/port/views/msrx_port_*.lib $(HANDOFF)/msrx_port/
-	for corner in SS TT FF; do \
-	    cp $(BUILD)/signoff/msrx_port/parasitics/$$corner.spef $(HANDOFF)/msrx_port/msrx_port_$$corner.spef; \
-	    cp $(BUILD)/signoff/msrx_top/parasitics/$$corner.spef $(HANDOFF)/msrx_top/msrx_top_$$corner.spef; \
+	set -e; for level in port top; do \
+	    design=msrx_$$level; \
+	    cp $(BUILD)/$$level/final/$$design.gds $(BUILD)/$$level/final/$$design.v $(HANDOFF)/$$design/; \
+	    cp $(BUILD)/$$level/views/$$design.lef $(BUILD)/$$level/views/$${design}_*.lib $(HANDOFF)/$$design/; \
+	    cp $(BUILD)/$$level/views/$${design}_*.sdc $(HANDOFF)/$$design/; \
+	    cp $(BUILD)/$$level/2_place/scan_chains.txt $(HANDOFF)/$$design/$${design}_scan_chains.txt; \
+	    for corner in SS TT FF; do \
+	        cp $(BUILD)/signoff/$$design/parasitics/$$corner.spef $(HANDOFF)/$$design/$${design}_$$corner.spef; \
+	    done; \
 	done
-	cp $(BUILD)/top/final/msrx_top.gds $(BUILD)/top/final/msrx_top.v $(HANDOFF)/msrx_top/
-	cp $(BUILD)/top/views/msrx_top.lef $(BUILD)/top/views/msrx_top_*.lib $(HANDOFF)/msrx_top/
-	cp flow/constraints/common.sdc flow/constraints/msrx_port*.sdc $(HANDOFF)/msrx_port/
-	cp flow/constraints/common.sdc flow/constraints/msrx_top*.sdc $(HANDOFF)/msrx_top/
 	cd $(HANDOFF) && md5sum msrx_port/* msrx_top/* > MANIFEST.md5

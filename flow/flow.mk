@@ -149,11 +149,22 @@ $(PORT_DIR)/views/msrx_port.lef: $(PORT_DIR)/views/msrx_port_SS.lib ;
 
 .PRECIOUS: $(PORT_DIR)/views/msrx_port_%.stamp
 
-.PHONY: port-gds port-views port-all-views port-picture port-final-picture port-check place-port-ci
+# Hand-off constraints: each mode's SDC, resolved on the final database
+$(PORT_DIR)/views/sdc_%.stamp: $(PORT_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl FORCE
+	@$(STAMP) $@ $(PORT_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl $(FLOW)/common/setup.tcl \
+	    $(FLOW)/common/checks.tcl $(PORT_CONSTRAINTS) --value "$(PORT_ENV) MODE=$*"
+
+$(PORT_DIR)/views/msrx_port_%.sdc: $(PORT_DIR)/views/sdc_%.stamp
+	$(call stage,$(PORT_ENV) MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_port_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(PORT_DIR)/logs/handoff_sdc_$*.log)
+
+.PRECIOUS: $(PORT_DIR)/views/sdc_%.stamp
+
+.PHONY: port-gds port-views port-all-views port-all-sdc port-picture port-final-picture port-check place-port-ci
 
 port-gds: $(PORT_GDS)
 port-views: $(PORT_DIR)/views/msrx_port_$(CORNER).lib
 port-all-views: $(foreach corner,FF TT SS,$(PORT_DIR)/views/msrx_port_$(corner).lib)
+port-all-sdc: $(foreach mode,func shift,$(PORT_DIR)/views/msrx_port_$(mode).sdc)
 
 port-picture: $(PORT_DIR)/2_place/2_place.odb
 	$(call picture,$(PORT_DIR)/2_place/2_place.def,$(PORT_DIR)/2_place/msrx_port.png,,480,480,$(PORT_DIR)/logs/picture.log,0)
@@ -242,5 +253,16 @@ $(TOP_DIR)/views/msrx_top_%.lib: $(TOP_DIR)/views/msrx_top_%.stamp
 
 .PRECIOUS: $(TOP_DIR)/views/msrx_top_%.stamp
 
-.PHONY: top-all-views
+.PHONY: top-all-views top-all-sdc
 top-all-views: $(foreach corner,FF TT SS,$(TOP_DIR)/views/msrx_top_$(corner).lib)
+
+$(TOP_DIR)/views/sdc_%.stamp: $(TOP_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl FORCE
+	@$(STAMP) $@ $(TOP_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl $(FLOW)/common/setup.tcl \
+	    $(FLOW)/common/checks.tcl $(TOP_CONSTRAINTS) $(TOP_VIEWS) --value "$(TOP_ENV) MODE=$*"
+
+$(TOP_DIR)/views/msrx_top_%.sdc: $(TOP_DIR)/views/sdc_%.stamp
+	$(call stage,$(TOP_ENV) MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_top_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(TOP_DIR)/logs/handoff_sdc_$*.log)
+
+.PRECIOUS: $(TOP_DIR)/views/sdc_%.stamp
+
+top-all-sdc: $(foreach mode,func shift,$(TOP_DIR)/views/msrx_top_$(mode).sdc)
