@@ -75,7 +75,7 @@ ports on the one shift clock.
    ``macN_head_valid``, ``macN_head_data``,
    ``macN_head_ready``                                   clk     450 ps
    ``gcmN_desc_*``, ``gcmN_vrd_*``, ``gcmN_res_*``       clk     350 ps
-   AHB-Lite inputs and outputs but ``ahb_hresetn``       hclk    1000 ps
+   AHB-Lite inputs and outputs, ``ahb_hresetn`` too      hclk    1000 ps
    ``scan_in``, ``scan_out`` of chains 0 to 46           clk     half period
    ``scan_in[47]``, ``scan_out[47]``                     hclk    half period
    ====================================================  ======  ==========
@@ -135,12 +135,10 @@ partition has none beyond case analysis. Every bound is 1000 ps, one
    ===============================  =========================  ===================================================
    from ``rst_n``                   max delay, no hold         asynchronous assertion, taken only by the reset
                                                                synchronizers of both clocks
-   from ``ahb_hresetn``             max delay, no hold         enters a ``clk`` synchronizer directly, where an
-                                                               ``hclk`` input delay would use up the bound
    ``clk`` to ``hclk`` and back     max delay, no hold         request and acknowledge pass synchronizers, and
                                                                the data is held while the other side samples it
    ===============================  =========================  ===================================================
 
-The ``ahb_hresetn`` bound gives the ``hclk`` registers the same 1000 ps as
-the bus budget, but its hold check is not made. The bus holds the reset for
-at least 4 ``hclk`` cycles and releases it on an ``hclk`` edge.
+``ahb_hresetn`` needs no exception. It is registered on ``hclk`` before it
+crosses to the ``clk`` reset synchronizer, so the port keeps the bus budget
+and its hold check, and the crossing starts at a flip-flop.

@@ -221,8 +221,9 @@ The block positions are listed below. The partitions stand in a row along the
 bottom edge with channels of 5.2 to 5.6 um between them, port 3 within
 0.3 um of the right core edge. Each partition's x is a multiple of 0.432 um
 from the die corner, where the site grid meets the M5 track pitch, so that
-its M5 pins lie on the top's tracks. Ports 2 and 3 lie under the notch and ports 0 and 1 under the
-upper left quarter. The 77.4 um of rows left of port 0 hold the bus buffers
+its M5 pins lie on the top's tracks. Ports 2 and 3 lie under the notch,
+port 0 under the upper left quarter, and port 1 under the notch's corner at
+x = 252 um. The 68.7 um of rows left of port 0 hold the bus buffers
 and the trees of the clocks, reset and scan enable.
 
 .. table:: Top blocks
@@ -230,10 +231,10 @@ and the trees of the clocks, reset and scan enable.
    ========================================  =======  =======  ======
    Instance pattern                          x        y        Orient
    ========================================  =======  =======  ======
-   ``u_port0``                               79.488   6.480    R0
-   ``u_port1``                               186.192  6.480    R0
-   ``u_port2``                               293.328  6.480    R0
-   ``u_port3``                               400.032  6.480    R0
+   ``u_port0``                               70.848   6.480    R0
+   ``u_port1``                               179.712  6.480    R0
+   ``u_port2``                               289.008  6.480    R0
+   ``u_port3``                               397.872  6.480    R0
    ``*u_cnt_bank0*u_sram*u_macro`` to 3      179.658  125.280  MY
    ``*u_cnt_bank4*u_sram*u_macro`` to 7      215.838  125.280  R0
    ========================================  =======  =======  ======
