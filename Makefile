@@ -222,6 +222,13 @@ doc-images: port-final-picture top-final-picture
 	IMAGE=doc/images/msrx_top.png WIDTH=700 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 
+# Outline, pin and supply tables of the integration notes, from the final DEF
+PIN_TABLE_RUN ?= R12
+
+.PHONY: doc-tables
+doc-tables:
+	$(PYTHON) doc/tables/pin_table.py $(BUILD)/top/final/msrx_top.def doc/tables --run $(PIN_TABLE_RUN) --block msrx_port
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

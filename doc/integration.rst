@@ -8,61 +8,442 @@
 MSRX integration notes
 =========================
 
-1 Placement in the chip
+MSRX is delivered as one hard block, ``msrx_top``, in ASAP7. It contains the
+four port partitions ``u_port0`` to ``u_port3``, each a placed copy of the
+hardened ``msrx_port``, the eight counter memories and the AHB-Lite register
+port. The frame ports run on ``clk`` at 1.0 GHz and the register port on
+``hclk`` at 500 MHz, asynchronous to ``clk``. The figures below are those of
+the final layouts of run R12 unless a section names another source.
+
+1 Outline and pins
+==================
+
+1.1 Outline
+-----------
+
+The die is a 504 by 252 um rectangle less its upper right quarter, which is
+left for the AES-GCM engines. The L covers 95,256 um2. Its corners, in um
+from the lower left corner of the die and in the order of the DEF, and the
+positions of the four partitions are listed below. The tables of this
+section are generated from ``build/top/final/msrx_top.def`` by
+``doc/tables/pin_table.py``.
+
+.. include:: tables/top_outline.rst
+
+Corners 3, 4 and 5 bound the notch. Its edge from corner 3 to corner 4 is
+called the vertical notch edge below, and its edge from corner 4 to corner 5
+the horizontal notch edge. Each partition is a 103.68 by 110.16 um rectangle
+placed without rotation, and the partitions stand in a row 6.48 um above the
+bottom edge. The notch holds no shape of the block's GDS.
+
+The abstract view ``msrx_top.lef`` gives the bounding rectangle of 504 by
+252 um as its SIZE, since a LEF macro is a rectangle. Every layer from the
+wells to M9 and Pad is obstructed over the two rectangles of the L alone,
+0 to 504 by 0 to 126 um and 0 to 252 by 126 to 252 um, so the notch is free
+for other blocks and their wires.
+
+1.2 Pins
+--------
+
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry only
+the supply. Pins on horizontal edges are on M5 and measure 0.024 um along
+the edge by 0.192 um into the die, and pins on vertical edges are on M4
+with the same size turned. Every pin lies wholly inside the die. The pins on
+the outer edges touch the edge, and those on the two notch edges stand
+0.096 um off it, because the router takes the notch for an obstruction of
+wide metal.
+
+The head buses lie on the bottom edge below their partitions. The engine
+ports of ports 2 and 3 are on the horizontal notch edge above their
+partitions, and those of ports 0 and 1 on the vertical notch edge. The
+AHB-Lite port is on the left edge, and the clocks, the resets and the scan
+ports take the inner end of the top edge of the short arm. Every port and
+bus is listed below, edge by edge in the order of the outline's corners,
+with the range of its pin centres. A bus is one row, and its range runs from
+the lowest to the highest centre of its bits.
+
+.. include:: tables/top_pins.rst
+
+2 Port timing
+=============
+
+The timing views and the sign-off assume the port timing below. The files
+are ``flow/constraints/msrx_top.sdc`` for the budgets,
+``msrx_top_func.sdc`` and ``msrx_top_shift.sdc`` for the clocks and cases of
+each mode, and ``common.sdc`` for drive, load, uncertainty and derates, all
+in ``flow/constraints``. Sections 3 and 4 of the constraints document
+derive the budgets. Times are in ps. A maximum delay is the share of the
+cycle used outside the block, so an input delay of 450 ps leaves the block
+the rest of the 1000 ps cycle, less uncertainty. Every minimum delay is 0.
+
+.. table:: Port budgets of the top
+
+   ===================  ===============================================  ============================  ===========  ============
+   Interface            Ports                                            Clock                         Input delay  Output delay
+   ===================  ===============================================  ============================  ===========  ============
+   MAC heads            ``macN_head_valid``, ``macN_head_data``,         ``clk``                       450          450
+                        ``macN_head_ready``
+   Engine               ``gcmN_desc_*``, ``gcmN_vrd_*``, ``gcmN_res_*``  ``clk``                       350          350
+   AHB-Lite             every ``ahb_*`` port, ``ahb_hresetn`` included   ``hclk``                      1000         1000
+   Scan chains 0 to 46  ``scan_in[46:0]``, ``scan_out[46:0]``            ``clk``                       half period  half period
+   Scan chain 47        ``scan_in[47]``, ``scan_out[47]``                ``hclk`` (``clk`` in shift)   half period  half period
+   ===================  ===============================================  ============================  ===========  ============
+
+Half a period is 500 ps on ``clk`` and 1000 ps on ``hclk`` in the functional
+mode, and 5000 ps in shift. Shift mode keeps the other budgets, with both
+clock ports on the one shift clock. ``rst_n`` has no budget. In the
+functional mode it is bounded by a maximum delay of 1000 ps to the reset
+synchronizers, with clock latency ignored and hold not checked, and in shift
+it is held at 1. ``scan_en`` and ``scan_mode`` are constants in each mode, so
+they are not timed.
+
+The conditions common to every port are listed below.
+
+.. table:: Drive, load and margins
+
+   ==========================  ===============================================
+   Item                        Value
+   ==========================  ===============================================
+   Input drive                 ``BUFx4_ASAP7_75t_R``, pin Y, on every input
+   Output load                 5 fF on every output
+   Clock uncertainty           30 ps setup, 10 ps hold, on every clock
+   Derate, cells and nets      0.95 early, 1.05 late
+   Derate, macro cell delays   0.90 early, 1.10 late
+   ==========================  ===============================================
+
+Every budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The source constraints find that arrival
+with a helper procedure of the sign-off tools, and the hand-off SDC of each
+mode (section 8) names the register clock pin whose arrival is nearest the
+mean as each budget's ``-reference_pin``. Logic outside whose registers receive
+the clock at that same time sees the budgets as given. The chip's clock tree
+must therefore reach the block's clock pins earlier than the MAC's and the
+engine's registers by the insertion delay of section 3. An outside register
+clocked earlier or later than that moves the budget by the difference.
+
+The Liberty views were written from the functional constraints without
+their driving cells. Their arcs are measured from the clock pins and include
+the insertion delay. They cover the functional mode alone, and shift
+mode is timed from the netlist, the SPEF and ``msrx_top_shift.sdc``. The
+partition's own budgets (500, 450 and 600 ps) matter only inside the block
+and are derived in section 4 of the constraints document.
+
+3 Clocks
+========
+
+The clocks are listed below.
+
+.. table:: Clocks
+
+   ========  ===============================  ==============================  ============================================
+   Clock     Functional mode                  Shift mode                      Registers
+   ========  ===============================  ==============================  ============================================
+   ``clk``   1000 ps (1.0 GHz)                10 ns, from the tester's clock  ports, counters, ``clk`` side of the crossing
+   ``hclk``  2000 ps (500 MHz)                10 ns, the same tester clock    AHB-Lite slave, ``hclk`` side of the crossing
+   ========  ===============================  ==============================  ============================================
+
+``clk`` must also clock the MAC and the engine interfaces, because the head,
+descriptor, verdict and result ports are timed against it. ``hclk`` is
+asynchronous to it. The only paths between the two clocks are the handshake
+of the AHB crossing and the reset synchronizers, each bounded by 1000 ps in
+the functional constraints. In shift mode the tester drives ``clk`` and
+``hclk`` from one clock, and both pins must see its edge at the same time.
+The ``hclk`` tree was balanced against the ``clk`` tree for that mode, and
+paths between the domains are checked for hold there, so skew between the
+two pins comes out of their hold margin. The top's smallest hold slack in
+shift mode, +11.4 ps at SS, is on an AHB-Lite input, which that mode times
+against ``clk`` while ``hclk`` registers capture it.
+
+The clock insertion delays of both levels are listed below. The top's
+figures run from its clock ports, and the partition's from its own ``clk``
+pin. Register files have a read clock and a write clock each, so the
+partition has 24 macro clock pins.
+
+.. table:: Clock insertion delay in ps, min, mean and max
+
+   =================================================  =====  =======================  =======================
+   Path                                               Pins   SS                       FF
+   =================================================  =====  =======================  =======================
+   ``clk`` port to the partitions' ``clk`` pins       4      244.8, 255.1, 265.3      147.9, 153.4, 161.9
+   ``clk`` port to the top's own registers            3,783  427.3, 438.8, 451.0      247.3, 256.8, 264.8
+   ``clk`` port to the counter memories' clock pins   8      426.2, 439.9, 450.6      244.9, 256.0, 265.3
+   ``hclk`` port to its registers                     113    460.0, 461.7, 463.0      247.4, 248.5, 249.8
+   Partition ``clk`` pin to its registers             4,257  183.8, 188.9, 194.2      105.0, 111.0, 117.1
+   Partition ``clk`` pin to its register files        24     194.4, 196.5, 199.0      111.7, 115.2, 117.5
+   =================================================  =====  =======================  =======================
+
+These figures were measured with OpenROAD on the final netlists
+(``build/top/final/msrx_top.v`` and ``build/port/final/msrx_port.v``) and
+the sign-off SPEF of each level, with the libraries loaded as
+``flow/common/setup.tcl`` loads them, one corner per session. Each level was
+read with its functional SDC, with propagated clocks and with the derates
+removed, so the figures are nominal. The clock ports are driven by
+``BUFx4_ASAP7_75t_R`` as the SDC sets. The top was timed alone, on the
+partition's Liberty view of the same corner, and the partition alone. The
+figure at a pin is the latest arrival of the rising edge.
+
+The partitions' pins are reached at 246.9, 263.5, 244.8 and 265.3 ps at SS
+(ports 0 to 3), with 12.9 to 17.8 ps of transition. Added to the partition's
+own insertion, the partitions' registers lie about 429 to 460 ps behind the
+``clk`` port at SS and about 253 to 279 ps at FF, in line with the top's own
+registers. The clock spread check of the project, which times both levels
+flat with the late derate of 5%, read 446.2 to 484.2 ps over the registers
+of both levels at SS (skew 38.0 ps) and 257.3 to 291.9 ps at FF (skew
+34.6 ps) on the same layouts (``build/checks/spread/SS.log`` and
+``FF.log``).
+
+4 Resets
+========
+
+The resets are listed below, as section 8 of the interface specification
+states them.
+
+.. table:: Resets
+
+   ===============  ================================  ================================  ============================================
+   Reset            Assertion and release             Minimum length low                Clears
+   ===============  ================================  ================================  ============================================
+   ``rst_n``        asynchronous, synchronized on     16 ``clk`` and 4 ``hclk`` cycles  ports, counters, both sides of the crossing
+                    both clocks inside the block
+   ``ahb_hresetn``  released synchronously to         4 ``hclk`` cycles                 AHB-Lite slave, both sides of the crossing
+                    ``hclk``, as AHB-Lite requires
+   ===============  ================================  ================================  ============================================
+
+The MAC and the engine must be reset together with ``rst_n``, because a
+verdict for a descriptor issued before the reset cannot be recognized after
+it. Either reset may be asserted alone, and no order between the two is
+required, since a reset of either domain resets both sides of the crossing
+(design specification, section 6). The times after the release at which
+heads, credits and register transfers are served again, and the state that
+survives each reset, are given in section 8 of the interface specification.
+Both resets are held at 1 while the scan chains shift.
+
+5 Supply
+========
+
+The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
+domains. Their pins are the straps of the M9 mesh, listed below.
+
+.. include:: tables/top_supply.rst
+
+The grid continues from M1 and M2 rails through M5 and M6 straps and M7
+straps to a mesh of 1.8 um straps every 5.6 um per rail on M8 (horizontal)
+and M9 (vertical). Section 2.5 of the floorplan document gives its widths
+and pitches.
+
+The drop analysis of sign-off feeds the mesh at 35 bump sites per rail
+(``signoff/msrx_top.bumps.toml``, floorplan document section 2.5). Each site
+is a 16 um square pad centred on an M9 strap of its rail, which feeds the
+three straps of that rail under it. The sites are listed below. The chip's
+bumps must stand on these sites, or the drop figures do not hold.
+
+.. table:: Bump sites, pad centres in um
+
+   ====  =============  ======================================  =====
+   Rail  Rows at y      Pad centres x                           Sites
+   ====  =============  ======================================  =====
+   VDD   25, 75         12.56 to 466.16, every 50.4 (10 a row)  20
+   VDD   125, 175, 225  12.56 to 214.16, every 50.4 (5 a row)   15
+   VSS   25, 75         37.76 to 491.36, every 50.4 (10 a row)  20
+   VSS   125, 175, 225  37.76 to 239.36, every 50.4 (5 a row)   15
+   ====  =============  ======================================  =====
+
+The current of each rail is listed below. It is the total power of run R12
+from the sign-off power check (402.8 mW) divided by the supply voltage, and
+spread evenly over the bump sites of the rail. The power was computed at TT
+(0.70 V, 25 C) in the functional mode, with the activity of the top bench's
+uniform workload (``workload_uniform``, seed 1) at ``clk`` 1 ns and
+``hclk`` 2 ns. That activity comes from a simulation without cell delays,
+so glitch power is left out. Each partition counts with the 89.52 mW of its
+own run.
+
+.. table:: Current per rail at TT
+
+   ====  ==========  =======  ============  =====  ==============
+   Rail  Power (mW)  Voltage  Current (mA)  Sites  Mean per site
+   ====  ==========  =======  ============  =====  ==============
+   VDD   402.8       0.70 V   575.4         35     16.4 mA
+   VSS   402.8       0.70 V   575.4         35     16.4 mA
+   ====  ==========  =======  ============  =====  ==============
+
+Fed at these sites with ideal supplies, the static drop is 1.18% on VDD and
+1.03% on VSS at the top, and 1.78% and 1.58% with the partition's own drop
+added, against 3% per rail.
+
+6 Scan
+======
+
+The block is full scan with 48 chains, each of flops of one clock. The scan
+ports are ``scan_en``, ``scan_mode``, ``scan_in[47:0]`` and
+``scan_out[47:0]``. Chains 0 to 39 run through the partitions (chain
+``10*N+k`` is chain ``k`` of port ``N``), and chains 40 to 47 through the
+top's own registers. The chains of each level are listed below, from
+section 3 of the floorplan document and the chain lists of run R12.
+
+.. table:: Scan chains
+
+   =========  ================  ========  ===========  ===============
+   Level      Top-level chains  Clock     Chains       Flops per chain
+   =========  ================  ========  ===========  ===============
+   Partition  0 to 39           ``clk``   10 per copy  425 or 426
+   Top        40 to 46          ``clk``   7            540 or 541
+   Top        47                ``hclk``  1            113
+   =========  ================  ========  ===========  ===============
+
+Every scan flop shifts through an inverting output, so a bit leaves
+``scan_out[b]`` as many shift cycles after it entered ``scan_in[b]`` as the
+chain has flops, inverted when that number is odd. The order of each chain
+is written to ``build/port/2_place/scan_chains.txt`` and
+``build/top/2_place/scan_chains.txt``, which the hand-off files include.
+
+Two modes are constrained. Their case values are listed below.
+
+.. table:: Modes
+
+   ========  =============  ===========  =========  ===============  ===========================================
+   Mode      ``scan_mode``  ``scan_en``  ``rst_n``  ``ahb_hresetn``  Clocks
+   ========  =============  ===========  =========  ===============  ===========================================
+   func      0              0            free       free             ``clk`` 1000 ps, ``hclk`` 2000 ps
+   shift     1              1            1          1                one clock of 10 ns on ``clk`` and ``hclk``
+   ========  =============  ===========  =========  ===============  ===========================================
+
+``scan_mode`` bypasses the reset synchronizers, and clock gates take their
+test enable from ``scan_en``.
+
+7 Operation
+===========
+
+7.1 Result stream
+-----------------
+
+Each port gives one result for each verdict, in verdict order, a fixed
+number of cycles after the verdict is accepted (interface specification,
+section 3.3). The result has no ready signal, so the frame buffer that holds
+frames for the engine must take one result per cycle. It releases a frame
+only when ``gcmN_res_accept`` is 1. A frame is discarded when its verdict
+failed authentication, when it was late (a replay that passed the lookup's
+early check), or when it was stale because its SA was re-installed while it
+was in flight (interface specification, section 4.4).
+
+7.2 Software
+------------
+
+The register port takes 32-bit transfers at word-aligned addresses. Other
+sizes and unaligned addresses get ERROR, as do the other cases of section
+5.1 of the interface specification, whose sections are cited below. A
+transfer that needs a port holds ``ahb_hreadyout`` low until it finishes.
+Every 64-bit word is written and read low half first (section 5.3). The
+usual sequences are listed below, with the sections that define them.
+
+.. table:: Software sequences
+
+   ==================  ===================================================================  =============
+   Task                Sequence                                                             Sections
+   ==================  ===================================================================  =============
+   Install or change   Clear the entry's bit in ``ROW_VALID`` or ``STASH_VALID``, write     5.2, 5.3, 6
+   an SC               its key and policy, then set the bit again. A head accepted after
+                       the response to the last write sees the new entry.
+   Re-install an SA    Write the SA's ``WINDOW`` word, which sets its LAPN and opens a      4.5, 5.1, 5.2
+   on a re-key         fence, so that verdicts of descriptors built from the old window
+                       are stale. With four fences active the write has no effect and
+                       answers ERROR. Retry it once ``FENCE_STATUS`` shows a free entry.
+   Read a counter      Read the low half of ``COUNT[p][sa]`` (OK count), which holds the    5.3, 6
+                       high half (drop count), then the high half. One high half is held
+                       for the whole bus, so two masters must not interleave counter
+                       reads. A read is exact once the ports have been idle for the
+                       time that section 6 gives, and bounded during traffic.
+   ==================  ===================================================================  =============
+
+8 Hand-off files
+================
+
+``make handoff``, run after ``make signoff``, writes each level's views one
+corner per session where they are out of date and gathers the files below
+in ``build/handoff/msrx_top`` and ``build/handoff/msrx_port``. ``LEVEL`` is
+``msrx_top`` or ``msrx_port``.
+
+.. table:: Hand-off files of each level
+
+   ====================================  ===========================================================
+   File                                  Content
+   ====================================  ===========================================================
+   ``LEVEL.gds``                         layout, with the cells as instances. The register files
+                                         and memories are empty cells, and the top's GDS holds the
+                                         partition's layout in the partition's cell.
+   ``LEVEL.lef``                         abstract view, with every layer obstructed over the die
+                                         and the pins at the edges (section 1.1)
+   ``LEVEL_SS.lib``, ``_TT``, ``_FF``    timing views, each written in a session that loaded its
+                                         corner alone, from the final database with extracted
+                                         wires. The top's were written with the partition's view
+                                         of the same corner.
+   ``LEVEL.v``                           final netlist, without fill and decap cells, with taps
+   ``LEVEL_SS.spef``, ``_TT``, ``_FF``   wires extracted by sign-off. The three files are equal,
+                                         because the kit has one set of extraction rules.
+   ``LEVEL_func.sdc``,                   constraints of each mode, written from the final database
+   ``LEVEL_shift.sdc``                   with the mode's source files read, so that procedures and
+                                         variables are resolved and each budget names its
+                                         reference pin. The reference pins were found at SS.
+   ``LEVEL_scan_chains.txt``             order of every scan chain, from ``scan_in`` to ``scan_out``
+   ``MANIFEST.md5``                      checksums of every file, in ``build/handoff``
+   ====================================  ===========================================================
+
+The partition's files let a flat analysis link each ``u_portN`` with its
+netlist and SPEF, as the project's flat timing check does. The source
+constraints stay in ``flow/constraints``.
+
+9 Estimates
+===========
+
+The register files and the counter memories have typical views only, and
+some figures rest on them. Those figures are estimates, as listed below.
+
+.. table:: Figures that are estimates
+
+   ======================================  ================================================================
+   Figure                                  Why
+   ======================================  ================================================================
+   Timing through every register file      the typical Liberty view serves at SS, TT and FF, with its cell
+   and counter memory                      delays derated by 10% in place of 5%. This includes the window
+                                           read cycle (design specification, section 2.2) and every
+                                           path of the Liberty views through a macro.
+   Macro power                             the typical view's internal power at the workload's activity
+                                           plus a fixed figure from the design specification (section
+                                           7), 1.2 mW for each ``fakeregfile_64x64`` and 1.5 mW for
+                                           each ``fakeram7_128x64``. The macros give 80.5 of each
+                                           partition's 89.5 mW and 356.7 of the block's 402.8 mW.
+   Current per rail and static drop        both follow from the power above
+   ======================================  ================================================================
+
+10 Limits of the checks
 =======================
 
-MSRX is delivered as one hard block, ``msrx_top``, with the four port
-partitions inside it. Its outline is an L: a 2:1 rectangle less its upper
-right quarter, which is left for the AES-GCM engines. The pin sides are
-listed below.
+The items below were not checked, or were checked only in part, for this
+block.
 
-.. table:: Pin sides
-
-   ======================================  ====================================
-   Pins                                    Edge
-   ======================================  ====================================
-   ``macN_head_*``                         outer long edge, below partition N
-   ``gcmN_*`` of ports 2 and 3             horizontal notch edge
-   ``gcmN_*`` of ports 0 and 1             vertical notch edge
-   ``ahb_*``                               outer short edge
-   ``clk``, ``hclk``, ``rst_n``, scan      outer edge of the short arm
-   ======================================  ====================================
-
-Pins on the two notch edges stand 0.192 um inside the notch, and every other
-pin lies wholly inside the die. The block routes signals up to M7. M8 and M9 carry the power mesh, which the
-chip feeds at the bump sites given in the floorplan document.
-
-2 Clocks and resets
-===================
-
-``clk`` is the MAC's 1.0 GHz clock and must be the clock of the MAC and of
-the engine interfaces, because the head, descriptor, verdict and result ports
-are timed against it with the budgets of the interface specification.
-``hclk`` may have any phase and frequency up to 500 MHz.
-
-The MAC and the engine must be reset together with ``rst_n``. A verdict for a
-descriptor issued before the reset cannot be recognized after it. The
-minimum reset lengths are 16 ``clk`` and 4 ``hclk`` cycles for ``rst_n`` and
-4 ``hclk`` cycles for ``ahb_hresetn``. After ``rst_n`` rises the ports accept
-heads within 8 cycles, and the counters are cleared and credits returned
-within 140 cycles.
-
-3 Result stream
-===============
-
-Each port gives one result per verdict, 4 cycles after the verdict is
-accepted, with no ready signal. The frame buffer that holds frames for the
-engine must release a frame only when its result has ``res_accept`` set, and
-must take one result per cycle. A discarded frame was late (a replay that
-passed the lookup's early check), failed authentication, or belonged to an
-SA that was re-installed while it was in flight.
-
-4 Software
-==========
-
-Software installs an SC by clearing its row or stash valid bit, writing key
-and policy, and setting the valid bit again. It re-keys an SA by writing its
-window, which opens a fence. At most four fences are active per port, and a
-window write beyond that answers ERROR, to be retried once ``FENCE_STATUS``
-shows a free entry. Counter reads are exact once the ports have been idle for
-160 cycles.
+- There is no UPF or other power intent. The block has one supply and no
+  power domains, isolation or level shifters.
+- No electromigration limit was checked. The kit's technology LEF states no
+  current density, and the sign-off drop analysis does not judge current.
+- No signal integrity analysis was run, neither crosstalk delay nor noise.
+- No timing at the chip level was run. The block was timed against its
+  budgets, on its own and flat with its partitions.
+- Power was computed at TT alone, for one workload, without glitch power.
+  The drop is static, with ideal supplies at the bump sites, and neither
+  dynamic drop nor the package and bump resistance was analysed.
+- Wires were extracted with one set of rules, so the corners differ only in
+  their cells.
+- The register files and memories are empty cells in the GDS, taken as their
+  LEF pins by the layout checks.
+- The kit has no sign-off decks. DRC ran the flow's KLayout deck on a sample
+  of 266 of the top's 1,326 windows (36 of 132 in the partition), and markers
+  of the rules that stock blocks break too were not judged. LVS traced the
+  metal and vias of the GDS to the cells' pins, and no device was extracted.
+- The kit has no antenna rules, and no metal fill was inserted. The fill
+  step places filler and decap cells only.
+- No capture mode (``scan_mode`` 1, ``scan_en`` 0) is constrained, and no
+  test patterns or fault coverage were produced. The chains were simulated
+  shifting without timing.
+- The clock crossings were checked for their structure, and their protocol
+  only by the benches.
+- Equivalence of the layouts with the RTL was proved with ``scan_en`` at 0,
+  and the scan outputs were left out of it.
