@@ -72,8 +72,7 @@ ports on the one shift clock.
    ====================================================  ======  ==========
    Ports                                                 Clock   Budget
    ====================================================  ======  ==========
-   ``macN_head_valid``, ``macN_head_data``,
-   ``macN_head_ready``                                   clk     450 ps
+   ``macN_head_valid``, ``_data``, ``_ready``            clk     450 ps
    ``gcmN_desc_*``, ``gcmN_vrd_*``, ``gcmN_res_*``       clk     350 ps
    AHB-Lite inputs and outputs, ``ahb_hresetn`` too      hclk    1000 ps
    ``scan_in``, ``scan_out`` of chains 0 to 46           clk     half period

@@ -133,16 +133,15 @@ those on the left edge on M4.
 
 .. table:: Partition pins
 
-   ==========================================  ========  ==============================
-   Ports                                       Edge      Span (um from the die corner)
-   ==========================================  ========  ==============================
-   ``mac_head_*``                              bottom    whole edge
-   ``desc_*``, ``vrd_*``, ``res_*``            top       9.72 to 100.44
-   ``cnt_*``, ``cfg_*``                        top       9.72 to 100.44
-   ``scan_in*``, ``scan_out*``                 top       1.08 to 9.72
-   ``clk``, ``rst_n``, ``scan_en``,            left      1.08 to 12.96
-   ``scan_mode``
-   ==========================================  ========  ==============================
+   ================================================  ========  ==============================
+   Ports                                             Edge      Span (um from the die corner)
+   ================================================  ========  ==============================
+   ``mac_head_*``                                    bottom    whole edge
+   ``desc_*``, ``vrd_*``, ``res_*``                  top       9.72 to 100.44
+   ``cnt_*``, ``cfg_*``                              top       9.72 to 100.44
+   ``scan_in*``, ``scan_out*``                       top       1.08 to 9.72
+   ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``    left      1.08 to 12.96
+   ================================================  ========  ==============================
 
 The clock, reset and scan control pins are on the left edge beside the head
 rows, the only stretch of that edge with no macro behind it. At the top this

@@ -273,8 +273,9 @@ effect use the old LAPN as usual. A window read or write takes the verdict
 slot on one edge, the edge that ends the cycle in which ``vrd_ready`` is low
 for it: every verdict accepted before that edge is handled before it, and
 every verdict accepted after it is handled after it. A window write reaches
-copy A on the 5th edge after its slot edge, and a head accepted on edge ``k``
-reads copy A on edge ``k+5``. ``cfg_done`` of
+copy A on the 4th edge after its slot edge, and a head accepted on edge ``k``
+reads copy A on edge ``k+5``, so a head accepted on the slot edge or later
+reads the new LAPN and one accepted before it the old. ``cfg_done`` of
 a window write comes after the edge on which the write reaches copy A.
 ``FENCE_STATUS`` shows an entry from the write until it expires, so an entry
 stays active for a few cycles after a write even with no traffic, and as long
@@ -395,10 +396,13 @@ response sees the new entry.
 
 A counter read during traffic returns a value no greater than the number of
 updates that the port sent before the response, and no less than the value of
-an earlier read of the same counter. Once the ports have been idle for 160
-cycles, a read returns the exact count. The 16 credits of each port allow 64
-updates in flight to distinct rows of one bank, which take up to 142 cycles
-to retire at one read-modify-write every two cycles.
+an earlier read of the same counter. Once the ports have accepted no head and
+no verdict for 300 cycles, a read returns the exact count. Each port holds up
+to 16 updates in its FIFO (section 4.6) and up to 16 more in flight on its
+credits, so at most 128 updates are pending, and at worst they go to the 128
+distinct rows of one bank. That bank retires one read-modify-write every two
+cycles, which takes 256 cycles, and the link, the crossbar and the port's
+last update add less than 30.
 
 The outcome of each pair of requests that can meet on one address or
 resource is listed below. Where the outcome says that the order is free,
@@ -406,43 +410,42 @@ either result is correct and software or the MAC must not rely on one.
 
 .. table:: Requests that meet
 
-   ==================================  ====================================================================
-   Requests                            Outcome
-   ==================================  ====================================================================
-   Key, policy or valid write, and     A head whose descriptor or drop came out before the transfer's
-   a lookup of the same SC             address phase used the old entry. A head accepted after the
-                                       response used the new entry. For heads in between the order
-                                       is free, and each sees the old or the new key, policy and valid
-                                       bit of each word that the transfer writes.
-   Window write and a verdict of the   The verdict slot orders them (section 4.5). A verdict accepted
-   same SA                             before the slot edge is checked against the old LAPN, and one
-                                       accepted after it against the new LAPN and the fence.
-   Window write and a head of the      A head accepted on edge ``k`` reads copy A on edge ``k+5``, and a
-   same SA                             read on the edge on which the write reaches copy A returns the
-                                       old LAPN (section 4.5).
-   Counter read and an update of the   The order is free within the bounds of section 6. The read never
-   same row                            returns less than an earlier read of that counter, nor more
-                                       than the updates the port sent before the response, and after
-                                       160 idle cycles it is exact.
-   Updates of several ports to one     Every update is counted exactly once. The order between ports is
-   counter in one cycle                free, and updates of one row may be retired by one
-                                       read-modify-write.
-   Counter clear and the first         They never meet. The first credits return only after the clear
-   updates after ``rst_n``             has passed every row, so every update after a reset counts from
-                                       zero. A counter read during the clear answers ERROR.
-   Verdict and late drop in one        The verdict's update is sent first (section 4.6).
-   cycle
-   AHB transfer while ``rst_n`` is     A transfer that needs the port domain answers ERROR and has no
-   low or the counters are cleared     effect. ``ID`` and ``STATUS`` answer normally, and ``STATUS[0]``
-                                       reads 1.
-   AHB transfer while                  The slave takes no transfer. ``ahb_hreadyout`` is 1 and
-   ``ahb_hresetn`` is low              ``ahb_hresp`` OKAY, a transfer whose address phase falls in the
-                                       reset is dropped with no effect, and its read data is undefined.
-                                       A transfer in the first cycle after the release is handled
-                                       normally (section 8.2).
-   ``STATUS`` write of 1 while         The reset wins and ``STATUS[0]`` stays 1.
-   ``rst_n`` is in effect
-   ==================================  ====================================================================
+   ====================================  =================================================================
+   Requests                              Outcome
+   ====================================  =================================================================
+   Table write and lookup of its SC      A head whose descriptor or drop came out before the transfer's
+                                         address phase used the old entry. A head accepted after the
+                                         response used the new entry. For heads in between the order
+                                         is free, and each sees the old or the new key, policy and valid
+                                         bit of each word that the transfer writes.
+   Window write and verdict of its SA    The verdict slot orders them (section 4.5). A verdict accepted
+                                         before the slot edge is checked against the old LAPN, and one
+                                         accepted after it against the new LAPN and the fence.
+   Window write and head of its SA       The write reaches copy A on the 4th edge after its slot edge. A
+                                         head accepted on the slot edge or later reads the new LAPN, and
+                                         one accepted before it the old (section 4.5).
+   Counter read and update of its row    The order is free within the bounds of section 6. The read never
+                                         returns less than an earlier read of that counter, nor more
+                                         than the updates the port sent before the response, and after
+                                         300 idle cycles it is exact.
+   Several ports' updates, one row       Every update is counted exactly once. The order between ports is
+                                         free, and updates of one row may be retired by one
+                                         read-modify-write.
+   Counter clear and first updates       They never meet. The first credits return only after the clear
+                                         has passed every row, so every update after ``rst_n`` counts from
+                                         zero. A counter read during the clear answers ERROR.
+   Verdict and late drop, one cycle      The verdict's update is sent first (section 4.6).
+   Transfer during ``rst_n``, clear      A transfer that needs the port domain answers ERROR and has no
+                                         effect, while ``rst_n`` is in effect and while the counters are
+                                         cleared. ``ID`` and ``STATUS`` answer normally, and ``STATUS[0]``
+                                         reads 1.
+   Transfer during ``ahb_hresetn``       The slave takes no transfer. ``ahb_hreadyout`` is 1 and
+                                         ``ahb_hresp`` OKAY, a transfer whose address phase falls in the
+                                         reset is dropped with no effect, and its read data is undefined.
+                                         A transfer in the first cycle after the release is handled
+                                         normally (section 8.2).
+   ``STATUS`` write 1 during ``rst_n``   The reset wins and ``STATUS[0]`` stays 1.
+   ====================================  =================================================================
 
 7 Counter banks
 ===============
