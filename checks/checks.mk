@@ -202,13 +202,34 @@ check-drop-sum:
 	    --volts $(DROP_VOLTS) --limit-pct $(DROP_LIMIT_PCT)
 
 # ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# The top bench's resets run from unknown registers and memories, with no
+# control output unknown once a reset has acted
+.PHONY: check-four-state check-four-state-bad
+check-four-state: check-simulator
+	sh tests/four_state/run.sh
+
+# The bad case runs on a copy of the sources whose res_valid register has
+# lost its reset
+FOUR_STATE_BAD = $(CHECKS_DIR)/bad/four_state
+
+check-four-state-bad: check-simulator | $(CHECKS_DIR)/bad
+	rm -rf $(FOUR_STATE_BAD)
+	mkdir -p $(FOUR_STATE_BAD)
+	cp -r rtl models tb tests tools design.json $(FOUR_STATE_BAD)/
+	patch -s -d $(FOUR_STATE_BAD) -p1 < $(CHECK_CASES)/four_state_bad/lost_reset.patch
+	$(call expect_failure,four_state,unknown port control output,sh $(FOUR_STATE_BAD)/tests/four_state/run.sh)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 CHECKS     := check-scan-port check-scan-top check-flat-timing check-window-path check-clock-spread \
-              check-layout-targets check-bump-sources check-drop-sum
+              check-layout-targets check-bump-sources check-drop-sum check-four-state
 BAD_CHECKS := check-scan-bad check-flat-timing-bad check-window-path-bad check-clock-spread-bad \
-              check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad
+              check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad check-four-state-bad
 
 # Every check runs, and the closing line counts them
 # run_all(targets, log folder)

@@ -54,6 +54,9 @@ The checks, their inputs and their limits are listed below.
                              the committed feed points       the current floorplan
    ``check-drop-sum``        both levels' drop analyses      worst drop of the partition plus worst      where the two worst points lie,
                              from the sign-off command       drop of the top is at most 3% per rail      dynamic drop
+   ``check-four-state``      the RTL and the top bench's     no control output of the top is unknown     gate-level netlists, which the
+                             ``resets`` run                  once a reset has acted, from unknown        sign-off command simulates in two
+                                                             registers and memories                      states from random starts
    ========================  ==============================  ==========================================  ===================================
 
 2.1 Scan shift
@@ -150,24 +153,25 @@ below pass only when the check rejects its case for the planted fault.
 
 .. table:: Failure cases
 
-   ============================  ================  ==========================================================
-   Target                        Case              Planted fault
-   ============================  ================  ==========================================================
-   ``check-scan-bad``            ``scan_bad``      chain 1 skips a flop that its list holds
-   ``check-flat-timing-bad``     ``timing_bad``    a 300 ps clock and a clock branch 440 ps late
-   ``check-window-path-bad``     ``timing_bad``    a window read path longer than the clock period
-   ``check-clock-spread-bad``    ``timing_bad``    one partition's clock behind twelve buffers
-   ``check-layout-targets-bad``  ``layout_bad``    75% utilization, 60% SLVT, a 20 um channel, a flipped
-                                                   partition, a partition off the row
-   ``check-bump-sources-bad``    ``bump_bad``      one feed point moved by 2 um
-   ``check-drop-sum-bad``        ``drop_bad``      1.43% in the partition and 2.86% at the top on VDD
-   ============================  ================  ==========================================================
+   ============================  ====================  ==========================================================
+   Target                        Case                  Planted fault
+   ============================  ====================  ==========================================================
+   ``check-scan-bad``            ``scan_bad``          chain 1 skips a flop that its list holds
+   ``check-flat-timing-bad``     ``timing_bad``        a 300 ps clock and a clock branch 440 ps late
+   ``check-window-path-bad``     ``timing_bad``        a window read path longer than the clock period
+   ``check-clock-spread-bad``    ``timing_bad``        one partition's clock behind twelve buffers
+   ``check-layout-targets-bad``  ``layout_bad``        75% utilization, 60% SLVT, a 20 um channel, a flipped
+                                                       partition, a partition off the row
+   ``check-bump-sources-bad``    ``bump_bad``          one feed point moved by 2 um
+   ``check-drop-sum-bad``        ``drop_bad``          1.43% in the partition and 2.86% at the top on VDD
+   ``check-four-state-bad``      ``four_state_bad``    a copy of the RTL whose descriptor queue's store flag
+                                                       has lost its reset
+   ============================  ====================  ==========================================================
 
 4 Not covered
 =============
 
 The lookup latency and the update rate are limits of the sign-off command's
 goals, measured by the benches, and are not checked again here. The
-four-state reset simulation and the floorplan check at placement are
-separate targets. The layout tools and the simulator that the checks use
+floorplan check at placement is a separate target, which CI runs. The layout tools and the simulator that the checks use
 are listed in ``tools/README.rst``.

@@ -19,6 +19,7 @@ if tools/sim_bench.sh four_state_tb 1 "$log" tests/four_state/four_state_tb.sv \
     grep "^four-state check" "$log"
     echo "four_state: pass"
 else
+    grep -h -i -m 5 "error" "$log" "$log.err"
     echo "four_state: FAIL, see $log"
     exit 1
 fi
