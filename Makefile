@@ -223,7 +223,7 @@ doc-images: port-final-picture top-final-picture
 	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 
 # Outline, pin and supply tables of the integration notes, from the final DEF
-PIN_TABLE_RUN ?= R12
+PIN_TABLE_RUN ?= R13
 
 .PHONY: doc-tables
 doc-tables:

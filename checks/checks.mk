@@ -152,7 +152,7 @@ FLAT_TIMING = TOP=msrx_top TOP_NETLIST=$(top_NETLIST) TOP_SPEF=$(top_SPEF) \
 # The window table is written into the specification. Name the layout run
 # that it was timed on whenever the layouts change.
 WINDOW_TABLE  = doc/window_read.rst
-WINDOW_RUN   ?= R12
+WINDOW_RUN   ?= R13
 
 .PHONY: check-window-path check-clock-spread
 check-window-path: check-layouts
@@ -211,8 +211,8 @@ check-drop-sum:
 check-four-state: check-simulator
 	sh tests/four_state/run.sh
 
-# The bad case runs on a copy of the sources whose res_valid register has
-# lost its reset
+# The bad case runs on a copy of the sources whose descriptor queue's store
+# flag has lost its reset
 FOUR_STATE_BAD = $(CHECKS_DIR)/bad/four_state
 
 check-four-state-bad: check-simulator | $(CHECKS_DIR)/bad
