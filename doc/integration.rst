@@ -13,7 +13,8 @@ four port partitions ``u_port0`` to ``u_port3``, each a placed copy of the
 hardened ``msrx_port``, the eight counter memories and the AHB-Lite register
 port. The frame ports run on ``clk`` at 1.0 GHz and the register port on
 ``hclk`` at 500 MHz, asynchronous to ``clk``. The figures below are those of
-the final layouts of run R12 unless a section names another source.
+the final layouts of run R13 unless a section names another source. The
+DEF files of run R13 equal those of run R12 byte for byte.
 
 1 Outline and pins
 ==================
@@ -248,7 +249,7 @@ bumps must stand on these sites, or the drop figures do not hold.
    VSS   125, 175, 225  37.76 to 239.36, every 50.4 (5 a row)   15
    ====  =============  ======================================  =====
 
-The current of each rail is listed below. It is the total power of run R12
+The current of each rail is listed below. It is the total power of run R13
 from the sign-off power check (402.8 mW) divided by the supply voltage, and
 spread evenly over the bump sites of the rail. The power was computed at TT
 (0.70 V, 25 C) in the functional mode, with the activity of the top bench's
@@ -278,7 +279,7 @@ ports are ``scan_en``, ``scan_mode``, ``scan_in[47:0]`` and
 ``scan_out[47:0]``. Chains 0 to 39 run through the partitions (chain
 ``10*N+k`` is chain ``k`` of port ``N``), and chains 40 to 47 through the
 top's own registers. The chains of each level are listed below, from
-section 3 of the floorplan document and the chain lists of run R12.
+section 3 of the floorplan document and the chain lists of run R13.
 
 .. table:: Scan chains
 
