@@ -41,6 +41,7 @@ the core. A dash marks a figure that the stage does not give.
    R11   828c243     top        sign-off PASS      +27       0         +11.4      0         0      --
    R12   6536e96     top        clean sign-off     -65       -125      +16.2      0         0      --
    R12   25e3a6f     both       clean sign-off     +57, +27  0         +8.7       0         0      53.8%
+   R13   fefd9af     both       release            +57, +27  0         +8.7       0         0      53.8%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -60,3 +61,4 @@ The records below give the cause and fix of each.
    r10_top_signoff
    r11_supply_grid
    r12_clean_signoff
+   r13_release
