@@ -18,35 +18,35 @@ of both benches in Verilator and repeats them for coverage, mutation and
 gate-level simulation. Partition bench runs are named ``port:RUN`` and top
 bench runs ``top:RUN``.
 
-The Last run column names the sign-off run that ran a test last. A test
-that is unchanged since run R12 ran last in R12, and a case that is new or
-changed runs first in run R13.
+The Last run column names the run that ran a test last. Run R13, a clean
+``make signoff`` of commit fefd9af, ran every bench run and every project
+check, and the cases that are new since run R12 ran there for the first
+time.
 
 1 Benches
 =========
 
 The runs of the two benches are listed below. In R12 the top's nine runs
 took 20.3 s together and the partition's eleven took 0.2 s, against a limit
-of 40 s for each bench. With the cases for R13 in place, the top's ten runs
-take 21.6 s together in the sign-off bench, and the partition's eleven
-0.15 s.
+of 40 s for each bench. In R13 the top's ten runs take 21.6 s together, and
+the partition's eleven 0.15 s.
 
 .. table:: Bench runs
 
    =====  ===========================================================  ========
    Bench  Runs                                                         Last run
    =====  ===========================================================  ========
-   top    ``workload_uniform`` (seeds 1 and 8), ``workload_one_sa``,   R12
+   top    ``workload_uniform`` (seeds 1 and 8), ``workload_one_sa``,   R13
           ``workload_const_an``, ``resets``, ``cdc_reset_sweep``,
           ``ahb_errors``, ``stalls``, ``drop_carry``
    top    ``meetings``                                                 R13
-   port   ``workload``, ``stalls`` (seeds 2 and 5), ``tables`` (seeds  R12
+   port   ``workload``, ``stalls`` (seeds 2 and 5), ``tables`` (seeds  R13
           2 and 3), ``malformed``, ``reset``, ``reset_phases``
    port   ``fences``, ``review``, ``models``                           R13
    =====  ===========================================================  ========
 
-The cases added to ``port:fences`` and ``port:review`` follow the earlier
-ones, which run as in R12. In ``port:models`` only the late head case
+The cases added to ``port:fences`` and ``port:review`` after R12 follow the
+earlier ones, which run as before. In ``port:models`` only the late head case
 changed. Each new or tightened check was seen to fail once with its
 expected outcome reversed in a copy of the bench.
 
@@ -61,63 +61,64 @@ them and their last runs are listed below.
    ====================================  ===========================  ============================================================  ==========
    Test                                  Run or check                 What is checked                                               Last run
    ====================================  ===========================  ============================================================  ==========
-   ``rst_n`` alone in mid-traffic        ``top:resets``               minimum length under mixed traffic on four ports, outputs     R12
+   ``rst_n`` alone in mid-traffic        ``top:resets``               minimum length under mixed traffic on four ports, outputs     R13
                                                                       quiet from the 6th edge, ERROR for port transfers, heads
                                                                       again within 8 cycles, registers and counters at their reset
                                                                       values
-   ..                                    ``port:reset``               minimum length with four fences held, outputs idle, fences    R12
+   ..                                    ``port:reset``               minimum length with four fences held, outputs idle, fences    R13
                                                                       cleared, table and counters empty
-   ..                                    ``port:reset_phases``        after each of 20 edges of a head sequence and behind a full   R12
+   ..                                    ``port:reset_phases``        after each of 20 edges of a head sequence and behind a full   R13
                                                                       queue
    ..                                    ``top:meetings``             held over register transfers under traffic, counts from zero  R13
                                                                       after it
-   ``ahb_hresetn`` alone in mid-traffic  ``top:resets``               cuts a transfer that crosses to ``clk`` while four ports      R12
+   ``ahb_hresetn`` alone in mid-traffic  ``top:resets``               cuts a transfer that crosses to ``clk`` while four ports      R13
                                                                       run, counters and windows exact after
-   First access after ``rst_n``          ``port:reset``               configuration read in the first cycle after the release       R12
+   First access after ``rst_n``          ``port:reset``               configuration read in the first cycle after the release       R13
    ..                                    ``top:meetings``             counter read in the first ``hclk`` cycle, which answers       R13
                                                                       ERROR
-   First access after ``ahb_hresetn``    ``top:resets``               key write and ``CTRL`` read in the first cycle                R12
-   ..                                    ``top:cdc_reset_sweep``      read of another register of the same port after each step     R12
+   First access after ``ahb_hresetn``    ``top:resets``               key write and ``CTRL`` read in the first cycle                R13
+   ..                                    ``top:cdc_reset_sweep``      read of another register of the same port after each step     R13
    ..                                    ``top:meetings``             read and write in the first cycle after transfers that the    R13
                                                                       reset dropped
-   First access after both resets        ``top:resets``,              ``ID`` read, and a port write that answers ERROR, in the      R12
+   First access after both resets        ``top:resets``,              ``ID`` read, and a port write that answers ERROR, in the      R13
                                          ``top:cdc_reset_sweep``      first cycle
-   Resets at minimum length              ``top:resets``,              16 ``clk`` and 4 ``hclk`` cycles for ``rst_n``, 4 ``hclk``    R12
+   Resets at minimum length              ``top:resets``,              16 ``clk`` and 4 ``hclk`` cycles for ``rst_n``, 4 ``hclk``    R13
                                          ``top:cdc_reset_sweep``,     cycles for ``ahb_hresetn``, alone and both together for the
                                          ``port:reset_phases``        longer
    ..                                    ``top:meetings``             both resets at their minimum length from time 0               R13
-   Resets from a random start            gate-level simulation        every run from three random starts and from all ones, on the  R12
+   Resets from a random start            gate-level simulation        every run from three random starts and from all ones, on the  R13
                                                                       synthesized and on the final netlist
-   Resets across a transfer              ``top:cdc_reset_sweep``      each reset alone and both together in every cycle of a        R12
+   Resets across a transfer              ``top:cdc_reset_sweep``      each reset alone and both together in every cycle of a        R13
                                                                       window read and write that cross to ``clk``
-   Head and verdict rate                 ``port:workload``            100% and 100% with full-rate heads and back-to-back verdicts  R12
-   Lookup latency                        ``port:workload``, top       9 cycles for every unstalled head, limit 10                   R12
+   Head and verdict rate                 ``port:workload``            100% and 100% with full-rate heads and back-to-back verdicts  R13
+   Lookup latency                        ``port:workload``, top       9 cycles for every unstalled head, limit 10                   R13
                                          workloads
-   Counter update rate                   ``top:workload_uniform``,    3.246 and 3.201 with uniform SAs, 4.000 with one SA per port  R12
+   Counter update rate                   ``top:workload_uniform``,    3.246 and 3.201 with uniform SAs, 4.000 with one SA per port  R13
                                          ``top:workload_one_sa``,     and with a constant AN, limit 2.4
                                          ``top:workload_const_an``
    Protocol model cases                  ``port:models``              forwarding at a copy B read, a refused fifth window write,    R13
                                                                       replay heads on each side of a window write's slot edge
-   Scan shift                            ``check-scan-port``,         every bit out of each of the 10 partition chains and 48 top   R12
+   Scan shift                            ``check-scan-port``,         every bit out of each of the 10 partition chains and 48 top   R13
                                          ``check-scan-top``           chains
    Four-state simulation                 ``check-four-state``         no unknown control output after reset in ``top:resets``,      R13
                                                                       from unknown registers and memories. Its bad case fails on
                                                                       a copy of the RTL whose descriptor queue's store flag has
                                                                       lost its reset
-   Coverage                              sign-off coverage            lines and branches of both levels                             R12
-   Mutants                               sign-off mutants             30 drawn mutants and 20 of control logic at each level        R12
-   Gate-level simulation                 sign-off gatesim             every run on both netlists, 22 items at the partition and 18  R12
+   Coverage                              sign-off coverage            lines and branches of both levels                             R13
+   Mutants                               sign-off mutants             30 drawn mutants and 20 of control logic at each level        R13
+   Gate-level simulation                 sign-off gatesim             every run on both netlists, 22 items at the partition and 20  R13
                                                                       at the top
-   Equivalence                           sign-off equiv and rtl       netlists against each other and against the RTL at both       R12
+   Equivalence                           sign-off equiv and rtl       netlists against each other and against the RTL at both       R13
                                                                       levels
    Proofs                                ``make proofs``              a pending counter bank entry merges fewer than 32 drops       R12 record
-   Unit test                             ``make unit``                SA counters across 2^32, three seeds                          R12 record
-   Depth runs                            ``make bench-depths``        partition workload and stalls at queue depths 4, 8 and 16     not in R12
+   Unit test                             ``make unit``                SA counters across 2^32, three seeds                          fefd9af
+   Depth runs                            ``make bench-depths``        partition workload and stalls at queue depths 4, 8 and 16     see below
    ====================================  ===========================  ============================================================  ==========
 
-The coverage and mutation figures of R12 are listed below.
+The coverage and mutation figures of R13 are listed below. They equal
+those of R12.
 
-.. table:: Coverage and mutants, run R12
+.. table:: Coverage and mutants, run R13
 
    =============  ==================  ==================  ========================  ========================
    Level          Lines               Branches            Mutants, all              Mutants, control
@@ -145,7 +146,7 @@ it.
                                     ``race_resolve``                 transfer's address phase must show the old entry, a head
                                                                      taken after the response the new one, and one in between
                                                                      either, a missing descriptor standing for a no-SC drop
-   ..                               ``port:tables``,                 entries changed under traffic, heads of the changed SC      R12
+   ..                               ``port:tables``,                 entries changed under traffic, heads of the changed SC      R13
                                     ``run_tables``                   sent after the response only
    2    Window write and a verdict  ``port:fences``,                 verdict let go on either side of the slot edge. Before it   R13
         of the same SA              ``write_against_verdict``        the verdict is good against the old LAPN and sends an OK
@@ -165,16 +166,16 @@ it.
                                     ``burst_then_exact``             counter bank for 400 cycles, in which ``vrd_ready`` of
                                                                      every port must fall for its update FIFO, then every
                                                                      count exact 300 cycles after the last head or verdict
-   5    Updates of several ports    ``top:stalls``, ``bank_burst``   all four ports into distinct rows of one counter bank at    R12
+   5    Updates of several ports    ``top:stalls``, ``bank_burst``   all four ports into distinct rows of one counter bank at    R13
         to one counter in one                                        full rate, every count exact after
         cycle
-   ..                               ``top:workload_one_sa``          one SA per port at full rate, so that updates of one row    R12
+   ..                               ``top:workload_one_sa``          one SA per port at full rate, so that updates of one row    R13
                                                                      merge, every count exact after
    6    Counter clear and the       ``top:meetings``,                counter reads from the first cycle after ``rst_n`` rises    R13
         first updates after         ``port_reset_meeting``           answer ERROR for at least 110 cycles and read 0 by 140
         ``rst_n``                                                    cycles, and the counts of SAs counted before the reset
                                                                      start from zero
-   ..                               ``top:resets``,                  every counter touched before ``rst_n`` reads 0 after it     R12
+   ..                               ``top:resets``,                  every counter touched before ``rst_n`` reads 0 after it     R13
                                     ``check_after_port_reset``
    7    Verdict and late drop in    ``port:review``,                 the delay of each kind of update is measured alone, then    R13
         one cycle                   ``late_drop_against_verdict``    the two are swept across each other. On a tie the
@@ -183,7 +184,7 @@ it.
    8    AHB transfer while          ``top:meetings``,                window and key writes and counter reads answer ERROR with   R13
         ``rst_n`` is low or the     ``port_reset_meeting``           no effect, ``ID`` and ``STATUS`` answer with no wait
         counters are cleared                                         state, and ``STATUS[0]`` reads 1
-   ..                               ``top:resets``,                  ERROR for port transfers while ``rst_n`` is low             R12
+   ..                               ``top:resets``,                  ERROR for port transfers while ``rst_n`` is low             R13
                                     ``top:ahb_errors``
    9    AHB transfer while          ``top:meetings``,                a transfer in every cycle of the reset, ``ahb_hreadyout``   R13
         ``ahb_hresetn`` is low      ``bus_reset_under_transfers``,   1 and OKAY after each edge, no effect, and a read and a
@@ -227,10 +228,16 @@ accepted nothing.
 
 In R12 every power-up reset was longer than its minimum, so gate-level
 simulation from random start states met no reset of minimum length.
-``top:meetings`` starts with both resets at their minimum length, and gate
-level simulation runs it from R13. The four-state simulation did not run in
-R12. It is now ``check-four-state`` of ``make checks``, which ``make
-signoff`` runs, so it runs first in R13, and its bad case
-``check-four-state-bad`` runs in ``make checks-bad``. The depth runs and the
-protocol models (``make model``) are not part of ``make signoff`` and did
-not run in R12. No run reads a stash entry that a reset left unwritten.
+``top:meetings`` starts with both resets at their minimum length, and R13's
+gate-level simulation passed it on both netlists from three random starts
+and from all ones. The four-state simulation did not run in R12. It is now
+``check-four-state`` of ``make checks``, which ``make signoff`` runs, and it
+passed in R13. Its bad case ``check-four-state-bad`` runs in ``make
+checks-bad``. The unit test is not part of ``make signoff``, and it passed
+on commit fefd9af outside it. The depth runs are not part of it either. On
+commit fefd9af the three runs at depth 4 passed, and the compiler had not
+finished the bench at depth 8 after 25 minutes, so depths 8 and 16 were
+not run on the present bench. Depth 16 is the design's own, which every
+sign-off run covers. The protocol
+models (``make model``) and the proofs (``make proofs``) did not run after
+R12. No run reads a stash entry that a reset left unwritten.

@@ -122,6 +122,8 @@ the die``).
 =========
 
 The proofs of ``make proofs`` and the protocol models of ``make model`` did
-not run after R12. The unit test and the depth runs passed on commit
-fefd9af outside ``make signoff``. CI was not run on this commit before it
-landed.
+not run after R12. The unit test passed on commit fefd9af outside ``make
+signoff``. Of the depth runs, the three at depth 4 passed, and the compiler
+had not finished the bench at depth 8 after 25 minutes, so depths 8 and 16
+did not run on the present bench (depth 16 is the design's own, which the
+sign-off benches cover). CI was not run on this commit before it landed.

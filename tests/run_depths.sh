@@ -12,10 +12,12 @@ mkdir -p "$build"
 status=0
 
 # The bench leaves the design's parameters alone, so a copy of it sets the depth.
+# Its large initial blocks are split into small functions, or the compiler
+# spends over half an hour on one of them.
 for depth in 4 8 16; do
     bench="$build/msrx_port_tb_$depth.sv"
     sed "s/^    msrx_port dut (/    msrx_port #(.DESC_DEPTH($depth)) dut (/" tb/msrx_port_tb.sv > "$bench"
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --output-split-cfuncs 1000 \
             --top-module msrx_port_tb -Mdir "$build/obj_$depth" \
             "$bench" rtl/port/*.sv rtl/lib/*.sv models/*.sv > "$build/build_$depth.log" 2>&1; then
         echo "depth $depth: build FAIL (see $build/build_$depth.log)"
