@@ -112,7 +112,7 @@ them and their last runs are listed below.
                                                                       levels
    Proofs                                ``make proofs``              a pending counter bank entry merges fewer than 32 drops       R12 record
    Unit test                             ``make unit``                SA counters across 2^32, three seeds                          fefd9af
-   Depth runs                            ``make bench-depths``        partition workload and stalls at queue depths 4, 8 and 16     see below
+   Depth runs                            ``make bench-depths``        partition workload and stalls at queue depths 4, 8 and 16     fefd9af
    ====================================  ===========================  ============================================================  ==========
 
 The coverage and mutation figures of R13 are listed below. They equal
@@ -235,9 +235,7 @@ and from all ones. The four-state simulation did not run in R12. It is now
 passed in R13. Its bad case ``check-four-state-bad`` runs in ``make
 checks-bad``. The unit test is not part of ``make signoff``, and it passed
 on commit fefd9af outside it. The depth runs are not part of it either. On
-commit fefd9af the three runs at depth 4 passed, and the compiler had not
-finished the bench at depth 8 after 25 minutes, so depths 8 and 16 were
-not run on the present bench. Depth 16 is the design's own, which every
-sign-off run covers. The protocol
+commit fefd9af every run at depths 4, 8 and 16 passed. The three builds
+took the compiler 107 minutes in all with 6 threads. The protocol
 models (``make model``) and the proofs (``make proofs``) did not run after
 R12. No run reads a stash entry that a reset left unwritten.

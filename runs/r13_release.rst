@@ -123,9 +123,7 @@ the die``).
 
 The proofs of ``make proofs`` and the protocol models of ``make model`` did
 not run after R12. The unit test passed on commit fefd9af outside ``make
-signoff``. Of the depth runs, the three at depth 4 passed, and the compiler
-had not finished the bench at depth 8 after 25 minutes, so depths 8 and 16
-did not run on the present bench (depth 16 is the design's own, which the
-sign-off benches cover). ``make ci`` passed on a fresh clone of commit
+signoff``, and so did every depth run at depths 4, 8 and 16, whose three
+bench builds took 107 minutes. ``make ci`` passed on a fresh clone of commit
 67d7f83, which adds only documents and the depth script to fefd9af: 10
 passed, 0 failed, in 13 minutes with 8 threads.
