@@ -113,3 +113,23 @@ the design, and each has a test or run.
          stash, while the stash keys and policies have              says that keys and policies keep their          entry that a reset left
          no reset                                                   contents, as the key and policy memories do     unwritten
    ====  ===============================================  ========  ==============================================  ================================
+
+4 Findings after release 1.0
+============================
+
+The case below was found after release 1.0 and is fixed in release 1.1. IEEE
+Std 802.1AE, as amended for extended packet numbering by IEEE Std 802.1AEbw,
+asks for a nonzero PN field only under a suite without extended packet
+numbers.
+
+.. table:: Findings after release 1.0
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   P1    In release 1.0 an XPN SA's head with PN field    high      PN field checked at stage 5 after the policy    ``port:pn_zero``,
+         0 gets no descriptor. The parse drops it as                read, and a head with PN field 0 dropped and    model self-test
+         malformed, so a good frame is lost each time               counted in ``BAD_TAG_COUNT`` only under suite
+         the low half of its PN passes 0, about every               0 or 1
+         7 s at one port's minimum-frame rate
+   ====  ===============================================  ========  ==============================================  ================================

@@ -130,17 +130,62 @@ the destination address) is ``head_data[255:248]`` and byte ``i`` is
    EtherType       12, 13    ``[159:144]``        must be 0x88E5
    TCI and AN      14        ``[143:136]``        V, ES, SC, SCB, E, C, AN[1:0]
    Short length    15        ``[135:128]``        bits 7 and 6 must be 0
-   Packet number   16 to 19  ``[127:96]``         32-bit PN, must not be 0
+   Packet number   16 to 19  ``[127:96]``         32-bit PN field
    SCI             20 to 27  ``[95:32]``          explicit SCI, only when SC is 1
    ==============  ========  ===================  ======================================
 
 In the TCI byte, bit 7 is V, 6 is ES, 5 is SC, 4 is SCB, 3 is E, 2 is C and bits
-1 and 0 are the AN. A head is malformed, and dropped and counted in
-``BAD_TAG_COUNT``, when any of these holds: the EtherType is not 0x88E5, V is
-1, SC and ES are both 1, SC and SCB are both 1, short length bit 7 or 6 is 1,
-or the PN is 0. With SC set the SCI is the explicit one. Otherwise the SCI is
-the source address followed by port identifier 0x0001, that is
+1 and 0 are the AN. A head is malformed, and dropped at parse (stage 1 of the
+lookup, section 4.1) and counted in ``BAD_TAG_COUNT``, when any of these holds:
+the EtherType is not 0x88E5, V is 1, SC and ES are both 1, SC and SCB are both
+1, or short length bit 7 or 6 is 1. The PN field does not make a head
+malformed at parse. With SC set the SCI is the explicit one. Otherwise the SCI
+is the source address followed by port identifier 0x0001, that is
 ``{head_data[207:160], 16'h0001}``.
+
+A PN field of 0 is valid only under the XPN suites 2 and 3, where it carries
+the low 32 bits of the extended packet number. The suite is known only after
+the policy read. It is taken from bits 37:36 of the SC's policy word (section
+3.5), which its four ANs share, whether the SC was found in the stash or in
+either bank. A head that found its SA, whose PN field is 0 and whose suite is
+0 or 1, is malformed and is dropped at stage 5. It gets no window read, no
+late check, no descriptor and no counter update for its SA, and it is counted
+in ``BAD_TAG_COUNT`` (section 5.2). This holds with ``CTRL.REPLAY_PROTECT``
+set or clear. A head that finds no SC, or no valid SA for its AN, is counted
+in ``NO_SC_COUNT`` or ``NO_SA_COUNT`` whatever its PN field.
+
+Under suite 2 or 3 a head with PN field 0 is handled as any other head. Its
+XPN is recovered as in section 4.1, so its upper half is ``LAPN[63:32] + 1``
+when ``LAPN[31:0]`` is not 0 and ``LAPN[63:32]`` when it is 0, and its lower
+half is 0. The head is late only when ``CTRL.REPLAY_PROTECT`` is set,
+``LAPN[31:0]`` is not 0 and ``LAPN[63:32]`` is all ones, because the upper
+half then wraps to 0. A late head is dropped and counted as a drop of its SA,
+as any late head. Otherwise it gets a descriptor, and its verdict updates the
+window and the counters as any other (section 4.4).
+
+The outcome of a head with PN field 0 in each case is listed below. Hit is
+where the SC was found, the LAPN is that of the SA for the head's AN, and
+Protect is ``CTRL.REPLAY_PROTECT``.
+
+.. table:: Heads with PN field 0
+
+   =================  =====  ===============================  ==========  ============================================  ======================
+   Hit                Suite  LAPN                             Protect     Outcome                                       Counted in
+   =================  =====  ===============================  ==========  ============================================  ======================
+   none               any    any                              set, clear  dropped, no descriptor                        ``NO_SC_COUNT``
+   SC, AN not valid   any    any                              set, clear  dropped, no descriptor                        ``NO_SA_COUNT``
+   stash              0, 1   any                              set, clear  malformed, dropped at stage 5                 ``BAD_TAG_COUNT``
+   bank 0             0, 1   any                              set, clear  malformed, dropped at stage 5                 ``BAD_TAG_COUNT``
+   bank 1             0, 1   any                              set, clear  malformed, dropped at stage 5                 ``BAD_TAG_COUNT``
+   any                2, 3   ``[31:0]`` = 0                   set, clear  descriptor, XPN ``{LAPN[63:32], 32'h0}``,     its verdict
+                                                                          equal to the LAPN, not late
+   any                2, 3   ``[31:0]`` > 0,                  set, clear  descriptor, XPN                               its verdict
+                             ``[63:32]`` < 0xFFFFFFFF                     ``{LAPN[63:32] + 1, 32'h0}``, not late
+   any                2, 3   ``[31:0]`` > 0,                  set         late, no descriptor                           drop count of its SA
+                             ``[63:32]`` = 0xFFFFFFFF
+   any                2, 3   ``[31:0]`` > 0,                  clear       descriptor, XPN 0                             its verdict
+                             ``[63:32]`` = 0xFFFFFFFF
+   =================  =====  ===============================  ==========  ============================================  ======================
 
 3.2 Descriptor
 --------------
@@ -193,12 +238,14 @@ number for the frame's AN from the policy. A stash hit takes precedence over
 bank 0, and bank 0 over bank 1. An entry hits when its valid bit is set and its
 key equals the SCI. A head that hits no entry is counted in ``NO_SC_COUNT``; one
 whose AN is not valid in the policy is counted in ``NO_SA_COUNT``. Both are
-dropped without a descriptor or counter update.
+dropped without a descriptor or counter update, whatever their PN field.
 
-For a head that finds its SA, the port reads the SA's lowest acceptable packet
-number (LAPN) from window copy A and recovers the XPN. For suites 0 and 1 the
-XPN is ``{32'b0, pn}``. For suites 2 and 3 the upper half is ``LAPN[63:32]``
-when ``pn >= LAPN[31:0]``, and ``LAPN[63:32] + 1`` otherwise (modulo 2^32).
+A head that finds its SA with PN field 0 under suite 0 or 1 is dropped at
+stage 5 (section 3.1). For every other head that finds its SA, the port reads
+the SA's lowest acceptable packet number (LAPN) from window copy A and
+recovers the XPN. For suites 0 and 1 the XPN is ``{32'b0, pn}``. For suites 2
+and 3 the upper half is ``LAPN[63:32]`` when ``pn >= LAPN[31:0]``, and
+``LAPN[63:32] + 1`` otherwise (modulo 2^32).
 When ``CTRL.REPLAY_PROTECT`` is set and ``XPN < LAPN``, the frame is late. A
 late frame gets no descriptor, and sends a counter update (``cnt_ok`` = 0) for
 its SA. Every other head gets a descriptor, in head order.
@@ -208,6 +255,12 @@ The lookup latency is 9 cycles: a head accepted on edge ``k`` is on
 taken on edge ``k+9`` if ``desc_ready`` is high, provided the queue was empty
 and ``mac_head_ready`` stayed high.
 The limit is 10.
+
+The lookup has nine stages. While it does not stall, a head accepted on edge
+``k`` is in stage ``s`` in the cycle after edge ``k+s-1``. It is parsed in
+stage 1, leaves stage 5 on edge ``k+5``, when it reads window copy A, and
+is at ``desc_valid`` in stage 9. A head dropped in a stage leaves a bubble
+behind it, and no other head is delayed or reordered.
 
 4.2 Back-pressure
 -----------------
@@ -350,6 +403,15 @@ The byte address map is listed below. Port ``p`` (0 to 3) has an 8 KB page at
 ``STATUS[0]`` is set while ``rst_n`` is in effect and is cleared only by
 writing 1 to it. ``ahb_hresetn`` does not change it.
 
+``BAD_TAG_COUNT`` adds one for each head malformed at parse and one for each
+head dropped at stage 5 for its PN field (section 3.1). A head malformed at
+parse is counted on the 2nd edge after the edge that accepted it. A head
+dropped at stage 5 is counted on the edge on which it leaves stage 5, which
+is the 5th edge after its acceptance while the lookup does not stall. A head
+malformed at parse and an earlier head dropped at stage 5 can therefore be
+counted on one edge (without a stall, the malformed head was accepted three
+edges after the other). The counter then adds two, and both heads count.
+
 ``ROW_VALID`` word ``w`` holds bank ``w / 2``, rows ``32*(w % 2)`` to
 ``32*(w % 2) + 31``, one bit a row. After ``rst_n`` every valid bit and every
 register above with a reset value is at it: ``rst_n`` empties the SC table at
@@ -435,6 +497,9 @@ either result is correct and software or the MAC must not rely on one.
                                          has passed every row, so every update after ``rst_n`` counts from
                                          zero. A counter read during the clear answers ERROR.
    Verdict and late drop, one cycle      The verdict's update is sent first (section 4.6).
+   Two bad tags, one cycle               A head malformed at parse and an earlier head dropped at stage 5
+                                         for its PN field both count, and ``BAD_TAG_COUNT`` adds two on
+                                         that edge (section 5.2).
    Transfer during ``rst_n``, clear      A transfer that needs the port domain answers ERROR and has no
                                          effect, while ``rst_n`` is in effect and while the counters are
                                          cleared. ``ID`` and ``STATUS`` answer normally, and ``STATUS[0]``
@@ -502,3 +567,33 @@ held low half of a 64-bit write stays in the port, which never sees
 Traffic on the ports continues
 undisturbed. A transfer in the first ``hclk`` cycle after the release is
 handled normally.
+
+9 Changes from release 1.0
+==========================
+
+Release 1.1 changes only the handling of a head whose PN field is 0. Release
+1.0 dropped every such head at parse as malformed and counted it in
+``BAD_TAG_COUNT``, which lost a good frame of an XPN SA each time the low half
+of its packet number passed through 0. The differences that a user sees are
+listed below.
+
+.. table:: Heads with PN field 0 in releases 1.0 and 1.1
+
+   ======================  ===============================  ==================================================
+   Head with PN field 0    Release 1.0                      Release 1.1
+   ======================  ===============================  ==================================================
+   No SC                   dropped at parse,                dropped, ``NO_SC_COUNT``
+                           ``BAD_TAG_COUNT``
+   No SA for its AN        dropped at parse,                dropped, ``NO_SA_COUNT``
+                           ``BAD_TAG_COUNT``
+   SA found, suite 0, 1    dropped at parse,                dropped at stage 5, ``BAD_TAG_COUNT``
+                           ``BAD_TAG_COUNT``
+   SA found, suite 2, 3    dropped at parse,                descriptor, or late drop of its SA (section 3.1)
+                           ``BAD_TAG_COUNT``
+   ======================  ===============================  ==================================================
+
+No other head is delayed or reordered by the change. A head malformed at
+parse and a head dropped at stage 5 can now be counted in the same cycle, and
+``BAD_TAG_COUNT`` then adds two (section 5.2). The ports, registers,
+addresses, lookup latency and head rate are those of release 1.0, and counter
+reads are exact after 300 idle cycles as before.

@@ -146,11 +146,13 @@ The partition contains the units below, in data-flow order.
    Unit               Function
    =================  ============================================================
    ``head_in``        head input register and ready generation
-   ``sectag_parse``   EtherType, TCI, AN, short length, 32-bit PN, SCI
+   ``sectag_parse``   EtherType, TCI, AN, short length, 32-bit PN field, SCI,
+                      malformed check on all but the PN field
    ``sc_hash``        the two 6-bit bank rows of the SCI
    ``sc_lookup``      key and policy read in both banks, row valid bits, stash,
                       hit select, AN to SA
-   ``replay_check``   window copy A read, XPN recovery, late check, descriptor
+   ``replay_check``   drop of a PN field of 0 under suites 0 and 1, window copy A
+                      read, XPN recovery, late check, descriptor
    ``desc_queue``     ``DESC_DEPTH`` entries, output register, nearly-full flag
    ``replay_update``  verdict pipeline, window copy B, forwarding, compare,
                       advance, write of both copies, fences, results
@@ -170,11 +172,12 @@ descriptor is valid at ``desc_valid``. The stages are listed below.
    =====  ==================================================================
    Stage  Work
    =====  ==================================================================
-   1      head register, field extraction
+   1      head register, field extraction, malformed check
    2      SCI select, both hash rows, stash compare
    3      key and policy macro read in both banks
    4      key compare with the row valid bits, hit select, policy registered
-   5      SA from the AN, window copy A address
+   5      SA from the AN, PN field 0 drop under suites 0 and 1, window copy
+          A address
    6      macro data through the 4:1 bank select, registered
    7      XPN recovery from the LAPN
    8      late check, descriptor build, queue write
@@ -187,6 +190,13 @@ free entries, when the counter FIFO is nearly full, or for a table read slot.
 The read data of every macro is held across a stall. With ``desc_ready`` high
 the head rate is one per cycle at every depth from 4 to 16, and the depth sets
 only how long a cipher stall is absorbed.
+
+A PN field of 0 is malformed only under the 32-bit suites 0 and 1, and the
+suite is known only after the policy read, so such a head is dropped in stage
+5 rather than at parse. It reads no window, sends no counter update and adds
+one to ``BAD_TAG_COUNT``. A head that stage 1 finds malformed can be counted
+on the same edge, and the count then adds two. The dropped head leaves a
+bubble, so no other head is delayed.
 
 3.3 Verdict pipeline
 --------------------

@@ -173,7 +173,7 @@ class Port:
         short_length = head_field(head, 135, 128)
         pn = head_field(head, 127, 96)
         malformed = (ethertype != ETHERTYPE or tci & 0x80 or (tci & 0x60) == 0x60
-                     or (tci & 0x30) == 0x30 or short_length & 0xC0 or pn == 0)
+                     or (tci & 0x30) == 0x30 or short_length & 0xC0)
         if malformed:
             return None
         if tci & 0x20:
@@ -198,6 +198,9 @@ class Port:
             return NO_SA, None
         sa = policy >> (8 * an) & 0xFF
         suite = policy >> 36 & 3
+        if pn == 0 and suite < 2:
+            self.counts[BAD_TAG] += 1
+            return BAD_TAG, None
         xpn = recover_xpn(pn, self.lapn[sa], suite)
         if self.replay_protect and xpn < self.lapn[sa]:
             self.updates.append((sa, 0))
@@ -266,6 +269,75 @@ def run_frames(port, frames, oks=None):
         ok = 1 if oks is None else oks[index]
         results.append(port.verdict(descriptor.number, ok, descriptor.sa, descriptor.pn))
     return descriptors, results
+
+
+def pn_zero_test():
+    scis = [0x0021_4365_8700_0001, 0x0A0B_0C0D_0E0F_2001, 0x0A0B_0C0D_0E0F_3001]
+    places = {0: "stash", 4: "bank 0", 5: "bank 1"}
+    other = 0x0A0B_0C0D_0E0F_1234
+
+    # PN field 0 under suites 0 and 1: dropped at stage 5 wherever the SC hit
+    for protect in (1, 0):
+        port = Port(replay_protect=protect)
+        for index, place in enumerate(places):
+            port.install(scis[index], make_policy([60 + index, 0, 0, 0], 1, index & 1), place)
+            port.lapn[60 + index] = 5
+        for index, place in enumerate(places):
+            kind, descriptor = port.head(make_head(scis[index], 0x20, 0))
+            check(kind == BAD_TAG and descriptor is None,
+                  "PN 0, suite %d, %s, protect %d: %s" % (index & 1, places[place], protect, kind))
+        check(port.counts[BAD_TAG] == 3 and not port.updates and port.issued == 0,
+              "PN 0, 32-bit suites, protect %d: counts %s" % (protect, port.counts))
+
+    # No SC and no SA count as misses whatever the PN field
+    port = Port()
+    port.install(scis[0], make_policy([60, 0, 0, 0], 1, 0), 0)
+    check(port.head(make_head(other, 0x20, 0))[0] == NO_SC, "PN 0, no SC")
+    check(port.head(make_head(scis[0], 0x21, 0))[0] == NO_SA, "PN 0, no SA")
+    check(port.counts == {BAD_TAG: 0, NO_SC: 1, NO_SA: 1, STALE: 0}, "PN 0 misses: %s" % port.counts)
+
+    # PN field 0 under suites 2 and 3: XPN recovered from the LAPN
+    cases = [
+        (0x7_0000_0010, 1, ISSUE, 0x8_0000_0000),
+        (0x7_0000_0010, 0, ISSUE, 0x8_0000_0000),
+        (0x7_0000_0000, 1, ISSUE, 0x7_0000_0000),
+        (0xFFFF_FFFF_0000_0005, 1, LATE, None),
+        (0xFFFF_FFFF_0000_0005, 0, ISSUE, 0),
+    ]
+    for suite in (2, 3):
+        for index, place in enumerate(places):
+            for lapn, protect, expected, xpn in cases:
+                port = Port(replay_protect=protect)
+                port.install(scis[index], make_policy([0, 70, 0, 0], 2, suite), place)
+                port.lapn[70] = lapn
+                kind, descriptor = port.head(make_head(scis[index], 0x29, 0))
+                name = "PN 0, suite %d, %s, LAPN %x, protect %d" % (suite, places[place], lapn, protect)
+                if expected == LATE:
+                    check(kind == LATE and port.updates == [(70, 0)], "%s: %s" % (name, kind))
+                else:
+                    check(kind == ISSUE and descriptor.pn == xpn and descriptor.flags == suite << 4 | 0x9,
+                          "%s: %s" % (name, descriptor))
+                check(port.counts[BAD_TAG] == 0, "%s: bad tag counted" % name)
+
+    # The verdict of an XPN head with PN field 0 advances the window
+    port = Port(replay_window=0)
+    port.install(scis[0], make_policy([71, 0, 0, 0], 1, 2), 4)
+    port.install(scis[1], make_policy([72, 0, 0, 0], 1, 0), 0)
+    port.lapn[71] = 0x7_0000_0010
+    frames = [make_head(scis[0], 0x20, 0), make_head(scis[1], 0x20, 0), make_head(scis[0], 0x20, 1)]
+    descriptors, results = run_frames(port, frames)
+    check([(d.number, d.pn) for d in descriptors] == [(0, 0x8_0000_0000), (1, 0x8_0000_0001)],
+          "PN 0 verdict: %s" % descriptors)
+    check(results == [(GOOD, 1), (GOOD, 1)] and port.lapn[71] == 0x8_0000_0002, "PN 0 verdict: %s" % results)
+    check(port.updates == [(71, 1), (71, 1)] and port.counts[BAD_TAG] == 1, "PN 0 verdict: updates")
+
+    # A head malformed at parse and one dropped at stage 5 both count. The
+    # model has no cycle timing, so the two cannot be put in one cycle here.
+    port = Port()
+    port.install(scis[1], make_policy([72, 0, 0, 0], 1, 1), 0)
+    port.head(make_head(scis[1], 0x20, 0))
+    port.head(make_head(scis[1], 0x20, 9, ethertype=0x0800))
+    check(port.counts[BAD_TAG] == 2, "bad tags: %d" % port.counts[BAD_TAG])
 
 
 def self_test():
@@ -379,6 +451,8 @@ def self_test():
     counters.update(2, 7, 0)
     counters.update(2, 7, 1)
     check(counters.read(2, 7) == (2, 1) and counters.read(1, 7) == (0, 0), "counters")
+
+    pn_zero_test()
     return 0
 
 
