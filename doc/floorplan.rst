@@ -471,12 +471,57 @@ after fill on the final row.
    Top        final        +42       0         +9.2      42           0
    =========  ===========  ========  ========  ========  ===========  ============
 
-The final partition holds 22,382 standard cells besides its 28,987 fill
-cells, among them 4,257 flops and 2,395 taps, and its twelve register files.
-The final top holds 33,832 standard cells of its own besides 133,104 fill
-cells, among them 3,896 flops and 5,806 taps, with its eight memories and
-four partitions. The top's utilization counts the partitions as
-macros. Each stage of either level runs in under 25 s on 8 threads.
+The final partition of run R13 holds 20,000 placed cells, among them 4,257
+flops, besides 2,434 taps and 29,503 fill and decap cells, and its twelve
+register files. The final top holds 36,696 placed cells of its own, among
+them 3,896 flops, besides 5,806 taps and 129,088 fill and decap cells, with
+its eight memories and four partitions. Section 4.5 gives the placed cells
+by kind. The top's utilization counts the partitions as macros. Each stage
+of either level runs in under 25 s on 8 threads.
+
+4.5 Cell counts
+---------------
+
+The design specification (section 1) plans about 22,000 placed cells in
+each partition and about 16,000 of the top's own, about 104,000 in all.
+Placed cells are the standard cells of the final layout without fill,
+decap and tap cells, as the sign-off command's ``placed_cells`` counts
+them. Run R13 placed 20,000 in each partition and 36,696 at the top,
+116,696 in all.
+
+The placed cells of each level are listed below by kind. ``make doc-tables``
+writes the tables with ``doc/tables/cell_kinds.py`` from the stage DEFs and
+logs of both levels. A cell that the floorplan DEF holds comes from
+synthesis. A cell added later is told apart by the name that its step gives
+it: the tree builder, the clock balance of ``balance.tcl``, the port
+buffering and the repairs of ``place.tcl``, ``cts.tcl`` and ``groute.tcl``.
+Both hold repairs name their buffers alike, so the mode of each buffer
+comes from its stage log, which gives the count of each repair in order.
+The totals must equal the sign-off command's ``placed_cells``, or the script
+fails.
+
+.. include:: tables/cell_kinds.rst
+
+Each partition is within its plan. The top's cells from synthesis (18,467)
+are 15% over its plan, and the layout flow adds 18,229 more: 11,570 hold
+buffers, 4,161 slew, load and fanout buffers, 1,855 port buffers, 415 setup
+repair cells and 228 clock buffers. The top's own size is therefore about
+37,000 placed cells, not 16,000, and the block's about 117,000.
+
+Most hold buffers serve the shift mode. There the tester drives ``clk`` and
+``hclk`` from one clock, and the repair at the tree and global route stages
+keeps a hold margin of 40 ps (``shift_hold_margin`` in the top's
+``settings.tcl``), against 15 ps in the functional mode. Each scan input
+takes the previous flop's output over a short wire, so almost every one
+needs delay to meet that margin. A hold buffer drives 3,839 of the top's
+3,896 scan inputs, and 6,954 of the 8,473 shift-mode hold buffers lead to a
+scan input. Another 1,102 lead to the partitions' head and verdict pins,
+whose input budgets the shift mode keeps. The repair uses BUFx2 for 8,596
+of the 11,570 hold buffers, because the cells kept out of repair, every
+fractional-drive cell among them, include the kit's hold buffers
+``HB1xp67`` to ``HB4xp67``. The shift-mode repair of the tree stage stopped
+at its buffer limit after 6,089 buffers, the global route stage added
+2,384, and sign-off then measured +11.4 ps of shift-mode hold at the top.
 
 5 Stages and checks
 ===================

@@ -392,6 +392,14 @@ The partition's files let a flat analysis link each ``u_portN`` with its
 netlist and SPEF, as the project's flat timing check does. The source
 constraints stay in ``flow/constraints``.
 
+The views of a release are compared with those of the release before by
+``doc/tables/view_delta.py``, which takes both hand-off folders and writes
+``doc/tables/view_delta.rst``. It compares the LEF of ``msrx_port`` byte for
+byte and by its size, pins, pin shapes and obstructions, and for each
+corner's Liberty view gives the largest change of every timing arc's delay
+or constraint values, with the arcs that moved listed by the size of their
+change.
+
 9 Estimates
 ===========
 

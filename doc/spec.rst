@@ -35,12 +35,24 @@ register port and the four partitions.
 
 .. table:: Levels
 
-   ============  ==========================  =======  ======================================
-   Level         Instances                   Macros   Planned size
-   ============  ==========================  =======  ======================================
-   msrx_port     ``u_port0`` to ``u_port3``  12 each  about 22,000 cells
-   msrx_top      one                         8        about 16,000 cells of its own
-   ============  ==========================  =======  ======================================
+   ============  ==========================  =======  ===========================  ============================
+   Level         Instances                   Macros   Planned size (placed cells)  Release 1.0 (run R13)
+   ============  ==========================  =======  ===========================  ============================
+   msrx_port     ``u_port0`` to ``u_port3``  12 each  about 22,000                 20,000
+   msrx_top      one                         8        about 16,000 of its own      36,696 of its own
+   ============  ==========================  =======  ===========================  ============================
+
+Sizes count placed cells: the standard cells of the final layout without
+fill, decap and tap cells, as the sign-off command's ``placed_cells`` counts
+them. Release 1.0 (run R13) places 20,000 in each partition and 36,696 at
+the top, 116,696 in all. The top's own cells from synthesis are 18,467, and
+the layout flow adds the rest, among them 11,570 hold buffers. Of these,
+8,473 keep the 40 ps hold margin of the scan shift mode, in which one tester
+clock drives ``clk`` and ``hclk``. They are mostly BUFx2, because the cells
+kept out of repair include the kit's hold buffers. The top's planned size is
+therefore corrected to about 37,000 placed cells, and the block's to about
+117,000. Section 4.5 of the floorplan document lists the placed cells of
+both levels by kind.
 
 2 Memory release
 ================

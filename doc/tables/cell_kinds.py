@@ -1,0 +1,418 @@
+# ----------------------------------------------------------------------------
+# cell_kinds.py
+# Placed cells by kind from each level's stage DEFs
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+import textwrap
+from collections import Counter, defaultdict
+from pathlib import Path
+
+from pin_table import table
+
+# Levels and stages
+
+LEVELS = (("Partition", "port", "msrx_port"), ("Top", "top", "msrx_top"))
+STAGES = (("floorplan", "1_floorplan/1_floorplan.def", None),
+          ("placement", "2_place/2_place.def", "2_place.log"),
+          ("clock tree", "3_cts/3_cts.def", "3_cts.log"),
+          ("global route", "4_route/4_1_groute.def", "4_1_groute.log"),
+          ("detailed route", "4_route/4_route.def", "4_route.log"),
+          ("finish", "final/{design}.def", "5_finish.log"))
+
+# Masters
+
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+FILL          = re.compile(r"^FILLER")
+DECAP         = re.compile(r"^DECAP")
+TAP           = re.compile(r"^TAPCELL")
+TIE           = re.compile(r"^TIE")
+FLOP          = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
+BUFFER        = re.compile(r"^BUF")
+
+# Names given by the flow
+
+# Cells added after the floorplan are told apart by the names that their
+# step gives them: the tree builder (clkbuf, clkload), balance.tcl
+# (PIN_balance, CLOCK_delay), buffer_ports in place.tcl (input, output),
+# repair_design (load_slew, fanout, max_cap, max_length), repair_timing
+# (rebuffer and split for setup, remap and clone for rebuilt logic, hold).
+ADDED_NAMES = (
+    ("clock_tree",     re.compile(r"^clk(buf|load|inv)")),
+    ("macro_balance",  re.compile(r"_balance\d*$")),
+    ("root_balance",   re.compile(r"_delay\d*$")),
+    ("input_buffers",  re.compile(r"^input\d+$")),
+    ("output_buffers", re.compile(r"^output\d+$")),
+    ("electrical",     re.compile(r"^(load_slew|fanout|max_cap|max_length|wire)\d+$")),
+    ("setup_buffers",  re.compile(r"^(rebuffer|split)\d+$")),
+    ("setup_logic",    re.compile(r"^(remap|clone)\d+$|_clone\d*$")),
+    ("hold",           re.compile(r"^hold\d+$")),
+)
+
+KINDS = (
+    ("logic",          "Logic from synthesis",            "in the floorplan DEF, not a flop, tie or tap"),
+    ("flops",          "Flops",                           "sequential master (SDFH after the scan swap)"),
+    ("ties",           "Tie cells",                       "TIE master (placement repair adds one per load)"),
+    ("clock_tree",     "Clock tree buffers",              "clkbuf*, clkload*"),
+    ("macro_balance",  "Macro clock balance buffers",     "PIN_balance*"),
+    ("root_balance",   "Shift clock balance buffers",     "CLOCK_delay*"),
+    ("input_buffers",  "Port buffers, inputs",            "input*"),
+    ("output_buffers", "Port buffers, outputs",           "output*"),
+    ("electrical",     "Slew, load and fanout repair",    "load_slew*, fanout*, max_cap*, max_length*"),
+    ("setup_buffers",  "Setup repair, buffers",           "rebuffer*, split*"),
+    ("setup_logic",    "Setup repair, rebuilt logic",     "remap*, clone*"),
+    ("hold_func",      "Hold repair, functional mode",    "hold*, mode from the stage log"),
+    ("hold_shift",     "Hold repair, shift mode",         "hold*, mode from the stage log"),
+    ("other",          "Not classified",                  "added after the floorplan, no known name"),
+)
+
+NOT_PLACED = (
+    ("taps",   "Taps and end caps", "TAPCELL master"),
+    ("decap",  "Decap cells",       "DECAP master"),
+    ("fill",   "Fill cells",        "FILLER master"),
+    ("macros", "Macros",            "not a standard cell, not a partition"),
+)
+
+DESTINATIONS = (("scan", "Scan input"), ("partition", "Partition pin"), ("memory", "Memory pin"),
+                ("data", "Flop data"), ("port", "Output port"), ("logic", "Logic"))
+
+HOLD_INSERTED = re.compile(r"Inserted (\d+) hold buffers")
+MODE_FILE     = re.compile(r"_(func|shift)\.sdc\b")
+
+
+class Fault(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# DEF and log reading
+# ----------------------------------------------------------------------------
+
+def open_text(path):
+    try:
+        return open(path)
+    except OSError as error:
+        raise Fault(f"cannot read {path}: {error}")
+
+
+def read_components(path):
+    components = {}
+    with open_text(path) as file:
+        for line in file:
+            if line.startswith("COMPONENTS"):
+                break
+        for line in file:
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+            if match:
+                components[match[1]] = match[2]
+    if not components:
+        raise Fault(f"{path}: no components")
+    return components
+
+
+def read_nets(path):
+    # Each net's connections, up to its first '+'
+    nets = []
+    with open_text(path) as file:
+        for line in file:
+            if line.startswith("NETS"):
+                break
+        statement = []
+        for line in file:
+            if line.startswith("END NETS"):
+                break
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                text = "".join(statement).split("+", 1)[0]
+                nets.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text))
+                statement = []
+    if not nets:
+        raise Fault(f"{path}: no nets")
+    return nets
+
+
+# The mode is that of the last constraint file that the log names before
+# each hold repair, since the shift repair reads the shift constraints and
+# then the functional ones again.
+def hold_insertions(path):
+    insertions = []
+    mode = "func"
+    with open_text(path) as file:
+        for line in file:
+            named = MODE_FILE.search(line)
+            if named:
+                mode = named[1]
+            inserted = HOLD_INSERTED.search(line)
+            if inserted:
+                insertions.append((mode, int(inserted[1])))
+    return insertions
+
+
+def name_index(name):
+    return int(re.search(r"(\d+)$", name)[1])
+
+
+# ----------------------------------------------------------------------------
+# Kinds
+# ----------------------------------------------------------------------------
+
+def not_placed_kind(master, partition_master):
+    if master == partition_master:
+        return "partitions"
+    if FILL.match(master):
+        return "fill"
+    if DECAP.match(master):
+        return "decap"
+    if TAP.match(master):
+        return "taps"
+    if not STANDARD_CELL.search(master):
+        return "macros"
+    return None
+
+
+def added_kind(name, master):
+    if TIE.match(master):
+        return "ties"
+    for kind, pattern in ADDED_NAMES:
+        if pattern.search(name):
+            return kind
+    return "other"
+
+
+# Hold buffers of a stage are numbered in the order of insertion, so the
+# stage log's insertions, in order, take them by number. Where some were
+# removed later the split is an estimate.
+def hold_modes(names, insertions):
+    names = sorted(names, key=name_index)
+    modes = {}
+    start = 0
+    for mode, count in insertions:
+        for name in names[start:start + count]:
+            modes[name] = mode
+        start += count
+    for name in names[start:]:
+        modes[name] = insertions[-1][0] if insertions else "func"
+    return modes, start != len(names)
+
+
+def classify(build, design):
+    level_dir = Path(build)
+    stages = []
+    for stage, def_file, log in STAGES:
+        components = read_components(level_dir / def_file.format(design=design))
+        stages.append((stage, components, log))
+    final = stages[-1][1]
+
+    first_stage = {}
+    for stage, components, _ in stages:
+        for name in components:
+            first_stage.setdefault(name, stage)
+
+    kinds = {}
+    hold_by_stage = defaultdict(list)
+    for name, master in final.items():
+        kind = not_placed_kind(master, LEVELS[0][2])
+        if kind is None:
+            if first_stage[name] == "floorplan":
+                kind = "flops" if FLOP.match(master) else "ties" if TIE.match(master) else "logic"
+            else:
+                kind = added_kind(name, master)
+        if kind == "hold":
+            hold_by_stage[first_stage[name]].append(name)
+        kinds[name] = kind
+
+    estimated = []
+    hold_stage = {}
+    for stage, _, log in stages:
+        names = hold_by_stage.get(stage, [])
+        if not names:
+            continue
+        insertions = hold_insertions(level_dir / "logs" / log)
+        modes, off = hold_modes(names, insertions)
+        if off:
+            estimated.append(stage)
+        for name, mode in modes.items():
+            kinds[name] = f"hold_{mode}"
+            hold_stage[name] = stage
+    return final, kinds, hold_stage, estimated
+
+
+# ----------------------------------------------------------------------------
+# Hold buffer destinations
+# ----------------------------------------------------------------------------
+
+# Each hold buffer is followed through any buffers after it to the pins it
+# finally drives, and counted once, under the first of these that it reaches.
+def hold_destinations(def_path, final, kinds, partition_master):
+    outputs = {}
+    loads = {}
+    for net in read_nets(def_path):
+        for inst, pin in net:
+            if inst != "PIN" and BUFFER.match(final.get(inst, "")) and pin == "Y":
+                outputs[inst] = net
+
+    def reached(inst, seen):
+        found = set()
+        for load, pin in outputs.get(inst, []):
+            if load == inst:
+                continue
+            master = final.get(load, "")
+            if load == "PIN":
+                found.add("port")
+            elif BUFFER.match(master) and pin == "A" and load not in seen:
+                seen.add(load)
+                found |= reached(load, seen)
+            elif master == partition_master:
+                found.add("partition")
+            elif not STANDARD_CELL.search(master):
+                found.add("memory")
+            elif FLOP.match(master) and pin == "SI":
+                found.add("scan")
+            elif FLOP.match(master) and pin == "D":
+                found.add("data")
+            else:
+                found.add("logic")
+        return found
+
+    driven_scan_inputs = set()
+    for inst, kind in kinds.items():
+        if kind.startswith("hold_"):
+            found = reached(inst, {inst})
+            loads[inst] = next((key for key, _ in DESTINATIONS if key in found), "logic")
+            driven_scan_inputs.update(load for load, pin in outputs.get(inst, []) if pin == "SI")
+    return loads, len(driven_scan_inputs)
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+
+def count(value):
+    return f"{value:,}"
+
+
+def kind_rows(levels, partitions):
+    rows = []
+    totals = {}
+    for kind, label, rule in KINDS:
+        values = [level["counts"][kind] for level in levels]
+        if kind == "other" and not any(values):
+            continue
+        block = partitions * values[0] + values[1]
+        rows.append((label, *map(count, values), count(block), rule))
+    for index, level in enumerate(levels):
+        totals[index] = sum(level["counts"][kind] for kind, _, _ in KINDS)
+    block = partitions * totals[0] + totals[1]
+    rows.append(("Placed cells", count(totals[0]), count(totals[1]), count(block), ""))
+    signoff = [level["signoff"] for level in levels]
+    if all(value is not None for value in signoff):
+        rows.append(("Sign-off ``placed_cells``", *map(count, signoff), count(partitions * signoff[0] + signoff[1]),
+                     "report.json of each level"))
+    for kind, label, rule in NOT_PLACED:
+        values = [level["counts"][kind] for level in levels]
+        rows.append((f"{label} (not placed cells)", *map(count, values),
+                     count(partitions * values[0] + values[1]), rule))
+    return rows, totals
+
+
+def hold_rows(levels):
+    rows = []
+    for level in levels:
+        groups = defaultdict(Counter)
+        for inst, destination in level["destinations"].items():
+            key = (level["stage"][inst], level["kinds"][inst])
+            groups[key][destination] += 1
+            groups[key]["total"] += 1
+            if level["final"][inst].startswith("BUFx2_"):
+                groups[key]["bufx2"] += 1
+        order = [stage for stage, _, _ in STAGES]
+        for (stage, kind), counts in sorted(groups.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
+            mode = "functional" if kind == "hold_func" else "shift"
+            rows.append((level["label"], stage, mode, *(count(counts[key]) for key, _ in DESTINATIONS),
+                         count(counts["total"]), count(counts["bufx2"])))
+    return rows
+
+
+def banner(name, command, source, run):
+    rule = "   " + "-" * 76
+    return (f"..\n{rule}\n   {name}\n   Generated by doc/tables/cell_kinds.py from {source}, run {run}\n{rule}\n\n"
+            f"   Do not edit: run '{command}'.\n\n")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Placed cells of each level by kind, from its stage DEFs and logs")
+    parser.add_argument("build", metavar="BUILD", help="folder that holds port/ and top/ of one run")
+    parser.add_argument("out", metavar="OUT", help="reStructuredText file to write")
+    parser.add_argument("--run", required=True, help="the run that made the layouts, as the documents name it")
+    parser.add_argument("--signoff", metavar="DIR",
+                        help="sign-off folder whose DESIGN/report.json placed_cells the totals must equal")
+    arguments = parser.parse_args()
+
+    levels = []
+    for label, folder, design in LEVELS:
+        level_dir = Path(arguments.build) / folder
+        final, kinds, stage, estimated = classify(level_dir, design)
+        counts = Counter(kinds.values())
+        signoff = None
+        if arguments.signoff:
+            report = Path(arguments.signoff) / design / "report.json"
+            try:
+                signoff = json.loads(report.read_text())["figures"]["placed_cells"]
+            except (OSError, KeyError, ValueError) as error:
+                raise Fault(f"cannot read placed_cells from {report}: {error}")
+        destinations, driven = hold_destinations(level_dir / "final" / f"{design}.def", final, kinds, LEVELS[0][2])
+        levels.append({"label": label, "design": design, "final": final, "kinds": kinds, "stage": stage,
+                       "counts": counts, "signoff": signoff, "estimated": estimated,
+                       "destinations": destinations, "driven_scan_inputs": driven,
+                       "scan_inputs": sum(1 for master in final.values() if master.startswith("SDF"))})
+        if counts["other"]:
+            names = sorted(name for name, kind in kinds.items() if kind == "other")
+            print(f"cell_kinds: {design}: {len(names)} cells not classified, first {names[0]}", file=sys.stderr)
+
+    partitions = Counter(levels[1]["final"].values())[LEVELS[0][2]]
+    rows, totals = kind_rows(levels, partitions)
+    for index, level in enumerate(levels):
+        if level["signoff"] is not None and level["signoff"] != totals[index]:
+            raise Fault(f"{level['design']}: {totals[index]} placed cells here, sign-off placed_cells "
+                        f"{level['signoff']}")
+
+    header = ("Kind", "Partition", "Top", f"Block ({partitions} partitions and top)", "Told apart by")
+    text = table(f"Placed cells by kind, run {arguments.run}", header, rows)
+    text += "\n.. hold buffers\n\n" + textwrap.fill(
+        "The hold buffers are listed below by the stage and the mode of the repair that inserted them, and by "
+        "the pin that each leads to through any buffers after it. A buffer that reaches several kinds of pin "
+        "is counted under the first of the columns.", 76) + "\n\n"
+    text += table(f"Hold buffers by stage, mode and destination, run {arguments.run}",
+                  ("Level", "Stage", "Mode", *(label for _, label in DESTINATIONS), "Total", "BUFx2"),
+                  hold_rows(levels))
+    text += "\n" + textwrap.fill(
+        "A hold buffer drives the scan input of " + " and ".join(
+            f"{count(level['driven_scan_inputs'])} of the {count(level['scan_inputs'])} scan flops of the "
+            f"{level['label'].lower()}" for level in levels) + ".", 76) + "\n"
+    for level in levels:
+        for stage in level["estimated"]:
+            text += "\n" + textwrap.fill(
+                f"The {level['label'].lower()}'s {stage} log accounts for a different number of hold buffers "
+                "than its DEF holds, so the split by mode of that stage is an estimate.", 76) + "\n"
+
+    out = Path(arguments.out)
+    source = " and ".join(str(Path(arguments.build) / folder) for _, folder, _ in LEVELS)
+    out.write_text(banner(out.name, "make doc-tables", source, arguments.run) + text)
+    print(f"cell_kinds: wrote {out}: " + ", ".join(f"{level['design']} {count(totals[index])} placed cells"
+                                                     for index, level in enumerate(levels)))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Fault as fault:
+        sys.exit(f"cell_kinds: {fault}")
