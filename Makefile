@@ -14,6 +14,12 @@ PLATFORM_DIR := $(BUILD)/platform/asap7
 STAMP        = $(PYTHON) flow/inputs.py stamp
 export PLATFORM_DIR THREADS
 
+# Release 1.0, the start of release 1.1's ECO
+RELEASE_COMMIT := fefd9af8a33393d22b3d6ccf253b2b4b1bd0cbe6
+RELEASE_DIR    := $(BUILD)/release_1.0
+RELEASE_BUILD  := $(RELEASE_DIR)/build
+RELEASE_SUMS   := runs/release_1.0.md5
+
 -include flow/flow.mk
 include checks/checks.mk
 
@@ -112,6 +118,27 @@ equiv-port: $(EQUIV_DIR)/port/passed
 equiv-port-placed: $(EQUIV_DIR)/port_placed/passed
 
 # ----------------------------------------------------------------------------
+# Release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.1 is a functional ECO on the layouts of release 1.0. Those are
+# rebuilt from the release commit's own files, with its own flow, and held
+# to the checksums of the final DEF files of run R13. The thread count is
+# pinned so that the rebuild repeats that run exactly.
+RELEASE_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src BUILD=$(abspath $(RELEASE_BUILD)) THREADS=8
+
+.PHONY: release-1.0
+release-1.0:
+	if [ ! -f $(RELEASE_DIR)/src/Makefile ]; then \
+	    rm -rf $(RELEASE_DIR)/src && mkdir -p $(RELEASE_DIR)/src && \
+	    git -C $(CURDIR) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src; \
+	fi
+	$(RELEASE_MAKE) setup synth-port port-gds
+	$(RELEASE_MAKE) port-corner-views
+	$(RELEASE_MAKE) synth-top top-gds
+	cd $(RELEASE_BUILD) && md5sum -c $(abspath $(RELEASE_SUMS))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -123,8 +150,11 @@ TOP_FINAL  := $(BUILD)/top/final/msrx_top.def $(BUILD)/top/final/msrx_top.gds
 signoff: signoff-top
 	$(MAKE) checks
 
-signoff-port: setup synth-port $(PORT_FINAL)
-	$(SIGNOFF) run signoff/msrx_port.toml -j $(THREADS)
+# The partition is the ECO of release 1.0's, so the release comes first.
+signoff-port: setup synth-port
+	$(MAKE) release-1.0
+	$(MAKE) $(PORT_FINAL)
+	$(SIGNOFF) run signoff/msrx_port.toml --record -j $(THREADS)
 
 # One session for each corner, so the fast view keeps its own clock-to-output
 port-corner-views:
@@ -132,16 +162,14 @@ port-corner-views:
 	$(MAKE) port-views CORNER=TT
 	$(MAKE) port-views CORNER=SS
 
-# Synthesis of the top reads the partition's slow view when it exists, and
-# make looks for it only when it starts, so the views are written first and
-# the top is built by a make of its own. Before, a clean build synthesized
-# the top without the view and missed setup by 65 ps at the partitions'
-# desc_ready pins (run R12).
+# The top keeps release 1.0's database and takes the partition's new views
+# and GDS.
 signoff-top: signoff-port
 	$(MAKE) port-corner-views
-	$(MAKE) synth-top $(TOP_FINAL)
+	$(MAKE) $(TOP_FINAL)
+	cd $(BUILD) && grep ' top/' $(abspath $(RELEASE_SUMS)) | md5sum -c
 	$(MAKE) check-bump-sources
-	$(SIGNOFF) run signoff/msrx_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/msrx_top.toml --record -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Models and depth runs
@@ -222,12 +250,15 @@ doc-images: port-final-picture top-final-picture
 	IMAGE=doc/images/msrx_top.png WIDTH=700 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 
-# Outline, pin and supply tables of the integration notes, from the final DEF
-PIN_TABLE_RUN ?= R13
+# Outline, pin and supply tables of the integration notes, from the final DEF,
+# and the placed cells of both levels by kind, from the stage DEFs and logs
+PIN_TABLE_RUN  ?= R13
+CELL_TABLE_RUN ?= R13
 
 .PHONY: doc-tables
 doc-tables:
 	$(PYTHON) doc/tables/pin_table.py $(BUILD)/top/final/msrx_top.def doc/tables --run $(PIN_TABLE_RUN) --block msrx_port
+	$(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds.rst --run $(CELL_TABLE_RUN) --signoff $(BUILD)/signoff
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -248,7 +279,7 @@ handoff: port-all-views top-all-views port-all-sdc top-all-sdc
 	    cp $(BUILD)/$$level/final/$$design.gds $(BUILD)/$$level/final/$$design.v $(HANDOFF)/$$design/; \
 	    cp $(BUILD)/$$level/views/$$design.lef $(BUILD)/$$level/views/$${design}_*.lib $(HANDOFF)/$$design/; \
 	    cp $(BUILD)/$$level/views/$${design}_*.sdc $(HANDOFF)/$$design/; \
-	    cp $(BUILD)/$$level/2_place/scan_chains.txt $(HANDOFF)/$$design/$${design}_scan_chains.txt; \
+	    cp $(BUILD)/$$level/final/scan_chains.txt $(HANDOFF)/$$design/$${design}_scan_chains.txt; \
 	    for corner in SS TT FF; do \
 	        cp $(BUILD)/signoff/$$design/parasitics/$$corner.spef $(HANDOFF)/$$design/$${design}_$$corner.spef; \
 	    done; \

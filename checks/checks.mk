@@ -87,8 +87,8 @@ check-layouts:
 
 CELL_MODELS := $(CHECKS_DIR)/cells/cells.v
 CELL_LIBS    = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
-PORT_CHAINS  = $(BUILD)/port/2_place/scan_chains.txt
-TOP_CHAINS   = $(BUILD)/top/2_place/scan_chains.txt
+PORT_CHAINS  = $(BUILD)/port/final/scan_chains.txt
+TOP_CHAINS   = $(BUILD)/top/final/scan_chains.txt
 
 # Functional models of every cell, from the typical Liberty files
 $(CELL_MODELS): $(CELL_LIBS)

@@ -380,8 +380,8 @@ in ``build/handoff/msrx_top`` and ``build/handoff/msrx_port``. ``LEVEL`` is
    ``LEVEL.v``                           final netlist, without fill and decap cells, with taps
    ``LEVEL_SS.spef``, ``_TT``, ``_FF``   wires extracted by sign-off. The three files are equal,
                                          because the kit has one set of extraction rules.
-   ``LEVEL_func.sdc``,                   constraints of each mode, written from the final database
-   ``LEVEL_shift.sdc``                   with the mode's source files read, so that procedures and
+   ``LEVEL_func.sdc``, ``_shift``        constraints of each mode, written from the final database
+                                         with the mode's source files read, so that procedures and
                                          variables are resolved and each budget names its
                                          reference pin. The reference pins were found at SS.
    ``LEVEL_scan_chains.txt``             order of every scan chain, from ``scan_in`` to ``scan_out``

@@ -54,8 +54,8 @@ endef
 
 # level_rules(level folder, level, netlist, common inputs, environment)
 # The floorplan is the level's own script; later stages are shared. The
-# final files and the targets port-place, top-route and so on come with
-# the stages.
+# targets port-place, top-route and so on come with the stages; the final
+# files come from the stage that each level names.
 define level_rules
 $(call stage_rules,$(1),1_floorplan,1_floorplan,$(FLOW)/$(2)/floorplan.tcl, \
     $(3) $(4) $(FLOW)/$(2)/floorplan.tcl $(FLOW)/$(2)/pdn.tcl $(FLOW)/common/pdn.tcl,$(5))
@@ -70,15 +70,13 @@ $(call stage_rules,$(1),4_route,4_route,$(FLOW)/common/droute.tcl, \
 $(call stage_rules,$(1),5_finish,5_finish,$(FLOW)/common/finish.tcl, \
     $(1)/4_route/4_route.odb $(4) $(FLOW)/common/finish.tcl,$(5))
 
-$(addprefix $(1)/final/msrx_$(2),.odb .def .v): $(1)/5_finish/5_finish.odb ;
-
 .PHONY: $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-finish
 $(2)-floorplan: $(1)/1_floorplan/1_floorplan.odb
 $(2)-place: $(1)/2_place/2_place.odb
 $(2)-cts: $(1)/3_cts/3_cts.odb
 $(2)-groute: $(1)/4_route/4_1_groute.odb
 $(2)-route: $(1)/4_route/4_route.odb
-$(2)-finish: $(addprefix $(1)/final/msrx_$(2),.odb .def .v)
+$(2)-finish: $(1)/5_finish/5_finish.odb
 endef
 
 # picture(DEF, image, block LEFs, drawn width, stored width, log, routed)
@@ -103,6 +101,7 @@ CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # gds(design folder, design, block LEFs, block GDS)
 # The register files and memories have no layout and stay empty cells.
 define gds
+	mkdir -p $(1)/logs
 	DEF=$(1)/final/$(2).def GDS=$(1)/final/$(2).gds TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(3)" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="$(4)" \
 	    ALLOW_EMPTY="fake.*" $(KLAYOUT) -zz -r $(FLOW)/common/gds.py > $(1)/logs/gds.log 2>&1 \
@@ -126,6 +125,48 @@ PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 
 $(eval $(call level_rules,$(PORT_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_ENV)))
 
+# Release 1.1: functional ECO on release 1.0's final partition
+
+# The patch is made from the synthesized netlist of the changed RTL and the
+# released layout's netlist, and applied to the released database. The
+# list of released cells that it removes must equal the one that the
+# sign-off configuration exempts from its frozen placement.
+RELEASE_BUILD ?= $(BUILD)/release_1.0/build
+ECO_START     := $(RELEASE_BUILD)/port/final
+ECO_DIR       := $(PORT_DIR)/6_eco
+ECO_FROZEN    := signoff/msrx_port.frozen.toml
+CELL_LIBS_SS   = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+ECO_PATCH_RUN  = $(PYTHON) $(FLOW)/common/eco_patch.py --new $(PORT_NETLIST) --start $(ECO_START)/msrx_port.v \
+                 --lef $(CELL_LEFS) --lib $(CELL_LIBS_SS) --ignore-port 'scan_out*' \
+                 --frozen-start $(ECO_START)/msrx_port.def
+
+$(ECO_DIR)/patch.stamp: $(PORT_NETLIST) FORCE
+	@$(STAMP) $@ $(PORT_NETLIST) $(ECO_START)/msrx_port.v $(ECO_START)/msrx_port.def $(FLOW)/common/eco_patch.py \
+	    $(CELL_LEFS) $(CELL_LIBS_SS)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.stamp
+	mkdir -p $(ECO_DIR)
+	$(ECO_PATCH_RUN) --tcl $@ --json $(ECO_DIR)/patch.json --frozen $(ECO_DIR)/frozen.toml > $(ECO_DIR)/patch.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/patch.log; exit 1)
+	cat $(ECO_DIR)/patch.log
+
+ECO_ENV    = $(PORT_ENV) ECO_START=$(abspath $(ECO_START)/msrx_port.odb) ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl)
+ECO_INPUTS = $(ECO_DIR)/patch.tcl $(ECO_START)/msrx_port.odb $(RELEASE_BUILD)/port/2_place/scan_chains.txt \
+             $(PORT_BASE) $(FLOW)/common/eco.tcl $(ECO_FROZEN)
+
+$(ECO_DIR)/6_eco.stamp: $(ECO_INPUTS) FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) --value "$(ECO_ENV)"
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || (echo "eco: $(ECO_FROZEN) differs from the patch"; exit 1)
+	$(call stage,$(ECO_ENV),$(FLOW)/common/eco.tcl,$(PORT_DIR)/logs/6_eco.log)
+	cp $(RELEASE_BUILD)/port/2_place/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
+
+$(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(ECO_DIR)/6_eco.odb ;
+
+.PHONY: port-eco
+port-eco: $(PORT_DIR)/final/msrx_port.def
+
 $(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py $(CELL_GDS) $(CELL_LEFS)
 
@@ -134,7 +175,7 @@ $(PORT_GDS): $(PORT_DIR)/final/gds.stamp
 
 # Hand-off views: the LEF and a Liberty view of each corner (SS, TT, FF),
 # each in a session of its own, from the final database.
-PORT_VIEW_STAGE ?= 5_finish
+PORT_VIEW_STAGE ?= 6_eco
 CORNER          ?= SS
 PORT_VIEW_DB     = $(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT_VIEW_STAGE).odb
 
@@ -152,10 +193,10 @@ $(PORT_DIR)/views/msrx_port.lef: $(PORT_DIR)/views/msrx_port_SS.lib ;
 # Hand-off constraints: each mode's SDC, resolved on the final database
 $(PORT_DIR)/views/sdc_%.stamp: $(PORT_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl FORCE
 	@$(STAMP) $@ $(PORT_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl $(FLOW)/common/setup.tcl \
-	    $(FLOW)/common/checks.tcl $(PORT_CONSTRAINTS) --value "$(PORT_ENV) MODE=$*"
+	    $(FLOW)/common/checks.tcl $(PORT_CONSTRAINTS) --value "$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) MODE=$*"
 
 $(PORT_DIR)/views/msrx_port_%.sdc: $(PORT_DIR)/views/sdc_%.stamp
-	$(call stage,$(PORT_ENV) MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_port_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(PORT_DIR)/logs/handoff_sdc_$*.log)
+	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_port_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(PORT_DIR)/logs/handoff_sdc_$*.log)
 
 .PRECIOUS: $(PORT_DIR)/views/sdc_%.stamp
 
@@ -214,7 +255,27 @@ TOP_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DE
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 
+# Release 1.1 keeps release 1.0's top database: its netlist, placement, tree
+# and wiring are copied, and only its GDS is merged again with the
+# partition's new one. TOP_SOURCE = flow builds the top from its netlist.
+TOP_SOURCE   ?= release
+TOP_RELEASED := $(RELEASE_BUILD)/top
+
+ifeq ($(TOP_SOURCE),flow)
 $(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV)))
+
+$(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb
+	cp $(TOP_DIR)/2_place/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
+else
+$(TOP_DIR)/5_finish/5_finish.odb: $(TOP_RELEASED)/5_finish/5_finish.odb
+	mkdir -p $(@D) $(TOP_DIR)/final $(TOP_DIR)/logs $(TOP_DIR)/1_floorplan
+	cp $< $@
+	cp $(TOP_RELEASED)/1_floorplan/bump_sites.txt $(TOP_DIR)/1_floorplan/
+	cp $(addprefix $(TOP_RELEASED)/final/msrx_top,.odb .def .v) $(TOP_DIR)/final/
+	cp $(TOP_RELEASED)/2_place/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
+
+$(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb ;
+endif
 
 $(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(TOP_BLOCKS) $(FLOW)/common/gds.py \
@@ -261,7 +322,7 @@ $(TOP_DIR)/views/sdc_%.stamp: $(TOP_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl FORC
 	    $(FLOW)/common/checks.tcl $(TOP_CONSTRAINTS) $(TOP_VIEWS) --value "$(TOP_ENV) MODE=$*"
 
 $(TOP_DIR)/views/msrx_top_%.sdc: $(TOP_DIR)/views/sdc_%.stamp
-	$(call stage,$(TOP_ENV) MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_top_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(TOP_DIR)/logs/handoff_sdc_$*.log)
+	$(call stage,$(TOP_ENV) VIEW_STAGE=5_finish MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_top_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(TOP_DIR)/logs/handoff_sdc_$*.log)
 
 .PRECIOUS: $(TOP_DIR)/views/sdc_%.stamp
 

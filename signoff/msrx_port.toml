@@ -3,7 +3,9 @@
 # Port partition sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/msrx_port.limits.toml"
+# The frozen table holds the ECO's list of removed cells, which the ECO
+# stage writes and checks against this copy.
+include = ["signoff/msrx_port.limits.toml", "signoff/msrx_port.frozen.toml"]
 design  = "designs/msrx_port.json"
 
 [files]

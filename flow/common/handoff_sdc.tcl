@@ -16,7 +16,8 @@ if {[info exists ::env(BLOCK_LIBS)]} {
         read_liberty $lib
     }
 }
-read_db $::env(OUT_DIR)/5_finish/5_finish.odb
+set stage $::env(VIEW_STAGE)
+read_db $::env(OUT_DIR)/$stage/$stage.odb
 
 # The port budgets refer to the routed clock tree's mean arrival, which the
 # mode files find with a helper of the sign-off tools. The file written here

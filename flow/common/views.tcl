@@ -106,7 +106,7 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 set_wire_values
-if {$stage in {4_route 5_finish}} {
+if {$stage in {4_route 5_finish 6_eco}} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
