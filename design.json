@@ -70,7 +70,8 @@
             "+test=stalls +seed=7 +hclk_ns=2.07",
             "+test=workload_uniform +seed=8 +hclk_ns=1.95",
             "+test=drop_carry +seed=9 +hclk_ns=2.05",
-            "+test=meetings +seed=10 +hclk_ns=2.09"
+            "+test=meetings +seed=10 +hclk_ns=2.09",
+            "+test=pn_zero +seed=11 +hclk_ns=2.01"
         ]
     },
     "spec": "doc/spec.rst",

@@ -47,7 +47,8 @@
             "+test=malformed +seed=5",
             "+test=reset +seed=6",
             "+test=reset_phases +seed=7",
-            "+test=models"
+            "+test=models",
+            "+test=pn_zero +seed=8"
         ]
     },
     "spec": "doc/spec.rst",

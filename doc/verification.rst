@@ -40,9 +40,11 @@ the partition's eleven 0.15 s.
           ``workload_const_an``, ``resets``, ``cdc_reset_sweep``,
           ``ahb_errors``, ``stalls``, ``drop_carry``
    top    ``meetings``                                                 R13
+   top    ``pn_zero``                                                  R14
    port   ``workload``, ``stalls`` (seeds 2 and 5), ``tables`` (seeds  R13
           2 and 3), ``malformed``, ``reset``, ``reset_phases``
    port   ``fences``, ``review``, ``models``                           R13
+   port   ``pn_zero``                                                  R14
    =====  ===========================================================  ========
 
 The cases added to ``port:fences`` and ``port:review`` after R12 follow the
@@ -98,6 +100,16 @@ them and their last runs are listed below.
                                          ``top:workload_const_an``
    Protocol model cases                  ``port:models``              forwarding at a copy B read, a refused fifth window write,    R13
                                                                       replay heads on each side of a window write's slot edge
+   PN field 0 (release 1.1)              ``port:pn_zero``             suites 0 to 3 in the stash and both banks, no SC, no SA,      R14
+                                                                      late and not late with ``REPLAY_PROTECT`` set and clear,
+                                                                      recovery to ``LAPN[63:32] + 1`` and the all-ones upper
+                                                                      half, at full head rate back to back with malformed heads,
+                                                                      counters read after. Fails on the release 1.0 RTL at its
+                                                                      first descriptor
+   ..                                    ``top:pn_zero``              a quarter of all heads with PN field 0 on four ports at once  R14
+                                                                      under mixed suites, with drops at stage 5, descriptors and
+                                                                      no-SA drops on every port, every counter and window exact
+                                                                      after
    Scan shift                            ``check-scan-port``,         every bit out of each of the 10 partition chains and 48 top   R13
                                          ``check-scan-top``           chains
    Four-state simulation                 ``check-four-state``         no unknown control output after reset in ``top:resets``,      R13
@@ -181,16 +193,19 @@ it.
         one cycle                   ``late_drop_against_verdict``    the two are swept across each other. On a tie the
                                                                      verdict's update leaves first and the late drop's one edge
                                                                      later
-   8    AHB transfer while          ``top:meetings``,                window and key writes and counter reads answer ERROR with   R13
+   8    Two bad tags in one cycle   ``port:pn_zero``,                a head malformed at parse and an earlier head dropped at    R14
+                                    ``zero_round``                   stage 5 for its PN field on one edge, many times at full
+                                                                     rate, with ``BAD_TAG_COUNT`` read exact after
+   9    AHB transfer while          ``top:meetings``,                window and key writes and counter reads answer ERROR with   R13
         ``rst_n`` is low or the     ``port_reset_meeting``           no effect, ``ID`` and ``STATUS`` answer with no wait
         counters are cleared                                         state, and ``STATUS[0]`` reads 1
    ..                               ``top:resets``,                  ERROR for port transfers while ``rst_n`` is low             R13
                                     ``top:ahb_errors``
-   9    AHB transfer while          ``top:meetings``,                a transfer in every cycle of the reset, ``ahb_hreadyout``   R13
+   10   AHB transfer while          ``top:meetings``,                a transfer in every cycle of the reset, ``ahb_hreadyout``   R13
         ``ahb_hresetn`` is low      ``bus_reset_under_transfers``,   1 and OKAY after each edge, no effect, and a read and a
                                     ``bus_reset_meeting``            write in the first cycle after the release answered
                                                                      normally
-   10   ``STATUS`` write of 1       ``top:meetings``,                ``STATUS[0]`` reads 1 after the write                       R13
+   11   ``STATUS`` write of 1       ``top:meetings``,                ``STATUS[0]`` reads 1 after the write                       R13
         while ``rst_n`` is in       ``port_reset_meeting``
         effect
    ===  ==========================  ===============================  ==========================================================  ========
