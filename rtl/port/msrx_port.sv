@@ -182,6 +182,7 @@ module msrx_port #(
     logic         late_drop;
     logic [7:0]   late_sa;
     logic [79:0]  desc_entry;
+    logic         pn_zero_drop;
 
     replay_check u_replay_check (
         .clk                (clk),
@@ -200,7 +201,8 @@ module msrx_port #(
         .desc_write         (desc_write),
         .late_drop          (late_drop),
         .late_sa            (late_sa),
-        .desc_entry         (desc_entry)
+        .desc_entry         (desc_entry),
+        .pn_zero_drop       (pn_zero_drop)
     );
 
     desc_queue #(
@@ -296,6 +298,7 @@ module msrx_port #(
         .replay_window      (replay_window),
         .fence_active       (fence_active),
         .bad_tag_pulse      (bad_tag_pulse),
+        .pn_zero_drop       (pn_zero_drop),
         .no_sc_pulse        (no_sc_pulse),
         .no_sa_pulse        (no_sa_pulse),
         .stale_pulse        (stale_pulse),

@@ -20,6 +20,7 @@ module port_regs (
     input  logic [3:0]   fence_active,
 
     input  logic         bad_tag_pulse,
+    input  logic         pn_zero_drop,
     input  logic         no_sc_pulse,
     input  logic         no_sa_pulse,
     input  logic         stale_pulse,
@@ -115,6 +116,15 @@ module port_regs (
     logic [31:0] no_sa_count;
     logic [31:0] stale_count;
 
+    // A malformed head at parse and an earlier head dropped at stage 5 for
+    // its PN field can both come in one cycle, and both count. The two steps
+    // are formed from the count alone, so the late drop only selects.
+    logic [31:0] bad_tag_plus_one;
+    logic [31:0] bad_tag_plus_two;
+
+    assign bad_tag_plus_one = bad_tag_count + 32'd1;
+    assign bad_tag_plus_two = bad_tag_count + 32'd2;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             bad_tag_count <= '0;
@@ -122,7 +132,10 @@ module port_regs (
             no_sa_count   <= '0;
             stale_count   <= '0;
         end else begin
-            bad_tag_count <= bad_tag_count + {31'd0, bad_tag_pulse};
+            if (bad_tag_pulse & pn_zero_drop)
+                bad_tag_count <= bad_tag_plus_two;
+            else if (bad_tag_pulse | pn_zero_drop)
+                bad_tag_count <= bad_tag_plus_one;
             no_sc_count   <= no_sc_count + {31'd0, no_sc_pulse};
             no_sa_count   <= no_sa_count + {31'd0, no_sa_pulse};
             stale_count   <= stale_count + {31'd0, stale_pulse};

@@ -23,7 +23,8 @@ module replay_check (
     output logic         desc_write,
     output logic         late_drop,
     output logic [7:0]   late_sa,
-    output logic [79:0]  desc_entry
+    output logic [79:0]  desc_entry,
+    output logic         pn_zero_drop
 );
 
     typedef struct packed {
@@ -38,11 +39,24 @@ module replay_check (
     frame_t     frame7;
     frame_t     frame8;
 
+    // ------------------------------------------------------------------------
+    // Stage 5: PN field of 0
+    // ------------------------------------------------------------------------
+
+    // Under the 32-bit suites 0 and 1 a PN field of 0 is malformed. Under the
+    // XPN suites 2 and 3 it is the low half of a 64-bit PN and goes on.
+    logic pn_zero5;
+    logic accept5;
+
+    assign pn_zero5     = (found_pn == 32'd0) & !found_suite[1];
+    assign accept5      = found_valid & !pn_zero5;
+    assign pn_zero_drop = run & found_valid & pn_zero5;
+
     always_ff @(posedge clk) begin
         if (!rst_n)
             valid <= '0;
         else if (run)
-            valid <= {valid[7:6], found_valid};
+            valid <= {valid[7:6], accept5};
     end
 
     assign lookup_pending = {2'b00, valid[6]} + {2'b00, valid[7]} + {2'b00, valid[8]};
@@ -51,7 +65,7 @@ module replay_check (
     // Stage 5: window copy A read
     // ------------------------------------------------------------------------
 
-    assign lookup_read_enable = run & found_valid;
+    assign lookup_read_enable = run & accept5;
     assign lookup_read_sa     = found_sa;
 
     // ------------------------------------------------------------------------

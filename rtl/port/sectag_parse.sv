@@ -51,14 +51,15 @@ module sectag_parse (
     // Malformed head
     // ------------------------------------------------------------------------
 
+    // A PN field of 0 is malformed only under the 32-bit suites, which are
+    // known after the policy read: replay_check drops such heads at stage 5.
     logic malformed;
 
     assign malformed = (ether_type != 16'h88E5)
                      | tci_version
                      | (tci_sci_present & tci_end_station)
                      | (tci_sci_present & tci_single_copy)
-                     | (short_length_high != 2'b00)
-                     | (packet_number == 32'd0);
+                     | (short_length_high != 2'b00);
 
     // ------------------------------------------------------------------------
     // Parse register
