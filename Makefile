@@ -251,14 +251,28 @@ doc-images: port-final-picture top-final-picture
 	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 
 # Outline, pin and supply tables of the integration notes, from the final DEF,
-# and the placed cells of both levels by kind, from the stage DEFs and logs
-PIN_TABLE_RUN  ?= R13
-CELL_TABLE_RUN ?= R13
+# and the placed cells of both levels by kind, from the stage DEFs and logs.
+# Release 1.1 keeps release 1.0's stages, so the cell table reads those of
+# the release build, and its sign-off totals where that folder has them.
+PIN_TABLE_RUN    ?= R13
+CELL_TABLE_RUN   ?= R13
+CELL_TABLE_BUILD ?= $(RELEASE_BUILD)
 
-.PHONY: doc-tables
-doc-tables:
+.PHONY: doc-tables view-delta
+doc-tables: view-delta
 	$(PYTHON) doc/tables/pin_table.py $(BUILD)/top/final/msrx_top.def doc/tables --run $(PIN_TABLE_RUN) --block msrx_port
-	$(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds.rst --run $(CELL_TABLE_RUN) --signoff $(BUILD)/signoff
+	$(PYTHON) doc/tables/cell_kinds.py $(CELL_TABLE_BUILD) doc/tables/cell_kinds.rst --run $(CELL_TABLE_RUN) \
+	    $(if $(wildcard $(CELL_TABLE_BUILD)/signoff),--signoff $(CELL_TABLE_BUILD)/signoff)
+
+# The partition's LEF and Liberty views of release 1.1 against release 1.0's
+VIEW_DELTA := $(BUILD)/view_delta
+
+view-delta:
+	rm -rf $(VIEW_DELTA)
+	mkdir -p $(VIEW_DELTA)/1.0 $(VIEW_DELTA)/1.1
+	ln -s $(abspath $(RELEASE_BUILD))/port/views $(VIEW_DELTA)/1.0/msrx_port
+	ln -s $(abspath $(BUILD))/port/views $(VIEW_DELTA)/1.1/msrx_port
+	$(PYTHON) doc/tables/view_delta.py $(VIEW_DELTA)/1.0 $(VIEW_DELTA)/1.1 doc/tables/view_delta.rst --labels 1.0 1.1
 
 # ----------------------------------------------------------------------------
 # Hand-off views

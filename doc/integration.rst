@@ -13,8 +13,11 @@ four port partitions ``u_port0`` to ``u_port3``, each a placed copy of the
 hardened ``msrx_port``, the eight counter memories and the AHB-Lite register
 port. The frame ports run on ``clk`` at 1.0 GHz and the register port on
 ``hclk`` at 500 MHz, asynchronous to ``clk``. The figures below are those of
-the final layouts of run R13 unless a section names another source. The
-DEF files of run R13 equal those of run R12 byte for byte.
+the final layouts of run R13 (release 1.0) unless a section names another
+source. The DEF files of run R13 equal those of run R12 byte for byte.
+Release 1.1 (run R14) keeps the top's DEF of R13 byte for byte and changes
+the partition by an ECO, and section 8.1 gives what that changes for
+integration.
 
 1 Outline and pins
 ==================
@@ -398,7 +401,41 @@ The views of a release are compared with those of the release before by
 byte and by its size, pins, pin shapes and obstructions, and for each
 corner's Liberty view gives the largest change of every timing arc's delay
 or constraint values, with the arcs that moved listed by the size of their
-change.
+change. ``make view-delta`` compares the partition's views of release 1.1
+with those of the rebuilt release 1.0.
+
+8.1 Changes for release 1.1
+---------------------------
+
+Release 1.1 changes the partition alone, by an ECO on release 1.0's
+layout. The top's database, netlist and GDS placement are release 1.0's,
+and its GDS holds the new partition layout in the partition's cell. An
+integrator who holds release 1.0 must take the new partition GDS, netlist,
+SPEF and Liberty views, and the new top GDS and top Liberty views, and must
+check the items below.
+
+.. table:: Integration checks for release 1.1
+
+   ==========================  ==========================================================================
+   Item                        Release 1.1 against release 1.0 (run R14)
+   ==========================  ==========================================================================
+   Partition LEF               equal byte for byte: outline, 533 pins, their shapes, layers and order,
+                               and the obstructions
+   Partition pins              unchanged, so every top wire to a partition stays as routed
+   Partition Liberty views     every arc is present in both. The largest change of an interface arc is
+                               6.6 ps (``cfg_addr`` setup at SS), and no arc of the MAC, engine or
+                               result ports moved more than 2.2 ps. The partition's minimum period at SS
+                               moved from 952.9 ps to 984.7 ps, since the ECO's new path is its worst.
+   Top LEF and pins            equal to release 1.0's, with the top's DEF equal byte for byte
+   Chip-level timing           to be repeated with the new partition views; the project's flat timing
+                               check moved by 0.4 ps (setup +27.3 to +26.9 ps, hold +8.7 ps unchanged)
+   ==========================  ==========================================================================
+
+The arcs that moved are listed below, from the views of run R14 against
+those of the rebuilt release 1.0, which equal R13's.
+
+.. include:: tables/view_delta.rst
+   :start-after: Do not edit
 
 9 Estimates
 ===========
