@@ -128,7 +128,7 @@ of the lookup for copy A and stage V2 of the verdict pipeline for copy B.
 ``make check-window-path`` times the read cycle of every window macro at SS,
 from its read clock through its read data and the select to the capture
 register, and fails on a negative slack. It writes the tables below, which
-are for the final partition layout of run R13.
+are for the final partition layout of run R14 (release 1.1).
 
 .. include:: window_read.rst
 

@@ -42,6 +42,8 @@ the core. A dash marks a figure that the stage does not give.
    R12   6536e96     top        clean sign-off     -65       -125      +16.2      0         0      --
    R12   25e3a6f     both       clean sign-off     +57, +27  0         +8.7       0         0      53.8%
    R13   fefd9af     both       release            +57, +27  0         +8.7       0         0      53.8%
+   R14   83a4621     both       release 1.1 ECO    +29, +27  0         +8.7       0         0      53.8%
+   R15   89058c3     top        bench rerun        --        --        --         --        --     --
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -62,3 +64,4 @@ The records below give the cause and fix of each.
    r11_supply_grid
    r12_clean_signoff
    r13_release
+   r14_release_1_1

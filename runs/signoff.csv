@@ -2,18 +2,18 @@ name,figure,value
 msrx_port,bench_head_rate_pct,100
 msrx_port,bench_lookup_latency,9
 msrx_port,bench_verdict_rate_pct,100
-msrx_port,cell_area_um2,3018.42
+msrx_port,cell_area_um2,3022.73
 msrx_port,core_area_um2,10964.2
 msrx_port,die_area_um2,11421.4
 msrx_port,excepted_endpoints,0
 msrx_port,exceptions,3
-msrx_port,hold_slack_ns,0.008693
+msrx_port,hold_slack_ns,0.008692
 msrx_port,period_ns,1
-msrx_port,power_mw,89.5171
-msrx_port,setup_slack_ns,0.056575
-msrx_port,synth_cells,16015
+msrx_port,power_mw,89.5223
+msrx_port,setup_slack_ns,0.029023
+msrx_port,synth_cells,16036
 msrx_port,timed_endpoints,19177
-msrx_port,wire_length_um,161425
+msrx_port,wire_length_um,163170
 msrx_top,bench_lookup_latency,9
 msrx_top,bench_update_rate,3.246
 msrx_top,cell_area_um2,4287.69
@@ -24,8 +24,8 @@ msrx_top,exceptions,10
 msrx_top,hold_slack_ns,0.011448
 msrx_top,max_delays_ns,1
 msrx_top,period_ns,1
-msrx_top,power_mw,402.786
-msrx_top,setup_slack_ns,0.026942
+msrx_top,power_mw,402.807
+msrx_top,setup_slack_ns,0.027022
 msrx_top,synth_cells,18468
 msrx_top,timed_endpoints,20014
 msrx_top,wire_length_um,305119
