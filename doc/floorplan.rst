@@ -448,12 +448,15 @@ finish stage stops if any row site stays empty. The tap cells stay.
 4.4 Results
 -----------
 
-The results of the final layouts of both levels are given below. Slack is
-at SS for setup and at FF for hold, from placement estimates of the wires
-up to the tree and global-route estimates at global routing, and from the
-extracted wires once routed. The last column gives the global router's
-overflow in tracks on the global row and the detailed router's violations
-after fill on the final row.
+The results of each stage of run R13 (release 1.0), read from the stage
+logs, are given below, with the partition's ECO of run R14 (release 1.1).
+Slack is at SS for setup and at FF for hold, from placement estimates of
+the wires up to the tree and global-route estimates at global routing, and
+from the flow's own extraction once routed, which reads about 10 ps below
+sign-off's on the partition. The top's tree stage ends 1.8 ps short of setup
+after its shift-mode hold repair, which global routing's repair recovers.
+The last column gives the global router's overflow in tracks on the global
+row and the detailed router's violations after fill on the final rows.
 
 .. table:: Results
 
@@ -461,15 +464,19 @@ after fill on the final row.
    Level      Stage        WNS (ps)  TNS (ps)  Hold      Util. (%)    Overflow or
                                                WNS (ps)               violations
    =========  ===========  ========  ========  ========  ===========  ============
-   Partition  place        +71       0                   53
-   Partition  tree         +63       0         +10.0     55
-   Partition  global       +56       0         +10.0     55           0
-   Partition  final        +72       0         +9.0      55           0
-   Top        place        +58       0                   41
-   Top        tree         +3.9      0         +15.0     41
-   Top        global       +40       0         +15.0     42           0
-   Top        final        +42       0         +9.2      42           0
+   Partition  place        +112.9    0                   52.3
+   Partition  tree         +41.9     0         +10.0     53.6
+   Partition  global       +40.2     0         +10.0     53.9         0
+   Partition  final        +47.1     0         +8.8      53.8         0
+   Partition  ECO, R14     +15.3     0         +9.0      53.8         0
+   Top        place        +43.3     0                   41.9
+   Top        tree         -1.8      -1.8      +19.6     42.5
+   Top        global       +20.1     0         +21.0     42.9         1
+   Top        final        +23.1     0         +12.3     42.9         0
    =========  ===========  ========  ========  ========  ===========  ============
+
+Sign-off reads the partition at +56.6 ps (R13) and +29.0 ps (R14) of setup
+and +8.7 ps of hold, and the top at +26.9 ps and +11.4 ps.
 
 The final partition of run R13 holds 20,000 placed cells, among them 4,257
 flops, besides 2,434 taps and 29,503 fill and decap cells, and its twelve
