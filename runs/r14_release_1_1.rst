@@ -186,6 +186,9 @@ as in R14.
    PASS  mutants      2 of 2 items passed
    SIGNOFF PARTIAL msrx_top (not signed off): 6 passed
 
+``make ci`` passed on a fresh clone of commit 89058c3 with an empty home
+folder: 10 passed, 0 failed, in 14 minutes with 8 threads.
+
 4 Not run
 =========
 
