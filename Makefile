@@ -20,6 +20,10 @@ RELEASE_DIR    := $(BUILD)/release_1.0
 RELEASE_BUILD  := $(RELEASE_DIR)/build
 RELEASE_SUMS   := runs/release_1.0.md5
 
+# Release 1.2 keeps release 1.1's partition, held to the final DEF of run
+# R14, and the top's abstract, held to release 1.1's LEF
+RELEASE_1_1_SUMS := runs/release_1.1.md5
+
 -include flow/flow.mk
 include checks/checks.mk
 
@@ -154,6 +158,7 @@ signoff: signoff-top
 signoff-port: setup synth-port
 	$(MAKE) release-1.0
 	$(MAKE) $(PORT_FINAL)
+	cd $(BUILD) && grep ' port/' $(abspath $(RELEASE_1_1_SUMS)) | md5sum -c
 	$(SIGNOFF) run signoff/msrx_port.toml --record -j $(THREADS)
 
 # One session for each corner, so the fast view keeps its own clock-to-output
@@ -162,12 +167,12 @@ port-corner-views:
 	$(MAKE) port-views CORNER=TT
 	$(MAKE) port-views CORNER=SS
 
-# The top keeps release 1.0's database and takes the partition's new views
-# and GDS.
+# The top is laid out again inside release 1.1's outline, ports and pins, so
+# its abstract must equal release 1.1's.
 signoff-top: signoff-port
 	$(MAKE) port-corner-views
-	$(MAKE) $(TOP_FINAL)
-	cd $(BUILD) && grep ' top/' $(abspath $(RELEASE_SUMS)) | md5sum -c
+	$(MAKE) $(TOP_FINAL) $(BUILD)/top/views/msrx_top_SS.lib
+	cd $(BUILD) && grep ' top/' $(abspath $(RELEASE_1_1_SUMS)) | md5sum -c
 	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top.toml --record -j $(THREADS)
 

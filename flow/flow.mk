@@ -62,7 +62,8 @@ $(call stage_rules,$(1),1_floorplan,1_floorplan,$(FLOW)/$(2)/floorplan.tcl, \
 $(call stage_rules,$(1),2_place,2_place,$(FLOW)/common/place.tcl, \
     $(1)/1_floorplan/1_floorplan.odb $(4) $(FLOW)/common/place.tcl,$(5))
 $(call stage_rules,$(1),3_cts,3_cts,$(FLOW)/common/cts.tcl, \
-    $(1)/2_place/2_place.odb $(4) $(FLOW)/common/cts.tcl $(FLOW)/common/balance.tcl,$(5))
+    $(1)/2_place/2_place.odb $(4) $(FLOW)/common/cts.tcl $(FLOW)/common/balance.tcl \
+    $(FLOW)/common/hold_report.tcl,$(5))
 $(call stage_rules,$(1),4_route,4_1_groute,$(FLOW)/common/groute.tcl, \
     $(1)/3_cts/3_cts.odb $(4) $(FLOW)/common/groute.tcl,$(5))
 $(call stage_rules,$(1),4_route,4_route,$(FLOW)/common/droute.tcl, \
@@ -125,6 +126,27 @@ PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 
 $(eval $(call level_rules,$(PORT_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_ENV)))
 
+# Python packages
+
+# The patch's SAT proofs need python-sat, which the build installs at the
+# version that flow/requirements.txt pins, in a virtual environment of its own.
+VENV        := $(BUILD)/venv
+VENV_PYTHON := $(VENV)/bin/python
+VENV_READY  := $(VENV)/installed
+
+$(VENV)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(FLOW)/requirements.txt --value "$(PYTHON)"
+
+$(VENV_READY): $(VENV)/inputs.stamp
+	rm -rf $(VENV)/bin $(VENV)/lib $(VENV)/include
+	$(PYTHON) -m venv $(VENV)
+	$(VENV_PYTHON) -m pip install --quiet --disable-pip-version-check -r $(FLOW)/requirements.txt
+	$(VENV_PYTHON) -c "import pysat.solvers"
+	touch $@
+
+.PHONY: venv
+venv: $(VENV_READY)
+
 # Release 1.1: functional ECO on release 1.0's final partition
 
 # The patch is made from the synthesized netlist of the changed RTL and the
@@ -136,7 +158,7 @@ ECO_START     := $(RELEASE_BUILD)/port/final
 ECO_DIR       := $(PORT_DIR)/6_eco
 ECO_FROZEN    := signoff/msrx_port.frozen.toml
 CELL_LIBS_SS   = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-ECO_PATCH_RUN  = $(PYTHON) $(FLOW)/common/eco_patch.py --new $(PORT_NETLIST) --start $(ECO_START)/msrx_port.v \
+ECO_PATCH_RUN  = $(VENV_PYTHON) $(FLOW)/common/eco_patch.py --new $(PORT_NETLIST) --start $(ECO_START)/msrx_port.v \
                  --lef $(CELL_LEFS) --lib $(CELL_LIBS_SS) --ignore-port 'scan_out*' \
                  --frozen-start $(ECO_START)/msrx_port.def
 
@@ -144,7 +166,7 @@ $(ECO_DIR)/patch.stamp: $(PORT_NETLIST) FORCE
 	@$(STAMP) $@ $(PORT_NETLIST) $(ECO_START)/msrx_port.v $(ECO_START)/msrx_port.def $(FLOW)/common/eco_patch.py \
 	    $(CELL_LEFS) $(CELL_LIBS_SS)
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.stamp
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.stamp $(VENV_READY)
 	mkdir -p $(ECO_DIR)
 	$(ECO_PATCH_RUN) --tcl $@ --json $(ECO_DIR)/patch.json --frozen $(ECO_DIR)/frozen.toml > $(ECO_DIR)/patch.log 2>&1 \
 	    || (tail -20 $(ECO_DIR)/patch.log; exit 1)
@@ -255,17 +277,17 @@ TOP_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DE
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 
-# Release 1.1 keeps release 1.0's top database: its netlist, placement, tree
-# and wiring are copied, and only its GDS is merged again with the
-# partition's new one. TOP_SOURCE = flow builds the top from its netlist.
-TOP_SOURCE   ?= release
+# The top is built from its netlist. TOP_SOURCE = release copies release
+# 1.0's top database instead, as release 1.1 did: its netlist, placement,
+# tree and wiring, with only the GDS merged again with the new partition.
+TOP_SOURCE   ?= flow
 TOP_RELEASED := $(RELEASE_BUILD)/top
 
 ifeq ($(TOP_SOURCE),flow)
 $(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV)))
 
 $(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb
-	cp $(TOP_DIR)/2_place/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
+	cp $(TOP_DIR)/3_cts/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
 else
 $(TOP_DIR)/5_finish/5_finish.odb: $(TOP_RELEASED)/5_finish/5_finish.odb
 	mkdir -p $(@D) $(TOP_DIR)/final $(TOP_DIR)/logs $(TOP_DIR)/1_floorplan

@@ -6,21 +6,18 @@
 include = ["signoff/msrx_top.limits.toml", "signoff/msrx_top.bumps.toml"]
 design  = "design.json"
 
-# Release 1.1 keeps release 1.0's top database and synthesized netlist, and
-# merges its GDS with the partition's new one.
 [files]
-synth = "build/release_1.0/build/top/synth/msrx_top.v"
+synth = "build/top/synth/msrx_top.v"
 def   = "build/top/final/msrx_top.def"
 gds   = "build/top/final/msrx_top.gds"
 
-# The sign-off command takes no start layout that equals the final one, and
-# the top's DEF is release 1.0's byte for byte, so the frozen check starts
-# from release 1.0's final netlist. The placement, pins, outline and wiring
-# are held by the DEF's checksum against run R13 (make signoff-top).
+# Release 1.2 lays the top out again from the scan stage on, inside release
+# 1.1's outline, ports and pins. Release 1.1's final top DEF is release
+# 1.0's, which make release-1.0 rebuilds.
 [frozen]
-start  = "build/release_1.0/build/top/final/msrx_top.v"
-keep   = ["ports", "netlist", "clock_tree"]
-reason = "release 1.1 changes the partition alone; the top's layout stays as released"
+start  = "build/release_1.0/build/top/final/msrx_top.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 changes the top's scan order and hold repair inside release 1.1's outline, ports and pins"
 
 # ------------------------------------------------------------------------------
 # Modes

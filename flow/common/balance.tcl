@@ -83,18 +83,21 @@ proc mean {values} {
 # The tree builder hangs macros and blocks on a tree of their own, which it
 # balances only coarsely against the registers. Each macro clock pin, plus
 # a block's own latency from its view, is held to the mean arrival of the
-# registers of its clock at the slow corner. An early pin gets buffers in
-# front of it, one at a time, until it is within the tolerance, and counts
-# as a fault if it stays early. A late pin is only reported, since only a
-# new tree could mend it.
-proc balance_macro_clocks {views buffer tolerance max_buffers} {
+# registers of its clock at the slow corner, less the advance that its
+# master is given. An early pin gets buffers in front of it, one at a time,
+# until it is within the tolerance, and counts as a fault if it stays
+# early. A late pin is only reported, since only a new tree could mend it.
+proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
     set register_arrivals [register_arrivals clock_pins]
     set faults 0
     set added 0
     foreach pin $clock_pins {
         set clock [get_name [lindex [get_property $pin clocks] 0]]
-        set target [mean [dict get $register_arrivals $clock]]
         set master_name [get_property [get_property $pin instance] ref_name]
+        set target [mean [dict get $register_arrivals $clock]]
+        if {[dict exists $advances $master_name]} {
+            set target [expr {$target - [dict get $advances $master_name]}]
+        }
         set pin_name [get_property $pin name]
 
         for {set count 0} {1} {incr count} {

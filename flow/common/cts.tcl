@@ -6,6 +6,7 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/balance.tcl
+source $flow_dir/common/hold_report.tcl
 
 set in_dir  $::env(OUT_DIR)/2_place
 set out_dir $::env(OUT_DIR)/3_cts
@@ -47,17 +48,30 @@ if {$balance_macros} {
             dict set views [string map {_SS.lib ""} [file tail $lib]] $lib
         }
     }
-    incr faults [balance_macro_clocks $views BUFx4_ASAP7_75t_L $balance_tolerance 4]
+    incr faults [balance_macro_clocks $views $macro_clock_advance BUFx4_ASAP7_75t_L $balance_tolerance 4]
 }
 foreach {early_clock late_clock} $shift_clock_pair {
     incr faults [balance_clock_roots $early_clock $late_clock {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \
                      $balance_tolerance 24]
 }
 
+# Scan chains by clock leaf
+
+set chain_file $::env(OUT_DIR)/2_place/scan_chains.txt
+if {$scan_leaf_order} {
+    scan_restitch $chain_file $sync_first_stage $out_dir/scan_chains.txt
+    set chain_file $out_dir/scan_chains.txt
+    estimate_parasitics -placement
+}
+
+# Hold before repair
+
+write_hold_report $out_dir before_repair $chain_file
+
 # Repair
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold func
 
 repair_shift_hold
 

@@ -136,20 +136,121 @@ proc finish_floorplan {out_dir} {
     }
 }
 
+# Modes
+
+# read_sdc adds to what is loaded, so the case values of the other mode are
+# removed before a mode's constraints are read. The functional mode would
+# otherwise keep the shift mode's constant resets.
+proc read_mode_constraints {sdc} {
+    foreach port [all_inputs] {
+        catch {unset_case_analysis $port}
+    }
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Hold repair
+
+# The kit's hold buffers are kept out of everything but hold repair, where
+# they give the most delay for their area.
+proc repair_hold {mode} {
+    global hold_margin hold_group_margins hold_buffer_cells
+    set groups {}
+    if {[info exists hold_group_margins] && [dict exists $hold_group_margins $mode]} {
+        set groups [dict get $hold_group_margins $mode]
+    }
+    set pins [hold_group_uncertainty $groups]
+    unset_dont_use $hold_buffer_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_buffer_cells
+    foreach pin $pins {
+        unset_clock_uncertainty -hold $pin
+    }
+    report_worst_slack -min
+}
+
+# A path group that the flow's estimate reads more optimistically than
+# sign-off gets its extra margin as hold uncertainty on the clock pins that
+# capture it, so that the rest of the mode keeps the plain margin.
+proc hold_group_uncertainty {groups} {
+    global hold_margin sdc_hold_uncertainty
+    set all_pins {}
+    dict for {group margin} $groups {
+        set pins [hold_group_pins $group]
+        set uncertainty [expr {$sdc_hold_uncertainty + $margin - $hold_margin}]
+        foreach pin $pins {
+            set_clock_uncertainty -hold $uncertainty $pin
+        }
+        puts "hold: [llength $pins] clock pins of group $group at $uncertainty ps uncertainty"
+        set all_pins [concat $all_pins $pins]
+    }
+    return $all_pins
+}
+
+# partition: the clock pins of the hardened blocks. crossing: in a mode with
+# one clock on both trees, the clock pins of registers that capture a path
+# launched on the other tree.
+proc hold_group_pins {group} {
+    set block [ord::get_db_block]
+    set pins {}
+    switch $group {
+        partition {
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {![$master isBlock] || [string match fake* [$master getName]]} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                    }
+                }
+            }
+        }
+        crossing {
+            set trees [dict create]
+            foreach pin [all_registers -clock_pins] {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set root [scan_clock_root [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]]
+                dict lappend trees $root $pin
+            }
+            set captures [dict create]
+            dict for {root clock_pins} $trees {
+                foreach path_end [find_timing_paths -path_delay min -from $clock_pins \
+                                      -group_path_count 100000 -endpoint_path_count 1] {
+                    set end [get_property $path_end endpoint]
+                    if {[$end is_top_level_port]} {
+                        continue
+                    }
+                    set inst [sta::sta_to_db_inst [$end instance]]
+                    set clock_iterm [$inst findITerm CLK]
+                    if {$clock_iterm eq "NULL" || [scan_clock_root [$clock_iterm getNet]] eq $root} {
+                        continue
+                    }
+                    dict set captures "[$inst getName]/CLK" 1
+                }
+            }
+            foreach name [dict keys $captures] {
+                lappend pins [get_pins $name]
+            }
+        }
+        default {
+            error "unknown hold path group $group"
+        }
+    }
+    return $pins
+}
+
 # Shift-mode hold
 # One test clock drives both domains in shift mode, so the paths between
 # them, and the bus inputs timed against clk there, need hold repair that
 # the functional constraints do not ask for. The level asks for it by
 # naming its shift constraints; the functional ones are read back after.
 proc repair_shift_hold {} {
-    global shift_hold_margin
     if {![info exists ::env(SHIFT_SDC)]} {
         return
     }
-    read_constraints $::env(SHIFT_SDC)
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $shift_hold_margin
-    report_worst_slack -min
-    read_constraints $::env(SDC)
-    set_propagated_clock [all_clocks]
+    read_mode_constraints $::env(SHIFT_SDC)
+    repair_hold shift
+    read_mode_constraints $::env(SDC)
 }

@@ -33,7 +33,7 @@ report_tns
 # pins 2 ps over the 320 ps limit that these wires had just met.
 repair_design -slew_margin 3
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold func
 repair_shift_hold
 global_route -start_incremental
 detailed_placement

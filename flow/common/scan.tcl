@@ -324,3 +324,136 @@ proc scan_drive_port {block port net} {
     }
     $bterm connect $net
 }
+
+# Chain order by clock leaf
+
+# Once the tree is built, each chain keeps its flops and ports but is
+# ordered leaf by leaf, so that a scan input takes its data from a flop on
+# the same leaf wherever the chain does not change leaf. Leaves follow the
+# mean position of their flops in the placement order, and flops keep that
+# order within a leaf, so the chain still runs out and back from its pins.
+proc scan_restitch {chain_file no_last_pattern report_file} {
+    set block [ord::get_db_block]
+    set chains [scan_read_chains $block $chain_file]
+
+    set report [open $report_file w]
+    foreach {header flops} $chains {
+        regexp {^chain (\d+)} $header -> bit
+        set first_input [[lindex $flops 0] findITerm SI]
+        set in_net [$first_input getNet]
+        set last_output [[lindex $flops end] findITerm QN]
+        set out_loads [scan_chain_out_loads $block [$last_output getNet] $bit]
+
+        set positions [dict create]
+        set index 0
+        foreach inst $flops {
+            dict lappend positions [[$inst findITerm CLK] getNet] $index
+            incr index
+        }
+        set leaves {}
+        dict for {leaf indices} $positions {
+            lappend leaves [list $leaf [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $indices]
+        }
+        set order {}
+        foreach leaf [lsort -real -index 1 $leaves] {
+            foreach index [lindex $leaf 2] {
+                lappend order [lindex $flops $index]
+            }
+        }
+        set order [scan_choose_last $order $no_last_pattern]
+
+        foreach inst $order {
+            [$inst findITerm SI] disconnect
+        }
+        set previous $in_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [scan_output_net $block $inst]
+        }
+        foreach load $out_loads {
+            set buffer [$load getInst]
+            set kept [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            $load disconnect
+            $load connect $previous
+            $buffer setDoNotTouch $kept
+        }
+        scan_drop_unused_nets $flops
+
+        puts $report "[regsub {length \d+} $header "length [llength $order]"]"
+        foreach inst $order {
+            puts $report "  [$inst getName]"
+        }
+        puts "scan: chain $bit restitched over [llength $leaves] clock leaves"
+    }
+    close $report
+}
+
+proc scan_read_chains {block chain_file} {
+    set chains {}
+    set header ""
+    set flops {}
+    set in [open $chain_file]
+    while {[gets $in line] >= 0} {
+        if {[string match chain* $line]} {
+            if {$header ne ""} {
+                lappend chains $header $flops
+            }
+            set header $line
+            set flops {}
+        } elseif {[string trim $line] ne ""} {
+            set inst [$block findInst [string trim $line]]
+            if {$inst eq "NULL"} {
+                error "scan flop [string trim $line] not found"
+            }
+            lappend flops $inst
+        }
+    }
+    close $in
+    if {$header ne ""} {
+        lappend chains $header $flops
+    }
+    return $chains
+}
+
+# The chain's last net reaches scan_out through the port buffer and any
+# buffers that repair put before it. That path's first input moves to the
+# new last flop.
+proc scan_chain_out_loads {block net bit} {
+    set port "scan_out\[$bit\]"
+    set current [[$block findBTerm $port] getNet]
+    while {$current ne "NULL"} {
+        set driver ""
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[$driver getMTerm] getName] ne "Y"} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        if {[$input getNet] eq $net} {
+            return [list $input]
+        }
+        set current [$input getNet]
+    }
+    error "$port: no buffer path from the chain's last flop"
+}
+
+# A net that scan made for a flop's output is dropped once it has no load.
+proc scan_drop_unused_nets {flops} {
+    foreach inst $flops {
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL" || ![string match *_scan_q [$net getName]]} {
+            continue
+        }
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            [$inst findITerm QN] disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+}

@@ -51,6 +51,10 @@ proc read_corner {corner {scene ""}} {
 # scan flops and clock gates come only from the scan swap and the RTL.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Hold repair alone may use the kit's hold buffers, in RVT, whose delay
+# costs the least leakage.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Parasitics
 
 proc set_wire_values {} {

@@ -29,6 +29,9 @@ set output_buffer BUFx6f_ASAP7_75t_R
 set scan_bits        {0 1 2 3 4 5 6 7 8 9}
 set sync_first_stage {*_sync.stage1*}
 
+# Chains keep their placement order.
+set scan_leaf_order 0
+
 # Clock tree
 
 # Margins are in ps, the libraries' time unit. Hold inside a partition

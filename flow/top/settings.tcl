@@ -30,21 +30,37 @@ set sync_first_stage {*_sync.stage1*}
 
 # Clock tree
 
-# Margins are in ps, the libraries' time unit. The top's own paths need no
-# hold margin for a level above them, but the shift mode does: there the
-# bus ports count from clk's mean arrival, which the lengthened hclk tree
-# meets only to within its tolerance.
-set setup_margin 10.0
-set hold_margin  15.0
+# Chains are ordered again by clock leaf once the tree is built.
+set scan_leaf_order 1
 
-# Shift-mode hold is repaired at the tree stage only, and routing later moved
-# the bus inputs into the hclk registers by 8 ps, so it keeps a wider margin.
-set shift_hold_margin 40.0
+# Margins are in ps, the libraries' time unit. The hold margin covers the
+# largest amount by which the flow's estimate at global route read a path
+# more optimistically than sign-off's extracted FF timing, measured per path
+# group on run R14: 8.7 on scan inputs, 7.9 on other logic and 8.6 on memory
+# pins. Partition pins read up to 16.1 better in both modes, and the paths
+# between the clk and hclk trees up to 16.6 better in shift mode, where one
+# clock drives both, so those groups alone get a wider margin.
+set setup_margin 10.0
+set hold_margin  10.0
+set hold_group_margins {
+    func  {}
+    shift {crossing 20.0}
+}
+
+# The constraints' hold uncertainty, to which a group's extra margin is added
+set sdc_hold_uncertainty 10.0
 
 # The counter memories and the partitions are held within 15 ps of the
 # registers' mean arrival, the partitions with their view's own latency.
 set balance_macros    1
 set balance_tolerance 15.0
+
+# The counter memories hold their inputs for 50 ps after the clock, which
+# at the registers' mean arrival had to be met by about 1,500 hold buffers.
+# Their clock comes 50 ps earlier at SS instead, where their own leaf of
+# the tree puts it without a balance buffer. Their inputs keep over 200 ps
+# of setup slack, and their reads gain the time.
+set macro_clock_advance {fakeram7_128x64 50.0}
 
 # The tester drives clk and hclk from one shift clock. The hclk tree is
 # about 350 ps shorter than the clk tree, which missed hold in shift mode on
