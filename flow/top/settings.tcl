@@ -33,13 +33,14 @@ set sync_first_stage {*_sync.stage1*}
 # Chains are ordered again by clock leaf once the tree is built.
 set scan_leaf_order 1
 
-# Margins are in ps, the libraries' time unit. The hold margin covers the
-# largest amount by which the flow's estimate at global route read a path
-# more optimistically than sign-off's extracted FF timing, measured per path
-# group on run R14: 8.7 on scan inputs, 7.9 on other logic and 8.6 on memory
-# pins. Partition pins read up to 16.1 better in both modes, and the paths
-# between the clk and hclk trees up to 16.6 better in shift mode, where one
-# clock drives both, so those groups alone get a wider margin.
+# Margins are in ps, the libraries' time unit. Both modes are repaired at
+# the tree stage and again at global route, each to the same hold margin.
+# The margin covers the gap between the flow's estimate at global route and
+# sign-off's extracted FF hold, measured per path group on run R14 and on the
+# trials of run R16: on the endpoints that repair left at the margin, sign-off
+# read at most 3.6 ps less than the flow. In shift mode, where one clock
+# drives both trees, the paths between the clk and hclk trees read up to
+# 16.6 ps better in the flow, so they alone keep a 20 ps margin.
 set setup_margin 10.0
 set hold_margin  10.0
 set hold_group_margins {
