@@ -100,6 +100,7 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
         }
         set pin_name [get_property $pin name]
 
+        set lifts 0
         for {set count 0} {1} {incr count} {
             set latency 0.0
             if {[dict exists $views $master_name]} {
@@ -107,6 +108,11 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
                                  [get_property $pin slew_max_rise]]
             }
             set offset [expr {[get_property $pin arrival_max_rise] + $latency - $target}]
+            if {$offset > $tolerance && $count == 0 && [lift_clock_leaf $pin]} {
+                incr lifts
+                estimate_parasitics -placement
+                continue
+            }
             if {$offset > -$tolerance || $count == $max_buffers} {
                 break
             }
@@ -117,8 +123,9 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
             estimate_parasitics -placement
             incr added
         }
-        puts [format "clock balance: %s latency %.1f offset %.1f ps after %d buffers" \
-                  [get_full_name $pin] $latency $offset $count]
+        set count [expr {$count - $lifts}]
+        puts [format "clock balance: %s latency %.1f offset %.1f ps after %d buffers and %d lifts" \
+                  [get_full_name $pin] $latency $offset $count $lifts]
         if {$offset < -$tolerance} {
             puts "clock balance: [get_full_name $pin] stays [format %.1f $offset] ps early"
             incr faults
@@ -128,6 +135,39 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
     }
     puts "clock balance: $added buffers"
     return $faults
+}
+
+# A late pin whose leaf buffer drives it alone is made earlier by one level
+# of the tree: the leaf buffer, which stays beside the pin, is driven from
+# the net that drives its parent.
+proc lift_clock_leaf {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property $pin name]] getNet]
+    set leaf [clock_driver $net]
+    if {$leaf eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set leaf_input [$leaf findITerm A]
+    set parent [clock_driver [$leaf_input getNet]]
+    if {$parent eq ""} {
+        return 0
+    }
+    set upper [[$parent findITerm A] getNet]
+    $leaf_input disconnect
+    $leaf_input connect $upper
+    return 1
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match clkbuf* [$driver getName]] && [$driver findITerm A] ne "NULL"} {
+                return $driver
+            }
+        }
+    }
+    return ""
 }
 
 # Clock roots

@@ -57,11 +57,11 @@ set balance_macros    1
 set balance_tolerance 15.0
 
 # The counter memories hold their inputs for 50 ps after the clock, which
-# at the registers' mean arrival had to be met by about 1,500 hold buffers.
-# Their clock comes 50 ps earlier at SS instead, where their own leaf of
-# the tree puts it without a balance buffer. Their inputs keep over 200 ps
-# of setup slack, and their reads gain the time.
-set macro_clock_advance {fakeram7_128x64 50.0}
+# at the registers' mean arrival took about 2,150 hold buffers on their data
+# inputs. Their clock is aimed 100 ps ahead of the registers at SS instead:
+# each memory's leaf buffer is driven one level higher in the tree. Their
+# inputs keep over 150 ps of setup slack, and their reads gain the time.
+set macro_clock_advance {fakeram7_128x64 100.0}
 
 # The tester drives clk and hclk from one shift clock. The hclk tree is
 # about 350 ps shorter than the clk tree, which missed hold in shift mode on
