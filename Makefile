@@ -257,17 +257,24 @@ doc-images: port-final-picture top-final-picture
 
 # Outline, pin and supply tables of the integration notes, from the final DEF,
 # and the placed cells of both levels by kind, from the stage DEFs and logs.
-# Release 1.1 keeps release 1.0's stages, so the cell table reads those of
-# the release build, and its sign-off totals where that folder has them.
+# The partition is the ECO of release 1.0's, so its stages are those of the
+# release build. The totals must equal the sign-off figures of this build.
+# The hold tables compare the top's global route estimate with sign-off's FF
+# hold; their margins are those of flow/top/settings.tcl.
 PIN_TABLE_RUN    ?= R13
-CELL_TABLE_RUN   ?= R13
+CELL_TABLE_RUN   ?= R18
 CELL_TABLE_BUILD ?= $(RELEASE_BUILD)
+HOLD_TABLE_RUN   ?= R18
+HOLD_MARGINS     ?= 10 10
 
 .PHONY: doc-tables view-delta
-doc-tables: view-delta
+doc-tables: view-delta top-hold-measure
 	$(PYTHON) doc/tables/pin_table.py $(BUILD)/top/final/msrx_top.def doc/tables --run $(PIN_TABLE_RUN) --block msrx_port
-	$(PYTHON) doc/tables/cell_kinds.py $(CELL_TABLE_BUILD) doc/tables/cell_kinds.rst --run $(CELL_TABLE_RUN) \
-	    $(if $(wildcard $(CELL_TABLE_BUILD)/signoff),--signoff $(CELL_TABLE_BUILD)/signoff)
+	$(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds.rst --run $(CELL_TABLE_RUN) \
+	    --port-stages $(CELL_TABLE_BUILD)/port --signoff $(BUILD)/signoff
+	$(PYTHON) doc/tables/hold_cause.py doc/tables/hold_cause.rst --run $(HOLD_TABLE_RUN) \
+	    --before $(BUILD)/top/3_cts --measure $(BUILD)/top/hold_measure --signoff $(BUILD)/signoff/msrx_top \
+	    --level $(BUILD)/top --margin $(HOLD_MARGINS)
 
 # The partition's LEF and Liberty views of release 1.1 against release 1.0's
 VIEW_DELTA := $(BUILD)/view_delta

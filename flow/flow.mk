@@ -324,6 +324,15 @@ top-check: $(TOP_DIR)/2_place/2_place.odb
 	    --def $(TOP_DIR)/2_place/2_place.def --chains $(TOP_DIR)/2_place/scan_chains.txt \
 	    --lef $(CELL_LEFS) $(TOP_BLOCKS)
 
+# Hold slack by path group and each hold buffer's group, as the global route
+# stage's estimate reads them, for the hold tables of the documents
+TOP_MEASURE_DIR := $(TOP_DIR)/hold_measure
+
+.PHONY: top-hold-measure
+top-hold-measure: $(TOP_DIR)/4_route/4_1_groute.odb
+	$(call stage,$(TOP_ENV) MEASURE_DIR=$(abspath $(TOP_MEASURE_DIR)) MEASURE_DB=$(abspath $<) \
+	    MEASURE_PARASITICS=global_route,$(FLOW)/common/hold_measure.tcl,$(TOP_DIR)/logs/hold_measure.log)
+
 # Hand-off views of the top, one corner per session as for the partition
 TOP_VIEW_DB := $(TOP_DIR)/5_finish/5_finish.odb
 

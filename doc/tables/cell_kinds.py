@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cell_kinds.py
-# Placed cells by kind from each level's stage DEFs
+# Placed cells by kind from each level's stage DEFs and the partition's ECO
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -16,12 +16,25 @@ from pin_table import table
 # Levels and stages
 
 LEVELS = (("Partition", "port", "msrx_port"), ("Top", "top", "msrx_top"))
+
+# Default folders in a build folder: the partition's stages are those of the
+# release that its ECO starts from, its final layout that of the ECO.
+PORT_STAGES = "release_1.0/build/port"
+PORT_FINAL  = "port"
+TOP         = "top"
+
 STAGES = (("floorplan", "1_floorplan/1_floorplan.def", None),
           ("placement", "2_place/2_place.def", "2_place.log"),
           ("clock tree", "3_cts/3_cts.def", "3_cts.log"),
           ("global route", "4_route/4_1_groute.def", "4_1_groute.log"),
           ("detailed route", "4_route/4_route.def", "4_route.log"),
           ("finish", "final/{design}.def", "5_finish.log"))
+
+# The partition's final layout is an ECO of its released one, whose stages
+# are those above. The ECO's cells are those of its DEF that the released
+# final DEF lacks, or that the patch removed and the repair named anew.
+ECO_STAGE = ("ECO", "final/{design}.def", "6_eco.log")
+ECO_PATCH = "6_eco/patch.json"
 
 # Masters
 
@@ -31,7 +44,7 @@ DECAP         = re.compile(r"^DECAP")
 TAP           = re.compile(r"^TAPCELL")
 TIE           = re.compile(r"^TIE")
 FLOP          = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
-BUFFER        = re.compile(r"^BUF")
+BUFFER        = re.compile(r"^(BUF|HB)")
 
 # Names given by the flow
 
@@ -51,6 +64,9 @@ ADDED_NAMES = (
     ("setup_logic",    re.compile(r"^(remap|clone)\d+$|_clone\d*$")),
     ("hold",           re.compile(r"^hold\d+$")),
 )
+HOLD_NAME   = dict(ADDED_NAMES)["hold"]
+ECO_REPAIRS = {"electrical": "eco_repair", "setup_buffers": "eco_repair", "setup_logic": "eco_repair",
+               "hold": "eco_hold"}
 
 KINDS = (
     ("logic",          "Logic from synthesis",            "in the floorplan DEF, not a flop, tie or tap"),
@@ -66,6 +82,10 @@ KINDS = (
     ("setup_logic",    "Setup repair, rebuilt logic",     "remap*, clone*"),
     ("hold_func",      "Hold repair, functional mode",    "hold*, mode from the stage log"),
     ("hold_shift",     "Hold repair, shift mode",         "hold*, mode from the stage log"),
+    ("eco_logic",      "ECO patch, logic",                "cells of patch.json (eco_*), not a flop"),
+    ("eco_flops",      "ECO patch, flops",                "cells of patch.json (eco_*), sequential master"),
+    ("eco_repair",     "ECO repair, slew and setup",      "load_slew*, rebuffer*, split*... by the ECO"),
+    ("eco_hold",       "ECO repair, hold",                "hold* added by the ECO, mode from its log"),
     ("other",          "Not classified",                  "added after the floorplan, no known name"),
 )
 
@@ -185,8 +205,9 @@ def added_kind(name, master):
 
 
 # Hold buffers of a stage are numbered in the order of insertion, so the
-# stage log's insertions, in order, take them by number. Where some were
-# removed later the split is an estimate.
+# stage log's insertions, in order, take them by number. They are those that
+# the stage's own DEF adds, so later removals leave the split exact; where
+# the stage itself removed some the split is an estimate.
 def hold_modes(names, insertions):
     names = sorted(names, key=name_index)
     modes = {}
@@ -200,55 +221,87 @@ def hold_modes(names, insertions):
     return modes, start != len(names)
 
 
-def classify(build, design):
+def read_patch(path):
+    try:
+        patch = json.loads(Path(path).read_text())
+        return {cell["name"] for cell in patch["cells"]}, set(patch["removed"])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        raise Fault(f"cannot read the cells and removals of {path}: {error}")
+
+
+# The level's stages are in BUILD; ECO, where given, holds the ECO of the
+# level's final layout, which is then the last stage. Returns the final
+# DEF's components, their kinds, each hold buffer's stage and mode, and the
+# stages whose split by mode is an estimate.
+def classify(build, design, eco=None):
     level_dir = Path(build)
     stages = []
     for stage, def_file, log in STAGES:
         components = read_components(level_dir / def_file.format(design=design))
-        stages.append((stage, components, log))
+        stages.append((stage, components, level_dir / "logs" / log if log else None))
+    released = stages[-1][1]
+    patch_cells, removed = set(), set()
+    if eco:
+        eco_dir = Path(eco)
+        patch_cells, removed = read_patch(eco_dir / ECO_PATCH)
+        stage, def_file, log = ECO_STAGE
+        stages.append((stage, read_components(eco_dir / def_file.format(design=design)), eco_dir / "logs" / log))
     final = stages[-1][1]
 
+    # Cells that each stage adds; a name made again takes its last stage
+    added = []
+    seen = set()
+    for stage, components, log in stages:
+        if stage == ECO_STAGE[0]:
+            names = [name for name in components if name not in released or name in removed]
+        else:
+            names = [name for name in components if name not in seen]
+        seen.update(components)
+        added.append((stage, names, log))
     first_stage = {}
-    for stage, components, _ in stages:
-        for name in components:
-            first_stage.setdefault(name, stage)
+    for stage, names, _ in added:
+        first_stage.update(dict.fromkeys(names, stage))
 
     kinds = {}
-    hold_by_stage = defaultdict(list)
     for name, master in final.items():
         kind = not_placed_kind(master, LEVELS[0][2])
         if kind is None:
-            if first_stage[name] == "floorplan":
+            if name in patch_cells:
+                kind = "eco_flops" if FLOP.match(master) else "eco_logic"
+            elif first_stage[name] == "floorplan":
                 kind = "flops" if FLOP.match(master) else "ties" if TIE.match(master) else "logic"
+            elif first_stage[name] == ECO_STAGE[0]:
+                kind = ECO_REPAIRS.get(added_kind(name, master), "other")
             else:
                 kind = added_kind(name, master)
-        if kind == "hold":
-            hold_by_stage[first_stage[name]].append(name)
         kinds[name] = kind
 
     estimated = []
-    hold_stage = {}
-    for stage, _, log in stages:
-        names = hold_by_stage.get(stage, [])
-        if not names:
+    hold = {}
+    for stage, names, log in added:
+        names = [name for name in names if HOLD_NAME.search(name)]
+        if not names or log is None:
             continue
-        insertions = hold_insertions(level_dir / "logs" / log)
-        modes, off = hold_modes(names, insertions)
+        modes, off = hold_modes(names, hold_insertions(log))
         if off:
             estimated.append(stage)
         for name, mode in modes.items():
-            kinds[name] = f"hold_{mode}"
-            hold_stage[name] = stage
-    return final, kinds, hold_stage, estimated
+            if first_stage.get(name) != stage or kinds.get(name) not in ("hold", "eco_hold"):
+                continue
+            hold[name] = (stage, mode)
+            if kinds[name] == "hold":
+                kinds[name] = f"hold_{mode}"
+    return final, kinds, hold, estimated
 
 
 # ----------------------------------------------------------------------------
 # Hold buffer destinations
 # ----------------------------------------------------------------------------
 
-# Each hold buffer is followed through any buffers after it to the pins it
-# finally drives, and counted once, under the first of these that it reaches.
-def hold_destinations(def_path, final, kinds, partition_master):
+# Each hold buffer is followed through any buffers after it, the kit's hold
+# buffers (HB) among them, to the pins it finally drives, and counted once,
+# under the first of these that it reaches.
+def hold_destinations(def_path, final, hold, partition_master):
     outputs = {}
     loads = {}
     for net in read_nets(def_path):
@@ -280,11 +333,10 @@ def hold_destinations(def_path, final, kinds, partition_master):
         return found
 
     driven_scan_inputs = set()
-    for inst, kind in kinds.items():
-        if kind.startswith("hold_"):
-            found = reached(inst, {inst})
-            loads[inst] = next((key for key, _ in DESTINATIONS if key in found), "logic")
-            driven_scan_inputs.update(load for load, pin in outputs.get(inst, []) if pin == "SI")
+    for inst in hold:
+        found = reached(inst, {inst})
+        loads[inst] = next((key for key, _ in DESTINATIONS if key in found), "logic")
+        driven_scan_inputs.update(load for load, pin in outputs.get(inst, []) if pin == "SI")
     return loads, len(driven_scan_inputs)
 
 
@@ -301,7 +353,7 @@ def kind_rows(levels, partitions):
     totals = {}
     for kind, label, rule in KINDS:
         values = [level["counts"][kind] for level in levels]
-        if kind == "other" and not any(values):
+        if (kind == "other" or kind.startswith("eco_")) and not any(values):
             continue
         block = partitions * values[0] + values[1]
         rows.append((label, *map(count, values), count(block), rule))
@@ -325,15 +377,15 @@ def hold_rows(levels):
     for level in levels:
         groups = defaultdict(Counter)
         for inst, destination in level["destinations"].items():
-            key = (level["stage"][inst], level["kinds"][inst])
+            key = level["hold"][inst]
             groups[key][destination] += 1
             groups[key]["total"] += 1
             if level["final"][inst].startswith("BUFx2_"):
                 groups[key]["bufx2"] += 1
-        order = [stage for stage, _, _ in STAGES]
-        for (stage, kind), counts in sorted(groups.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
-            mode = "functional" if kind == "hold_func" else "shift"
-            rows.append((level["label"], stage, mode, *(count(counts[key]) for key, _ in DESTINATIONS),
+        order = [stage for stage, _, _ in (*STAGES, ECO_STAGE)]
+        for (stage, mode), counts in sorted(groups.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
+            rows.append((level["label"], stage, "functional" if mode == "func" else "shift",
+                         *(count(counts[key]) for key, _ in DESTINATIONS),
                          count(counts["total"]), count(counts["bufx2"])))
     return rows
 
@@ -350,17 +402,29 @@ def banner(name, command, source, run):
 
 def main():
     parser = argparse.ArgumentParser(description="Placed cells of each level by kind, from its stage DEFs and logs")
-    parser.add_argument("build", metavar="BUILD", help="folder that holds port/ and top/ of one run")
+    parser.add_argument("build", metavar="BUILD", help="build folder of one run, for the folders below")
     parser.add_argument("out", metavar="OUT", help="reStructuredText file to write")
     parser.add_argument("--run", required=True, help="the run that made the layouts, as the documents name it")
     parser.add_argument("--signoff", metavar="DIR",
                         help="sign-off folder whose DESIGN/report.json placed_cells the totals must equal")
+    parser.add_argument("--port-stages", metavar="DIR",
+                        help=f"the partition's released stages and logs (BUILD/{PORT_STAGES})")
+    parser.add_argument("--port-final", metavar="DIR",
+                        help=f"the partition's ECO: final/, logs/6_eco.log, {ECO_PATCH} (BUILD/{PORT_FINAL}); "
+                             "the same folder as --port-stages for a partition with no ECO")
+    parser.add_argument("--top", metavar="DIR", help=f"the top's stages and logs (BUILD/{TOP})")
     arguments = parser.parse_args()
+
+    build = Path(arguments.build)
+    port_stages = Path(arguments.port_stages or build / PORT_STAGES)
+    port_final = Path(arguments.port_final or build / PORT_FINAL)
+    eco = None if port_final.resolve() == port_stages.resolve() else port_final
+    folders = {"port": (port_stages, eco), "top": (Path(arguments.top or build / TOP), None)}
 
     levels = []
     for label, folder, design in LEVELS:
-        level_dir = Path(arguments.build) / folder
-        final, kinds, stage, estimated = classify(level_dir, design)
+        level_dir, level_eco = folders[folder]
+        final, kinds, hold, estimated = classify(level_dir, design, level_eco)
         counts = Counter(kinds.values())
         signoff = None
         if arguments.signoff:
@@ -369,8 +433,9 @@ def main():
                 signoff = json.loads(report.read_text())["figures"]["placed_cells"]
             except (OSError, KeyError, ValueError) as error:
                 raise Fault(f"cannot read placed_cells from {report}: {error}")
-        destinations, driven = hold_destinations(level_dir / "final" / f"{design}.def", final, kinds, LEVELS[0][2])
-        levels.append({"label": label, "design": design, "final": final, "kinds": kinds, "stage": stage,
+        final_def = (level_eco or level_dir) / "final" / f"{design}.def"
+        destinations, driven = hold_destinations(final_def, final, hold, LEVELS[0][2])
+        levels.append({"label": label, "design": design, "final": final, "kinds": kinds, "hold": hold,
                        "counts": counts, "signoff": signoff, "estimated": estimated,
                        "destinations": destinations, "driven_scan_inputs": driven,
                        "scan_inputs": sum(1 for master in final.values() if master.startswith("SDF"))})
@@ -387,6 +452,12 @@ def main():
 
     header = ("Kind", "Partition", "Top", f"Block ({partitions} partitions and top)", "Told apart by")
     text = table(f"Placed cells by kind, run {arguments.run}", header, rows)
+    if eco:
+        removed = read_patch(eco / ECO_PATCH)[1]
+        text += "\n" + textwrap.fill(
+            "The partition's stages are those of its released layout, and its final layout is the ECO of that "
+            f"layout: the ECO rows are the cells that the ECO added, and the {count(len(removed))} released "
+            "cells that it removed are not counted.", 76) + "\n"
     text += "\n.. hold buffers\n\n" + textwrap.fill(
         "The hold buffers are listed below by the stage and the mode of the repair that inserted them, and by "
         "the pin that each leads to through any buffers after it. A buffer that reaches several kinds of pin "
@@ -405,7 +476,8 @@ def main():
                 "than its DEF holds, so the split by mode of that stage is an estimate.", 76) + "\n"
 
     out = Path(arguments.out)
-    source = " and ".join(str(Path(arguments.build) / folder) for _, folder, _ in LEVELS)
+    sources = [str(folder) for folder in (port_stages, eco, folders["top"][0]) if folder]
+    source = ", ".join(sources[:-1]) + " and " + sources[-1]
     out.write_text(banner(out.name, "make doc-tables", source, arguments.run) + text)
     print(f"cell_kinds: wrote {out}: " + ", ".join(f"{level['design']} {count(totals[index])} placed cells"
                                                      for index, level in enumerate(levels)))
