@@ -141,3 +141,53 @@ partition has none beyond case analysis. Every bound is 1000 ps, one
 ``ahb_hresetn`` needs no exception. It is registered on ``hclk`` before it
 crosses to the ``clk`` reset synchronizer, so the port keeps the bus budget
 and its hold check, and the crossing starts at a flip-flop.
+
+6 Hold repair
+=============
+
+The layout flow repairs hold at the FF corner in both modes, at the clock
+tree stage and again at global route, to the hold uncertainty of 10 ps plus
+a repair margin. The margin covers the amount by which the flow's estimate
+reads a path better than sign-off's extracted timing. That gap was measured
+per path group on the final top of run R14 and on the trial layouts of run
+R16 (``doc/tables/hold_cause.py``, tables in the run record of R18). On the
+endpoints that repair leaves at its margin, sign-off read scan inputs at most
+3.6 ps worse than the flow, and every group of the R16 trial ended at least
+8 ps above zero with a margin of 10 ps. The paths between the ``clk`` and
+``hclk`` trees in shift mode read up to 16.6 ps better in the flow, because
+the ``hclk`` tree is lengthened to ``clk``'s arrival only within the balance
+tolerance, so they alone get a larger margin.
+
+.. table:: Hold repair margins of the top
+
+   ======  ===========================================  ======
+   Mode    Paths                                        Margin
+   ======  ===========================================  ======
+   func    every path                                   10 ps
+   shift   every path but those below                   10 ps
+   shift   launched on one clock tree and captured on   20 ps
+           the other, including the bus reset's
+           ``scan_mode`` bypass
+   ======  ===========================================  ======
+
+A group's extra margin is applied in the flow alone, as hold uncertainty on
+the clock pins of the registers that capture its paths. The constraints that
+sign-off reads are unchanged. Repair may use the kit's RVT hold buffers
+(``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair with
+the other fractional-drive cells, because their pins crowd M1.
+
+The counter memories hold their inputs for 50 ps after their clock. Their
+clock pins are aimed 100 ps ahead of the registers' mean arrival at SS, so
+that this hold time is not met by delay on each data input. Each memory's
+leaf buffer, which drives the memory alone, is driven from the net one level
+higher in the tree, and the memories then arrive 48 to 90 ps ahead. Their
+inputs keep more than 200 ps of setup slack, and their read paths gain the
+time.
+
+No hold check is removed from either mode. The shift mode also stands for
+the tester's capture cycle (``scan_en`` 0, both clocks from one tester
+clock), which has no mode of its own, so it keeps every hold check on the
+paths between the two clock trees and on the bus reset's bypass. Scan inputs
+and the partitions' data pins are timed alike in both modes, with the same
+clocks and the same margin, so the functional repair already meets them in
+shift mode and a removal would save no buffer.

@@ -133,3 +133,30 @@ numbers.
          the low half of its PN passes 0, about every               0 or 1
          7 s at one port's minimum-frame rate
    ====  ===============================================  ========  ==============================================  ================================
+
+5 Review of the release 1.2 plan
+================================
+
+The plan for release 1.2, which repairs the top's hold at its cause, was
+reviewed against the requirements before layout. Its findings are listed
+below with the test or run that covers each.
+
+.. table:: Findings on the release 1.2 plan
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   T1    The top holds 25,126 placed cells besides hold   medium    Hold buffers bounded by the cell target, about  Tree stage of run R16 (func
+         buffers, so 3,000 hold buffers would take it               1,870; the functional repair with the kit's     repair measured first); cell
+         to 28,126, over the 27,000 target, and release             hold buffers measured at the tree stage first   table by kind of run R18
+         1.1's functional repair alone has 1,913
+         buffers off scan inputs
+   T2    Removing every shift-mode data-pin hold check    medium    A shift-mode check may go only where the        Shift-mode sign-off hold of run
+         because ``scan_en`` is 1 leaves the capture                functional mode times the same launch clock,    R18 on those groups; constraints
+         cycle untimed on the clk to hclk paths of                  capture clock and logic; the crossings and the  document, section 6 (no check
+         ``ahb_cdc`` and on the ``scan_mode`` reset                 reset bypass stay repaired in shift mode        removed)
+         bypass, which no other mode times
+   T3    Fewer hold buffers raise the SLVT share by the   low       SLVT share listed among the targets             Layout targets check of the SLVT
+         ratio of the cell counts; more than 9,450 SLVT                                                             share at the top, run R18
+         cells would break the 35% limit at 27,000
+   ====  ===============================================  ========  ==============================================  ================================

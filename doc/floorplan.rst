@@ -351,7 +351,16 @@ one with the fewest loads is taken. The partitions' chains reach the top's
 
 ``SDFH`` has only the QN output, so the data is inverted at every flop of a
 chain. The order of each chain, from scan input to scan output, is written
-to ``2_place/scan_chains.txt`` of each level for the shift bench. The scan
+to ``2_place/scan_chains.txt`` of each level for the shift bench.
+
+Once the top's clock tree is built, each of its own chains keeps its flops
+and ports but is stitched again leaf by leaf (``scan_restitch`` in
+``scan.tcl``). Leaves follow the mean position of their flops in the
+placement order, and flops keep that order within a leaf, so the chain still
+runs out and back from its pins, and a scan input takes its data from a flop
+on the same clock leaf wherever the chain does not change leaf. The skew
+between such flops is near zero, so the hold check at the scan input needs
+no delay. The new order is written to ``3_cts/scan_chains.txt``. The scan
 enable net gets a buffer tree from the placement's repair, with a fanout
 bound of 24.
 

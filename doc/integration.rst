@@ -297,8 +297,10 @@ section 3 of the floorplan document and the chain lists of run R13.
 Every scan flop shifts through an inverting output, so a bit leaves
 ``scan_out[b]`` as many shift cycles after it entered ``scan_in[b]`` as the
 chain has flops, inverted when that number is odd. The order of each chain
-is written to ``build/port/2_place/scan_chains.txt`` and
-``build/top/2_place/scan_chains.txt``, which the hand-off files include.
+is in the hand-off's ``msrx_port_scan_chains.txt`` and
+``msrx_top_scan_chains.txt``. From release 1.2 the top's own chains are
+ordered by clock leaf after the clock tree is built, so their order differs
+from release 1.1's while their ports, clocks and lengths stay.
 
 Two modes are constrained. Their case values are listed below.
 

@@ -62,8 +62,9 @@ The checks, their inputs and their limits are listed below.
 2.1 Scan shift
 --------------
 
-The chain lists are those written at placement
-(``build/LEVEL/2_place/scan_chains.txt``). At the top, chain ``10*N+k`` is
+The chain lists are those of each level's final layout
+(``build/LEVEL/final/scan_chains.txt``): the partition's from placement, the
+top's from the clock tree stage, which orders them again by clock leaf. At the top, chain ``10*N+k`` is
 chain ``k`` of partition ``N``, so its length is taken from the partition's
 list. The netlist is simulated without timing, with the kit's cells modelled
 from their typical Liberty files, the macro models of ``models/`` and
