@@ -261,7 +261,7 @@ doc-images: port-final-picture top-final-picture
 # release build. The totals must equal the sign-off figures of this build.
 # The hold tables compare the top's global route estimate with sign-off's FF
 # hold; their margins are those of flow/top/settings.tcl.
-PIN_TABLE_RUN    ?= R13
+PIN_TABLE_RUN    ?= R18
 CELL_TABLE_RUN   ?= R18
 CELL_TABLE_BUILD ?= $(RELEASE_BUILD)
 HOLD_TABLE_RUN   ?= R18

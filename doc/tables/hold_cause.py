@@ -115,6 +115,23 @@ def gap_rows(measure_dir, signoff_dir, margins):
     return rows
 
 
+# Each endpoint's group is that of the flow's list; sign-off gives its slack.
+def signoff_rows(measure_dir, signoff_dir):
+    rows = []
+    for mode, label in MODES:
+        signoff = signoff_hold(signoff_dir, mode)
+        slacks = defaultdict(list)
+        for row in read_tsv(Path(measure_dir) / f"global_route_{mode}_endpoints.tsv"):
+            if row["endpoint"] in signoff:
+                slacks[row["group"]].append(signoff[row["endpoint"]])
+        for group, group_label in GROUPS:
+            values = slacks.get(group)
+            if values:
+                rows.append((label, group_label, count(len(values)), ps(min(values)),
+                             count(sum(value < 10.0 for value in values))))
+    return rows
+
+
 def buffer_rows(measure_dir, level_dir):
     _, kinds, _, estimated = classify(level_dir, "msrx_top")
     rows = []
@@ -164,6 +181,9 @@ def main():
                          ("Mode", "Path group", "Endpoints", "Mean", "99th percentile", "Largest",
                           "Largest at the margin (endpoints)"),
                          gap_rows(arguments.measure, arguments.signoff, margins))
+    text += "\n" + table(f"Sign-off FF hold by path group, run {arguments.run}",
+                         ("Mode", "Path group", "Endpoints", "Worst ps", "Below 10 ps"),
+                         signoff_rows(arguments.measure, arguments.signoff))
     rows, estimated = buffer_rows(arguments.measure, arguments.level)
     text += "\n" + table(f"Top hold buffers by repair mode and path group, run {arguments.run}",
                          ("Mode", *(label for _, label in GROUPS), "Total", "Kit hold buffers"), rows)
