@@ -388,10 +388,14 @@ detailed routing and fill follow. Each level's settings are in its
    Port buffers                     all          all          one small load and a known driver per port
    Output buffer                    BUFx6f       BUFx4        drives 100 to 400 um of top wire
    Setup margin of repair           10 ps        10 ps
-   Hold margin of repair            10 ps        15 ps        partition: flat timing; top: shift mode
+   Hold margin of repair            10 ps        10 ps        measured gap of the estimate to sign-off
+   Hold margin, clock crossings     --           20 ps        shift mode, one clock on both trees
    Slew kept in hand at routing     3%           3%           sign-off's extraction reads a little higher
    Clock buffers                    BUFx4 to 12  BUFx4 to 12  LVT, short insertion delay
    Macro clock balance              off          15 ps        memories and partitions against registers
+   Memory clock advance             --           100 ps       memories' 50 ps input hold
+   Hold buffers in hold repair      no           HB1 to HB4   RVT kit hold buffers, hold repair only
+   Chain order after the tree       placement    clock leaf   scan inputs fed from the same leaf
    Shift clock balance              none         hclk to clk  one tester clock drives both in shift
    Routing capacity kept back       20%, M6 10%  10%, M6 5%   M6 straps already take 7% of M6
    ===============================  ===========  ===========  ==========================================
@@ -411,9 +415,18 @@ own latency from clock pin to registers, read from the ``max_clock_tree_path``
 table of its slow view at the pin's transition (about 198 ps). A pin more
 than 15 ps early gets a BUFx4 in front of it, and another, up to four, until
 it is within 15 ps. A pin that stays early stops the stage, and a late one
-is reported. In the final top, each memory took one buffer and ends within
-8 ps of the registers, and the partitions' registers end between 13 ps
-early and 3 ps late.
+is reported. The partitions' registers end between 2 and 15 ps late.
+
+The memories are aimed 100 ps ahead of the registers instead, because they
+hold their inputs for 50 ps after their clock, which at the registers' mean
+arrival took about 2,150 hold buffers on their inputs in release 1.1. Each
+memory's pin sits alone on a leaf buffer of the tree. A memory that is late
+against its aim has that leaf buffer driven from the net one level higher,
+so the buffer stays beside the memory and the memory's clock comes one
+level of the tree earlier. Each memory took one such step and no balance
+buffer, and ends 48 to 90 ps ahead of the registers at SS. Moving the pin
+itself to the higher net left a long unbuffered wire that made the
+memories late (run R16, trial T3).
 
 In shift mode the tester drives ``clk`` and ``hclk`` from one clock, so
 every path between the two domains is timed for hold. The ``hclk`` tree is
@@ -457,13 +470,14 @@ finish stage stops if any row site stays empty. The tap cells stay.
 4.4 Results
 -----------
 
-The results of each stage of run R13 (release 1.0), read from the stage
-logs, are given below, with the partition's ECO of run R14 (release 1.1).
+The results of each stage of the partition in run R13 (release 1.0) and of
+its ECO in run R14 (release 1.1), and of the top in run R18 (release 1.2),
+read from the stage logs, are given below.
 Slack is at SS for setup and at FF for hold, from placement estimates of
 the wires up to the tree and global-route estimates at global routing, and
 from the flow's own extraction once routed, which reads about 10 ps below
-sign-off's on the partition. The top's tree stage ends 1.8 ps short of setup
-after its shift-mode hold repair, which global routing's repair recovers.
+sign-off's on the partition. The top's tree stage ends 0.3 ps short of setup
+after its hold repair, which global routing's repair recovers.
 The last column gives the global router's overflow in tracks on the global
 row and the detailed router's violations after fill on the final rows.
 
@@ -478,36 +492,38 @@ row and the detailed router's violations after fill on the final rows.
    Partition  global       +40.2     0         +10.0     53.9         0
    Partition  final        +47.1     0         +8.8      53.8         0
    Partition  ECO, R14     +15.3     0         +9.0      53.8         0
-   Top        place        +43.3     0                   41.9
-   Top        tree         -1.8      -1.8      +19.6     42.5
-   Top        global       +20.1     0         +21.0     42.9         1
-   Top        final        +23.1     0         +12.3     42.9         0
+   Top        place        +43.5     0                   41.9
+   Top        tree         -0.3      -0.3      +10.2     41.9
+   Top        global       +33.3     0         +10.1     42.2         1
+   Top        final        +50.7     0         +9.5      42.2         0
    =========  ===========  ========  ========  ========  ===========  ============
 
-Sign-off reads the partition at +56.6 ps (R13) and +29.0 ps (R14) of setup
-and +8.7 ps of hold, and the top at +26.9 ps and +11.4 ps.
+Sign-off reads the partition at +56.6 ps (R13) and +29.0 ps (R14 and R18)
+of setup and +8.7 ps of hold, and the top of R18 at +53.4 ps and +7.1 ps.
 
 The final partition of run R13 holds 20,000 placed cells, among them 4,257
 flops, besides 2,434 taps and 29,503 fill and decap cells, and its twelve
-register files. The final top holds 36,696 placed cells of its own, among
-them 3,896 flops, besides 5,806 taps and 129,088 fill and decap cells, with
-its eight memories and four partitions. Section 4.5 gives the placed cells
+register files. The final top of R18 holds 26,469 placed cells of its own,
+among them 3,896 flops, besides 5,806 taps and 131,889 fill and decap
+cells, with its eight memories and four partitions. Section 4.5 gives the placed cells
 by kind. The top's utilization counts the partitions as macros. Each stage
 of either level runs in under 25 s on 8 threads.
 
 4.5 Cell counts
 ---------------
 
-The design specification (section 1) plans about 22,000 placed cells in
+The design specification (section 1) planned about 22,000 placed cells in
 each partition and about 16,000 of the top's own, about 104,000 in all.
 Placed cells are the standard cells of the final layout without fill,
 decap and tap cells, as the sign-off command's ``placed_cells`` counts
-them. Run R13 placed 20,000 in each partition and 36,696 at the top,
-116,696 in all.
+them. Run R18 (release 1.2) places 20,049 in each partition and 26,469 at
+the top, 106,665 in all.
 
 The placed cells of each level are listed below by kind. ``make doc-tables``
 writes the tables with ``doc/tables/cell_kinds.py`` from the stage DEFs and
-logs of both levels. A cell that the floorplan DEF holds comes from
+logs of both levels. The partition's stages are those of release 1.0's
+layout, and its final layout is release 1.1's ECO of it, whose cells are
+counted as the ECO's. A cell that the floorplan DEF holds comes from
 synthesis. A cell added later is told apart by the name that its step gives
 it: the tree builder, the clock balance of ``balance.tcl``, the port
 buffering and the repairs of ``place.tcl``, ``cts.tcl`` and ``groute.tcl``.
@@ -518,26 +534,23 @@ fails.
 
 .. include:: tables/cell_kinds.rst
 
-Each partition is within its plan. The top's cells from synthesis (18,467)
-are 15% over its plan, and the layout flow adds 18,229 more: 11,570 hold
-buffers, 4,161 slew, load and fanout buffers, 1,855 port buffers, 415 setup
-repair cells and 228 clock buffers. The top's own size is therefore about
-37,000 placed cells, not 16,000, and the block's about 117,000.
+Each partition is within its plan. The top's cells from synthesis (18,509)
+are 16% over its first plan, and the layout flow adds 7,960 more: 4,184
+slew, load and fanout buffers, 1,855 port buffers, 1,249 hold buffers, 437
+setup repair cells and 235 clock buffers. The slew buffers are mostly those
+that global routing's repair puts on nets into or over the partitions and
+memories. The top's planned size is therefore about 26,500 placed cells,
+and the block's about 107,000.
 
-Most hold buffers serve the shift mode. There the tester drives ``clk`` and
-``hclk`` from one clock, and the repair at the tree and global route stages
-keeps a hold margin of 40 ps (``shift_hold_margin`` in the top's
-``settings.tcl``), against 15 ps in the functional mode. Each scan input
-takes the previous flop's output over a short wire, so almost every one
-needs delay to meet that margin. A hold buffer drives 3,839 of the top's
-3,896 scan inputs, and 6,954 of the 8,473 shift-mode hold buffers lead to a
-scan input. Another 1,102 lead to the partitions' head and verdict pins,
-whose input budgets the shift mode keeps. The repair uses BUFx2 for 8,596
-of the 11,570 hold buffers, because the cells kept out of repair, every
-fractional-drive cell among them, include the kit's hold buffers
-``HB1xp67`` to ``HB4xp67``. The shift-mode repair of the tree stage stopped
-at its buffer limit after 6,089 buffers, the global route stage added
-2,384, and sign-off then measured +11.4 ps of shift-mode hold at the top.
+Releases 1.0 and 1.1 placed 36,696 cells at the top, 11,570 of them hold
+buffers, mostly BUFx2 for the scan shift mode's 40 ps margin and on the
+memories' inputs. Release 1.2 repairs both modes to a 10 ps margin (20 ps
+on the shift mode's paths between the clock trees), allows the kit's hold
+buffers in hold repair, orders the top's chains by clock leaf (section 3)
+and clocks the memories ahead of the registers (section 4.2). The hold
+buffers by repair mode and path group of both releases, and the gap between
+the flow's estimate and sign-off's FF hold that set the margins, are in run
+R18's record.
 
 5 Stages and checks
 ===================

@@ -36,22 +36,23 @@ register port and the four partitions.
 .. table:: Levels
 
    ============  ==========================  =======  ===========================  ============================
-   Level         Instances                   Macros   Planned size (placed cells)  Release 1.0 (run R13)
+   Level         Instances                   Macros   Planned size (placed cells)  Release 1.2 (run R18)
    ============  ==========================  =======  ===========================  ============================
-   msrx_port     ``u_port0`` to ``u_port3``  12 each  about 22,000                 20,000
-   msrx_top      one                         8        about 16,000 of its own      36,696 of its own
+   msrx_port     ``u_port0`` to ``u_port3``  12 each  about 22,000                 20,049
+   msrx_top      one                         8        about 26,500 of its own      26,469 of its own
    ============  ==========================  =======  ===========================  ============================
 
 Sizes count placed cells: the standard cells of the final layout without
 fill, decap and tap cells, as the sign-off command's ``placed_cells`` counts
-them. Release 1.0 (run R13) places 20,000 in each partition and 36,696 at
-the top, 116,696 in all. The top's own cells from synthesis are 18,467, and
-the layout flow adds the rest, among them 11,570 hold buffers. Of these,
-8,473 keep the 40 ps hold margin of the scan shift mode, in which one tester
-clock drives ``clk`` and ``hclk``. They are mostly BUFx2, because the cells
-kept out of repair include the kit's hold buffers. The top's planned size is
-therefore corrected to about 37,000 placed cells, and the block's to about
-117,000. Section 4.5 of the floorplan document lists the placed cells of
+them. Release 1.2 (run R18) places 20,049 in each partition and 26,469 at
+the top, 106,665 in all. The top's own cells from synthesis are 18,509, and
+the layout flow adds the rest: 4,184 slew, load and fanout buffers, most of
+them on nets into or over the partitions and memories, 1,855 port buffers,
+1,249 hold buffers, 437 setup repair cells and 235 clock buffers. The top's
+planned size is therefore corrected to about 26,500 placed cells, and the
+block's to about 107,000. Releases 1.0 and 1.1 placed 36,696 at the top,
+11,570 of them hold buffers, until release 1.2 repaired the top's hold at
+its cause. Section 4.5 of the floorplan document lists the placed cells of
 both levels by kind.
 
 2 Memory release

@@ -61,7 +61,7 @@ of this run equal those of R11 at both levels, and the five worst flat
 endpoints below are the same in both builds, since both now start the top
 from the same synthesis.
 
-.. image:: ../doc/images/msrx_top.png
+.. image:: images/r12_msrx_top.png
    :alt: Routed msrx_top, run R12
 
 1 Mutation survivors

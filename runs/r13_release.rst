@@ -115,7 +115,7 @@ scan chain orders of each level. The top's abstract was written with its
 obstructions cut to the L (``views: 20 obstructions cut to 2 rectangles of
 the die``).
 
-.. image:: ../doc/images/msrx_top.png
+.. image:: images/r12_msrx_top.png
    :alt: Routed msrx_top, run R12, whose layout R13 repeats
 
 3 Not run

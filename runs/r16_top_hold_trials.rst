@@ -34,9 +34,9 @@ the tree stage inserts the first figure and global route the second.
 
 .. table:: Trials of the top's hold repair
 
-   =====  ==============================================  ===========  ===========  ==========================================
-   Trial  Change                                          Tree stage   Global route Result
-   =====  ==============================================  ===========  ===========  ==========================================
+   =====  ==============================================  ==========  ============  ==========================================
+   Trial  Change                                          Tree stage  Global route  Result
+   =====  ==============================================  ==========  ============  ==========================================
    T1     chains by clock leaf, kit hold buffers, 10 ps   924          1,820        2,744 hold buffers, 1,541 at memory pins
           margin, 20 ps on partition pins and crossings
    T2     memory clocks 50 ps ahead of the registers      743          1,337        2,080; memory pins 811
@@ -50,7 +50,13 @@ the tree stage inserts the first figure and global route the second.
                                                                                     memory pins still 814
    T7     T6 with each memory's leaf buffer driven one    343          906          1,249 hold buffers, 26,469 placed cells
           level higher, aimed 100 ps ahead
-   =====  ==============================================  ===========  ===========  ==========================================
+   =====  ==============================================  ==========  ============  ==========================================
+
+The functional repair with the kit's hold buffers was measured first, at
+the tree stage of T1: 702 buffers, against 2,619 with BUFx2 in release 1.1.
+From T2 on, the functional repair of both stages stayed within the budget
+of about 1,870 hold buffers that the cell target leaves (1,748 in T2, 1,347
+in T6), so the target of 27,000 placed cells was kept and not restated.
 
 T4's sign-off timing showed that the partition pins' extra margin was not
 needed: with 15 ps the smallest sign-off hold slack there was 15.8 ps. Of the

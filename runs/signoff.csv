@@ -16,16 +16,16 @@ msrx_port,timed_endpoints,19177
 msrx_port,wire_length_um,163170
 msrx_top,bench_lookup_latency,9
 msrx_top,bench_update_rate,3.246
-msrx_top,cell_area_um2,4287.69
+msrx_top,cell_area_um2,3442.56
 msrx_top,core_area_um2,123711
 msrx_top,die_area_um2,127008
 msrx_top,excepted_endpoints,174
 msrx_top,exceptions,10
-msrx_top,hold_slack_ns,0.011448
+msrx_top,hold_slack_ns,0.007056
 msrx_top,max_delays_ns,1
 msrx_top,period_ns,1
-msrx_top,power_mw,402.807
-msrx_top,setup_slack_ns,0.027022
-msrx_top,synth_cells,18468
+msrx_top,power_mw,402.345
+msrx_top,setup_slack_ns,0.05336
+msrx_top,synth_cells,18509
 msrx_top,timed_endpoints,20014
-msrx_top,wire_length_um,305119
+msrx_top,wire_length_um,299512
