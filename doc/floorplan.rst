@@ -394,11 +394,15 @@ detailed routing and fill follow. Each level's settings are in its
    Clock buffers                    BUFx4 to 12  BUFx4 to 12  LVT, short insertion delay
    Macro clock balance              off          15 ps        memories and partitions against registers
    Memory clock advance             --           100 ps       memories' 50 ps input hold
-   Hold buffers in hold repair      no           HB1 to HB4   RVT kit hold buffers, hold repair only
+   Hold buffers in hold repair      BUFx2 (1.0)  HB1 to HB4   RVT kit hold buffers, hold repair only
    Chain order after the tree       placement    clock leaf   scan inputs fed from the same leaf
    Shift clock balance              none         hclk to clk  one tester clock drives both in shift
    Routing capacity kept back       20%, M6 10%  10%, M6 5%   M6 straps already take 7% of M6
    ===============================  ===========  ===========  ==========================================
+
+The partition's layout is release 1.0's, built by that release's flow, so
+its column gives that flow's settings. The top's hold margins, memory clock
+advance, hold buffers and chain order are those of release 1.2.
 
 The output buffers of the partition are kept at their size, since the
 partition's own slack on an output says nothing of the top's share of the

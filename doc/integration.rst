@@ -13,11 +13,11 @@ four port partitions ``u_port0`` to ``u_port3``, each a placed copy of the
 hardened ``msrx_port``, the eight counter memories and the AHB-Lite register
 port. The frame ports run on ``clk`` at 1.0 GHz and the register port on
 ``hclk`` at 500 MHz, asynchronous to ``clk``. The figures below are those of
-the final layouts of run R13 (release 1.0) unless a section names another
-source. The DEF files of run R13 equal those of run R12 byte for byte.
-Release 1.1 (run R14) keeps the top's DEF of R13 byte for byte and changes
-the partition by an ECO, and section 8.1 gives what that changes for
-integration.
+the final layouts of run R18 (release 1.2) unless a section names another
+source. Release 1.1 (run R14) changed the partition by an ECO on release
+1.0's layout, and release 1.2 keeps that partition and lays the top out
+again inside the same outline, pins and LEF. Sections 8.1 and 8.2 give what
+each release changes for integration.
 
 1 Outline and pins
 ==================
@@ -155,7 +155,7 @@ the functional constraints. In shift mode the tester drives ``clk`` and
 The ``hclk`` tree was balanced against the ``clk`` tree for that mode, and
 paths between the domains are checked for hold there, so skew between the
 two pins comes out of their hold margin. The top's smallest hold slack in
-shift mode, +11.4 ps at SS, is on an AHB-Lite input, which that mode times
+shift mode, +7.1 ps at SS, is on an AHB-Lite input, which that mode times
 against ``clk`` while ``hclk`` registers capture it.
 
 The clock insertion delays of both levels are listed below. The top's
@@ -168,10 +168,10 @@ partition has 24 macro clock pins.
    =================================================  =====  =======================  =======================
    Path                                               Pins   SS                       FF
    =================================================  =====  =======================  =======================
-   ``clk`` port to the partitions' ``clk`` pins       4      244.8, 255.1, 265.3      147.9, 153.4, 161.9
-   ``clk`` port to the top's own registers            3,783  427.3, 438.8, 451.0      247.3, 256.8, 264.8
-   ``clk`` port to the counter memories' clock pins   8      426.2, 439.9, 450.6      244.9, 256.0, 265.3
-   ``hclk`` port to its registers                     113    460.0, 461.7, 463.0      247.4, 248.5, 249.8
+   ``clk`` port to the partitions' ``clk`` pins       4      224.0, 230.7, 235.6      138.4, 144.4, 151.0
+   ``clk`` port to the top's own registers            3,783  401.4, 419.3, 427.4      242.2, 254.9, 262.4
+   ``clk`` port to the counter memories' clock pins   8      342.8, 351.5, 357.7      210.6, 219.4, 225.6
+   ``hclk`` port to its registers                     113    443.7, 445.6, 446.7      239.7, 241.2, 242.2
    Partition ``clk`` pin to its registers             4,257  183.8, 188.9, 194.2      105.0, 111.0, 117.1
    Partition ``clk`` pin to its register files        24     194.4, 196.5, 199.0      111.7, 115.2, 117.5
    =================================================  =====  =======================  =======================
@@ -186,15 +186,18 @@ removed, so the figures are nominal. The clock ports are driven by
 partition's Liberty view of the same corner, and the partition alone. The
 figure at a pin is the latest arrival of the rising edge.
 
-The partitions' pins are reached at 246.9, 263.5, 244.8 and 265.3 ps at SS
-(ports 0 to 3), with 12.9 to 17.8 ps of transition. Added to the partition's
-own insertion, the partitions' registers lie about 429 to 460 ps behind the
-``clk`` port at SS and about 253 to 279 ps at FF, in line with the top's own
-registers. The clock spread check of the project, which times both levels
-flat with the late derate of 5%, read 446.2 to 484.2 ps over the registers
-of both levels at SS (skew 38.0 ps) and 257.3 to 291.9 ps at FF (skew
-34.6 ps) on the same layouts (``build/checks/spread/SS.log`` and
-``FF.log``).
+The partitions' pins are reached at 227.5, 224.0, 235.6 and 235.6 ps at SS
+(ports 0 to 3). Added to the partition's own insertion, the partitions'
+registers lie about 408 to 430 ps behind the ``clk`` port at SS and about
+243 to 268 ps at FF, in line with the top's own registers. The counter
+memories are clocked about 68 ps ahead of the top's registers at SS on
+purpose, so that their 50 ps input hold is not met by delay on each input
+(constraints document, section 6); their inputs keep over 200 ps of setup
+slack. The clock spread check of the project, which times both levels flat
+with the late derate of 5% and counts the memories with the registers, read
+359.9 to 454.2 ps at SS (skew 94.3 ps, against its bound of 100 ps) and
+221.1 to 280.2 ps at FF (skew 59.1 ps) on the same layouts
+(``build/checks/spread/SS.log`` and ``FF.log``).
 
 4 Resets
 ========
@@ -252,8 +255,8 @@ bumps must stand on these sites, or the drop figures do not hold.
    VSS   125, 175, 225  37.76 to 239.36, every 50.4 (5 a row)   15
    ====  =============  ======================================  =====
 
-The current of each rail is listed below. It is the total power of run R13
-from the sign-off power check (402.8 mW) divided by the supply voltage, and
+The current of each rail is listed below. It is the total power of run R18
+from the sign-off power check (402.3 mW) divided by the supply voltage, and
 spread evenly over the bump sites of the rail. The power was computed at TT
 (0.70 V, 25 C) in the functional mode, with the activity of the top bench's
 uniform workload (``workload_uniform``, seed 1) at ``clk`` 1 ns and
@@ -266,8 +269,8 @@ own run.
    ====  ==========  =======  ============  =====  ==============
    Rail  Power (mW)  Voltage  Current (mA)  Sites  Mean per site
    ====  ==========  =======  ============  =====  ==============
-   VDD   402.8       0.70 V   575.4         35     16.4 mA
-   VSS   402.8       0.70 V   575.4         35     16.4 mA
+   VDD   402.3       0.70 V   574.8         35     16.4 mA
+   VSS   402.3       0.70 V   574.8         35     16.4 mA
    ====  ==========  =======  ============  =====  ==============
 
 Fed at these sites with ideal supplies, the static drop is 1.18% on VDD and
@@ -282,7 +285,7 @@ ports are ``scan_en``, ``scan_mode``, ``scan_in[47:0]`` and
 ``scan_out[47:0]``. Chains 0 to 39 run through the partitions (chain
 ``10*N+k`` is chain ``k`` of port ``N``), and chains 40 to 47 through the
 top's own registers. The chains of each level are listed below, from
-section 3 of the floorplan document and the chain lists of run R13.
+section 3 of the floorplan document and the chain lists of run R18.
 
 .. table:: Scan chains
 
@@ -439,8 +442,50 @@ those of the rebuilt release 1.0, which equal R13's.
 .. include:: tables/view_delta.rst
    :start-after: Do not edit
 
+8.2 Changes for release 1.2
+---------------------------
+
+Release 1.2 keeps release 1.1's partition and lays the top out again from
+its netlist inside the same outline, ports and pins, so that the top's LEF
+is release 1.1's byte for byte. Its scan chains are ordered anew by clock
+leaf, its hold repair is new, and the counter memories are clocked ahead of
+the registers (section 3). An integrator who holds release 1.1 must take
+the new top GDS, netlist, SPEF, SDC, Liberty views and scan chain orders,
+and must check the items below. The partition's files are unchanged.
+
+.. table:: Integration checks for release 1.2
+
+   ==========================  ==========================================================================
+   Item                        Release 1.2 against release 1.1 (runs R18 and R14)
+   ==========================  ==========================================================================
+   Top LEF                     equal byte for byte: outline, 1,869 pins, their shapes, layers and order,
+                               and the obstructions
+   Top pins                    unchanged, so every chip wire to the block stays as routed
+   Top Liberty views           every arc is present in both, and every arc moved, since the clock tree
+                               and the repairs are new. The clock insertion of ``clk`` at SS moved from
+                               474.8 to 389.7 ps (min, a counter memory) and 524.1 to 494.2 ps (max),
+                               and of ``hclk`` by -66 ps. Interface arcs moved by up to 139 ps
+                               (``ahb_haddr`` hold at SS).
+   Scan chains 40 to 47        same ports, clocks and lengths, new order (hand-off chain file)
+   Chip-level timing           to be repeated with the new top views. The project's flat timing check
+                               reads setup +28.9 ps and hold +4.5 ps (+26.9 and +8.7 ps in release 1.1).
+   Power and current           402.3 mW (402.8 mW), 574.8 mA per rail at TT
+   ==========================  ==========================================================================
+
+The arcs that moved most are listed below, from the top's hand-off views of
+run R18 against those of run R14, written by the command below::
+
+    python3 doc/tables/view_delta.py R14/handoff R18/handoff doc/tables/view_delta_top.rst \
+        --design msrx_top --labels 1.1 1.2 --threshold 40
+
+Here ``R14/handoff`` and ``R18/handoff`` are the hand-off folders of the
+two runs. Arcs that moved by 40 ps or less are counted but not listed.
+
+.. include:: tables/view_delta_top.rst
+   :start-after: Do not edit
+
 9 Estimates
-===========
+=============
 
 The register files and the counter memories have typical views only, and
 some figures rest on them. Those figures are estimates, as listed below.
@@ -458,7 +503,7 @@ some figures rest on them. Those figures are estimates, as listed below.
                                            plus a fixed figure from the design specification (section
                                            7), 1.2 mW for each ``fakeregfile_64x64`` and 1.5 mW for
                                            each ``fakeram7_128x64``. The macros give 80.5 of each
-                                           partition's 89.5 mW and 356.7 of the block's 402.8 mW.
+                                           partition's 89.5 mW and 356.7 of the block's 402.3 mW.
    Current per rail and static drop        both follow from the power above
    ======================================  ================================================================
 
