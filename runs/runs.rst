@@ -44,6 +44,9 @@ the core. A dash marks a figure that the stage does not give.
    R13   fefd9af     both       release            +57, +27  0         +8.7       0         0      53.8%
    R14   83a4621     both       release 1.1 ECO    +29, +27  0         +8.7       0         0      53.8%
    R15   89058c3     top        bench rerun        --        --        --         --        --     --
+   R16   7e95fc7     top        trials, timing     +53       0         +9.1       1         --     42.2%
+   R17   1a1e1b4     port       clean sign-off     +29       0         +8.7       0         0      53.8%
+   R18   7e95fc7     both       release 1.2        +29, +53  0         +8.7       1         0      53.8%, 42.2%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -65,3 +68,5 @@ The records below give the cause and fix of each.
    r12_clean_signoff
    r13_release
    r14_release_1_1
+   r16_top_hold_trials
+   r18_release_1_2
