@@ -23,9 +23,10 @@ of run R18 (section 1). Three causes stand out:
 - The counter memories hold their inputs for 50 ps, and their clock pins
   were balanced to the registers' mean arrival, so 2,156 buffers met that
   hold on the data paths.
-- The flow's estimate read scan inputs, memory pins and other logic at most
-  8.7 ps better than sign-off, partition pins up to 16.1 ps and the paths
-  between the clock trees in shift mode up to 16.6 ps.
+- In the functional mode the flow's estimate read scan inputs, memory pins
+  and other logic at most 8.7 ps better than sign-off, and partition pins up
+  to 16.1 ps. In shift mode it read other logic up to 17.9 ps and the paths
+  between the clock trees up to 16.6 ps better.
 
 The layout trials below ran the top from its netlist with release 1.1's
 partition views, each changing what the one before it showed. Each took

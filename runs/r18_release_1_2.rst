@@ -80,9 +80,11 @@ sign-off read it, and compared with that sign-off's FF hold::
 Scan inputs were short of hold at only 24 of 3,896 flops before repair, and
 81% of consecutive pairs already shared a clock leaf. The shift mode's
 40 ps margin then put 5,954 buffers on scan inputs, and the memories' 50 ps
-input hold, met on the data paths, took 2,156. The flow's estimate read
-scan inputs, memory pins and other logic at most 8.7 ps better than
-sign-off, partition pins 16.1 ps and the shift mode's crossings 16.6 ps.
+input hold, met on the data paths, took 2,156. In the functional mode the
+flow's estimate read scan inputs, memory pins and other logic at most
+8.7 ps better than sign-off and partition pins 16.1 ps. In shift mode it
+read other logic up to 17.9 ps and the crossings 16.6 ps better, on
+endpoints that the 40 ps margin had left 22 ps or more above zero.
 
 2 The changes
 =============
