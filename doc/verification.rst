@@ -145,7 +145,7 @@ them and their last runs are listed below.
    Proofs                                ``make proofs``              a pending counter bank entry merges fewer than 32 drops       R18
    Protocol models                       ``make model``               three Murphi models of the window pipeline and messages       R18
    Unit test                             ``make unit``                SA counters across 2^32, three seeds                          R14
-   Depth runs                            ``make bench-depths``        partition workload and stalls at queue depths 4, 8 and 16     R18 (4, 8)
+   Depth runs                            ``make bench-depths``        partition workload and stalls at queue depths 4, 8 and 16     R18
    ====================================  ===========================  ============================================================  ==========
 
 The coverage and mutation figures of R13 are listed below. They equal
@@ -291,10 +291,9 @@ on the clone of run R18 (commit 7e95fc7) after it: ``bound_128`` and
 ``bound_32`` passed by k-induction, ``reach_24`` found its trace of 24
 merged drops at step 157 as it must, and the three Murphi models found no
 error (4.2, 13.4 and 1.9 million states). The depth runs are not part of
-``make signoff`` either. On the clone of run R18 the runs at depths 4 and
-8 passed, and the build at depth 16 was still compiling when this was
-written. On commit fefd9af every run at depths 4, 8 and 16 passed, and the
-three builds took the compiler 107 minutes in all with 6 threads. No run
+``make signoff`` either. On the clone of run R18 every run at depths 4, 8
+and 16 passed, as on commit fefd9af. The three builds took the compiler
+most of the 167 minutes of that run, beside the sign-off runs. No run
 reads a stash entry that a reset left unwritten.
 
 A head with PN field 0 under suite 0 or 1 must not read the window, and

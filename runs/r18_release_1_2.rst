@@ -185,10 +185,17 @@ the three Murphi models found no error in 3 minutes:
    window_pipeline           13449766 states, 27171464 rules fired in 86s.
    window_pipeline_writes    1932870 states, 3867124 rules fired in 11s.
 
-``make bench-depths`` started with ``make signoff`` on the same clone. At
-depths 4 and 8 every run passed (workload at a head rate of 100%, stalls
-with seeds 2 and 5); the build at depth 16 was still compiling when this
-record was written.
+``make bench-depths`` started with ``make signoff`` on the same clone and
+passed every run at depths 4, 8 and 16 (workload at a head rate of 100%,
+stalls with seeds 2 and 5) in 167 minutes, most of it the compiler's, beside
+the other runs:
+
+.. code-block:: text
+
+   depth 16 +test=workload: PASS (head rate 100%)
+   depth 16 +test=stalls +seed=2: PASS
+   depth 16 +test=stalls +seed=5: PASS
+   bench-depths exit 0 after 10023 s
 
 5 Not run or not judged
 =======================
