@@ -12,7 +12,10 @@ PYTHON       ?= python3
 
 SYNTH        = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
+# An SDC file may read only below its own folder and the folders that the
+# tool is given; DESIGN_HOME lets a speed grade's constraints read the main
+# grade's files one folder up.
+SYNTH_RUN    = DESIGN_HOME=$(CURDIR) $(SYNTH) $(SYNTH_SCRIPT)
 
 # Cell count and area line of the synthesis log
 SYNTH_SUMMARY = grep -h "FLOW-040"
