@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# msrx_top_func.sdc
+# Top level constraints of the 1.1 GHz grade, functional mode
+# ----------------------------------------------------------------------------
+
+# The grade's parameters, then the main grade's own file for this mode
+source [file join [file dirname [info script]] grade.sdc]
+source [file join [file dirname [info script]] .. msrx_top_func.sdc]

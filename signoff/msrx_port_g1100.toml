@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------------------
+# msrx_port_g1100.toml
+# Port partition sign-off configuration, 1.1 GHz speed grade
+# ------------------------------------------------------------------------------
+
+include = [
+    "signoff/msrx_port_g1100.limits.toml",
+    "signoff/msrx_port.common.toml",
+]
+
+[files]
+synth = "build/g1100/port/synth/msrx_port.v"
+def   = "build/g1100/port/final/msrx_port.def"
+gds   = "build/g1100/port/final/msrx_port.gds"
+
+# The grade is a drop-in for release 1.2: the partition is laid out afresh
+# inside release 1.2's outline, ports and pins, which make signoff builds
+# first (its final DEF held to run R18's checksum).
+[frozen]
+start  = "build/port/final/msrx_port.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.1 GHz grade is laid out afresh inside release 1.2's outline, ports, pins and pin order"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/g1100/msrx_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/g1100/msrx_port_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The top's budgets, which the grade keeps, plus the top wire and buffer
+# delay, as flow/constraints/g1100/grade.sdc sets them, also in shift mode
+[[timing.port]]
+name      = ["mac_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["desc_*", "vrd_*", "res_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["cnt_*", "cfg_*", "rst_n"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+# Scan ports keep half the period in both modes
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

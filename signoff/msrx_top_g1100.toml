@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------------------
+# msrx_top_g1100.toml
+# Top level sign-off configuration, 1.1 GHz speed grade
+# ------------------------------------------------------------------------------
+
+include = [
+    "signoff/msrx_top_g1100.limits.toml",
+    "signoff/msrx_top.bumps.toml",
+    "signoff/msrx_top.common.toml",
+]
+
+[files]
+synth = "build/g1100/top/synth/msrx_top.v"
+def   = "build/g1100/top/final/msrx_top.def"
+gds   = "build/g1100/top/final/msrx_top.gds"
+
+# The grade is a drop-in for release 1.2: the top is laid out with the
+# grade's partition inside release 1.2's outline, ports and pins, which make
+# signoff builds first (its final DEF held to run R18's checksum).
+[frozen]
+start  = "build/top/final/msrx_top.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.1 GHz grade is laid out afresh inside release 1.2's outline, ports, pins and pin order"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/g1100/msrx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/g1100/msrx_top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+
+# The grade's partition views come from its own layout, one corner per session
+[[macro]]
+name   = "msrx_port"
+lef    = "build/g1100/port/views/msrx_port.lef"
+gds    = "build/g1100/port/final/msrx_port.gds"
+lib    = { slow = "build/g1100/port/views/msrx_port_SS.lib", typical = "build/g1100/port/views/msrx_port_TT.lib", fast = "build/g1100/port/views/msrx_port_FF.lib" }
+report = "build/signoff/msrx_port_g1100/report.json"
