@@ -24,6 +24,41 @@ RELEASE_SUMS   := runs/release_1.0.md5
 # R14, and the top's abstract, held to release 1.1's LEF
 RELEASE_1_1_SUMS := runs/release_1.1.md5
 
+# Release 1.2, the main grade at 1.0 GHz, held to the final DEF files of run R18
+RELEASE_1_2_SUMS := runs/release_1.2.md5
+
+# Speed grades. The main grade (1.0 GHz) builds in $(BUILD) from the
+# constraints in flow/constraints. GRADE=g1100 builds the 1.1 GHz grade in
+# $(BUILD)/g1100, from the same files read behind flow/constraints/g1100,
+# and signs it off under signoff/msrx_*_g1100.toml.
+GRADES         := g1100
+GRADE          ?=
+LEVEL_BUILD    := $(if $(GRADE),$(BUILD)/$(GRADE),$(BUILD))
+SDC_DIR        := flow/constraints$(if $(GRADE),/$(GRADE))
+SIGNOFF_SUFFIX := $(if $(GRADE),_$(GRADE))
+PORT_DIR       := $(LEVEL_BUILD)/port
+TOP_DIR        := $(LEVEL_BUILD)/top
+PORT_SDC       := $(SDC_DIR)/msrx_port_func.sdc
+TOP_SDC        := $(SDC_DIR)/msrx_top_func.sdc
+TOP_SHIFT_SDC  := $(SDC_DIR)/msrx_top_shift.sdc
+export GRADE
+
+# A speed grade lays its partition out afresh inside the released pins, and
+# repairs its hold in both modes. Both levels add a slew and hold repair on
+# the routed, extracted layout at SS and FF in both modes, since the main
+# grade's thinnest hold (SS, shift mode) came from the gap between the global
+# route's estimate and the routed wires. Hand-off views come from the
+# finished layout.
+ifneq ($(GRADE),)
+PORT_SOURCE     := flow
+PORT_VIEW_STAGE := 5_finish
+PORT_SHIFT_SDC  := $(SDC_DIR)/msrx_port_shift.sdc
+PORT_PIN_DEF    := $(BUILD)/port/final/msrx_port.def
+ROUTE_ECO       := 1
+PORT_SETTINGS   := flow/port/settings_$(GRADE).tcl
+TOP_SETTINGS    := flow/top/settings_$(GRADE).tcl
+endif
+
 -include flow/flow.mk
 include checks/checks.mk
 
@@ -55,11 +90,13 @@ setup: $(PLATFORM_DIR)/config.mk
 
 PORT_FILES     := $(shell $(PYTHON) flow/inputs.py files designs/msrx_port.json)
 TOP_FILES      := $(shell $(PYTHON) flow/inputs.py files design.json)
-PORT_SDC_FILES := $(wildcard flow/constraints/common.sdc flow/constraints/msrx_port*.sdc)
-TOP_SDC_FILES  := $(wildcard flow/constraints/common.sdc flow/constraints/msrx_top*.sdc)
+PORT_SDC_FILES := $(wildcard flow/constraints/common.sdc flow/constraints/msrx_port*.sdc \
+                  $(if $(GRADE),$(SDC_DIR)/grade.sdc $(SDC_DIR)/msrx_port*.sdc))
+TOP_SDC_FILES  := $(wildcard flow/constraints/common.sdc flow/constraints/msrx_top*.sdc \
+                  $(if $(GRADE),$(SDC_DIR)/grade.sdc $(SDC_DIR)/msrx_top*.sdc))
 
-PORT_SYNTH     := $(BUILD)/port/synth
-TOP_SYNTH      := $(BUILD)/top/synth
+PORT_SYNTH     := $(LEVEL_BUILD)/port/synth
+TOP_SYNTH      := $(LEVEL_BUILD)/top/synth
 
 # synthesize(folder, top, files, functional sdc, black boxes, resets, views)
 define synthesize
@@ -75,16 +112,16 @@ $(PORT_SYNTH)/inputs.stamp: FORCE
 	@$(STAMP) $@ $(PORT_FILES) $(PORT_SDC_FILES) $(SYNTH_SCRIPT) --value "$(SYNTH) $(SYNTH_PARAMETERS)"
 
 $(PORT_SYNTH)/msrx_port.v: $(PORT_SYNTH)/inputs.stamp $(PLATFORM_DIR)/config.mk
-	$(call synthesize,$(PORT_SYNTH),msrx_port,$(PORT_FILES),flow/constraints/msrx_port_func.sdc,,rst_n)
+	$(call synthesize,$(PORT_SYNTH),msrx_port,$(PORT_FILES),$(PORT_SDC),,rst_n)
 
 # The partition stays a black box, timed by its slow view once one exists
-PORT_SLOW_VIEW := $(wildcard $(BUILD)/port/views/msrx_port_SS.lib)
+PORT_SLOW_VIEW := $(wildcard $(PORT_DIR)/views/msrx_port_SS.lib)
 
 $(TOP_SYNTH)/inputs.stamp: FORCE
 	@$(STAMP) $@ $(TOP_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(PORT_SLOW_VIEW) --value "$(SYNTH)"
 
 $(TOP_SYNTH)/msrx_top.v: $(TOP_SYNTH)/inputs.stamp $(PLATFORM_DIR)/config.mk
-	$(call synthesize,$(TOP_SYNTH),msrx_top,$(TOP_FILES),flow/constraints/msrx_top_func.sdc,msrx_port,rst_n ahb_hresetn,$(PORT_SLOW_VIEW))
+	$(call synthesize,$(TOP_SYNTH),msrx_top,$(TOP_FILES),$(TOP_SDC),msrx_port,rst_n ahb_hresetn,$(PORT_SLOW_VIEW))
 
 .PHONY: synth synth-port synth-top
 synth: synth-port synth-top
@@ -95,10 +132,9 @@ synth-top: $(TOP_SYNTH)/msrx_top.v
 # Equivalence
 # ----------------------------------------------------------------------------
 
-EQUIV_DIR   := $(BUILD)/equiv
+EQUIV_DIR   := $(LEVEL_BUILD)/equiv
 EQUIV_PORT  = $(EQUIV_RUN) --top msrx_port --clock clk --constant scan_en=0 --constant scan_mode=0 \
               --libraries $(PORT_SYNTH)/libraries.txt --stages $(PORT_SYNTH)/stages
-PORT_DIR    ?= $(BUILD)/port
 PLACED_PORT  = $(PORT_DIR)/2_place
 
 $(EQUIV_DIR)/port/passed: $(PORT_SYNTH)/msrx_port.v
@@ -147,18 +183,28 @@ release-1.0:
 # ----------------------------------------------------------------------------
 
 SIGNOFF    := signoff
-PORT_FINAL := $(BUILD)/port/final/msrx_port.def $(BUILD)/port/final/msrx_port.gds
-TOP_FINAL  := $(BUILD)/top/final/msrx_top.def $(BUILD)/top/final/msrx_top.gds
+PORT_FINAL := $(PORT_DIR)/final/msrx_port.def $(PORT_DIR)/final/msrx_port.gds
+TOP_FINAL  := $(TOP_DIR)/final/msrx_top.def $(TOP_DIR)/final/msrx_top.gds
 
-.PHONY: signoff signoff-port signoff-top port-corner-views
+.PHONY: signoff signoff-port signoff-top port-corner-views signoff-grades signoff-grade signoff-grade-port \
+        signoff-grade-top
+
+# Release 1.2 and its checks, then each speed grade and its checks
 signoff: signoff-top
 	$(MAKE) checks
+	$(MAKE) signoff-grades
+
+signoff-grades:
+	set -e; for grade in $(GRADES); do \
+	    $(MAKE) GRADE=$$grade signoff-grade; \
+	    $(MAKE) GRADE=$$grade checks; \
+	done
 
 # The partition is the ECO of release 1.0's, so the release comes first.
 signoff-port: setup synth-port
 	$(MAKE) release-1.0
 	$(MAKE) $(PORT_FINAL)
-	cd $(BUILD) && grep ' port/' $(abspath $(RELEASE_1_1_SUMS)) | md5sum -c
+	cd $(BUILD) && grep ' port/final' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(SIGNOFF) run signoff/msrx_port.toml --record -j $(THREADS)
 
 # One session for each corner, so the fast view keeps its own clock-to-output
@@ -168,13 +214,31 @@ port-corner-views:
 	$(MAKE) port-views CORNER=SS
 
 # The top is laid out again inside release 1.1's outline, ports and pins, so
-# its abstract must equal release 1.1's.
+# its abstract must equal release 1.1's. Both final layouts must equal run
+# R18's.
 signoff-top: signoff-port
 	$(MAKE) port-corner-views
-	$(MAKE) $(TOP_FINAL) $(BUILD)/top/views/msrx_top_SS.lib
-	cd $(BUILD) && grep ' top/' $(abspath $(RELEASE_1_1_SUMS)) | md5sum -c
+	$(MAKE) $(TOP_FINAL) $(TOP_DIR)/views/msrx_top_SS.lib
+	cd $(BUILD) && md5sum -c $(abspath $(RELEASE_1_2_SUMS))
 	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top.toml --record -j $(THREADS)
+
+# A speed grade: both levels inside release 1.2's outlines, ports and pins,
+# with each level's LEF equal to release 1.2's (run R18's checksums)
+signoff-grade: signoff-grade-top
+
+signoff-grade-port: setup synth-port
+	test -n "$(GRADE)" || (echo "signoff-grade: GRADE is not set"; exit 1)
+	$(MAKE) $(PORT_FINAL)
+	$(MAKE) port-corner-views
+	cd $(LEVEL_BUILD) && grep ' port/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
+	$(SIGNOFF) run signoff/msrx_port$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
+
+signoff-grade-top: signoff-grade-port
+	$(MAKE) $(TOP_FINAL) $(TOP_DIR)/views/msrx_top_SS.lib
+	cd $(LEVEL_BUILD) && grep ' top/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
+	$(MAKE) check-bump-sources
+	$(SIGNOFF) run signoff/msrx_top$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Models and depth runs
@@ -294,7 +358,7 @@ view-delta:
 # each mode resolved on the final database, and the scan chain orders of both
 # levels, gathered after make signoff. The kit has one set of extraction
 # rules, so the three corners' SPEF files are equal.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(LEVEL_BUILD)/handoff
 
 .PHONY: handoff
 handoff: port-all-views top-all-views port-all-sdc top-all-sdc
@@ -302,12 +366,12 @@ handoff: port-all-views top-all-views port-all-sdc top-all-sdc
 	mkdir -p $(HANDOFF)/msrx_port $(HANDOFF)/msrx_top
 	set -e; for level in port top; do \
 	    design=msrx_$$level; \
-	    cp $(BUILD)/$$level/final/$$design.gds $(BUILD)/$$level/final/$$design.v $(HANDOFF)/$$design/; \
-	    cp $(BUILD)/$$level/views/$$design.lef $(BUILD)/$$level/views/$${design}_*.lib $(HANDOFF)/$$design/; \
-	    cp $(BUILD)/$$level/views/$${design}_*.sdc $(HANDOFF)/$$design/; \
-	    cp $(BUILD)/$$level/final/scan_chains.txt $(HANDOFF)/$$design/$${design}_scan_chains.txt; \
+	    cp $(LEVEL_BUILD)/$$level/final/$$design.gds $(LEVEL_BUILD)/$$level/final/$$design.v $(HANDOFF)/$$design/; \
+	    cp $(LEVEL_BUILD)/$$level/views/$$design.lef $(LEVEL_BUILD)/$$level/views/$${design}_*.lib $(HANDOFF)/$$design/; \
+	    cp $(LEVEL_BUILD)/$$level/views/$${design}_*.sdc $(HANDOFF)/$$design/; \
+	    cp $(LEVEL_BUILD)/$$level/final/scan_chains.txt $(HANDOFF)/$$design/$${design}_scan_chains.txt; \
 	    for corner in SS TT FF; do \
-	        cp $(BUILD)/signoff/$$design/parasitics/$$corner.spef $(HANDOFF)/$$design/$${design}_$$corner.spef; \
+	        cp $(BUILD)/signoff/$$design$(SIGNOFF_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$$design/$${design}_$$corner.spef; \
 	    done; \
 	done
 	cd $(HANDOFF) && md5sum msrx_port/* msrx_top/* > MANIFEST.md5

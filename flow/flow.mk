@@ -68,15 +68,18 @@ $(call stage_rules,$(1),4_route,4_1_groute,$(FLOW)/common/groute.tcl, \
     $(1)/3_cts/3_cts.odb $(4) $(FLOW)/common/groute.tcl,$(5))
 $(call stage_rules,$(1),4_route,4_route,$(FLOW)/common/droute.tcl, \
     $(1)/4_route/4_1_groute.odb $(4) $(FLOW)/common/droute.tcl,$(5))
+$(call stage_rules,$(1),4_route,4_2_eco,$(FLOW)/common/hold_eco.tcl, \
+    $(1)/4_route/4_route.odb $(4) $(FLOW)/common/hold_eco.tcl,$(5))
 $(call stage_rules,$(1),5_finish,5_finish,$(FLOW)/common/finish.tcl, \
-    $(1)/4_route/4_route.odb $(4) $(FLOW)/common/finish.tcl,$(5))
+    $(1)/4_route/$(if $(ROUTE_ECO),4_2_eco,4_route).odb $(4) $(FLOW)/common/finish.tcl,$(5))
 
-.PHONY: $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-finish
+.PHONY: $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-route-eco $(2)-finish
 $(2)-floorplan: $(1)/1_floorplan/1_floorplan.odb
 $(2)-place: $(1)/2_place/2_place.odb
 $(2)-cts: $(1)/3_cts/3_cts.odb
 $(2)-groute: $(1)/4_route/4_1_groute.odb
 $(2)-route: $(1)/4_route/4_route.odb
+$(2)-route-eco: $(1)/4_route/4_2_eco.odb
 $(2)-finish: $(1)/5_finish/5_finish.odb
 endef
 
@@ -115,12 +118,25 @@ endef
 
 PORT_DIR         ?= $(BUILD)/port
 PORT_NETLIST     ?= $(PORT_DIR)/synth/msrx_port.v
-PORT_SDC         ?= $(FLOW)/constraints/msrx_port_func.sdc
-PORT_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraints/msrx_port*.sdc)
-PORT_BASE         = $(FLOW_BASE) $(FLOW)/port/settings.tcl $(PORT_CONSTRAINTS)
-PORT_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_port \
+SDC_DIR          ?= $(FLOW)/constraints
+PORT_SDC         ?= $(SDC_DIR)/msrx_port_func.sdc
+PORT_SETTINGS    ?= $(FLOW)/port/settings.tcl
+PORT_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraints/msrx_port*.sdc \
+                    $(if $(GRADE),$(SDC_DIR)/grade.sdc $(SDC_DIR)/msrx_port*.sdc))
+PORT_BASE         = $(strip $(FLOW_BASE) $(FLOW)/port/settings.tcl \
+                    $(filter-out $(FLOW)/port/settings.tcl,$(PORT_SETTINGS)) $(PORT_CONSTRAINTS) $(PORT_PIN_DEF))
+# A partition laid out from its netlist repairs hold in shift mode as well,
+# with that mode's constraints named here; release 1.1's ECO names none.
+PORT_SHIFT_SDC   ?=
+# A drop-in takes its pins from the released partition's DEF.
+PORT_PIN_DEF     ?=
+# ROUTE_ECO = 1 adds a hold repair on the routed layout ahead of the fill.
+ROUTE_ECO        ?=
+PORT_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_port \
                     OUT_DIR=$(abspath $(PORT_DIR)) NETLIST=$(abspath $(PORT_NETLIST)) \
-                    SDC=$(abspath $(PORT_SDC)) SETTINGS=$(abspath $(FLOW)/port/settings.tcl)
+                    SDC=$(abspath $(PORT_SDC)) SETTINGS=$(abspath $(PORT_SETTINGS)) \
+                    $(if $(PORT_SHIFT_SDC),SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))) \
+                    $(if $(PORT_PIN_DEF),PIN_DEF=$(abspath $(PORT_PIN_DEF))) $(if $(ROUTE_ECO),ROUTE_ECO=1))
 
 PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 
@@ -184,7 +200,16 @@ $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp
 	$(call stage,$(ECO_ENV),$(FLOW)/common/eco.tcl,$(PORT_DIR)/logs/6_eco.log)
 	cp $(RELEASE_BUILD)/port/2_place/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
 
+# The main grade's partition is that ECO; a speed grade's is laid out afresh
+# from its own netlist, inside the same outline, macros and pins.
+PORT_SOURCE ?= eco
+
+ifeq ($(PORT_SOURCE),eco)
 $(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(ECO_DIR)/6_eco.odb ;
+else
+$(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(PORT_DIR)/5_finish/5_finish.odb
+	cp $(PORT_DIR)/2_place/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
+endif
 
 .PHONY: port-eco
 port-eco: $(PORT_DIR)/final/msrx_port.def
@@ -218,7 +243,7 @@ $(PORT_DIR)/views/sdc_%.stamp: $(PORT_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl FO
 	    $(FLOW)/common/checks.tcl $(PORT_CONSTRAINTS) --value "$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) MODE=$*"
 
 $(PORT_DIR)/views/msrx_port_%.sdc: $(PORT_DIR)/views/sdc_%.stamp
-	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_port_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(PORT_DIR)/logs/handoff_sdc_$*.log)
+	$(call stage,$(PORT_ENV) VIEW_STAGE=$(PORT_VIEW_STAGE) MODE=$* MODE_SDC=$(abspath $(SDC_DIR)/msrx_port_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(PORT_DIR)/logs/handoff_sdc_$*.log)
 
 .PRECIOUS: $(PORT_DIR)/views/sdc_%.stamp
 
@@ -262,18 +287,23 @@ floorplan-check-bad:
 
 TOP_DIR         ?= $(BUILD)/top
 TOP_NETLIST     ?= $(TOP_DIR)/synth/msrx_top.v
-TOP_SDC         ?= $(FLOW)/constraints/msrx_top_func.sdc
+TOP_SDC         ?= $(SDC_DIR)/msrx_top_func.sdc
+TOP_SHIFT_SDC   ?= $(SDC_DIR)/msrx_top_shift.sdc
+TOP_SETTINGS    ?= $(FLOW)/top/settings.tcl
 TOP_BLOCKS      ?= $(PORT_DIR)/views/msrx_port.lef
 TOP_LIBS        ?= $(PORT_DIR)/views/msrx_port_SS.lib
-TOP_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraints/msrx_top*.sdc)
+TOP_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraints/msrx_top*.sdc \
+                   $(if $(GRADE),$(SDC_DIR)/grade.sdc $(SDC_DIR)/msrx_top*.sdc))
 # The tree and later stages read the fast view as well.
 TOP_VIEWS        = $(TOP_BLOCKS) $(TOP_LIBS) $(subst _SS.lib,_FF.lib,$(TOP_LIBS))
-TOP_BASE         = $(FLOW_BASE) $(FLOW)/top/settings.tcl $(TOP_CONSTRAINTS) $(TOP_VIEWS)
-TOP_ENV          = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_top \
+TOP_BASE         = $(strip $(FLOW_BASE) $(FLOW)/top/settings.tcl \
+                   $(filter-out $(FLOW)/top/settings.tcl,$(TOP_SETTINGS)) $(TOP_CONSTRAINTS) $(TOP_VIEWS))
+TOP_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) DESIGN=msrx_top \
                    OUT_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_NETLIST)) \
-                   SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(FLOW)/constraints/msrx_top_shift.sdc) \
+                   SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
                    BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
-                   BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(FLOW)/top/settings.tcl)
+                   BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(TOP_SETTINGS)) \
+                   $(if $(ROUTE_ECO),ROUTE_ECO=1))
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 
@@ -353,7 +383,7 @@ $(TOP_DIR)/views/sdc_%.stamp: $(TOP_VIEW_DB) $(FLOW)/common/handoff_sdc.tcl FORC
 	    $(FLOW)/common/checks.tcl $(TOP_CONSTRAINTS) $(TOP_VIEWS) --value "$(TOP_ENV) MODE=$*"
 
 $(TOP_DIR)/views/msrx_top_%.sdc: $(TOP_DIR)/views/sdc_%.stamp
-	$(call stage,$(TOP_ENV) VIEW_STAGE=5_finish MODE=$* MODE_SDC=$(abspath $(FLOW)/constraints/msrx_top_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(TOP_DIR)/logs/handoff_sdc_$*.log)
+	$(call stage,$(TOP_ENV) VIEW_STAGE=5_finish MODE=$* MODE_SDC=$(abspath $(SDC_DIR)/msrx_top_$*.sdc),$(FLOW)/common/handoff_sdc.tcl,$(TOP_DIR)/logs/handoff_sdc_$*.log)
 
 .PRECIOUS: $(TOP_DIR)/views/sdc_%.stamp
 

@@ -28,25 +28,6 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Pins of every signal net, to find the nets that the patch and its repair
-# change
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set names {}
-        foreach iterm [$net getITerms] {
-            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend names [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
 set released_pins [net_pins]
 
 # Fill out, every other cell locked
@@ -244,18 +225,7 @@ report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 
 # Nets whose pins changed are rerouted whole.
-set rerouted {}
-set patched_pins [net_pins]
-foreach name [dict keys $patched_pins] {
-    if {[dict exists $released_pins $name] && [dict get $released_pins $name] eq [dict get $patched_pins $name]} {
-        continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-}
+set rerouted [unroute_changed_nets $released_pins]
 
 # Route
 

@@ -14,7 +14,11 @@ file mkdir $out_dir $final_dir
 
 # Design at two corners
 
-read_tree_design $in_dir/4_route.odb
+set routed 4_route
+if {[info exists ::env(ROUTE_ECO)]} {
+    set routed 4_2_eco
+}
+read_tree_design $in_dir/$routed.odb
 
 # Fill
 

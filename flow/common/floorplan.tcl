@@ -124,6 +124,46 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
+# Nets
+
+# Pins of every signal net, by which an ECO finds the nets that it changed
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Nets whose pins differ from an earlier net_pins lose their wires, so that
+# the router takes them again whole; their names are returned.
+proc unroute_changed_nets {before} {
+    set block [ord::get_db_block]
+    set changed {}
+    set after [net_pins]
+    foreach name [dict keys $after] {
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend changed $name
+    }
+    return $changed
+}
+
 # Gates
 
 proc finish_floorplan {out_dir} {

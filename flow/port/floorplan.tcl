@@ -86,6 +86,36 @@ source $flow_dir/port/pdn.tcl
 
 # Pins
 
+# Signal pins of a DEF, each one shape on one layer, placed again where the
+# DEF has them
+proc place_pins_from_def {def_file} {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set units [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1]
+    set pins [lindex [regexp -inline {\nPINS \d+ ;(.*?)\nEND PINS} $text] 1]
+    set pattern {\n\s*- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set placed 0
+    foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline $pattern $pins] {
+        set size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+        set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+            $bpin setPlacementStatus PLACED
+        }
+        incr placed
+    }
+    set signals 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        error "pins: $placed of $signals signal pins found in $def_file"
+    }
+}
+
 # Side pins go on the left edge beside the head rows, the only stretch of
 # that edge with no macro behind it; at the top this edge faces the channel
 # that carries the clock, reset and scan_en trees to each partition. The
@@ -93,14 +123,20 @@ source $flow_dir/port/pdn.tcl
 # partition nearest to the top's scan pins, which are up to 450 um away
 # from the lower left corner and missed their budget from there.
 set scan_span 8.64
-set_io_pin_constraint -region bottom:* -pin_names [port_names {mac_head_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $core_margin [expr {$core_margin + $scan_span}]] \
-    -pin_names [port_names {scan_in* scan_out*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$core_margin + $scan_span}] [expr {$die_width - $core_margin}]] \
-    -pin_names [port_names {desc_* vrd_* res_* cnt_* cfg_*}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_margin [expr {$core_margin + $head_height}]] \
-    -pin_names [port_names {clk rst_n scan_en scan_mode}]
-place_pins -hor_layers M4 -ver_layers M5
+if {[info exists ::env(PIN_DEF)]} {
+    # A speed grade is a drop-in for the released partition, so it takes the
+    # released pins as they stand rather than placing them for its netlist.
+    place_pins_from_def $::env(PIN_DEF)
+} else {
+    set_io_pin_constraint -region bottom:* -pin_names [port_names {mac_head_*}]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" $core_margin [expr {$core_margin + $scan_span}]] \
+        -pin_names [port_names {scan_in* scan_out*}]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$core_margin + $scan_span}] [expr {$die_width - $core_margin}]] \
+        -pin_names [port_names {desc_* vrd_* res_* cnt_* cfg_*}]
+    set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_margin [expr {$core_margin + $head_height}]] \
+        -pin_names [port_names {clk rst_n scan_en scan_mode}]
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 # Gates
 
