@@ -8,7 +8,12 @@ PLATFORM_DIR  ?= $(BUILD)/platform/asap7
 PYTHON        ?= python3
 YOSYS         ?= yosys
 CHECK_THREADS ?= 3
-CHECKS_DIR    := $(BUILD)/checks
+# A speed grade (GRADE=g1100) has its layouts in $(LEVEL_BUILD), its
+# constraints in $(SDC_DIR) and its sign-off runs named with its suffix.
+LEVEL_BUILD    ?= $(BUILD)
+SDC_DIR        ?= flow/constraints
+SIGNOFF_SUFFIX ?=
+CHECKS_DIR    := $(LEVEL_BUILD)/checks
 CHECK_CASES   := tests/cases
 
 CHECK_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
@@ -36,16 +41,16 @@ TIMING_SESSION = $(TIMING_ENV) $(TIMING_TOOL)
 
 # layout_inputs(level, design)
 define layout_inputs
-$(1)_SAVED     := $$(wildcard $(BUILD)/$(1)/final/$(2).odb $(BUILD)/$(1)/3_cts/3_cts.odb \
-                             $(BUILD)/$(1)/2_place/2_place.odb)
+$(1)_SAVED     := $$(wildcard $(LEVEL_BUILD)/$(1)/final/$(2).odb $(LEVEL_BUILD)/$(1)/3_cts/3_cts.odb \
+                             $(LEVEL_BUILD)/$(1)/2_place/2_place.odb)
 $(1)_DATABASE  := $$(if $$($(1)_SAVED),$$(firstword $$(shell ls -t $$($(1)_SAVED))))
 $(1)_STAGE     := $$(notdir $$(patsubst %/,%,$$(dir $$($(1)_DATABASE))))
-$(1)_EXTRACTED := $$(and $$(wildcard $(BUILD)/$(1)/final/$(2).def), \
-                         $$(wildcard $(BUILD)/signoff/$(2)/parasitics/SS.spef))
+$(1)_EXTRACTED := $$(and $$(wildcard $(LEVEL_BUILD)/$(1)/final/$(2).def), \
+                         $$(wildcard $(BUILD)/signoff/$(2)$(SIGNOFF_SUFFIX)/parasitics/SS.spef))
 ifneq ($$($(1)_EXTRACTED),)
-$(1)_NETLIST   := $(BUILD)/$(1)/final/$(2).v
-$(1)_SPEF      := $(BUILD)/signoff/$(2)/parasitics/CORNER.spef
-$(1)_DEF       := $(BUILD)/$(1)/final/$(2).def
+$(1)_NETLIST   := $(LEVEL_BUILD)/$(1)/final/$(2).v
+$(1)_SPEF      := $(BUILD)/signoff/$(2)$(SIGNOFF_SUFFIX)/parasitics/CORNER.spef
+$(1)_DEF       := $(LEVEL_BUILD)/$(1)/final/$(2).def
 else
 $(1)_NETLIST   := $(CHECKS_DIR)/$(1)/$(2).v
 $(1)_SPEF      := $(CHECKS_DIR)/$(1)/$(2)_CORNER.spef
@@ -57,8 +62,8 @@ endef
 $(eval $(call layout_inputs,port,msrx_port))
 $(eval $(call layout_inputs,top,msrx_top))
 
-PORT_VIEWS      = $(BUILD)/port/views/msrx_port_CORNER.lib
-PORT_BLOCK_LEF  = $(BUILD)/port/views/msrx_port.lef
+PORT_VIEWS      = $(LEVEL_BUILD)/port/views/msrx_port_CORNER.lib
+PORT_BLOCK_LEF  = $(LEVEL_BUILD)/port/views/msrx_port.lef
 CHECK_ESTIMATED = $(if $(and $(port_EXTRACTED),$(top_EXTRACTED)),,--estimated)
 
 # The flow's databases are read, never made: no check names them as a
@@ -75,8 +80,8 @@ endef
 
 .PHONY: check-layouts
 check-layouts:
-	@test -n "$(port_STAGE)" || (echo "checks: no partition layout in $(BUILD)/port"; exit 1)
-	@test -n "$(top_STAGE)" || (echo "checks: no top layout in $(BUILD)/top"; exit 1)
+	@test -n "$(port_STAGE)" || (echo "checks: no partition layout in $(LEVEL_BUILD)/port"; exit 1)
+	@test -n "$(top_STAGE)" || (echo "checks: no top layout in $(LEVEL_BUILD)/top"; exit 1)
 	$(call layout_views,port,msrx_port,)
 	$(call layout_views,top,msrx_top,BLOCK_VIEWS=$(PORT_VIEWS))
 	@echo "checks: partition from $(port_STAGE), top from $(top_STAGE)$(if $(CHECK_ESTIMATED), with estimated parasitics)"
@@ -87,8 +92,8 @@ check-layouts:
 
 CELL_MODELS := $(CHECKS_DIR)/cells/cells.v
 CELL_LIBS    = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
-PORT_CHAINS  = $(BUILD)/port/final/scan_chains.txt
-TOP_CHAINS   = $(BUILD)/top/final/scan_chains.txt
+PORT_CHAINS  = $(LEVEL_BUILD)/port/final/scan_chains.txt
+TOP_CHAINS   = $(LEVEL_BUILD)/top/final/scan_chains.txt
 
 # Functional models of every cell, from the typical Liberty files
 $(CELL_MODELS): $(CELL_LIBS)
@@ -121,7 +126,7 @@ check-scan-top: check-simulator check-layouts $(CELL_MODELS)
 # Flat timing
 # ----------------------------------------------------------------------------
 
-TOP_MODES = func=flow/constraints/msrx_top_func.sdc shift=flow/constraints/msrx_top_shift.sdc
+TOP_MODES = func=$(SDC_DIR)/msrx_top_func.sdc shift=$(SDC_DIR)/msrx_top_shift.sdc
 
 .PHONY: check-flat-timing
 check-flat-timing: check-layouts
@@ -129,7 +134,7 @@ check-flat-timing: check-layouts
 	    --top-netlist $(top_NETLIST) --top-spef $(top_SPEF) \
 	    --partition-netlist $(port_NETLIST) --partition-spef $(port_SPEF) --partition-views $(PORT_VIEWS) \
 	    --instances $(PORT_INSTANCES) --sdc $(TOP_MODES) --clocks $(top_CLOCKS) $(CHECK_ESTIMATED) \
-	    --report $(BUILD)/signoff/msrx_top/report.json --work $(CHECKS_DIR)/flat
+	    --report $(BUILD)/signoff/msrx_top$(SIGNOFF_SUFFIX)/report.json --work $(CHECKS_DIR)/flat
 
 # ----------------------------------------------------------------------------
 # Window read cycle and clock spread
@@ -143,16 +148,16 @@ define timing_script
 endef
 
 PORT_TIMING = TOP=msrx_port TOP_NETLIST=$(port_NETLIST) TOP_SPEF=$(port_SPEF) \
-              SDC=flow/constraints/msrx_port_func.sdc CLOCKS=$(port_CLOCKS)
+              SDC=$(SDC_DIR)/msrx_port_func.sdc CLOCKS=$(port_CLOCKS)
 FLAT_TIMING = TOP=msrx_top TOP_NETLIST=$(top_NETLIST) TOP_SPEF=$(top_SPEF) \
               PARTITION_NETLIST=$(port_NETLIST) PARTITION_SPEF=$(port_SPEF) \
-              PARTITION_INSTANCES="$(PORT_INSTANCES)" SDC=flow/constraints/msrx_top_func.sdc \
+              PARTITION_INSTANCES="$(PORT_INSTANCES)" SDC=$(SDC_DIR)/msrx_top_func.sdc \
               CLOCKS=$(top_CLOCKS)
 
 # The window table is written into the specification. Name the layout run
 # that it was timed on whenever the layouts change.
-WINDOW_TABLE  = doc/window_read.rst
-WINDOW_RUN   ?= R14
+WINDOW_TABLE  = doc/window_read$(SIGNOFF_SUFFIX).rst
+WINDOW_RUN   ?= $(if $(GRADE),R20,R14)
 
 .PHONY: check-window-path check-clock-spread
 check-window-path: check-layouts
@@ -160,9 +165,18 @@ check-window-path: check-layouts
 	    $(PORT_TIMING) CORNERS=SS WINDOW_MACROS="$(WINDOW_MACROS)" WINDOW_TABLE=$(WINDOW_TABLE) \
 	    WINDOW_RUN=$(WINDOW_RUN))
 
+# The clock spread check times each mode in one session at SS and FF, since
+# the macros' aims are set at SS and scaled to FF by the registers' insertion.
+# It reads the aims from the settings that laid each level out; the shift
+# mode replaces FLAT_TIMING's functional SDC with its own.
+SPREAD_SETTINGS = TOP_SETTINGS=$(or $(TOP_SETTINGS),flow/top/settings.tcl) \
+                  PORT_SETTINGS=$(or $(PORT_SETTINGS),flow/port/settings.tcl)
+SPREAD_TIMING   = $(FLAT_TIMING) $(SPREAD_SETTINGS) CORNERS="SS FF"
+
 check-clock-spread: check-layouts
-	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/SS.log,$(FLAT_TIMING) CORNERS=SS)
-	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/FF.log,$(FLAT_TIMING) CORNERS=FF)
+	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/func.log,$(SPREAD_TIMING) MODE=func)
+	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/shift.log,\
+	    $(SPREAD_TIMING) MODE=shift SDC=$(SDC_DIR)/msrx_top_shift.sdc)
 
 # ----------------------------------------------------------------------------
 # Utilization, SLVT share and partition placement
@@ -180,7 +194,7 @@ check-layout-targets: check-layouts
 
 # Sign-off feeds the top's grid at the bump sites that its floorplan stage
 # wrote, so the committed list must match the current layout.
-BUMP_SITES   = $(BUILD)/top/1_floorplan/bump_sites.txt
+BUMP_SITES   = $(LEVEL_BUILD)/top/1_floorplan/bump_sites.txt
 BUMP_SOURCES = signoff/msrx_top.bumps.toml
 BUMP_BAD     = $(CHECK_CASES)/bump_bad
 
@@ -198,7 +212,7 @@ DROP_LIMIT_PCT = 3.0
 
 .PHONY: check-drop-sum
 check-drop-sum:
-	$(PYTHON) checks/drop_sum.py --partition $(BUILD)/signoff/msrx_port/ir --top $(BUILD)/signoff/msrx_top/ir \
+	$(PYTHON) checks/drop_sum.py --partition $(BUILD)/signoff/msrx_port$(SIGNOFF_SUFFIX)/ir --top $(BUILD)/signoff/msrx_top$(SIGNOFF_SUFFIX)/ir \
 	    --volts $(DROP_VOLTS) --limit-pct $(DROP_LIMIT_PCT)
 
 # ----------------------------------------------------------------------------
@@ -280,6 +294,12 @@ DROP_BAD    = $(CHECK_CASES)/drop_bad
 BAD_TIMING  = TOP=msrx_top TOP_NETLIST=$(TIMING_BAD)/msrx_top.v TOP_SPEF=$(TIMING_BAD)/msrx_top.spef \
               PARTITION_NETLIST=$(TIMING_BAD)/msrx_port.v PARTITION_SPEF=$(TIMING_BAD)/msrx_port.spef \
               PARTITION_INSTANCES="u_port0 u_port1" SDC=$(TIMING_BAD)/msrx_top.sdc CLOCKS=propagated
+# The clock spread cases are aimed by the main grade's settings in any grade.
+MACRO_CLOCK_BAD = $(CHECK_CASES)/macro_clock_bad
+BAD_MACRO_CLOCK = TOP=msrx_top TOP_NETLIST=$(MACRO_CLOCK_BAD)/msrx_top.v TOP_SPEF=$(MACRO_CLOCK_BAD)/msrx_top.spef \
+                  SDC=$(MACRO_CLOCK_BAD)/msrx_top.sdc CLOCKS=propagated
+BAD_SPREAD      = TOP_SETTINGS=flow/top/settings.tcl PORT_SETTINGS=flow/port/settings.tcl \
+                  CORNERS="SS FF" MODE=func
 
 $(CHECKS_DIR)/bad:
 	mkdir -p $@
@@ -301,9 +321,16 @@ check-window-path-bad: | $(CHECKS_DIR)/bad
 	$(call expect_failure,window_path,window read cycle fails at SS in copy A,\
 	    $(BAD_TIMING) CORNERS=SS WINDOW_MACROS="A u_port0/u_win_a0.u_macro" $(TIMING_SESSION) checks/window_path.tcl)
 
+# One case of each fault, each of which must not trip the other kind
 check-clock-spread-bad: | $(CHECKS_DIR)/bad
-	$(call expect_failure,clock_spread,over its limit: clk at SS,\
-	    $(BAD_TIMING) CORNERS=SS $(TIMING_SESSION) checks/clock_spread.tcl)
+	$(call expect_failure,clock_spread,register clock spread over its limit: clk at SS,\
+	    $(BAD_TIMING) $(BAD_SPREAD) $(TIMING_SESSION) checks/clock_spread.tcl)
+	@! grep -q "macro clock offset off its aim" $(CHECKS_DIR)/bad/clock_spread.log || \
+	    (echo "clock_spread failed on a macro clock offset as well"; exit 1)
+	$(call expect_failure,clock_spread_macro,macro clock offset off its aim: u_cnt_bank0.u_sram.u_macro/clk at SS,\
+	    $(BAD_MACRO_CLOCK) $(BAD_SPREAD) $(TIMING_SESSION) checks/clock_spread.tcl)
+	@! grep -q "register clock spread over its limit" $(CHECKS_DIR)/bad/clock_spread_macro.log || \
+	    (echo "clock_spread_macro failed on the register spread as well"; exit 1)
 
 check-layout-targets-bad: | $(CHECKS_DIR)/bad
 	$(call expect_failure,layout_targets,FAIL: utilization$(COMMA) slvt partition$(COMMA) partitions,\

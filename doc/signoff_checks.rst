@@ -45,8 +45,11 @@ The checks, their inputs and their limits are listed below.
                              top SDC of each mode            ``func`` and ``shift`` at SS and FF         the TT corner
    ``check-window-path``     partition netlist and           each window copy's read path has            the lookup and verdict paths
                              parasitics, functional SDC      positive setup slack at SS                  behind the capture register
-   ``check-clock-spread``    both netlists and parasitics    insertion delay of one clock spreads over   macro clock pins
-                                                             at most 10% of its period, SS and FF
+   ``check-clock-spread``    both netlists and parasitics,   the registers of one clock spread over at   latches, the TT corner
+                             top SDC of each mode, both      most 10% of its period, and each macro
+                             levels' settings                clock pin is within its tolerance of its
+                                                             aim, in ``func`` and ``shift`` at SS and
+                                                             FF
    ``check-layout-targets``  partition DEF and netlist,      utilization 45 to 54%, SLVT at most 35%,    routing inside the channels
                              top DEF and netlist, LEF        channels at most 12 um, four partitions
                                                              placed as planned
@@ -104,13 +107,50 @@ reported with its slack.
 2.4 Clock spread
 ----------------
 
-The insertion delay of every edge-triggered register is measured from the
-top's clock port, one corner per run, and grouped by partition instance and
-the top's own registers. The bound is 10% of the clock period (100 ps for
-``clk``). Paths across the partition boundary run from register to register
-with only wire and port buffers between them, and the partition budgets give
-them most of the cycle, so skew may not take more. The check fails on a
-layout without a clock tree.
+Both levels are timed flat in each mode, ``func`` and ``shift``, with the
+top's SDC of that mode, at SS and FF in one session per mode. In ``shift``
+one clock, ``clk``, drives both clock ports. The insertion delay of every
+edge-triggered register is measured from the top's clock ports and grouped
+by partition instance and the top's own registers. The registers of one
+clock may spread over at most 10% of its period (100 ps for ``clk``, 90.9 ps
+in the 1.1 GHz grade). Paths across the partition boundary run from register
+to register with only wire and port buffers between them, and the partition
+budgets give them most of the cycle, so skew may not take more.
+
+The memories and register files are left out of that spread and checked on
+their own. A macro clock pin's offset is the mean arrival of the registers of
+its clock on its own level, the top or its partition instance, less the
+pin's arrival, positive when the macro is clocked ahead. It must lie within
+a tolerance of its aim. The aims are read from the settings that laid each
+level out (``macro_clock_advance`` where ``balance_macros`` is set): the top
+aims its counter memories 100 ps ahead at SS, and the partition leaves its
+register files on the tree builder's own macro tree, aimed at the mean. The
+advance is one level of the tree and shrinks with it, so at another corner
+the aim is the SS aim times the ratio of the level's mean register arrival
+there to that at SS (about 0.61 at FF, an aim of about 61 ps). The
+tolerances come from the macros' own times, which their typical views give
+in ps at every corner, or from the cycle, and are not scaled.
+
+.. table:: Macro clock aims
+
+   =====================  ==========  =================  =================  ==============================================
+   Macro                  Level       Aim                Tolerance          Reason for the tolerance
+   =====================  ==========  =================  =================  ==============================================
+   ``fakeram7_128x64``    top         100 ps ahead at    50 ps              later, it has lost a whole 50 ps input hold
+                                      SS, scaled                            of its advance; earlier, it takes the inputs'
+                                                                            setup slack, about 60 ps at 1.1 GHz, down to
+                                                                            the repair's 10 ps margin
+   ``fakeregfile_64x64``  partition   the mean           5% of the period   input hold is met by hold buffers, so the read
+                                                                            path sets it: 218 ps clock to output, then a
+                                                                            register's path, with no more skew than the
+                                                                            registers' bound allows
+   =====================  ==========  =================  =================  ==============================================
+
+The check fails with a message of its own for each kind of fault, register
+clock spread over its limit or a macro clock offset off its aim, naming the
+clock or pin, the corners and the mode, and prints a PASS or FAIL line per
+corner and mode. It also fails on a layout without a clock tree and on a
+macro with no tolerance.
 
 2.5 Layout targets
 ------------------
@@ -161,6 +201,8 @@ below pass only when the check rejects its case for the planted fault.
    ``check-flat-timing-bad``     ``timing_bad``        a 300 ps clock and a clock branch 440 ps late
    ``check-window-path-bad``     ``timing_bad``        a window read path longer than the clock period
    ``check-clock-spread-bad``    ``timing_bad``        one partition's clock behind twelve buffers
+                                 ``macro_clock_bad``   a counter memory clocked three buffers behind its
+                                                       registers, where it is aimed 100 ps ahead
    ``check-layout-targets-bad``  ``layout_bad``        75% utilization, 60% SLVT, a 20 um channel, a flipped
                                                        partition, a partition off the row
    ``check-bump-sources-bad``    ``bump_bad``          one feed point moved by 2 um
