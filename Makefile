@@ -340,6 +340,29 @@ doc-tables: view-delta top-hold-measure
 	    --before $(BUILD)/top/3_cts --measure $(BUILD)/top/hold_measure --signoff $(BUILD)/signoff/msrx_top \
 	    --level $(BUILD)/top --margin $(HOLD_MARGINS)
 
+# Tables of release 1.3: the 1.1 GHz grade's placed cells by kind, and the
+# worst slack by path group of both grades, setup at SS and hold at the worst
+# of both corners and modes, from the sign-off runs of one make signoff.
+GRADE_TABLE_RUN ?= R20
+
+.PHONY: grade-tables
+grade-tables:
+	$(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds_g1100.rst --run $(GRADE_TABLE_RUN) \
+	    --port-stages $(BUILD)/g1100/port --port-final $(BUILD)/g1100/port --top $(BUILD)/g1100/top \
+	    --signoff $(BUILD)/signoff --signoff-suffix _g1100
+	set -e; for level in port top; do \
+	    main=$(BUILD)/signoff/msrx_$$level/timing; grade=$(BUILD)/signoff/msrx_$${level}_g1100/timing; \
+	    $(PYTHON) doc/tables/slack_groups.py --level msrx_$$level \
+	        --caption "Worst setup slack at SS by path group, run $(GRADE_TABLE_RUN)" \
+	        "1.0 GHz=$$main/func/SS/sta.tsv" "1.1 GHz=$$grade/func/SS/sta.tsv" \
+	        --rst doc/tables/setup_groups_$$level.rst; \
+	    $(PYTHON) doc/tables/slack_groups.py --level msrx_$$level --kind min \
+	        --caption "Worst hold slack of both modes and corners by path group, run $(GRADE_TABLE_RUN)" \
+	        "1.0 GHz=$$(echo $$main/{func,shift}/{SS,FF}/sta.tsv | tr ' ' ,)" \
+	        "1.1 GHz=$$(echo $$grade/{func,shift}/{SS,FF}/sta.tsv | tr ' ' ,)" \
+	        --rst doc/tables/hold_groups_$$level.rst; \
+	done
+
 # The partition's LEF and Liberty views of release 1.1 against release 1.0's
 VIEW_DELTA := $(BUILD)/view_delta
 

@@ -30,6 +30,10 @@ STAGES = (("floorplan", "1_floorplan/1_floorplan.def", None),
           ("detailed route", "4_route/4_route.def", "4_route.log"),
           ("finish", "final/{design}.def", "5_finish.log"))
 
+# A level laid out with a repair on its routed wires has that stage between
+# detailed route and finish.
+ROUTED_ECO = ("routed ECO", "4_route/4_2_eco.def", "4_2_eco.log")
+
 # The partition's final layout is an ECO of its released one, whose stages
 # are those above. The ECO's cells are those of its DEF that the released
 # final DEF lacks, or that the patch removed and the repair named anew.
@@ -235,8 +239,11 @@ def read_patch(path):
 # stages whose split by mode is an estimate.
 def classify(build, design, eco=None):
     level_dir = Path(build)
+    stage_list = list(STAGES)
+    if (level_dir / ROUTED_ECO[1]).exists():
+        stage_list.insert(-1, ROUTED_ECO)
     stages = []
-    for stage, def_file, log in STAGES:
+    for stage, def_file, log in stage_list:
         components = read_components(level_dir / def_file.format(design=design))
         stages.append((stage, components, level_dir / "logs" / log if log else None))
     released = stages[-1][1]
@@ -382,7 +389,7 @@ def hold_rows(levels):
             groups[key]["total"] += 1
             if level["final"][inst].startswith("BUFx2_"):
                 groups[key]["bufx2"] += 1
-        order = [stage for stage, _, _ in (*STAGES, ECO_STAGE)]
+        order = [stage for stage, _, _ in (*STAGES[:-1], ROUTED_ECO, STAGES[-1], ECO_STAGE)]
         for (stage, mode), counts in sorted(groups.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
             rows.append((level["label"], stage, "functional" if mode == "func" else "shift",
                          *(count(counts[key]) for key, _ in DESTINATIONS),
@@ -413,6 +420,8 @@ def main():
                         help=f"the partition's ECO: final/, logs/6_eco.log, {ECO_PATCH} (BUILD/{PORT_FINAL}); "
                              "the same folder as --port-stages for a partition with no ECO")
     parser.add_argument("--top", metavar="DIR", help=f"the top's stages and logs (BUILD/{TOP})")
+    parser.add_argument("--signoff-suffix", default="",
+                        help="suffix of a speed grade's sign-off folders (_g1100 for DESIGN_g1100)")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
@@ -428,7 +437,7 @@ def main():
         counts = Counter(kinds.values())
         signoff = None
         if arguments.signoff:
-            report = Path(arguments.signoff) / design / "report.json"
+            report = Path(arguments.signoff) / f"{design}{arguments.signoff_suffix}" / "report.json"
             try:
                 signoff = json.loads(report.read_text())["figures"]["placed_cells"]
             except (OSError, KeyError, ValueError) as error:
