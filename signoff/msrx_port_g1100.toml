@@ -22,6 +22,14 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.1 GHz grade is laid out afresh inside release 1.2's outline, ports, pins and pin order"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The bench runs clk at 1.0 ns unless told the grade's period
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
