@@ -191,3 +191,46 @@ paths between the two clock trees and on the bus reset's bypass. Scan inputs
 and the partitions' data pins are timed alike in both modes, with the same
 clocks and the same margin, so the functional repair already meets them in
 shift mode and a removal would save no buffer.
+
+7 The 1.1 GHz grade
+===================
+
+The 1.1 GHz grade (``g1100``) is timed by the same files. Its mode files in
+``flow/constraints/g1100`` set the grade's parameters and then read the main
+grade's file of the same name, so neither grade's constraints can drift from
+the other's. The parameters are listed below; every other value, the
+uncertainty, derates, drive, load, ``hclk`` and the shift clock among them, is
+the main grade's.
+
+.. table:: Parameters of the two grades
+
+   =============================================  ===========  ===========
+   Parameter                                      1.0 GHz      1.1 GHz
+   =============================================  ===========  ===========
+   ``clk`` period in ``func``                     1000 ps      909 ps
+   Scan port budgets in ``func`` (half period)    500 ps       454.5 ps
+   Bound of ``rst_n`` and of both crossings       1000 ps      909 ps
+   Top budgets of the MAC heads and engine ports  450, 350 ps  450, 350 ps
+   Partition head budget                          500 ps       500 ps
+   Partition descriptor, verdict, result budget   450 ps       450 ps
+   Partition link and ``rst_n`` budget            600 ps       600 ps
+   =============================================  ===========  ===========
+
+The top keeps the specification's budgets, since they stand for the MAC's and
+the engine's own clock-to-output and wire delay, which do not shrink with the
+period. The partition budgets are derived as in section 4: the top's budget
+plus the top wiring between chip port and partition pin, which does not
+shrink either. On release 1.2 that wiring took at most 112.6 ps on the
+descriptor ready inputs of partition 0, against the 100 ps estimated, so the
+engine ports' margin at the top is 12.6 ps smaller than the partition's own.
+The link budget gives the top's side the same 600 ps for the same wiring, and
+the partition's side takes the 91 ps by which the period shrinks.
+
+Hold repair of the grade sees both sign-off corners in both modes at every
+repair, the partition's shift mode included. After detailed routing, a
+repair on the extracted wires adds buffers only, to the 10 ps margin at SS
+and FF in both modes, and fixes slew with the test inputs free of their case
+values. On the grade's first top layout (run R19), the shift mode's AHB
+inputs read 1.0 ps of hold at SS on the routed wires, where the global
+route's estimate had read over 30 ps, and sign-off read +7.6 ps, as thin as
+release 1.2's +7.1 ps on the same inputs.

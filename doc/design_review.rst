@@ -160,3 +160,30 @@ below with the test or run that covers each.
          ratio of the cell counts; more than 9,450 SLVT                                                             share at the top, run R18
          cells would break the 35% limit at 27,000
    ====  ===============================================  ========  ==============================================  ================================
+
+6 Review of the 1.1 GHz grade plan
+==================================
+
+The plan for the 1.1 GHz speed grade of release 1.3 was reviewed against the
+requirements and its locked limits before layout. Its findings are listed
+below with the test or run that covers each. The crossing bound, the clock
+entries and their modes, the macro power and the drop shares were worked
+through as well, with no fault found.
+
+.. table:: Findings on the 1.1 GHz grade plan
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   G1    The grade's limits first scaled the port         high      Budgets kept at 450 ps and 350 ps at the top,   Top sign-off slack of the grade
+         budgets with the period (MAC heads 409 ps,                 and the partition's derived from them as for    at the ``gcm*`` and ``mac*``
+         engine ports 318 ps). The budgets stand for                1.0 GHz (constraints document, section 7)       ports and the flat check, run
+         the MAC's and the engine's own delay, which do                                                             R20
+         not shrink, so the engine ports, 28 ps short
+         at 0.909 ns on release 1.2's paths, would have
+         passed
+   G2    The limits bound only the die area, so a top     medium    Frozen check at both levels of the grade        Frozen check at both levels and
+         without its notch, a turned partition or a                 against release 1.2's final DEF (ports, pins,   the LEF comparison of ``make
+         moved pin measures the same area and passes                pin order and outline); each level's LEF        signoff``, run R20
+                                                                    compared with release 1.2's byte for byte
+   ====  ===============================================  ========  ==============================================  ================================
