@@ -28,7 +28,7 @@ reason = "the 1.1 GHz grade is laid out afresh inside release 1.2's outline, por
 
 # The bench runs clk at 1.0 ns unless told the grade's period
 [power]
-workload = "test=workload_uniform +seed=1 +period_ns=0.909"
+workload = "test=workload_uniform,seed=1 +period_ns=0.909"
 
 # ------------------------------------------------------------------------------
 # Modes
