@@ -342,7 +342,6 @@ proc scan_restitch {chain_file no_last_pattern report_file} {
         set first_input [[lindex $flops 0] findITerm SI]
         set in_net [$first_input getNet]
         set last_output [[lindex $flops end] findITerm QN]
-        set out_loads [scan_chain_out_loads $block [$last_output getNet] $bit]
 
         set positions [dict create]
         set index 0
@@ -365,6 +364,7 @@ proc scan_restitch {chain_file no_last_pattern report_file} {
         foreach inst $order {
             [$inst findITerm SI] disconnect
         }
+        set out_loads [scan_chain_out_loads $block [$last_output getNet] $bit]
         set previous $in_net
         foreach inst $order {
             [$inst findITerm SI] connect $previous
@@ -417,8 +417,10 @@ proc scan_read_chains {block chain_file} {
 }
 
 # The chain's last net reaches scan_out through the port buffer and any
-# buffers that repair put before it. That path's first input moves to the
-# new last flop.
+# buffers that repair put before it. Walking back from the port, the first
+# buffer input whose net has other loads, or is the flop's own net, moves
+# to the new last flop. Repair may share a buffer of the last flop's output
+# between that path and the logic, whose loads must stay on the old flop.
 proc scan_chain_out_loads {block net bit} {
     set port "scan_out\[$bit\]"
     set current [[$block findBTerm $port] getNet]
@@ -436,10 +438,11 @@ proc scan_chain_out_loads {block net bit} {
         if {$input eq "NULL"} {
             break
         }
-        if {[$input getNet] eq $net} {
+        set input_net [$input getNet]
+        if {$input_net eq $net || [llength [$input_net getITerms]] + [llength [$input_net getBTerms]] > 2} {
             return [list $input]
         }
-        set current [$input getNet]
+        set current $input_net
     }
     error "$port: no buffer path from the chain's last flop"
 }
