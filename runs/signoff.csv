@@ -14,6 +14,21 @@ msrx_port,setup_slack_ns,0.029023
 msrx_port,synth_cells,16036
 msrx_port,timed_endpoints,19177
 msrx_port,wire_length_um,163170
+msrx_port_g1100,bench_head_rate_pct,100
+msrx_port_g1100,bench_lookup_latency,9
+msrx_port_g1100,bench_verdict_rate_pct,100
+msrx_port_g1100,cell_area_um2,2956.94
+msrx_port_g1100,core_area_um2,10964.2
+msrx_port_g1100,die_area_um2,11421.4
+msrx_port_g1100,excepted_endpoints,0
+msrx_port_g1100,exceptions,3
+msrx_port_g1100,hold_slack_ns,0.011912
+msrx_port_g1100,period_ns,0.909
+msrx_port_g1100,power_mw,98.1985
+msrx_port_g1100,setup_slack_ns,0.038983
+msrx_port_g1100,synth_cells,15983
+msrx_port_g1100,timed_endpoints,19177
+msrx_port_g1100,wire_length_um,175058
 msrx_top,bench_lookup_latency,9
 msrx_top,bench_update_rate,3.246
 msrx_top,cell_area_um2,3442.56
@@ -29,3 +44,18 @@ msrx_top,setup_slack_ns,0.05336
 msrx_top,synth_cells,18509
 msrx_top,timed_endpoints,20014
 msrx_top,wire_length_um,299512
+msrx_top_g1100,bench_lookup_latency,9
+msrx_top_g1100,bench_update_rate,3.246
+msrx_top_g1100,cell_area_um2,3453.96
+msrx_top_g1100,core_area_um2,123711
+msrx_top_g1100,die_area_um2,127008
+msrx_top_g1100,excepted_endpoints,176
+msrx_top_g1100,exceptions,10
+msrx_top_g1100,hold_slack_ns,0.011376
+msrx_top_g1100,max_delays_ns,0.909
+msrx_top_g1100,period_ns,0.909
+msrx_top_g1100,power_mw,441.414
+msrx_top_g1100,setup_slack_ns,0.011428
+msrx_top_g1100,synth_cells,18644
+msrx_top_g1100,timed_endpoints,20015
+msrx_top_g1100,wire_length_um,299362

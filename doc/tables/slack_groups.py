@@ -33,7 +33,7 @@ GROUPS = {
         ("engine ports", lambda end, start: is_port(end, start, "gcm")),
         ("AHB-Lite ports", lambda end, start: is_port(end, start, "ahb_")),
         ("scan ports", lambda end, start: is_port(end, start, "scan_")),
-        ("clock crossings", lambda end, start: end.startswith("u_ahb_cdc.") != start.startswith("u_ahb_cdc.")
+        ("AHB crossing registers", lambda end, start: end.startswith("u_ahb_cdc.") != start.startswith("u_ahb_cdc.")
          or (end.startswith("u_ahb_cdc.") and start.startswith("u_ahb_cdc."))),
         ("counter memory read", lambda end, start: "u_sram.u_macro/rd_out" in start),
         ("counter memory write", lambda end, start: "u_sram.u_macro/" in end),
