@@ -123,7 +123,31 @@ routed wires added to them. Both levels' power and drop checks failed in
 T2 and T3 only because the workload ran at 1.0 ns; with the grade's period
 given to the bench the partition's power is 98.2 mW and its drop 0.65%.
 
-3 Result
+3 A trial on the engine ports
+------------------------------
+
+T4 held the partition's engine inputs to change 20 ps before its
+registers' mean clock arrival (a minimum input delay of -20 ps), so that
+the partition would meet their hold on its own short paths and the top
+would need no hold buffer ahead of ``desc_ready``. The partition's own
+repair then put that delay where the long path from ``desc_ready`` runs as
+well: its setup read -33.5 ps on the routed wires, from +39.0 ps, and T4
+was dropped.
+
+T4's top, laid out with T4's partition views, showed a fault of the flow.
+Its tree stage lost equivalence with the netlist: sign-off's check found
+two registers of ``u_cnt_xbar`` whose next state differs, and the power
+workload failed its counter checks on the final netlists at either
+period. The placed netlist was equivalent. A comparison of the two stages'
+fan-in cones found the cause in the scan restitch by clock leaf: the
+chain's scan-out path moved to the new last flop at its first buffer, which
+repair had shared with the logic, so the logic's loads moved too
+(``gen_queue[3].slot[143]`` in place of ``slot[124]``). The restitch now
+cuts the path where it leaves the logic (commit a8d0686). T4's tree stage,
+run again with the fix, is equivalent, and release 1.2's and T3's layouts
+do not change.
+
+4 Result
 --------
 
 T3 became the flow of release 1.3. The sign-off figures of both levels are

@@ -1,0 +1,422 @@
+..
+   ----------------------------------------------------------------------------
+   releases.rst
+   Releases of MSRX: changes, figures and known weaknesses
+   ----------------------------------------------------------------------------
+
+=============
+MSRX releases
+=============
+
+MSRX has been released four times. Releases 1.0 to 1.2 are the 1.0 GHz
+grade, and release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``.
+Each section below gives what a release changed, the figures of its
+release run against those of the release before, and its known weaknesses,
+newest first.
+
+1 Release 1.3
+=============
+
+Release 1.3 adds the 1.1 GHz speed grade ``g1100``, in which ``clk`` runs
+at 909 ps. It is a drop-in for release 1.2: the RTL (release 1.1's), the
+testbench, the registers, the latency of 9 cycles and the scan ports are
+unchanged, and both levels keep release 1.2's outline, ports, pin positions
+and pin order, with each level's LEF equal to release 1.2's byte for byte.
+``hclk``, the shift mode, the uncertainty, the derates and the port budgets
+of the top are those of the 1.0 GHz grade (constraints document, section
+7). Release 1.2 stays the main grade, unchanged, and ``make signoff`` still
+builds it to run R18's checksums before it builds the grade.
+
+1.1 What limited the grade
+--------------------------
+
+Both levels were first laid out with release 1.2's flow and settings and
+only the period changed (run R19). No path group fell short at sign-off.
+The fresh partition's worst path is the descriptor ready input (+39.0 ps
+against its 450 ps budget), and the window loop closed in one cycle with
++91.9 ps. The plan had expected the engine ports about 28 ps short at the
+top, from release 1.2's +63.0 ps less the 90.9 ps of period, but the fresh
+partition's own path from ``desc_ready`` is shorter than release 1.0's, and
+the top met them with +25.7 ps. With the repair on the routed wires
+described below, the engine ports kept +11.4 ps at the top and +4.3 ps in
+the flat check. Three items stood in the way of a drop-in: the flow placed the partition's pins for the new netlist and so
+changed its LEF, sign-off read 110 of the scan enable's pins at the top up
+to 331.8 ps of slew against 320 ps, and the hold of the shift mode at SS
+was as thin as in release 1.2 (+7.6 ps on an AHB input).
+
+1.2 Changes
+-----------
+
+The changes below were each made for a report of run R19, and the run
+record gives the figures.
+
+- Both grades' constraints are the same files, with the period, the scan
+  budgets, the bounds of ``rst_n`` and of both crossings and the
+  partition's budgets as parameters. The grade's mode files set them and
+  read the main files.
+- The grade's partition is synthesized and laid out afresh at 909 ps with
+  release 1.2's pins copied from its final DEF, and repairs its hold in the
+  shift mode as well.
+- Both levels add a repair on the routed, extracted layout at SS and FF in
+  both modes (``flow/common/hold_eco.tcl``). It fixes slew with the test
+  inputs free of their case values, since both modes hold the scan enable
+  constant and the flow's repair saw no transition on its nets, and then
+  hold to the 10 ps margin, adding buffers only. The shift mode's hold at
+  SS rose from +7.6 to +36.0 ps at the top.
+- The sign-off's power workload runs at the grade's period.
+- The scan restitch by clock leaf, release 1.2's own, moved logic loads to
+  the new last flop of a chain where repair had shared a buffer between the
+  scan-out path and the logic. A trial top of R19 lost equivalence that
+  way, and sign-off's equivalence check found it. The restitch now cuts the
+  path where it leaves the logic. Release 1.2's layouts do not change.
+
+No RTL change was needed, the SLVT share stayed far under its limit, and
+no macro moved.
+
+1.3 The grades compared
+-----------------------
+
+The figures of both grades below come from run R20, one ``make signoff``
+on a clean checkout of commit a8d0686, which rebuilt release 1.2 to run
+R18's checksums and then built and signed off the grade.
+
+.. include:: tables/setup_groups_port.rst
+   :start-after: do not edit.
+
+.. include:: tables/setup_groups_top.rst
+   :start-after: do not edit.
+
+.. include:: tables/hold_groups_port.rst
+   :start-after: do not edit.
+
+.. include:: tables/hold_groups_top.rst
+   :start-after: do not edit.
+
+The other figures of both grades are listed below.
+
+.. table:: 1.0 GHz grade against the 1.1 GHz grade, run R20
+
+   ========================================  =======================  =======================
+   Figure                                    1.0 GHz (release 1.2)    1.1 GHz (release 1.3)
+   ========================================  =======================  =======================
+   Partition setup, hold                     +29.0 ps, +8.7 ps        +39.0 ps, +11.9 ps
+   Top setup, hold                           +53.4 ps, +7.1 ps        +11.4 ps, +11.4 ps
+   Flat setup, hold                          +28.9 ps, +4.5 ps        +4.3 ps, +11.4 ps
+   MAC head ports at the top, setup, hold    +182.5 ps, +14.8 ps      +100.7 ps, +21.7 ps
+   Engine ports at the top, setup, hold      +63.0 ps, +14.5 ps       +11.4 ps, +20.5 ps
+   AHB-Lite ports at the top, setup, hold    +378.1 ps, +9.1 ps       +314.9 ps, +43.0 ps
+   Window loop                               +91.4 ps                 +91.9 ps
+   SLVT share, partition and top             1.5%, 6.4%               1.4%, 8.9%
+   Placed cells, partition, top, block       20,049, 26,469, 106,665  19,632, 26,568, 105,096
+   Block power, workload at TT               402.3 mW                 441.4 mW
+   Partition power                           89.5 mW                  98.2 mW
+   Static drop, partition                    0.59% VDD, 0.55% VSS     0.65% VDD, 0.59% VSS
+   Static drop, top                          1.18% VDD, 1.03% VSS     1.30% VDD, 1.13% VSS
+   Static drop, sum of levels                1.78% VDD, 1.58% VSS     1.95% VDD, 1.72% VSS
+   ========================================  =======================  =======================
+
+The block draws 441.4 mW at the grade's workload, 9.7% more than the
+1.0 GHz grade's 402.3 mW, close to the 440 mW that the clock alone would
+give. Each partition rises from 89.5 to 98.2 mW: its register files, whose
+views' power follows the clock and whose fixed figure rises from 1.2 to
+1.32 mW each, from 80.5 to 88.4 mW, and its clock tree, flops and logic
+from 9.0 to 9.8 mW, with the same leakage (1.6 mW). The top's counter
+memories rise from 34.6 to 37.9 mW and its own cells from 9.7 to 10.7 mW.
+The drops rise with the current, and their sums keep 1.05 and 1.28 points
+of the 3% per rail.
+
+The grade's placed cells by kind are listed below, and those of release
+1.2 in section 2.
+
+.. include:: tables/cell_kinds_g1100.rst
+   :end-before: .. hold buffers
+
+The partition holds 2.1% fewer placed cells than release 1.2's and the top
+0.4% more, both within 5%. The partition is synthesized at 909 ps afresh
+rather than patched, so its synthesis adds 218 logic cells and its repairs
+differ in kind: 470 more setup buffers and 166 fewer rebuilt cells, 211
+fewer slew buffers, and 1,168 hold buffers against release 1.2's 1,762,
+441 of them added on the routed wires in both modes. The top adds 179 hold buffers, 307 of them on the
+routed wires, and 224 fewer slew buffers.
+
+1.4 Release
+-----------
+
+One ``make signoff`` on a clean checkout of commit a8d0686 with an empty
+build folder and 8 threads (run R20, 119 minutes) rebuilt release 1.0 and
+release 1.1's ECO, laid release 1.2's top out again to run R18's
+checksums of both final DEFs and both LEFs, and gave SIGNOFF PASS at both
+levels of release 1.2 with the project's checks passing (9 of 9). It then
+laid out the 1.1 GHz grade, whose LEFs equal release 1.2's, and gave
+SIGNOFF PASS at both levels of the grade under its own limits, with the
+frozen check against release 1.2's final DEFs, and 9 of 9 project checks.
+``signoff run --release`` then passed at both levels of the grade, and
+``make handoff`` and ``make GRADE=g1100 handoff`` gathered both grades'
+views into folders of their own. The run record gives the reports.
+
+.. table:: Known weaknesses of release 1.3
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Flat setup margin of the engine ports          +4.3 ps flat (+11.4 ps at the top) on ``gcm3_desc_ready`` into
+                                                  partition 3. The partition's hold arc at ``desc_ready`` asks for
+                                                  about 114 ps after the clock at its pin, so the top puts two kit
+                                                  hold buffers (about 91 ps at SS) ahead of an input whose long
+                                                  path is the partition's worst. A trial that made the partition
+                                                  meet that hold itself (engine inputs held 20 ps before the mean)
+                                                  broke the partition's own setup by 33.5 ps and was dropped.
+   Scan restitch by clock leaf                    a trial top of R19 lost equivalence when the restitch moved a
+                                                  repair buffer shared with the logic; fixed in a8d0686, which
+                                                  leaves release 1.2's layouts unchanged. The flow has no check of
+                                                  its own for equivalence at each stage; sign-off's check found it.
+   Grade's figures at the bench's period          the bench, coverage, mutation and gate-level runs of sign-off
+                                                  run the RTL and netlists at the bench's 1.0 ns; only the power
+                                                  workload runs at 909 ps
+   Not run on the release commit                  ``make proofs``, ``make model``, ``make bench-depths`` and
+                                                  ``make unit``, which depend on the RTL and bench alone, both
+                                                  unchanged since release 1.1
+   =============================================  ====================================================================
+
+The weaknesses of release 1.2 (section 2) still hold for the 1.0 GHz
+grade, and those of releases 1.0 and 1.1 for both.
+
+2 Release 1.2
+=============
+
+Release 1.1 placed 36,696 cells at the top, 11,570 of them hold buffers.
+Measured on its databases (run R18's record, section 1), the causes were
+the shift mode's 40 ps hold margin, which put 5,954 buffers on scan inputs
+that were short of hold at only 24 of 3,896 flops before repair, and the
+memories' 50 ps input hold met on 2,156 data paths. The kit's hold buffers
+were kept out of repair, so 8,596 of the buffers were BUFx2. Release 1.2
+changes only how the top is laid out from the scan stage on. The RTL, the
+partition (held to run R14's DEF checksum) and the testbench are release
+1.1's, and the top keeps its outline, ports, pins, floorplan, macros,
+power grid and clock entry, with its LEF equal to release 1.1's.
+
+The changes, decided by the trials of run R16:
+
+- The top's eight chains keep their flops and ports and are stitched
+  again by clock leaf once the tree is built, so 3,637 of 3,888 scan inputs
+  take their data from a flop on the same leaf (3,147 before).
+- Both modes repair hold to a 10 ps margin, set from the measured gap
+  between the flow's estimate and sign-off's FF hold, and only the paths
+  between the two clock trees in shift mode keep 20 ps (constraints
+  document, section 6). No hold check leaves either mode.
+- Hold repair may use the kit's RVT hold buffers ``HB1xp67`` to
+  ``HB4xp67``.
+- The counter memories' clock is aimed 100 ps ahead of the registers by
+  driving each memory's own leaf buffer one level higher in the tree, so
+  their input hold no longer falls on the data paths.
+
+.. table:: Release 1.1 against release 1.2
+
+   ========================================  =======================  =======================
+   Figure                                    Release 1.1, R14         Release 1.2, R18
+   ========================================  =======================  =======================
+   Top placed cells                          36,696                   26,469
+   Top cells from synthesis (logic, flops)   18,466                   18,508
+   Top clock tree and balance buffers        228                      235
+   Top port buffers                          1,855                    1,855
+   Top slew, load and fanout buffers         4,161                    4,184
+   Top setup repair cells                    415                      437
+   Top hold buffers, functional mode         3,097                    734
+   Top hold buffers, shift mode              8,473                    515
+   Hold buffers at scan inputs               7,259                    169
+   Hold buffers at memory pins               2,156                    418
+   Hold buffers at partition pins            1,228                    53
+   Hold buffers, clock tree crossings        172                      190
+   Hold buffers at ports and other logic     755                      419
+   Kit hold buffers among them               0                        1,078
+   Block placed cells                        116,892                  106,665
+   Partition setup, hold                     +29.0 ps, +8.7 ps        +29.0 ps, +8.7 ps
+   Top setup, hold                           +27.0 ps, +11.4 ps       +53.4 ps, +7.1 ps
+   Flat setup, hold                          +26.9 ps, +8.7 ps        +28.9 ps, +4.5 ps
+   Block power                               402.8 mW                 402.3 mW
+   SLVT share, partition and top             1.5%, 4.7%               1.5%, 6.4%
+   Static drop, sum of levels                1.78% VDD, 1.58% VSS     1.78% VDD, 1.58% VSS
+   ========================================  =======================  =======================
+
+The hold buffers of each mode by path group, the scan pairs before repair
+and the gap between the flow's estimate and sign-off are in run R18's
+record, for both releases. The top's worst hold, +7.1 ps, and the flat
+check's, +4.5 ps, are on one AHB input path in shift mode at SS, a corner
+at which the flow does not repair hold. The functional and the fast-corner
+hold of every path group stay at +8.7 ps or more.
+
+Placed cells are standard cells without fill, decap and tap cells, as the
+sign-off command counts them, and are listed by kind below for release 1.2,
+the partition's ECO of release 1.1 included.
+
+.. include:: tables/cell_kinds.rst
+   :end-before: .. hold buffers
+
+Each partition is within its plan. The top's cells from synthesis (18,509)
+are 16% over the first plan of 16,000, and the layout flow adds 7,960 more:
+4,184 slew, load and fanout buffers, 1,855 port buffers, 1,249 hold
+buffers, 437 setup repair cells and 235 clock buffers. The top's planned
+size is therefore about 26,500 placed cells and the block's about 107,000.
+Most of the slew buffers sit on nets into or over the partitions and
+memories, which global routing's repair sharpens. Section 4.5 of the
+floorplan document gives the hold buffers by stage, mode and destination.
+
+One ``make signoff`` on a clean checkout of commit 7e95fc7 rebuilt release
+1.0, made release 1.1's ECO, laid the top out again, gave SIGNOFF PASS for
+``msrx_port`` and ``msrx_top`` and ended with the project's own checks
+passing (run R18). ``signoff run --release`` then passed at both levels on
+R18's databases, and ``make handoff`` gathered the views of both levels from
+them (24 files). The partition's hand-off files equal release 1.1's but for the dates in
+the SPEF headers and the GDS structures. ``make proofs``, ``make model``
+and ``make bench-depths`` ran on the same clone and passed (run R18's
+record), and the benches, coverage, mutation and gate-level simulation of
+both levels ran inside its sign-off.
+
+Each release is built from its own commit. ``make signoff`` on commit
+7e95fc7 or later builds release 1.2, and from release 1.3 on the 1.1 GHz
+grade after it (README, section 3). ``make release-1.0`` builds release
+1.0 from commit fefd9af with that commit's own flow into
+``build/release_1.0``, and ``make signoff`` does so first. Release 1.1 is
+``make signoff`` on commit 83a4621, or on this checkout ``make
+build/top/final/msrx_top.gds TOP_SOURCE=release`` after ``make port-eco``,
+which copies release 1.0's top database.
+
+.. table:: Known weaknesses of release 1.2
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Hold at SS in shift mode                       +7.1 ps at the top and +4.5 ps flat, on the AHB write data into
+                                                  ``u_ahb_cdc``; the global route's estimate reads these paths far
+                                                  better than the routed wires (run R19)
+   Global route's hold repair                     about 900 of the 1,249 hold buffers come after global routing's
+                                                  electrical repair speeds up the nets into the partitions and
+                                                  memories
+   Memory clock advance                           the memories arrive 48 to 90 ps ahead of the registers; their
+                                                  input setup keeps over 200 ps (e)
+   Margins                                        set from R14 and the trials of R16; the flow's estimate read
+                                                  partition pins up to 15.2 ps better than sign-off on R18, away
+                                                  from the margin
+   Not laid out again for release 1.3             release 1.2 keeps its thin hold at SS in shift mode (+7.1 ps at
+                                                  the top, +4.5 ps flat); the 1.1 GHz grade answers it by
+                                                  repairing hold at both corners
+   =============================================  ====================================================================
+
+The weaknesses of release 1.1 (section 3) still hold, except two: the cell
+table is now made from both release layouts with the ECO's cells, and the
+top's frozen check now starts from release 1.1's final top DEF.
+
+3 Release 1.1
+=============
+
+Release 1.0 dropped every head whose PN field is 0 as malformed. Under the
+XPN suites 2 and 3 that field is the low half of the 64-bit packet number,
+so an XPN SA lost a good frame each time its packet number crossed a
+multiple of 2^32, about every 7 s at one port's minimum-frame rate.
+Release 1.1 drops such a head only under suites 0 and 1, at stage 5 where
+the policy read gives the suite, and counts it in ``BAD_TAG_COUNT`` as
+before. Section 9 of the interface specification lists what a user sees
+change, and finding P1 of the design review gives the case and its test.
+The ports, registers, latency and head rate are unchanged.
+
+The change was made as a functional ECO on release 1.0's partition, which
+``make release-1.0`` rebuilds from commit fefd9af and holds to R13's DEF
+checksums. The new RTL is synthesized, the fan-in cones of the 47 register
+and macro inputs whose function changed are copied into the released
+database, with every released cell locked, and only the nets whose pins
+changed are routed again (section 5.4 of the floorplan document). The top's
+database is release 1.0's, with its GDS merged again with the new
+partition. The figures of run R14 (commit 83a4621) are listed below.
+
+.. table:: ECO of release 1.1, run R14
+
+   ==========================================  ====================  ====================
+   Figure                                      Release 1.0 (R13)     Release 1.1 (R14)
+   ==========================================  ====================  ====================
+   Partition cells added, removed, resized     --                    188, 139, 0
+   Partition cells moved                       --                    0
+   Partition nets rerouted                     --                    405 of 21,261
+   Partition placed cells                      20,000                20,049
+   Partition setup, hold at sign-off           +56.6 ps, +8.7 ps     +29.0 ps, +8.7 ps
+   Top setup, hold at sign-off                 +26.9 ps, +11.4 ps    +27.0 ps, +11.4 ps
+   Flat setup (SS), hold (FF)                  +27.3 ps, +8.7 ps     +26.9 ps, +8.7 ps
+   Partition power, static drop VDD            89.5 mW, 0.59%        89.5 mW, 0.59%
+   Top frozen check                            --                    netlist, ports and
+                                                                     tree unchanged
+   ==========================================  ====================  ====================
+
+Of the 188 cells added, 147 are the patch (the new drop at stage 5, the
+counter's steps of one and two and the parse without the PN test) and 41
+are buffers that repair added for hold and slew on the new nets. The 139
+removed cells are gates of release 1.0 that nothing reads any more; the
+partition's frozen check names each of them. The partition's worst path is
+now the ECO's own, from the stage 5 PN register through the zero test to
+``BAD_TAG_COUNT`` (+29.0 ps). The partition's LEF equals release 1.0's,
+and the integration notes give how far each Liberty arc moved.
+
+``signoff run --release`` passed at both levels on R14's databases, and
+``make handoff`` gathered the views of both levels from them. ``make
+proofs``, ``make model`` and ``make unit`` passed on the same commit (the
+run record gives their figures). Commit 89058c3 later changed only the
+top bench's ``pn_zero`` run, and run R15 passed the top's bench, coverage,
+mutation and gate-level checks on it again.
+
+Release 1.0 is built by ``make release-1.0`` from commit fefd9af, with that
+commit's own flow, into ``build/release_1.0``, and stays buildable as long
+as the checkout holds that commit.
+
+.. table:: Known weaknesses of release 1.1
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Partition setup margin                         +29.0 ps, down from +56.6 ps: the worst path is the ECO's, from
+                                                  the stage 5 PN register through the zero test to the counter
+   Top frozen check                               the sign-off command takes no start layout equal to the final one,
+                                                  so the top's placement, pins, outline and wiring are held by the
+                                                  DEF's checksum against R13, and its frozen check starts from the
+                                                  netlist
+   Window read of a dropped head                  a PN-0 head under suite 0 or 1 must not read the window, which
+                                                  leaves no trace at the ports, so no bench run can check it
+   Cell table                                     the placed cells by kind are those of release 1.0; the ECO's
+                                                  cells are counted apart
+   =============================================  ====================================================================
+
+The weaknesses of release 1.0 (section 4) still hold.
+
+4 Release 1.0
+=============
+
+Release 1.0 gives the figures of commit fefd9af, built by run R13.
+``signoff run --release`` passed at both levels on R13's databases, and
+``make handoff`` gathered the views of both levels from them. Nothing is
+open in ``signoff/pending``. The items below are not misses of a limit,
+but each is a known weakness of this release, with its figure.
+
+.. table:: Known weaknesses of release 1.0
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Memory timing, power and drop are estimates    typical-only views, cell delays derated by 10%, macro power of
+                                                  the specification (1.2 and 1.5 mW) on top of the view's
+   Surviving mutant, top                          bit 7 of a counter bank's merged drop count, shown unreachable by
+                                                  a proof (a pending entry merges fewer than 32 drops)
+   Surviving mutant, partition                    lost reset of ``head_in``'s ``run`` register changes only
+                                                  ``desc_data`` while ``desc_valid`` is 0. The unbounded proof did
+                                                  not finish, and the bounded one reached 12 cycles.
+   Head counters of a port                        no run passes bit 16 of ``NO_SC_COUNT`` and the others (2^31
+                                                  heads would be needed)
+   Top's cell count off plan                      36,696 placed cells against about 16,000, of which 11,570 are hold
+                                                  buffers; release 1.2 takes the top to 26,469 (section 2)
+   Frozen 2:1 window select                       estimated from the present paths (+509.1 ps at bank A0), since
+                                                  no frozen layout exists
+   DRC                                            the flow's deck on a sample of windows (36 of 132 in the
+                                                  partition, 266 of 1,326 at the top)
+   Not analysed                                   power intent (none needed, one supply), electromigration,
+                                                  crosstalk, dynamic drop, chip-level timing
+   CI time                                        20.6 minutes at the previous landing against the aim of 20.
+                                                  ``make ci`` of this release took 13 minutes here with 8 threads.
+   =============================================  ====================================================================
+
+The integration notes list the hand-off files and what rests on estimates.
