@@ -394,7 +394,7 @@ handoff: port-all-views top-all-views port-all-sdc top-all-sdc
 	    cp $(LEVEL_BUILD)/$$level/views/$${design}_*.sdc $(HANDOFF)/$$design/; \
 	    cp $(LEVEL_BUILD)/$$level/final/scan_chains.txt $(HANDOFF)/$$design/$${design}_scan_chains.txt; \
 	    for corner in SS TT FF; do \
-	        cp $(BUILD)/signoff/$$design$(SIGNOFF_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$$design/$${design}_$$corner.spef; \
+	        cp $(BUILD)/signoff/$${design}$(SIGNOFF_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$$design/$${design}_$$corner.spef; \
 	    done; \
 	done
 	cd $(HANDOFF) && md5sum msrx_port/* msrx_top/* > MANIFEST.md5
