@@ -193,11 +193,14 @@ registers lie about 408 to 430 ps behind the ``clk`` port at SS and about
 memories are clocked about 68 ps ahead of the top's registers at SS on
 purpose, so that their 50 ps input hold is not met by delay on each input
 (constraints document, section 6); their inputs keep over 200 ps of setup
-slack. The clock spread check of the project, which times both levels flat
-with the late derate of 5% and counts the memories with the registers, read
-359.9 to 454.2 ps at SS (skew 94.3 ps, against its bound of 100 ps) and
-221.1 to 280.2 ps at FF (skew 59.1 ps) on the same layouts
-(``build/checks/spread/SS.log`` and ``FF.log``).
+slack. The clock spread check of the project times both levels flat with
+the late derate of 5% and reports the registers and the macros apart. On
+release 1.2's layouts (rebuilt by run R20) the registers of both levels lie
+between 421.4 and 449.7 ps at SS (spread 28.3 ps, against its bound of
+100 ps) and between 254.0 and 280.2 ps at FF (26.2 ps), and the counter
+memories are clocked 64.7 to 80.4 ps ahead of the top's registers at SS,
+against their aim of 100 ps with a tolerance of 50 ps
+(``build/checks/spread/func.log`` and ``shift.log``).
 
 4 Resets
 ========
@@ -484,6 +487,54 @@ two runs. Arcs that moved by 40 ps or less are counted but not listed.
 .. include:: tables/view_delta_top.rst
    :start-after: Do not edit
 
+8.3 The 1.1 GHz grade
+---------------------
+
+Release 1.3 adds the 1.1 GHz grade, whose hand-off ``make GRADE=g1100
+handoff`` gathers in ``build/g1100/handoff`` with the same files and names
+as the 1.0 GHz grade's. Both levels keep release 1.2's outline, pins and
+LEF, so a chip takes either grade without a change to its floorplan or
+its wiring to the block. An integrator who takes the grade must take every
+other file of both levels and check the items below.
+
+.. table:: The 1.1 GHz grade against the 1.0 GHz grade
+
+   ==========================  ==========================================================================
+   Item                        1.1 GHz grade against the 1.0 GHz grade (run R20)
+   ==========================  ==========================================================================
+   LEF of both levels          equal byte for byte to release 1.2's
+   SDC, ``func``               ``clk`` at 909 ps; scan budgets of chains 0 to 46 at half of it (454.5
+                               ps); the bounds of ``rst_n`` and of both crossings 909 ps. ``hclk``, the
+                               port budgets, uncertainty, derates, drive and load are unchanged. The
+                               reference pins of the budgets are the grade's own.
+   SDC, ``shift``              the same constraints, with the grade's reference pins
+   Partition Liberty views     every arc is present in both, 888 a corner. 281 arcs moved by more
+                               than 40 ps at SS and 21 at FF, the most ``vrd_data`` setup at SS
+                               (147.8 ps). The partition's minimum period at SS is 874.5 ps (984.7
+                               ps).
+   Top Liberty views           every arc is present in both, 3,030 a corner. 1,128 arcs moved by
+                               more than 40 ps at SS and 206 at FF, the most the AHB inputs' setup
+                               at SS (187.4 ps).
+   Scan chains                 the same ports, clocks and lengths. The partition's chains hold the
+                               grade's own order, and the top's are ordered again by clock leaf.
+   Power and current           441.4 mW at TT on the workload (402.3 mW), 630.6 mA per rail
+                               (574.8 mA), 18.0 mA per bump site on average (16.4 mA). Static drop
+                               1.95% VDD and 1.72% VSS summed over both levels (1.78%, 1.58%).
+   Chip-level timing           to be repeated with the grade's views and SDC. The project's flat
+                               check reads setup +4.3 ps and hold +11.4 ps.
+   ==========================  ==========================================================================
+
+The arcs that moved are listed below, from the two grades' hand-off views
+of run R20, written by the command in each table's source, where
+``R20/handoff`` and ``R20/g1100/handoff`` are the run's two hand-off
+folders.
+
+.. include:: tables/view_delta_g1100_port.rst
+   :start-after: Do not edit
+
+.. include:: tables/view_delta_g1100_top.rst
+   :start-after: Do not edit
+
 9 Estimates
 =============
 
@@ -502,8 +553,10 @@ some figures rest on them. Those figures are estimates, as listed below.
    Macro power                             the typical view's internal power at the workload's activity
                                            plus a fixed figure from the design specification (section
                                            7), 1.2 mW for each ``fakeregfile_64x64`` and 1.5 mW for
-                                           each ``fakeram7_128x64``. The macros give 80.5 of each
-                                           partition's 89.5 mW and 356.7 of the block's 402.3 mW.
+                                           each ``fakeram7_128x64``, 1.32 and 1.65 mW in the 1.1 GHz
+                                           grade. The macros give 80.5 of each partition's 89.5 mW and
+                                           356.7 of the block's 402.3 mW (88.4 of 98.2 mW and 391.4 of
+                                           441.4 mW in the 1.1 GHz grade).
    Current per rail and static drop        both follow from the power above
    ======================================  ================================================================
 

@@ -27,6 +27,16 @@ ran first. Run R15 ran the top bench's runs, coverage, mutation and
 gate-level simulation on commit 89058c3, which changed only
 ``top:pn_zero``.
 
+Run R20, a clean ``make signoff`` of commit a8d0686 (release 1.3), ran every
+bench run of both grades inside their sign-off, with coverage, mutation and
+gate-level simulation on each grade's own netlists, and the project's checks
+of both grades; its results equal R18's for the 1.0 GHz grade. The bench
+runs at its own 1.0 ns clock in every check but the power workload, which
+ran ``port:workload`` and ``top:workload_uniform`` at 909 ps on the 1.1 GHz
+grade's final netlists. ``top:workload_uniform`` also passed on release
+1.2's final netlists at 909 ps from three random start states of the
+simulator, and on the RTL in the four-state simulator.
+
 1 Benches
 =========
 

@@ -47,6 +47,8 @@ the core. A dash marks a figure that the stage does not give.
    R16   7e95fc7     top        trials, timing     +53       0         +9.1       1         --     42.2%
    R17   1a1e1b4     port       clean sign-off     +29       0         +8.7       0         0      53.8%
    R18   7e95fc7     both       release 1.2        +29, +53  0         +8.7       1         0      53.8%, 42.2%
+   R19   67f01e9     both       1.1 GHz trials     +39, +11  0         +11.4      0         --     53.2%, 42.2%
+   R20   a8d0686     both       release 1.3        +39, +11  0         +11.4      0         0      53.2%, 42.2%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -70,3 +72,5 @@ The records below give the cause and fix of each.
    r14_release_1_1
    r16_top_hold_trials
    r18_release_1_2
+   r19_grade_trials
+   r20_release_1_3
