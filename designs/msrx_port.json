@@ -1,6 +1,7 @@
 {
     "top": "msrx_port",
     "files": [
+        "rtl/lib/clock_gate.sv",
         "rtl/lib/regfile_64x64.sv",
         "rtl/port/cnt_send.sv",
         "rtl/port/desc_queue.sv",

@@ -128,6 +128,7 @@ module msrx_port #(
     sc_lookup u_sc_lookup (
         .clk                (clk),
         .rst_n              (reset_n),
+        .scan_en            (scan_en),
         .run                (run),
         .run_next           (run_next),
         .parse_valid        (parse_valid),
@@ -237,6 +238,7 @@ module msrx_port #(
     replay_update u_replay_update (
         .clk                (clk),
         .rst_n              (reset_n),
+        .scan_en            (scan_en),
         .vrd_valid          (vrd_valid),
         .vrd_data           (vrd_data),
         .vrd_ready          (vrd_ready),

@@ -6,6 +6,8 @@
 module replay_update (
     input  logic         clk,
     input  logic         rst_n,
+    // Test enable of the register files' clock gates
+    input  logic         scan_en,
 
     input  logic         vrd_valid,
     input  logic [72:0]  vrd_data,
@@ -356,6 +358,7 @@ module replay_update (
 
     regfile_64x64 u_win_a0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_a_read_enable[0]),
         .read_addr    (lookup_read_sa[5:0]),
         .read_data    (copy_a_read_data[0]),
@@ -366,6 +369,7 @@ module replay_update (
 
     regfile_64x64 u_win_a1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_a_read_enable[1]),
         .read_addr    (lookup_read_sa[5:0]),
         .read_data    (copy_a_read_data[1]),
@@ -376,6 +380,7 @@ module replay_update (
 
     regfile_64x64 u_win_a2 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_a_read_enable[2]),
         .read_addr    (lookup_read_sa[5:0]),
         .read_data    (copy_a_read_data[2]),
@@ -386,6 +391,7 @@ module replay_update (
 
     regfile_64x64 u_win_a3 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_a_read_enable[3]),
         .read_addr    (lookup_read_sa[5:0]),
         .read_data    (copy_a_read_data[3]),
@@ -396,6 +402,7 @@ module replay_update (
 
     regfile_64x64 u_win_b0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_b_read_enable[0]),
         .read_addr    (v1_sa[5:0]),
         .read_data    (copy_b_read_data[0]),
@@ -406,6 +413,7 @@ module replay_update (
 
     regfile_64x64 u_win_b1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_b_read_enable[1]),
         .read_addr    (v1_sa[5:0]),
         .read_data    (copy_b_read_data[1]),
@@ -416,6 +424,7 @@ module replay_update (
 
     regfile_64x64 u_win_b2 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_b_read_enable[2]),
         .read_addr    (v1_sa[5:0]),
         .read_data    (copy_b_read_data[2]),
@@ -426,6 +435,7 @@ module replay_update (
 
     regfile_64x64 u_win_b3 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (copy_b_read_enable[3]),
         .read_addr    (v1_sa[5:0]),
         .read_data    (copy_b_read_data[3]),

@@ -6,6 +6,8 @@
 module sc_lookup (
     input  logic         clk,
     input  logic         rst_n,
+    // Test enable of the register files' clock gates
+    input  logic         scan_en,
     input  logic         run,
     input  logic         run_next,
 
@@ -258,6 +260,7 @@ module sc_lookup (
 
     regfile_64x64 u_key0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (read_enable),
         .read_addr    (read_addr0),
         .read_data    (key0),
@@ -268,6 +271,7 @@ module sc_lookup (
 
     regfile_64x64 u_key1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (read_enable),
         .read_addr    (read_addr1),
         .read_data    (key1),
@@ -278,6 +282,7 @@ module sc_lookup (
 
     regfile_64x64 u_policy0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (read_enable),
         .read_addr    (read_addr0),
         .read_data    (policy0),
@@ -288,6 +293,7 @@ module sc_lookup (
 
     regfile_64x64 u_policy1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .read_enable  (read_enable),
         .read_addr    (read_addr1),
         .read_data    (policy1),

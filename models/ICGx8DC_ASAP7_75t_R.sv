@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// ICGx1_ASAP7_75t_R.sv
+// ICGx8DC_ASAP7_75t_R.sv
 // Simulation model of the kit's clock gate cell
 // ----------------------------------------------------------------------------
 
-module ICGx1_ASAP7_75t_R (
+module ICGx8DC_ASAP7_75t_R (
     input  logic CLK,
     input  logic ENA,
     input  logic SE,
