@@ -87,11 +87,15 @@ proc mean {values} {
 # master is given. An early pin gets buffers in front of it, one at a time,
 # until it is within the tolerance, and counts as a fault if it stays
 # early. A late pin is only reported, since only a new tree could mend it.
+# Pins behind clock gates are left to balance_gated_clocks.
 proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
     set register_arrivals [register_arrivals clock_pins]
     set faults 0
     set added 0
     foreach pin $clock_pins {
+        if {[clock_branch_of $pin] ne ""} {
+            continue
+        }
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         set master_name [get_property [get_property $pin instance] ref_name]
         set target [mean [dict get $register_arrivals $clock]]
@@ -136,6 +140,140 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
     puts "clock balance: $added buffers"
     return $faults
 }
+
+# Pins behind clock gates
+
+# Each macro's clock pins behind gates are set through the branch buffer
+# ahead of its gates (hang_clock_gates), by its later pin: an early macro
+# gets buffers in front of its branch, one at a time. The gates' own root
+# comes straight from the clock port, so a late macro is only reported and
+# an early one that stays early counts as a fault.
+proc balance_gated_clocks {advances buffer tolerance max_buffers} {
+    set branches [dict create]
+    foreach pin [gated_clock_pins] {
+        dict lappend branches [clock_branch_of $pin] $pin
+    }
+    set arrivals [register_arrivals]
+    set faults 0
+    set added 0
+    dict for {branch pins} $branches {
+        for {set count 0} {1} {incr count} {
+            set offset [gated_offset $pins $advances $arrivals]
+            if {$offset > -$tolerance || $count == $max_buffers} {
+                break
+            }
+            set name [$branch getName]_balance
+            $branch setDoNotTouch 0
+            set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins [get_pins [$branch getName]/A] \
+                                -buffer_name $name -net_name $name]
+            $branch setDoNotTouch 1
+            estimate_parasitics -placement
+            incr added
+        }
+        puts [format "clock balance: %s offset %.1f ps after %d buffers" [$branch getName] $offset $count]
+        if {$offset < -$tolerance} {
+            puts "clock balance: [$branch getName] stays [format %.1f $offset] ps early"
+            incr faults
+        } elseif {$offset > $tolerance} {
+            puts "clock balance: [$branch getName] is [format %.1f $offset] ps late"
+        }
+    }
+    puts "clock balance: $added buffers ahead of [dict size $branches] gate branches"
+    return $faults
+}
+
+proc gated_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked]} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                if {[clock_branch_of $pin] ne ""} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Offset of the latest of a branch's macro clock pins from its aim, late
+# positive
+proc gated_offset {pins advances arrivals} {
+    set offset ""
+    foreach pin $pins {
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        set master_name [get_property [get_property $pin instance] ref_name]
+        set target [mean [dict get $arrivals $clock]]
+        if {[dict exists $advances $master_name]} {
+            set target [expr {$target - [dict get $advances $master_name]}]
+        }
+        set pin_offset [expr {[get_property $pin arrival_max_rise] - $target}]
+        if {$offset eq "" || $pin_offset > $offset} {
+            set offset $pin_offset
+        }
+    }
+    return $offset
+}
+
+# Clock gates
+
+# The gates hang on a branch of their own from the clock port: a root buffer
+# at their centre drives a branch buffer beside each macro's gates. Hung on
+# the register tree instead, each branch loaded the upper levels and
+# delayed the registers by about 30 ps.
+proc hang_clock_gates {gates root_buffer buffer} {
+    set block [ord::get_db_block]
+    set clock_pins {}
+    set groups [dict create]
+    set port [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+    set port_net [[$block findBTerm $port] getNet]
+    foreach gate $gates {
+        $gate setDoNotTouch 0
+        [$gate findITerm CLK] connect $port_net
+        lappend clock_pins [get_pins [$gate getName]/CLK]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict lappend groups [[$iterm getInst] getName] $gate
+            }
+        }
+    }
+    set root [insert_buffer -buffer_cell $root_buffer -load_pins $clock_pins \
+                  -buffer_name gate_clock_root -net_name gate_clock_root]
+    set_dont_touch $root
+
+    dict for {macro members} $groups {
+        set name [string map {. _} $macro]_clock_branch
+        set_dont_touch [insert_buffer -buffer_cell $buffer \
+                            -load_pins [lmap gate $members {get_pins [$gate getName]/CLK}] \
+                            -buffer_name $name -net_name $name]
+    }
+    foreach gate $gates {
+        $gate setDoNotTouch 1
+    }
+    puts "clock tree: [llength $gates] clock gates hung on [dict size $groups] branches"
+}
+
+# The branch buffer ahead of the clock gate that drives a macro clock pin
+proc clock_branch_of {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property $pin name]] getNet]
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[$gate getMaster] getName]]} {
+            foreach input [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$input getIoType] eq "OUTPUT"} {
+                    return [$input getInst]
+                }
+            }
+        }
+    }
+    return ""
+}
+
 
 # A late pin whose leaf buffer drives it alone is made earlier by one level
 # of the tree: the leaf buffer, which stays beside the pin, is driven from

@@ -24,11 +24,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Clock tree
 
+# The register file clock gates stay off the clock while the tree is built:
+# taken for registers, they would deepen the register tree to balance the
+# macros behind them. They are hung on a branch of their own once the tree
+# is built, and set by the macro clock balance below.
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        [$inst findITerm CLK] disconnect
+        $inst setDoNotTouch 1
+        lappend gates $inst
+    }
+}
+
 # LVT buffers keep the insertion delay short; the tree is routed on the
 # level's clock layers.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable
+
+if {[llength $gates]} {
+    hang_clock_gates $gates BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the clock's mean arrival at the registers, which
@@ -49,6 +67,9 @@ if {$balance_macros} {
         }
     }
     incr faults [balance_macro_clocks $views $macro_clock_advance BUFx4_ASAP7_75t_L $balance_tolerance 4]
+    if {[llength $gates]} {
+        incr faults [balance_gated_clocks $macro_clock_advance BUFx4_ASAP7_75t_L $balance_tolerance 4]
+    }
 }
 foreach {early_clock late_clock} $shift_clock_pair {
     incr faults [balance_clock_roots $early_clock $late_clock {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \

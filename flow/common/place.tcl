@@ -23,6 +23,48 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -density $density -skip_io
 
+# Clock gates at their macros
+
+# Each gate drives one macro clock pin, so it stands beside that pin, just
+# outside the macro's halo, and stays there. The gates keep the cell that
+# the RTL gives them.
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set macro_pin ""
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro_pin $iterm
+        }
+    }
+    if {$macro_pin eq ""} {
+        continue
+    }
+    set pin_box   [$macro_pin getBBox]
+    set macro_box [[$macro_pin getInst] getBBox]
+    set units     [[ord::get_db_block] getDefUnits]
+    set gap       [expr {round($macro_halo * $units)}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - $gap - [[$inst getMaster] getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $gap}]
+    }
+    $inst setLocation $x [$pin_box yMin]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
+    lappend gates $inst
+}
+if {[llength $gates]} {
+    detailed_placement
+    foreach inst $gates {
+        $inst setPlacementStatus LOCKED
+    }
+    puts "placement: [llength $gates] clock gates placed at their macro clock pins"
+}
+
 # Scan chains
 
 scan_stitch scan_in scan_out $scan_bits 600 $sync_first_stage $out_dir/scan_chains.txt

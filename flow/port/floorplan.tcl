@@ -25,11 +25,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Macro positions
 
-# The 1.08 um halo (four rows) keeps cell shapes off the 210 pins on each
-# macro's M4 edge.
 set macro_width  8.36
 set macro_height 28.0
-set halo         1.08
 
 # Lookup row: the key pair faces one channel and the policy pair another,
 # each 16.2 um so that 14 um of rows remain between the halos. The outer
@@ -74,7 +71,7 @@ foreach bank {0 1 2 3} {
 # under half the kit's 30 um, which covers rows cut short by halos.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Scan flops
 

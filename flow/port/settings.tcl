@@ -12,6 +12,10 @@ set orients       {R0 MY}
 
 # Placement
 
+# The 1.08 um halo (four rows) keeps cell shapes off the 210 pins on each
+# macro's M4 edge.
+set macro_halo 1.08
+
 # A density of 0.60 leaves each bin 40% for the clock tree, the hold buffers
 # at the 936 macro inputs and repair, which together grow the cells by about
 # a fifth.
@@ -40,10 +44,14 @@ set scan_leaf_order 0
 set setup_margin 10.0
 set hold_margin  10.0
 
-# The register files stay on the tree builder's own macro tree, which the
-# partition's timing closes as it is.
-set balance_macros    0
-set balance_tolerance 15.0
+# The register files' clock gates hang on a branch of their own from the
+# clock port, balanced so that each macro is clocked 30 ps ahead of the
+# registers' mean. Release 1.3's macro tree put the ungated register files
+# 27 to 38 ps ahead at SS, which their read paths (218 ps from the clock to
+# the data) were closed with.
+set balance_macros      1
+set macro_clock_advance {fakeregfile_64x64 30.0}
+set balance_tolerance   15.0
 
 # The partition has one clock.
 set shift_clock_pair {}
