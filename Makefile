@@ -43,21 +43,20 @@ TOP_SDC        := $(SDC_DIR)/msrx_top_func.sdc
 TOP_SHIFT_SDC  := $(SDC_DIR)/msrx_top_shift.sdc
 export GRADE
 
-# A speed grade lays its partition out afresh inside the released pins, and
-# repairs its hold in both modes. Both levels add a slew and hold repair on
-# the routed, extracted layout at SS and FF in both modes, since the main
-# grade's thinnest hold (SS, shift mode) came from the gap between the global
-# route's estimate and the routed wires. Hand-off views come from the
-# finished layout.
-ifneq ($(GRADE),)
+# Both levels of each grade are laid out afresh inside release 1.2's
+# outlines, ports and pins, the partition taking its pins from release
+# 1.2's shape (flow/shapes). Hold is repaired in both modes, and both levels
+# add a slew and hold repair on the routed, extracted layout at SS and FF in
+# both modes, since release 1.2's thinnest hold (SS, shift mode) came from
+# the gap between the global route's estimate and the routed wires.
+# Hand-off views come from the finished layout.
 PORT_SOURCE     := flow
 PORT_VIEW_STAGE := 5_finish
 PORT_SHIFT_SDC  := $(SDC_DIR)/msrx_port_shift.sdc
-PORT_PIN_DEF    := $(BUILD)/port/final/msrx_port.def
+PORT_PIN_DEF    := flow/shapes/msrx_port_1.2.def
 ROUTE_ECO       := 1
-PORT_SETTINGS   := flow/port/settings_$(GRADE).tcl
-TOP_SETTINGS    := flow/top/settings_$(GRADE).tcl
-endif
+PORT_SETTINGS   := flow/port/settings$(if $(GRADE),_$(GRADE)).tcl
+TOP_SETTINGS    := flow/top/settings$(if $(GRADE),_$(GRADE)).tcl
 
 -include flow/flow.mk
 include checks/checks.mk
@@ -186,26 +185,16 @@ SIGNOFF    := signoff
 PORT_FINAL := $(PORT_DIR)/final/msrx_port.def $(PORT_DIR)/final/msrx_port.gds
 TOP_FINAL  := $(TOP_DIR)/final/msrx_top.def $(TOP_DIR)/final/msrx_top.gds
 
-.PHONY: signoff signoff-port signoff-top port-corner-views signoff-grades signoff-grade signoff-grade-port \
-        signoff-grade-top
+.PHONY: signoff port-corner-views signoff-grade signoff-grade-port signoff-grade-top
 
-# Release 1.2 and its checks, then each speed grade and its checks
-signoff: signoff-top
+# Release 1.4 at the main grade and each speed grade, with their checks
+signoff:
+	$(MAKE) signoff-grade
 	$(MAKE) checks
-	$(MAKE) signoff-grades
-
-signoff-grades:
 	set -e; for grade in $(GRADES); do \
 	    $(MAKE) GRADE=$$grade signoff-grade; \
 	    $(MAKE) GRADE=$$grade checks; \
 	done
-
-# The partition is the ECO of release 1.0's, so the release comes first.
-signoff-port: setup synth-port
-	$(MAKE) release-1.0
-	$(MAKE) $(PORT_FINAL)
-	cd $(BUILD) && grep ' port/final' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
-	$(SIGNOFF) run signoff/msrx_port.toml --record -j $(THREADS)
 
 # One session for each corner, so the fast view keeps its own clock-to-output
 port-corner-views:
@@ -213,22 +202,11 @@ port-corner-views:
 	$(MAKE) port-views CORNER=TT
 	$(MAKE) port-views CORNER=SS
 
-# The top is laid out again inside release 1.1's outline, ports and pins, so
-# its abstract must equal release 1.1's. Both final layouts must equal run
-# R18's.
-signoff-top: signoff-port
-	$(MAKE) port-corner-views
-	$(MAKE) $(TOP_FINAL) $(TOP_DIR)/views/msrx_top_SS.lib
-	cd $(BUILD) && md5sum -c $(abspath $(RELEASE_1_2_SUMS))
-	$(MAKE) check-bump-sources
-	$(SIGNOFF) run signoff/msrx_top.toml --record -j $(THREADS)
-
-# A speed grade: both levels inside release 1.2's outlines, ports and pins,
-# with each level's LEF equal to release 1.2's (run R18's checksums)
+# A grade: both levels inside release 1.2's outlines, ports and pins, with
+# each level's LEF equal to release 1.2's (run R18's checksums)
 signoff-grade: signoff-grade-top
 
 signoff-grade-port: setup synth-port
-	test -n "$(GRADE)" || (echo "signoff-grade: GRADE is not set"; exit 1)
 	$(MAKE) $(PORT_FINAL)
 	$(MAKE) port-corner-views
 	cd $(LEVEL_BUILD) && grep ' port/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c

@@ -3,11 +3,8 @@
 # Port partition sign-off configuration
 # ------------------------------------------------------------------------------
 
-# The frozen table holds the ECO's list of removed cells, which the ECO
-# stage writes and checks against this copy.
 include = [
     "signoff/msrx_port.limits.toml",
-    "signoff/msrx_port.frozen.toml",
     "signoff/msrx_port.common.toml",
 ]
 
@@ -15,6 +12,14 @@ include = [
 synth = "build/port/synth/msrx_port.v"
 def   = "build/port/final/msrx_port.def"
 gds   = "build/port/final/msrx_port.gds"
+
+# Each grade is a drop-in for release 1.2: the partition is laid out afresh
+# inside the outline, ports and pins of release 1.2's shape, which
+# flow/shapes/shape_def.py took from run R18's final DEF.
+[frozen]
+start  = "flow/shapes/msrx_port_1.2.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is laid out afresh inside release 1.2's outline, ports, pins and pin order"
 
 # ------------------------------------------------------------------------------
 # Modes

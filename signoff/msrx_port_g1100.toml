@@ -13,13 +13,13 @@ synth = "build/g1100/port/synth/msrx_port.v"
 def   = "build/g1100/port/final/msrx_port.def"
 gds   = "build/g1100/port/final/msrx_port.gds"
 
-# The grade is a drop-in for release 1.2: the partition is laid out afresh
-# inside release 1.2's outline, ports and pins, which make signoff builds
-# first (its final DEF held to run R18's checksum).
+# Each grade is a drop-in for release 1.2: the partition is laid out afresh
+# inside the outline, ports and pins of release 1.2's shape, which
+# flow/shapes/shape_def.py took from run R18's final DEF.
 [frozen]
-start  = "build/port/final/msrx_port.def"
+start  = "flow/shapes/msrx_port_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.1 GHz grade is laid out afresh inside release 1.2's outline, ports, pins and pin order"
+reason = "release 1.4 at 1.1 GHz is laid out afresh inside release 1.2's outline, ports, pins and pin order"
 
 # ------------------------------------------------------------------------------
 # Power

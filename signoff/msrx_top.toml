@@ -14,13 +14,13 @@ synth = "build/top/synth/msrx_top.v"
 def   = "build/top/final/msrx_top.def"
 gds   = "build/top/final/msrx_top.gds"
 
-# Release 1.2 lays the top out again from the scan stage on, inside release
-# 1.1's outline, ports and pins. Release 1.1's final top DEF is release
-# 1.0's, which make release-1.0 rebuilds.
+# Each grade is a drop-in for release 1.2: the top is laid out afresh
+# inside the outline, ports and pins of release 1.2's shape, which
+# flow/shapes/shape_def.py took from run R18's final DEF.
 [frozen]
-start  = "build/release_1.0/build/top/final/msrx_top.def"
+start  = "flow/shapes/msrx_top_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes the top's scan order and hold repair inside release 1.1's outline, ports and pins"
+reason = "release 1.4 is laid out afresh inside release 1.2's outline, ports, pins and pin order"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -14,13 +14,13 @@ synth = "build/g1100/top/synth/msrx_top.v"
 def   = "build/g1100/top/final/msrx_top.def"
 gds   = "build/g1100/top/final/msrx_top.gds"
 
-# The grade is a drop-in for release 1.2: the top is laid out with the
-# grade's partition inside release 1.2's outline, ports and pins, which make
-# signoff builds first (its final DEF held to run R18's checksum).
+# Each grade is a drop-in for release 1.2: the top is laid out afresh
+# inside the outline, ports and pins of release 1.2's shape, which
+# flow/shapes/shape_def.py took from run R18's final DEF.
 [frozen]
-start  = "build/top/final/msrx_top.def"
+start  = "flow/shapes/msrx_top_1.2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.1 GHz grade is laid out afresh inside release 1.2's outline, ports, pins and pin order"
+reason = "release 1.4 at 1.1 GHz is laid out afresh inside release 1.2's outline, ports, pins and pin order"
 
 # ------------------------------------------------------------------------------
 # Power
