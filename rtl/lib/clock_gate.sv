@@ -10,7 +10,7 @@
 //
 // The enable is latched while clk is low, so gated_clk rises only on an
 // edge whose enable (or scan_en) was high before it. scan_en opens the gate
-// for the whole of a scan test.
+// while the scan chains shift.
 module clock_gate (
     input  logic clk,
     input  logic enable,

@@ -7,8 +7,8 @@
 // is high: the read clock with read_enable, the write clock with
 // write_enable. A macro with its enable low neither reads nor writes and
 // its read data hold, so a stopped clock gives the same outputs and
-// contents. scan_en opens both gates for the whole of a scan test; the
-// macro's contents are not kept through one.
+// contents. scan_en opens both gates while the scan chains shift, so the
+// macro's contents are not kept through a scan test.
 module regfile_64x64 (
     input  logic        clk,
     input  logic        scan_en,
