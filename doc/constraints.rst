@@ -106,8 +106,9 @@ split so that the top, which carries these signals up to about 400 um through
 repeaters, has 600 ps, and the partition 400 ps for its output register or
 its input capture. The scan ports keep half the period at both levels.
 
-The partition budgets below stand as ``[[timing.port]]`` entries in
-``signoff/msrx_port.toml``.
+The minimum delay of every partition budget is 0 ps, except at
+``desc_ready`` in the 1.1 GHz grade (section 7). The partition budgets below
+stand as ``[[timing.port]]`` entries in ``signoff/msrx_port.toml``.
 
 .. table:: Partition port budgets
 
@@ -214,6 +215,7 @@ the main grade's.
    Partition head budget                          500 ps       500 ps
    Partition descriptor, verdict, result budget   450 ps       450 ps
    Partition link and ``rst_n`` budget            600 ps       600 ps
+   Partition ``desc_ready`` minimum delay         0 ps         -20 ps
    =============================================  ===========  ===========
 
 The top keeps the specification's budgets, since they stand for the MAC's and
@@ -234,3 +236,47 @@ values. On the grade's first top layout (run R19), the shift mode's AHB
 inputs read 1.0 ps of hold at SS on the routed wires, where the global
 route's estimate had read over 30 ps, and sign-off read +7.6 ps, as thin as
 release 1.2's +7.1 ps on the same inputs.
+
+7.1 Early descriptor ready
+--------------------------
+
+The grade's partition is laid out afresh, and its hold at ``desc_ready`` must
+cover the top's earliest arrival at that pin. With a minimum delay of 0 ps the
+partition assumes that ``desc_ready`` arrives with its registers' mean clock.
+At the top, ``desc_ready`` passes only the port buffer and a short wire, while
+the partition's registers may run up to the 15 ps balance tolerance behind the
+top's mean. On release 1.3's layouts of the grade, the top's clock tree stage
+read the hold slacks at FF below, on the path from ``desc_ready`` to
+``u_desc_queue.count[0]``, which the partition alone read at 21.9 ps.
+
+.. table:: Hold slack at FF of ``desc_ready``, release 1.3
+
+   =========  ==============  ===========  ==========================
+   Instance   Top tree stage  Partition    Arrival against partition
+   =========  ==============  ===========  ==========================
+   u_port3    9.6 ps          21.9 ps      12.3 ps early
+   u_port2    16.5 ps         21.9 ps      5.4 ps early
+   u_port1    37.5 ps         21.9 ps      15.6 ps late
+   u_port0    94.5 ps         21.9 ps      72.6 ps late
+   =========  ==============  ===========  ==========================
+
+Partition 3 was 0.4 ps inside the top's 10 ps repair margin, so the top put
+two hold buffers (about 91 ps at SS) ahead of its ``desc_ready``, which also
+starts the partition's worst setup path through the ``count`` adder. The
+grade's partition therefore takes ``desc_ready`` 20 ps before its mean clock
+at minimum: the 12.3 ps measured, plus the 6.7 ps by which partition 3's
+clock pin, 8.3 ps late at SS, can still move within the balance tolerance,
+rounded up. The paths from ``desc_ready`` keep at least 47.6 ps of hold at SS,
+so the fast corner sets this value. The verdict inputs keep 0 ps, because the
+top reads at least 17 ps of hold on them before its repair and their setup
+paths are not the partition's worst.
+
+The partition's hold repair would meet the new budget by sizing the port's
+input buffer into a hold cell, on the ``count`` and ``stored`` setup paths.
+In the grade, the functional setup paths from ``desc_ready`` with less than
+80 ps of setup slack, about what one such resize costs at SS, keep their cells
+and nets through every hold repair. Delay then goes only on the branches that
+these paths do not take, and a short path that shares all of its cells with
+a guarded path (``desc_ready`` to ``count[4]``) keeps its own slack, 6.5 ps
+at FF on the routed layout against the 10 ps margin. The top then reads over
+20 ps of hold at every ``desc_ready`` before its repair and buffers none.

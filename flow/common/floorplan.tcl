@@ -200,13 +200,59 @@ proc repair_hold {mode} {
         set groups [dict get $hold_group_margins $mode]
     }
     set pins [hold_group_uncertainty $groups]
+    set guarded [hold_guard_paths $mode]
     unset_dont_use $hold_buffer_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_buffer_cells
     foreach pin $pins {
         unset_clock_uncertainty -hold $pin
     }
+    foreach {object touch} $guarded {
+        $object setDoNotTouch $touch
+    }
     report_worst_slack -min
+}
+
+# Setup paths kept out of hold repair
+
+# Hold repair sizes a shared driver into a hold cell whatever setup slack
+# that costs. A level that names hold_guard_ports keeps the cells and nets of
+# their functional setup paths under hold_guard_slack out of each repair, so
+# that delay goes only on the branches that those paths do not take. The set
+# is found in the functional mode and kept for the shift mode, whose long
+# period would guard nothing. Each object is returned with its earlier state.
+proc hold_guard_paths {mode} {
+    global hold_guard_ports hold_guard_slack hold_guarded
+    if {![info exists hold_guard_ports]} {
+        return {}
+    }
+    if {$mode eq "func" || ![info exists hold_guarded]} {
+        set hold_guarded [dict create]
+        set ends [find_timing_paths -path_delay max -from [get_ports $hold_guard_ports] \
+                      -slack_max $hold_guard_slack -group_path_count 10000 -endpoint_path_count 1]
+        foreach path_end $ends {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                dict set hold_guarded $inst 1
+                set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+                if {$net ne "NULL"} {
+                    dict set hold_guarded $net 1
+                }
+            }
+        }
+        puts "hold: [llength $ends] setup paths from $hold_guard_ports guarded,\
+              [dict size $hold_guarded] cells and nets"
+    }
+    set restore {}
+    foreach object [dict keys $hold_guarded] {
+        lappend restore $object [$object isDoNotTouch]
+        $object setDoNotTouch 1
+    }
+    return $restore
 }
 
 # A path group that the flow's estimate reads more optimistically than

@@ -21,6 +21,12 @@ if {![info exists head_budget]} {
     set link_budget   600
 }
 
+# The main grade takes desc_ready at the mean clock; a speed grade may set how
+# far ahead of it desc_ready can arrive.
+if {![info exists ready_lead]} {
+    set ready_lead 0
+}
+
 # MAC heads
 set head_inputs  [get_ports {mac_head_valid mac_head_data[*]}]
 set head_outputs [get_ports {mac_head_ready}]
@@ -30,8 +36,12 @@ set_output_delay {*}$outside -max $head_budget   $head_outputs
 set_output_delay {*}$outside -min 0              $head_outputs
 
 # Descriptors, verdicts and results
-set cipher_inputs  [get_ports {desc_ready vrd_valid vrd_data[*]}]
+set ready_input    [get_ports {desc_ready}]
+set ready_min      [expr {-$ready_lead}]
+set cipher_inputs  [get_ports {vrd_valid vrd_data[*]}]
 set cipher_outputs [get_ports {desc_valid desc_data[*] vrd_ready res_valid res_accept}]
+set_input_delay  {*}$outside -max $cipher_budget $ready_input
+set_input_delay  {*}$outside -min $ready_min     $ready_input
 set_input_delay  {*}$outside -max $cipher_budget $cipher_inputs
 set_input_delay  {*}$outside -min 0              $cipher_inputs
 set_output_delay {*}$outside -max $cipher_budget $cipher_outputs

@@ -13,3 +13,7 @@ set clk_period 909
 set head_budget   500
 set cipher_budget 450
 set link_budget   600
+
+# desc_ready can reach partition 3 this many ps ahead of the partition's mean
+# clock at FF (constraints document, section 7.1).
+set ready_lead 20
