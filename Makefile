@@ -14,17 +14,8 @@ PLATFORM_DIR := $(BUILD)/platform/asap7
 STAMP        = $(PYTHON) flow/inputs.py stamp
 export PLATFORM_DIR THREADS
 
-# Release 1.0, the start of release 1.1's ECO
-RELEASE_COMMIT := fefd9af8a33393d22b3d6ccf253b2b4b1bd0cbe6
-RELEASE_DIR    := $(BUILD)/release_1.0
-RELEASE_BUILD  := $(RELEASE_DIR)/build
-RELEASE_SUMS   := runs/release_1.0.md5
-
-# Release 1.2 keeps release 1.1's partition, held to the final DEF of run
-# R14, and the top's abstract, held to release 1.1's LEF
-RELEASE_1_1_SUMS := runs/release_1.1.md5
-
-# Release 1.2, the main grade at 1.0 GHz, held to the final DEF files of run R18
+# Release 1.2's final DEF files and LEFs (run R18), whose LEFs every grade
+# keeps
 RELEASE_1_2_SUMS := runs/release_1.2.md5
 
 # Speed grades. The main grade (1.0 GHz) builds in $(BUILD) from the
@@ -50,7 +41,6 @@ export GRADE
 # both modes, since release 1.2's thinnest hold (SS, shift mode) came from
 # the gap between the global route's estimate and the routed wires.
 # Hand-off views come from the finished layout.
-PORT_SOURCE     := flow
 PORT_VIEW_STAGE := 5_finish
 PORT_SHIFT_SDC  := $(SDC_DIR)/msrx_port_shift.sdc
 PORT_PIN_DEF    := flow/shapes/msrx_port_1.2.def
@@ -155,27 +145,6 @@ $(EQUIV_DIR)/port_placed/passed: $(EQUIV_DIR)/placed/msrx_port.v $(PORT_SYNTH)/m
 .PHONY: equiv-port equiv-port-placed
 equiv-port: $(EQUIV_DIR)/port/passed
 equiv-port-placed: $(EQUIV_DIR)/port_placed/passed
-
-# ----------------------------------------------------------------------------
-# Release 1.0
-# ----------------------------------------------------------------------------
-
-# Release 1.1 is a functional ECO on the layouts of release 1.0. Those are
-# rebuilt from the release commit's own files, with its own flow, and held
-# to the checksums of the final DEF files of run R13. The thread count is
-# pinned so that the rebuild repeats that run exactly.
-RELEASE_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src BUILD=$(abspath $(RELEASE_BUILD)) THREADS=8
-
-.PHONY: release-1.0
-release-1.0:
-	if [ ! -f $(RELEASE_DIR)/src/Makefile ]; then \
-	    rm -rf $(RELEASE_DIR)/src && mkdir -p $(RELEASE_DIR)/src && \
-	    git -C $(CURDIR) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src; \
-	fi
-	$(RELEASE_MAKE) setup synth-port port-gds
-	$(RELEASE_MAKE) port-corner-views
-	$(RELEASE_MAKE) synth-top top-gds
-	cd $(RELEASE_BUILD) && md5sum -c $(abspath $(RELEASE_SUMS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -297,59 +266,50 @@ doc-images: port-final-picture top-final-picture
 	IMAGE=doc/images/msrx_top.png WIDTH=700 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 	IMAGE=doc/images/msrx_port.png WIDTH=480 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_image.py
 
-# Outline, pin and supply tables of the integration notes, from the final DEF,
-# and the placed cells of both levels by kind, from the stage DEFs and logs.
-# The partition is the ECO of release 1.0's, so its stages are those of the
-# release build. The totals must equal the sign-off figures of this build.
-# The hold tables compare the top's global route estimate with sign-off's FF
-# hold; their margins are those of flow/top/settings.tcl.
-PIN_TABLE_RUN    ?= R18
-CELL_TABLE_RUN   ?= R18
-CELL_TABLE_BUILD ?= $(RELEASE_BUILD)
-HOLD_TABLE_RUN   ?= R18
-HOLD_MARGINS     ?= 10 10
+# Tables of a release: the placed cells of both levels by kind and the worst
+# slack by path group, setup at SS and hold at the worst of both corners and
+# modes, for each grade, from the stage logs and sign-off runs of one make
+# signoff.
+RELEASE_TABLE_RUN ?= R22
 
-.PHONY: doc-tables view-delta
-doc-tables: view-delta top-hold-measure
-	$(PYTHON) doc/tables/pin_table.py $(BUILD)/top/final/msrx_top.def doc/tables --run $(PIN_TABLE_RUN) --block msrx_port
-	$(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds.rst --run $(CELL_TABLE_RUN) \
-	    --port-stages $(CELL_TABLE_BUILD)/port --signoff $(BUILD)/signoff
-	$(PYTHON) doc/tables/hold_cause.py doc/tables/hold_cause.rst --run $(HOLD_TABLE_RUN) \
-	    --before $(BUILD)/top/3_cts --measure $(BUILD)/top/hold_measure --signoff $(BUILD)/signoff/msrx_top \
-	    --level $(BUILD)/top --margin $(HOLD_MARGINS)
-
-# Tables of release 1.3: the 1.1 GHz grade's placed cells by kind, and the
-# worst slack by path group of both grades, setup at SS and hold at the worst
-# of both corners and modes, from the sign-off runs of one make signoff.
-GRADE_TABLE_RUN ?= R20
-
-.PHONY: grade-tables
-grade-tables:
-	$(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds_g1100.rst --run $(GRADE_TABLE_RUN) \
-	    --port-stages $(BUILD)/g1100/port --port-final $(BUILD)/g1100/port --top $(BUILD)/g1100/top \
-	    --signoff $(BUILD)/signoff --signoff-suffix _g1100
+.PHONY: release-tables view-delta
+release-tables:
+	set -e; for grade in main $(GRADES); do \
+	    level_build=$(BUILD)$$([ $$grade = main ] || echo /$$grade); \
+	    suffix=$$([ $$grade = main ] || echo _$$grade); \
+	    $(PYTHON) doc/tables/cell_kinds.py $(BUILD) doc/tables/cell_kinds_$$grade.rst --run $(RELEASE_TABLE_RUN) \
+	        --port-stages $$level_build/port --port-final $$level_build/port --top $$level_build/top \
+	        --signoff $(BUILD)/signoff --signoff-suffix "$$suffix"; \
+	done
 	set -e; for level in port top; do \
 	    main=$(BUILD)/signoff/msrx_$$level/timing; grade=$(BUILD)/signoff/msrx_$${level}_g1100/timing; \
 	    $(PYTHON) doc/tables/slack_groups.py --level msrx_$$level \
-	        --caption "Worst setup slack at SS by path group, run $(GRADE_TABLE_RUN)" \
+	        --caption "Worst setup slack at SS by path group, run $(RELEASE_TABLE_RUN)" \
 	        "1.0 GHz=$$main/func/SS/sta.tsv" "1.1 GHz=$$grade/func/SS/sta.tsv" \
 	        --rst doc/tables/setup_groups_$$level.rst; \
 	    $(PYTHON) doc/tables/slack_groups.py --level msrx_$$level --kind min \
-	        --caption "Worst hold slack of both modes and corners by path group, run $(GRADE_TABLE_RUN)" \
+	        --caption "Worst hold slack of both modes and corners by path group, run $(RELEASE_TABLE_RUN)" \
 	        "1.0 GHz=$$(echo $$main/{func,shift}/{SS,FF}/sta.tsv | tr ' ' ,)" \
 	        "1.1 GHz=$$(echo $$grade/{func,shift}/{SS,FF}/sta.tsv | tr ' ' ,)" \
 	        --rst doc/tables/hold_groups_$$level.rst; \
 	done
 
-# The partition's LEF and Liberty views of release 1.1 against release 1.0's
-VIEW_DELTA := $(BUILD)/view_delta
+# The hand-off views of each grade against the previous release's, whose
+# hand-off folder (built from its own commit) PREVIOUS_HANDOFF names, with
+# the 1.1 GHz grade's in its g1100/ subfolder as make handoff leaves them.
+PREVIOUS_RELEASE ?= 1.3
+PREVIOUS_HANDOFF ?=
 
 view-delta:
-	rm -rf $(VIEW_DELTA)
-	mkdir -p $(VIEW_DELTA)/1.0 $(VIEW_DELTA)/1.1
-	ln -s $(abspath $(RELEASE_BUILD))/port/views $(VIEW_DELTA)/1.0/msrx_port
-	ln -s $(abspath $(BUILD))/port/views $(VIEW_DELTA)/1.1/msrx_port
-	$(PYTHON) doc/tables/view_delta.py $(VIEW_DELTA)/1.0 $(VIEW_DELTA)/1.1 doc/tables/view_delta.rst --labels 1.0 1.1
+	test -n "$(PREVIOUS_HANDOFF)" || (echo "view-delta: PREVIOUS_HANDOFF is not set"; exit 1)
+	set -e; for grade in main $(GRADES); do \
+	    sub=$$([ $$grade = main ] || echo $$grade/); \
+	    for design in msrx_port msrx_top; do \
+	        $(PYTHON) doc/tables/view_delta.py $(PREVIOUS_HANDOFF)/$$sub $(BUILD)/$${sub}handoff \
+	            doc/tables/view_delta_$${grade}_$${design#msrx_}.rst --design $$design \
+	            --labels $(PREVIOUS_RELEASE) 1.4 --threshold 40; \
+	    done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views

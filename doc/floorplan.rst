@@ -582,8 +582,8 @@ listed below.
    ``port-cts``                 ``3_cts``: clock tree, setup and hold repair
    ``port-groute``              ``4_route/4_1_groute``: global route, repair, antenna check
    ``port-route``               ``4_route/4_route``: detailed route
-   ``port-finish``              ``5_finish``: fill, database, DEF, netlist
-   ``port-eco``                 ``6_eco`` and ``final``: the ECO of release 1.1 (section 5.4)
+   ``port-route-eco``           ``4_route/4_2_eco``: slew and hold repair on the routed layout
+   ``port-finish``              ``5_finish`` and ``final``: fill, database, DEF, netlist
    ``port-gds``                 ``final/msrx_port.gds``
    ``port-views``               ``views``: abstract LEF and Liberty of ``CORNER``
    ``port-all-views``           ``views``: Liberty of FF, TT and SS, each in its own session
@@ -594,7 +594,8 @@ listed below.
    ``top-cts``                  top ``3_cts``, with the macro clock balance
    ``top-groute``               top ``4_route/4_1_groute``
    ``top-route``                top ``4_route/4_route``
-   ``top-finish``               top ``5_finish`` and ``final`` (with ``TOP_SOURCE=flow``)
+   ``top-route-eco``            top ``4_route/4_2_eco``
+   ``top-finish``               top ``5_finish`` and ``final``
    ``top-gds``                  ``final/msrx_top.gds``, with the partitions' GDS merged in
    ``top-check``                floorplan and scan targets held on the placed top
    ``port-picture``             ``2_place/msrx_port.png``
@@ -609,57 +610,12 @@ The final database, DEF and netlist of each level are
 netlist leaves out the fill and decap cells and keeps the taps. The routed
 database ``4_route/4_route.odb`` is kept for later ECOs.
 
-From release 1.1 the final partition is the ECO of release 1.0's, and the
-top is release 1.0's own database (section 5.4). The stages above still
-build a partition from the synthesized netlist, which CI places and checks.
-
-5.4 Functional ECO of release 1.1
----------------------------------
-
-Release 1.1 changes the function of the partition after release, on a
-layout that chip integration already holds. The outline, pins, clock tree
-and every placed cell of release 1.0 stay where they are, and only the
-cells that the change needs are added, sized or removed. The steps below
-are run by ``make port-eco``.
-
-.. table:: ECO steps
-
-   ======================  ==========================================================================
-   Step                    Work
-   ======================  ==========================================================================
-   Release 1.0             ``make release-1.0`` extracts commit fefd9af, builds both levels with its
-                           own flow (8 threads) and holds both final DEF files to the checksums of
-                           run R13 in ``runs/release_1.0.md5``
-   Synthesis               the changed RTL, as for any build (``build/port/synth``)
-   Patch                   ``flow/common/eco_patch.py`` compares every register, macro and output
-                           input of the new netlist with the released layout's netlist, registers
-                           paired by their RTL name. Inputs whose values differ over 8,192 random
-                           patterns have changed, and every other one is proved equal by SAT on its
-                           fan-in cone. The fan-in cones of the changed inputs are copied from the
-                           new netlist, and a new gate is made only where no net of the released
-                           layout is proved to compute its output. Released gates left with no load
-                           are listed for removal.
-   Edit                    ``flow/common/eco.tcl`` takes the fill out, locks every released cell,
-                           adds the new cells and nets, moves the changed pins and removes the dead
-                           gates
-   Placement               each new cell starts at the mean of the drivers of its inputs and the
-                           loads of its outputs (nets of up to 16 pins), and is legalized into the
-                           free sites
-   Repair                  setup, hold and slew repair at SS and FF with every released cell kept
-                           from sizing, so that only new cells are sized or added
-   Routing                 each net whose pins changed loses its wires and is routed again, by
-                           incremental global route and detailed route; all other wiring stays
-   Fill and outputs        fill, the final database, DEF and netlist, then GDS and the views as for
-                           release 1.0
-   ======================  ==========================================================================
-
-The patch step also writes the sign-off configuration's frozen table, with
-the removed cells named as exceptions, and the ECO stops if the committed
-``signoff/msrx_port.frozen.toml`` differs from it. The stage's log,
-``build/port/logs/6_eco.log``, lists the changed register and macro pins,
-the cells added (by the patch and by repair) and removed, and every net
-that was routed again, with the slack of the released layout, after
-placement, after repair and after extraction.
+Release 1.1 was a functional ECO on release 1.0's partition, and release
+1.2 kept that partition. From release 1.4 both levels of both grades are laid
+out again from their netlists, inside release 1.2's outlines, ports and pins
+(``flow/shapes``, written from run R18's final DEF files by
+``flow/shapes/shape_def.py``). The ECO stage of release 1.1 is built from
+that release's own commit.
 
 5.2 Checks
 ----------

@@ -126,7 +126,7 @@ PORT_CONSTRAINTS := $(wildcard $(FLOW)/constraints/common.sdc $(FLOW)/constraint
 PORT_BASE         = $(strip $(FLOW_BASE) $(FLOW)/port/settings.tcl \
                     $(filter-out $(FLOW)/port/settings.tcl,$(PORT_SETTINGS)) $(PORT_CONSTRAINTS) $(PORT_PIN_DEF))
 # A partition laid out from its netlist repairs hold in shift mode as well,
-# with that mode's constraints named here; release 1.1's ECO names none.
+# with that mode's constraints named here.
 PORT_SHIFT_SDC   ?=
 # A drop-in takes its pins from the released partition's DEF.
 PORT_PIN_DEF     ?=
@@ -142,77 +142,8 @@ PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 
 $(eval $(call level_rules,$(PORT_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_ENV)))
 
-# Python packages
-
-# The patch's SAT proofs need python-sat, which the build installs at the
-# version that flow/requirements.txt pins, in a virtual environment of its own.
-VENV        := $(BUILD)/venv
-VENV_PYTHON := $(VENV)/bin/python
-VENV_READY  := $(VENV)/installed
-
-$(VENV)/inputs.stamp: FORCE
-	@$(STAMP) $@ $(FLOW)/requirements.txt --value "$(PYTHON)"
-
-$(VENV_READY): $(VENV)/inputs.stamp
-	rm -rf $(VENV)/bin $(VENV)/lib $(VENV)/include
-	$(PYTHON) -m venv $(VENV)
-	$(VENV_PYTHON) -m pip install --quiet --disable-pip-version-check -r $(FLOW)/requirements.txt
-	$(VENV_PYTHON) -c "import pysat.solvers"
-	touch $@
-
-.PHONY: venv
-venv: $(VENV_READY)
-
-# Release 1.1: functional ECO on release 1.0's final partition
-
-# The patch is made from the synthesized netlist of the changed RTL and the
-# released layout's netlist, and applied to the released database. The
-# list of released cells that it removes must equal the one that the
-# sign-off configuration exempts from its frozen placement.
-RELEASE_BUILD ?= $(BUILD)/release_1.0/build
-ECO_START     := $(RELEASE_BUILD)/port/final
-ECO_DIR       := $(PORT_DIR)/6_eco
-ECO_FROZEN    := signoff/msrx_port.frozen.toml
-CELL_LIBS_SS   = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-ECO_PATCH_RUN  = $(VENV_PYTHON) $(FLOW)/common/eco_patch.py --new $(PORT_NETLIST) --start $(ECO_START)/msrx_port.v \
-                 --lef $(CELL_LEFS) --lib $(CELL_LIBS_SS) --ignore-port 'scan_out*' \
-                 --frozen-start $(ECO_START)/msrx_port.def
-
-$(ECO_DIR)/patch.stamp: $(PORT_NETLIST) FORCE
-	@$(STAMP) $@ $(PORT_NETLIST) $(ECO_START)/msrx_port.v $(ECO_START)/msrx_port.def $(FLOW)/common/eco_patch.py \
-	    $(CELL_LEFS) $(CELL_LIBS_SS)
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.stamp $(VENV_READY)
-	mkdir -p $(ECO_DIR)
-	$(ECO_PATCH_RUN) --tcl $@ --json $(ECO_DIR)/patch.json --frozen $(ECO_DIR)/frozen.toml > $(ECO_DIR)/patch.log 2>&1 \
-	    || (tail -20 $(ECO_DIR)/patch.log; exit 1)
-	cat $(ECO_DIR)/patch.log
-
-ECO_ENV    = $(PORT_ENV) ECO_START=$(abspath $(ECO_START)/msrx_port.odb) ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl)
-ECO_INPUTS = $(ECO_DIR)/patch.tcl $(ECO_START)/msrx_port.odb $(RELEASE_BUILD)/port/2_place/scan_chains.txt \
-             $(PORT_BASE) $(FLOW)/common/eco.tcl $(ECO_FROZEN)
-
-$(ECO_DIR)/6_eco.stamp: $(ECO_INPUTS) FORCE
-	@$(STAMP) $@ $(ECO_INPUTS) --value "$(ECO_ENV)"
-
-$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp
-	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || (echo "eco: $(ECO_FROZEN) differs from the patch"; exit 1)
-	$(call stage,$(ECO_ENV),$(FLOW)/common/eco.tcl,$(PORT_DIR)/logs/6_eco.log)
-	cp $(RELEASE_BUILD)/port/2_place/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
-
-# The main grade's partition is that ECO; a speed grade's is laid out afresh
-# from its own netlist, inside the same outline, macros and pins.
-PORT_SOURCE ?= eco
-
-ifeq ($(PORT_SOURCE),eco)
-$(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(ECO_DIR)/6_eco.odb ;
-else
 $(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(PORT_DIR)/5_finish/5_finish.odb
 	cp $(PORT_DIR)/2_place/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
-endif
-
-.PHONY: port-eco
-port-eco: $(PORT_DIR)/final/msrx_port.def
 
 $(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py $(CELL_GDS) $(CELL_LEFS)
@@ -222,7 +153,7 @@ $(PORT_GDS): $(PORT_DIR)/final/gds.stamp
 
 # Hand-off views: the LEF and a Liberty view of each corner (SS, TT, FF),
 # each in a session of its own, from the final database.
-PORT_VIEW_STAGE ?= 6_eco
+PORT_VIEW_STAGE ?= 5_finish
 CORNER          ?= SS
 PORT_VIEW_DB     = $(PORT_DIR)/$(PORT_VIEW_STAGE)/$(PORT_VIEW_STAGE).odb
 
@@ -307,27 +238,10 @@ TOP_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THR
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 
-# The top is built from its netlist. TOP_SOURCE = release copies release
-# 1.0's top database instead, as release 1.1 did: its netlist, placement,
-# tree and wiring, with only the GDS merged again with the new partition.
-TOP_SOURCE   ?= flow
-TOP_RELEASED := $(RELEASE_BUILD)/top
-
-ifeq ($(TOP_SOURCE),flow)
 $(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV)))
 
 $(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb
 	cp $(TOP_DIR)/3_cts/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
-else
-$(TOP_DIR)/5_finish/5_finish.odb: $(TOP_RELEASED)/5_finish/5_finish.odb
-	mkdir -p $(@D) $(TOP_DIR)/final $(TOP_DIR)/logs $(TOP_DIR)/1_floorplan
-	cp $< $@
-	cp $(TOP_RELEASED)/1_floorplan/bump_sites.txt $(TOP_DIR)/1_floorplan/
-	cp $(addprefix $(TOP_RELEASED)/final/msrx_top,.odb .def .v) $(TOP_DIR)/final/
-	cp $(TOP_RELEASED)/2_place/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
-
-$(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb ;
-endif
 
 $(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(TOP_BLOCKS) $(FLOW)/common/gds.py \

@@ -20,6 +20,10 @@ GROUPS = {
          and start.startswith("u_replay_update.result_")),
         ("stage 5 PN to BAD_TAG_COUNT", lambda end, start: end.startswith("u_port_regs.bad_tag_count")
          and start.startswith("u_sc_lookup.pn5")),
+        ("window read gates", lambda end, start: is_gate(end, "u_win_", "u_read_gate")),
+        ("window write gates", lambda end, start: is_gate(end, "u_win_", "u_write_gate")),
+        ("table read gates", lambda end, start: is_gate(end, "u_sc_lookup.", "u_read_gate")),
+        ("table write gates", lambda end, start: is_gate(end, "u_sc_lookup.", "u_write_gate")),
         ("register file read", lambda end, start: "/rdata_out" in start),
         ("register file write", lambda end, start: "u_macro/" in end),
         ("MAC head ports", lambda end, start: is_port(end, start, "mac_")),
@@ -43,6 +47,11 @@ GROUPS = {
         ("other registers", lambda end, start: True),
     ],
 }
+
+
+def is_gate(end, unit, gate):
+    """A register file clock gate's enable, by unit and clock pin"""
+    return unit in end and f".{gate}.u_icg/" in end
 
 
 def is_port(end, start, *prefixes):
