@@ -168,15 +168,18 @@ check-window-path: check-layouts
 # The clock spread check times each mode in one session at SS and FF, since
 # the macros' aims are set at SS and scaled to FF by the registers' insertion.
 # It reads the aims from the settings that laid each level out; the shift
-# mode replaces FLAT_TIMING's functional SDC with its own.
+# mode replaces FLAT_TIMING's functional SDC with its own and keeps the
+# functional period for the register spread.
 SPREAD_SETTINGS = TOP_SETTINGS=$(or $(TOP_SETTINGS),flow/top/settings.tcl) \
                   PORT_SETTINGS=$(or $(PORT_SETTINGS),flow/port/settings.tcl)
 SPREAD_TIMING   = $(FLAT_TIMING) $(SPREAD_SETTINGS) CORNERS="SS FF"
+# The grade's clk period in ps, as its constraints set it
+FUNC_PERIOD    := $(or $(if $(GRADE),$(shell sed -n 's/^set clk_period *//p' $(SDC_DIR)/grade.sdc)),1000)
 
 check-clock-spread: check-layouts
 	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/func.log,$(SPREAD_TIMING) MODE=func)
 	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/shift.log,\
-	    $(SPREAD_TIMING) MODE=shift SDC=$(SDC_DIR)/msrx_top_shift.sdc)
+	    $(SPREAD_TIMING) MODE=shift SDC=$(SDC_DIR)/msrx_top_shift.sdc FUNC_PERIOD=$(FUNC_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Utilization, SLVT share and partition placement
@@ -294,11 +297,12 @@ DROP_BAD    = $(CHECK_CASES)/drop_bad
 BAD_TIMING  = TOP=msrx_top TOP_NETLIST=$(TIMING_BAD)/msrx_top.v TOP_SPEF=$(TIMING_BAD)/msrx_top.spef \
               PARTITION_NETLIST=$(TIMING_BAD)/msrx_port.v PARTITION_SPEF=$(TIMING_BAD)/msrx_port.spef \
               PARTITION_INSTANCES="u_port0 u_port1" SDC=$(TIMING_BAD)/msrx_top.sdc CLOCKS=propagated
-# The clock spread cases are aimed by the main grade's settings in any grade.
+# The clock spread cases are aimed by the main grade's top settings in any
+# grade; their partitions, which have no clock tree, by settings of their own.
 MACRO_CLOCK_BAD = $(CHECK_CASES)/macro_clock_bad
 BAD_MACRO_CLOCK = TOP=msrx_top TOP_NETLIST=$(MACRO_CLOCK_BAD)/msrx_top.v TOP_SPEF=$(MACRO_CLOCK_BAD)/msrx_top.spef \
                   SDC=$(MACRO_CLOCK_BAD)/msrx_top.sdc CLOCKS=propagated
-BAD_SPREAD      = TOP_SETTINGS=flow/top/settings.tcl PORT_SETTINGS=flow/port/settings.tcl \
+BAD_SPREAD      = TOP_SETTINGS=flow/top/settings.tcl PORT_SETTINGS=$(MACRO_CLOCK_BAD)/port_settings.tcl \
                   CORNERS="SS FF" MODE=func
 
 $(CHECKS_DIR)/bad:

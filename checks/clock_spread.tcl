@@ -12,12 +12,31 @@ if {$::env(CLOCKS) ne "propagated"} {
 # One session times one mode (MODE names it) at every corner in CORNERS.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
+# Register file clock gates
+
+# The timer passes no rising edge through a gate whose test enable is held
+# at 1, as the shift mode holds scan_en, though the gate passes every edge.
+# A gate's clock arrival does not depend on its enables, so scan_en is freed
+# here and the register files behind the gates are read in both modes.
+if {$mode eq "shift" && [llength [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]]} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Bounds
 
 # Registers of one clock on both levels may spread over 10% of its period.
 # Boundary paths run register to register with only wire between, and the
 # partition budgets give them most of the cycle, so skew may take no more.
+# The shift mode's one clock is held to the functional clk's bound, which
+# FUNC_PERIOD gives in ps: the tree is the same, and 10% of the 10 ns shift
+# period would bound nothing.
 set spread_limit 0.10
+if {$mode eq "shift"} {
+    if {![info exists ::env(FUNC_PERIOD)]} {
+        error "the shift mode's spread bound needs FUNC_PERIOD, the functional clk period"
+    }
+    set spread_period $::env(FUNC_PERIOD)
+}
 
 # Each macro clock pin is held to an aim: the registers' mean clock arrival
 # minus the pin's arrival, positive when the macro is clocked ahead. The
@@ -26,10 +45,10 @@ set spread_limit 0.10
 #
 # Each level's tree stage sets the aims, in ps at SS: where it balances the
 # macros (balance_macros), a master named in its macro_clock_advance is aimed
-# that far ahead; any other macro is aimed at the registers' mean. The top's settings aim the counter memories ahead
-# (fakeram7_128x64), and the partition leaves its register files on the tree
-# builder's own macro tree with no advance. The settings files are read, not
-# copied, from TOP_SETTINGS and PORT_SETTINGS.
+# that far ahead; any other macro is aimed at the registers' mean. The top's
+# settings aim the counter memories ahead (fakeram7_128x64), and the
+# partition's its register files, clocked through their gates. The settings
+# files are read, not copied, from TOP_SETTINGS and PORT_SETTINGS.
 #
 # An advance is one level of the tree, so it shrinks with the tree from SS to
 # FF. At another corner the aim is the SS aim times the ratio of the level's
@@ -45,21 +64,25 @@ set aim_corner SS
 # fakeram7_128x64: 50 ps either way. The memories hold their inputs 50 ps
 # after their clock, which is what the advance is for: a memory more than
 # 50 ps later than aimed has lost a whole hold time of it, which its inputs
-# would need back as delay (about 2,150 hold buffers at no advance). Earlier
-# than aimed it takes setup from its inputs, which keep over 150 ps at the
-# aim at 1.0 GHz (flow/top/settings.tcl), so about 60 ps at the 0.909 ns
-# grade: 50 ps more leaves the repair's 10 ps setup margin.
+# would need back as delay (about 2,150 hold buffers at no advance). The
+# paths that a memory's clock moves keep more: in run R20 the counter
+# memory writes kept +114.4 ps of setup at SS at 1.1 GHz (+235.9 ps at
+# 1.0 GHz), which an early memory takes, and the reads +117.3 ps (+118.0),
+# which a late one takes, so 50 ps either way leaves both above the
+# repair's 10 ps margin and the hold side binds.
 #
-# fakeregfile_64x64: 5% of the period either way (50 ps at 1.0 GHz, 45.5 ps
-# at 1.1 GHz). The partition meets their 50 ps input hold with hold buffers,
-# not with their clock, so the read path sets the bound: the data leave
-# 218 ps after the clock and pass the key lookup or the window select to a
-# register in the same cycle, a register's path with a slow launch. Within
-# half the registers' own bound of their mean, it sees no more skew than
-# that bound allows between two registers.
+# fakeregfile_64x64: 45.5 ps either way, 5% of the 1.1 GHz grade's period,
+# around the partition's aim, in both grades and both modes: the bound comes
+# from the functional cycle, which the shift mode's 10 ns clock does not
+# change. Each register file clock pin is read behind its clock gate. The partition meets their 50 ps input hold
+# with hold buffers, not with their clock, so the read path sets the bound:
+# the data leave 218 ps after the clock and pass the key lookup or the
+# window select to a register in the same cycle, a register's path with a
+# slow launch. Within half the registers' own bound of their aim, it sees no
+# more skew than that bound allows between two registers.
 set macro_tolerances {
     fakeram7_128x64   {ps     50.0}
-    fakeregfile_64x64 {period 0.05}
+    fakeregfile_64x64 {ps     45.5}
 }
 
 if {$aim_corner ni $corners} {
@@ -187,6 +210,9 @@ foreach corner $corners {
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set period [get_property $clock period]
+        if {[info exists spread_period]} {
+            set period $spread_period
+        }
         set all {}
         foreach level $levels {
             if {![info exists arrival($corner,$clock_name,$level)]} {
