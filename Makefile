@@ -294,18 +294,19 @@ release-tables:
 	        --rst doc/tables/hold_groups_$$level.rst; \
 	done
 
-# The hand-off views of each grade against the previous release's, whose
-# hand-off folder (built from its own commit) PREVIOUS_HANDOFF names, with
-# the 1.1 GHz grade's in its g1100/ subfolder as make handoff leaves them.
+# The hand-off views of each grade against the previous release's, from the
+# build folder of that release (built from its own commit), which
+# PREVIOUS_BUILD names and in which make handoff left handoff/ and
+# g1100/handoff/.
 PREVIOUS_RELEASE ?= 1.3
-PREVIOUS_HANDOFF ?=
+PREVIOUS_BUILD   ?=
 
 view-delta:
-	test -n "$(PREVIOUS_HANDOFF)" || (echo "view-delta: PREVIOUS_HANDOFF is not set"; exit 1)
+	test -n "$(PREVIOUS_BUILD)" || (echo "view-delta: PREVIOUS_BUILD is not set"; exit 1)
 	set -e; for grade in main $(GRADES); do \
 	    sub=$$([ $$grade = main ] || echo $$grade/); \
 	    for design in msrx_port msrx_top; do \
-	        $(PYTHON) doc/tables/view_delta.py $(PREVIOUS_HANDOFF)/$$sub $(BUILD)/$${sub}handoff \
+	        $(PYTHON) doc/tables/view_delta.py $(PREVIOUS_BUILD)/$${sub}handoff $(BUILD)/$${sub}handoff \
 	            doc/tables/view_delta_$${grade}_$${design#msrx_}.rst --design $$design \
 	            --labels $(PREVIOUS_RELEASE) 1.4 --threshold 40; \
 	    done; \

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cell_kinds.py
-# Placed cells by kind from each level's stage DEFs and the partition's ECO
+# Placed cells by kind from each level's stage DEFs
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -48,6 +48,7 @@ DECAP         = re.compile(r"^DECAP")
 TAP           = re.compile(r"^TAPCELL")
 TIE           = re.compile(r"^TIE")
 FLOP          = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
+CLOCK_GATE    = re.compile(r"^ICG")
 BUFFER        = re.compile(r"^(BUF|HB)")
 
 # Names given by the flow
@@ -59,6 +60,7 @@ BUFFER        = re.compile(r"^(BUF|HB)")
 # (rebuffer and split for setup, remap and clone for rebuilt logic, hold).
 ADDED_NAMES = (
     ("clock_tree",     re.compile(r"^clk(buf|load|inv)")),
+    ("gate_branch",    re.compile(r"^gate_clock_root\d*$|_clock_branch\d*$")),
     ("macro_balance",  re.compile(r"_balance\d*$")),
     ("root_balance",   re.compile(r"_delay\d*$")),
     ("input_buffers",  re.compile(r"^input\d+$")),
@@ -73,10 +75,12 @@ ECO_REPAIRS = {"electrical": "eco_repair", "setup_buffers": "eco_repair", "setup
                "hold": "eco_hold"}
 
 KINDS = (
-    ("logic",          "Logic from synthesis",            "in the floorplan DEF, not a flop, tie or tap"),
+    ("logic",          "Logic from synthesis",            "in the floorplan DEF, not a flop, gate, tie or tap"),
     ("flops",          "Flops",                           "sequential master (SDFH after the scan swap)"),
+    ("clock_gates",    "Register file clock gates",       "ICG master, from the RTL"),
     ("ties",           "Tie cells",                       "TIE master (placement repair adds one per load)"),
     ("clock_tree",     "Clock tree buffers",              "clkbuf*, clkload*"),
+    ("gate_branch",    "Clock gate branch buffers",       "gate_clock_root*, *_clock_branch*"),
     ("macro_balance",  "Macro clock balance buffers",     "PIN_balance*"),
     ("root_balance",   "Shift clock balance buffers",     "CLOCK_delay*"),
     ("input_buffers",  "Port buffers, inputs",            "input*"),
@@ -276,7 +280,8 @@ def classify(build, design, eco=None):
             if name in patch_cells:
                 kind = "eco_flops" if FLOP.match(master) else "eco_logic"
             elif first_stage[name] == "floorplan":
-                kind = "flops" if FLOP.match(master) else "ties" if TIE.match(master) else "logic"
+                kind = ("flops" if FLOP.match(master) else "clock_gates" if CLOCK_GATE.match(master)
+                        else "ties" if TIE.match(master) else "logic")
             elif first_stage[name] == ECO_STAGE[0]:
                 kind = ECO_REPAIRS.get(added_kind(name, master), "other")
             else:
