@@ -187,3 +187,59 @@ through as well, with no fault found.
          moved pin measures the same area and passes                pin order and outline); each level's LEF        signoff``, run R20
                                                                     compared with release 1.2's byte for byte
    ====  ===============================================  ========  ==============================================  ================================
+
+7 Review of release 1.3
+=======================
+
+Release 1.3 was reviewed against the requirements after its release run
+(R20). Its findings are listed below with the test or run that covers each.
+
+.. table:: Findings on release 1.3
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   F1    The 1.1 GHz grade keeps +4.3 ps of flat setup    medium    The partition meets the hold of its own inputs  Flat timing of run R22
+         at the engine ports. The partition's view asks             against a minimum arrival budget derived from
+         for about 114 ps of hold after the clock at                the top
+         ``desc_ready``, so the top puts two kit hold
+         buffers (about 91 ps at SS) ahead of it
+   F2    The README has grown to 10,900 characters and    low       Cut to about 8,000 characters with one target   none needed
+         repeats what other documents give                          table, a column per grade
+   F3    The counter memories' clock tolerance of 50 ps   low       Derived from the setup slack of the memory      ``check-clock-spread``,
+         is stated without its reason                               paths in run R20. The check reads each          ``check-clock-spread-bad``
+                                                                    register file clock pin behind its gate
+                                                                    against its aim at each corner and mode
+   ====  ===============================================  ========  ==============================================  ================================
+
+8 Review of the release 1.4 plan
+================================
+
+The plan for release 1.4, which gates the register file clocks to cut the
+block's power, was reviewed against the requirements before layout. Its
+findings are listed below with the test or run that covers each. Run R22 is
+the release run and has not yet been made, so the rows that name it are
+covered only once it is.
+
+.. table:: Findings on the release 1.4 plan
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   H1    The kit's x1 gate drives a register file's       high      x8 gate (``ICGx8DC_ASAP7_75t_R``). The gates    Sign-off slew and slack, clock
+         25 fF clock pin with 357 ps of transition at               are part of the tree, on a branch of their own  spread check of each macro
+         SS, past the 320 ps limit. A tree that took the            balanced to the register files' aim             against its aim, the timing
+         gate as a sink would clock the macros 150 to                                                               view's clock latency against
+         180 ps late, and the register file read group,                                                             release 1.3's, window read
+         +62.4 ps at 1.1 GHz in R20, would fall to about                                                            cycle at SS, run R22
+         -117 ps
+   H2    A gate on each counter SRAM clock would lose     high      The counter SRAMs stay ungated                  Top sign-off slack, clock spread
+         the memories' 100 ps clock advance, which keeps                                                            check of the memories' advance,
+         their input hold off the data paths, to save at                                                            hold buffer count at the top,
+         most about 4 mW                                                                                            run R22
+   H3    The wrappers' new ``scan_en`` reaches no unit,   low       ``scan_en`` taken from the partition's port.    Locked benches, the register
+         so the gate model's ``ENA | SE`` is unknown,               The proofs read the gate wrapper and its        file gate equivalence proof
+         the proofs stop at elaboration and mutants of              model. Gate-enable mutants are listed as        (``regfile_gate``), mutation
+         a gate enable are functionally equal to the                equivalent, and the power figure covers them    report
+         design
+   ====  ===============================================  ========  ==============================================  ================================

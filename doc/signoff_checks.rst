@@ -47,9 +47,9 @@ The checks, their inputs and their limits are listed below.
                              parasitics, functional SDC      positive setup slack at SS                  behind the capture register
    ``check-clock-spread``    both netlists and parasitics,   the registers of one clock spread over at   latches, the TT corner
                              top SDC of each mode, both      most 10% of its period, and each macro
-                             levels' settings                clock pin is within its tolerance of its
-                                                             aim, in ``func`` and ``shift`` at SS and
-                                                             FF
+                             levels' settings                clock pin, behind its gate where it has
+                                                             one, is within its tolerance of its aim,
+                                                             in ``func`` and ``shift`` at SS and FF
    ``check-layout-targets``  partition DEF and netlist,      utilization 45 to 54%, SLVT at most 35%,    routing inside the channels
                              top DEF and netlist, LEF        channels at most 12 um, four partitions
                                                              placed as planned
@@ -122,29 +122,59 @@ their own. A macro clock pin's offset is the mean arrival of the registers of
 its clock on its own level, the top or its partition instance, less the
 pin's arrival, positive when the macro is clocked ahead. It must lie within
 a tolerance of its aim. The aims are read from the settings that laid each
-level out (``macro_clock_advance`` where ``balance_macros`` is set): the top
-aims its counter memories 100 ps ahead at SS, and the partition leaves its
-register files on the tree builder's own macro tree, aimed at the mean. The
-advance is one level of the tree and shrinks with it, so at another corner
-the aim is the SS aim times the ratio of the level's mean register arrival
-there to that at SS (about 0.61 at FF, an aim of about 61 ps). The
-tolerances come from the macros' own times, which their typical views give
-in ps at every corner, or from the cycle, and are not scaled.
+level out (``macro_clock_advance`` where ``balance_macros`` is set). The top
+aims its counter memories 100 ps ahead at SS, and the partition its register
+files 30 ps ahead at SS. An advance is one level of the tree and shrinks
+with it, so at another corner the aim is the SS aim times the ratio of the
+level's mean register arrival there to that at SS (about 0.61 at FF at the
+top, an aim of about 61 ps for the memories). The tolerances come from the
+macros' own times, which their typical views give in ps at every corner, or
+from the cycle, and are not scaled.
+
+Each register file clock pin, read and write, is read behind its clock gate
+at SS and FF in both modes. The shift mode's SDC holds ``scan_en`` at 1, and
+the timer then passes no rising edge through a gate whose test enable is
+held at 1, although the gate passes every edge. A gate's clock arrival does
+not depend on its enables, so in ``shift`` the check frees ``scan_en``
+before it measures the register files.
+
+The aims and tolerances are listed below.
 
 .. table:: Macro clock aims
 
    =====================  ==========  =================  =================  ==============================================
    Macro                  Level       Aim                Tolerance          Reason for the tolerance
    =====================  ==========  =================  =================  ==============================================
-   ``fakeram7_128x64``    top         100 ps ahead at    50 ps              later, it has lost a whole 50 ps input hold
-                                      SS, scaled                            of its advance; earlier, it takes the inputs'
-                                                                            setup slack, about 60 ps at 1.1 GHz, down to
-                                                                            the repair's 10 ps margin
-   ``fakeregfile_64x64``  partition   the mean           5% of the period   input hold is met by hold buffers, so the read
-                                                                            path sets it: 218 ps clock to output, then a
-                                                                            register's path, with no more skew than the
+   ``fakeram7_128x64``    top         100 ps ahead at    50 ps              the memories hold their inputs 50 ps after
+                                      SS, scaled                            their clock, which the advance is for, and
+                                                                            the paths that their clock moves keep more
+                                                                            slack (next table)
+   ``fakeregfile_64x64``  partition   30 ps ahead at     45.5 ps            input hold is met by hold buffers, so the read
+                                      SS, scaled,                           path sets it: 218 ps clock to output, then a
+                                      behind the gate                       register's path, with no more skew than the
                                                                             registers' bound allows
    =====================  ==========  =================  =================  ==============================================
+
+A counter memory later than its aim by more than 50 ps has lost a whole
+input hold time of its advance, which its inputs would need back as delay.
+Earlier than its aim, it takes setup from its writes, and later, from its
+reads. The setup slack of those paths at SS in run R20 is listed below.
+
+.. table:: Counter memory paths moved by the memory clock, run R20
+
+   ==================  =====================  ===========  ===========
+   Paths               Slack taken by         1.0 GHz      1.1 GHz
+   ==================  =====================  ===========  ===========
+   Writes (inputs)     an early memory        +235.9 ps    +114.4 ps
+   Reads (outputs)     a late memory          +118.0 ps    +117.3 ps
+   ==================  =====================  ===========  ===========
+
+A shift of 50 ps either way leaves both kinds of path above the repair's
+10 ps margin, so the hold side binds. The register files' 45.5 ps is 5% of
+the 1.1 GHz grade's period and holds in both grades and both modes. The
+bounds of the shift mode come from the functional cycle: its register
+spread is held to 10% of the grade's ``clk`` period, not of the 10 ns shift
+period, because the tree is the same in both modes.
 
 The check fails with a message of its own for each kind of fault, register
 clock spread over its limit or a macro clock offset off its aim, naming the

@@ -333,11 +333,75 @@ request.
 7 Power
 =======
 
+7.1 Supply grid
+---------------
+
 The partition grid uses M1 and M2 rails and M5 and M6 straps, with supply pins
 on M6. The top adds M7 straps and an M8 and M9 mesh fed at bump sites on M9.
 Of the 3% static drop allowed per rail, 1.0% is allocated to the partition and
 2.0% to the top, since their drops add. Macro power is 1.2 mW for each
 ``fakeregfile_64x64`` and 1.5 mW for each ``fakeram7_128x64``.
+
+7.2 Register file clock gates
+-----------------------------
+
+Each register file clock pin is gated by its own enable. The
+``regfile_64x64`` wrapper drives the read clock (``rclk``) through a
+``clock_gate`` enabled by ``read_enable`` and the write clock (``wclk``)
+through a second one enabled by ``write_enable``. The read enables of the
+window banks already include the bank select, so only the addressed bank of
+a copy is clocked for a read. The four table macros (keys and policies in
+both banks) share one read enable, and each has a write enable of its own.
+``clock_gate`` is the kit's ``ICGx8DC_ASAP7_75t_R``. Into the 25 fF clock
+pin of a register file the x1 gate takes about 179 ps with a transition of
+357 ps at SS, past the 320 ps limit, while the x8 gate takes about 63 ps
+with 93 ps.
+
+A register file whose enable is low neither reads nor writes, and its read
+data hold, so a stopped clock changes neither its outputs nor its contents.
+The function is therefore that of release 1.3. Each gate's enable is timed
+as a clock gating check, setup and hold against the gate's clock pin, at SS
+and FF. The layout places each gate beside its macro's clock pin and
+balances the gates' own clock branch so that the register file clock pins
+arrive 30 ps ahead of the partition registers' mean at SS. Release 1.3's
+macro tree had put the ungated register files 27 to 38 ps ahead at SS.
+
+The eight counter SRAMs of the top are not gated. At the sign-off workload
+their enable is high in at least 81% of cycles, so a gate would save at
+most about 4 mW. A gate in their clock path would also remove the 100 ps
+clock advance of release 1.2, which keeps their input hold off the data
+paths.
+
+7.3 Expected power
+------------------
+
+Through release 1.3 no clock was gated. A ``fakeregfile_64x64`` view charges
+1.345 pJ on each edge of each of its two clock pins whatever its enables,
+which is about 5.4 mW per register file at 1.0 GHz, and the 48 register
+files drew 322 mW of the block's 402.3 mW. At the sign-off workload, with
+all four ports at full rate, the four table read clocks of a partition run
+on every head, and one read bank and one write bank of each window copy run
+in a cycle. Then 8 of a partition's 24 register file clock pins run in a
+cycle instead of all 24.
+
+The power of release 1.3 from the reports of runs R18 and R20 and the
+expected power of the gated design are listed below, at 1.0 GHz unless
+stated. The expected figures are estimates from the memory views and will
+be replaced by those of the release run.
+
+.. table:: Power at the sign-off workload
+
+   =============================================  ============  ===============
+   Part                                           Release 1.3   Gated, expected
+   =============================================  ============  ===============
+   Register files of one partition (12)           80.5 mW       about 37.5 mW
+   Clock tree, flops and logic of one partition   9.0 mW        9.0 mW
+   One partition                                  89.5 mW       about 46.5 mW
+   Counter SRAMs (8)                              34.6 mW       34.6 mW
+   Top's own cells                                9.7 mW        9.7 mW
+   Block                                          402.3 mW      about 230 mW
+   Block at 1.1 GHz                               441.4 mW      about 252 mW
+   =============================================  ============  ===============
 
 8 Test
 ======
@@ -345,8 +409,26 @@ Of the 3% static drop allowed per rail, 1.0% is allocated to the partition and
 The design is full scan with chains of at most 600 flops, one clock per
 chain. Each partition has 10 chains and the top 8 of its own, declared in the
 RTL and stitched by location after placement. ASAP7 scan flops have only an
-inverted output, so every chain inverts between flops. Clock gates are the
-kit's integrated clock gate, with the test enable on ``scan_en``.
+inverted output, so every chain inverts between flops.
+
+The register files' clock gates are ``ICGx8DC_ASAP7_75t_R`` cells with their
+test enable on the partition's ``scan_en`` port, which ``sc_lookup`` and
+``replay_update`` pass to every ``regfile_64x64``. The register files in the
+two phases of a scan test are described below.
+
+.. table:: Register files in a scan test
+
+   =======  ===========  ========================  ===============================================
+   Phase    ``scan_en``  Clock gates               Register files
+   =======  ===========  ========================  ===============================================
+   Shift    1            both gates of every       clocked in every cycle, reading and writing
+                         register file open        with whatever enables, addresses and data the
+                                                   logic presents
+   Capture  0            follow the enables        as in the functional mode
+   =======  ===========  ========================  ===============================================
+
+The contents of the register files are therefore not kept through a scan
+test.
 
 9 Verification
 ==============
