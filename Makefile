@@ -196,9 +196,11 @@ model:
 	$(MAKE) -C model/murphi
 
 # The merge bound of the counter bank, and the trace that shows the bound
-# check failing at 24 merges
+# check failing at 24 merges; the gated register file wrapper against the
+# ungated one, and the gate on the wrong enable that the proof must reject
 proofs:
-	$(MAKE) -C tests/proofs bound_128 bound_32 reach_24 WORK=$(abspath $(BUILD))/proofs
+	$(MAKE) -C tests/proofs bound_128 bound_32 reach_24 gate_scan_low gate_scan_free gate_wrong_enable \
+	    WORK=$(abspath $(BUILD))/proofs
 
 bench-depths:
 	bash tests/run_depths.sh

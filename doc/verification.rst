@@ -314,3 +314,52 @@ and with an all-ones upper half are met only in ``port:pn_zero``. Its pairs
 of row 8 are counted from acceptance edges four apart, where the design
 specification places parse and stage 5, and its bursts also put malformed
 heads one to seven edges behind a PN-0 drop.
+
+5 Release 1.4: register file clock gates
+========================================
+
+Commit e26d975 clocks each register file pin through a ``clock_gate``
+enabled by the pin's own enable, with ``scan_en`` as the gates' test
+enable. The figures of this section were measured on commit e26d975's RTL
+(the later commits up to 5767101 change only its comments) before the
+release run R22, which will measure them again. Every run of both benches
+passed: the partition's twelve with head and verdict rates of 100% and a
+lookup latency of 9 cycles, the top's eleven with update rates of 3.246
+(3.201 to 4.000) and a lookup latency of 9 cycles.
+
+The proof ``regfile_gate`` in ``tests/proofs`` compares the gated wrapper,
+read with ``clock_gate`` and the models ``fakeregfile_64x64`` and
+``ICGx8DC_ASAP7_75t_R``, against release 1.3's wrapper, kept as a
+proof-only copy in which both clock pins run on ``clk``. It runs with
+clocks as signals: ``clk`` is a free input and the gate's latch is open
+while ``clk`` is low. From any common start, with ``clk`` low until its
+first rising edge and both macros alike, the read data and all 64 rows of
+the two macros are equal in every step. ``gate_scan_low`` (``scan_en`` 0)
+and ``gate_scan_free`` (``scan_en`` free) passed by k-induction of depth 4,
+in 12 and 11 minutes. ``gate_wrong_enable`` puts the read gate on
+``write_enable`` and passes when the proof fails: it found the difference
+in step 1, a read with ``read_enable`` high and ``write_enable`` low. The
+three tasks ran on their own on the release RTL, and ``make proofs`` runs
+them after the counter bank's tasks, about 25 minutes more.
+
+A mutant that ties a gate's enable or test enable high clocks a register
+file whose own enable is still low, which changes power only (finding H3
+of the design review). Such mutants are listed as equivalent. The top's
+draw held one, survivor 14, ``result_bank_write[3]`` stuck at 1 at the
+write gate of ``u_win_a3`` in port 2. The partition's draw held two other
+gate mutants, a write gate's clock stuck at 1 and a read gate's enable
+inverted, and the bench caught both. The other survivors are those of R13.
+
+.. table:: Coverage and mutants, commit e26d975
+
+   =============  ==================  ==================  =============================  ========================
+   Level          Lines               Branches            Mutants, all                   Mutants, control
+   =============  ==================  ==================  =============================  ========================
+   ``msrx_port``  99.4% (499 of 502)  99.5% (212 of 213)  30 of 30, 1 proved equal       19 of 20
+   ``msrx_top``   99.0% (822 of 830)  98.6% (353 of 358)  28 of 30, 1 equal by H3        20 of 20, 1 proved equal
+   =============  ==================  ==================  =============================  ========================
+
+With the gate wrapper and its model in their file lists, the proofs of
+``head_in_run.sby`` no longer run: without clocks as signals the gated
+clocks stop them at elaboration, and with them ``head_in_raw`` reached 13
+of its 32 steps in 10 minutes. The survivor they cover is unchanged.

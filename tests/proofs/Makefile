@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Formal proofs of the counter bank and the head input's run reset
+# Formal proofs of the counter bank, the head input's run reset and the
+# register file clock gates
 # ----------------------------------------------------------------------------
 
 SBY  ?= sby
@@ -26,3 +27,15 @@ HEAD_IN_TASKS := head_in_raw head_in_valid head_in_prove
 $(HEAD_IN_TASKS):
 	mkdir -p $(WORK)
 	$(SBY) -f -d $(WORK)/head_in_run_$(@:head_in_%=%) head_in_run.sby $(@:head_in_%=%)
+
+# The gated register file wrapper against release 1.3's ungated one, with
+# clocks as signals: same read data and rows in every step, by k-induction,
+# with scan_en 0 (gate_scan_low) and free (gate_scan_free).
+# gate_wrong_enable puts the read gate on write_enable and passes when the
+# proof finds the difference.
+GATE_TASKS := gate_scan_low gate_scan_free gate_wrong_enable
+
+.PHONY: $(GATE_TASKS)
+$(GATE_TASKS):
+	mkdir -p $(WORK)
+	$(SBY) -f -d $(WORK)/regfile_gate_$(@:gate_%=%) regfile_gate.sby $(@:gate_%=%)
