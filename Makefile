@@ -274,7 +274,15 @@ doc-images: port-final-picture top-final-picture
 # signoff.
 RELEASE_TABLE_RUN ?= R22
 
-.PHONY: release-tables view-delta
+.PHONY: release-tables view-delta doc-tables
+
+# The outline, pin and supply tables of the integration notes come from the
+# top's final DEF, whose outline and pins every release since 1.1 keeps.
+PIN_TABLE_RUN ?= R18
+
+doc-tables: release-tables
+	$(PYTHON) doc/tables/pin_table.py $(BUILD)/top/final/msrx_top.def doc/tables --run $(PIN_TABLE_RUN) --block msrx_port
+
 release-tables:
 	set -e; for grade in main $(GRADES); do \
 	    level_build=$(BUILD)$$([ $$grade = main ] || echo /$$grade); \

@@ -492,7 +492,7 @@ def main():
     out = Path(arguments.out)
     sources = [str(folder) for folder in (port_stages, eco, folders["top"][0]) if folder]
     source = ", ".join(sources[:-1]) + " and " + sources[-1]
-    out.write_text(banner(out.name, "make doc-tables", source, arguments.run) + text)
+    out.write_text(banner(out.name, "make release-tables", source, arguments.run) + text)
     print(f"cell_kinds: wrote {out}: " + ", ".join(f"{level['design']} {count(totals[index])} placed cells"
                                                      for index, level in enumerate(levels)))
 
