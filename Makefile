@@ -309,16 +309,18 @@ release-tables:
 # PREVIOUS_BUILD names and in which make handoff left handoff/ and
 # g1100/handoff/.
 PREVIOUS_RELEASE ?= 1.3
+RELEASE          ?= 1.4
 PREVIOUS_BUILD   ?=
 
 view-delta:
 	test -n "$(PREVIOUS_BUILD)" || (echo "view-delta: PREVIOUS_BUILD is not set"; exit 1)
 	set -e; for grade in main $(GRADES); do \
 	    sub=$$([ $$grade = main ] || echo $$grade/); \
+	    label=$$([ $$grade = main ] && echo "1.0 GHz" || echo "1.1 GHz"); \
 	    for design in msrx_port msrx_top; do \
 	        $(PYTHON) doc/tables/view_delta.py $(PREVIOUS_BUILD)/$${sub}handoff $(BUILD)/$${sub}handoff \
-	            doc/tables/view_delta_$${grade}_$${design#msrx_}.rst --design $$design \
-	            --labels $(PREVIOUS_RELEASE) 1.4 --threshold 40; \
+	            doc/tables/view_delta_release_$${grade}_$${design#msrx_}.rst --design $$design \
+	            --labels "$(PREVIOUS_RELEASE), $$label" "$(RELEASE), $$label" --threshold 40; \
 	    done; \
 	done
 
