@@ -59,6 +59,15 @@ typical view only and are derated by 10% on their cell delays.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
+The partition's register file clock gates need no constraint of their own.
+Their cell's Liberty gives the setup and hold of the enable against the
+gate's clock pin, so each gate's enable is timed as a clock gating check in
+both modes. The shift mode holds ``scan_en``, the gates' test enable, at 1.
+The flow's timer then passes no edge through the gates, so the flow's
+shift-mode repair leaves the register files' own paths to the functional
+repair, whose paths and clock arrivals are the same. Sign-off times them in
+both modes.
+
 3 Top-level budgets
 ===================
 

@@ -217,9 +217,8 @@ Release 1.3 was reviewed against the requirements after its release run
 
 The plan for release 1.4, which gates the register file clocks to cut the
 block's power, was reviewed against the requirements before layout. Its
-findings are listed below with the test or run that covers each. Run R22 is
-the release run and has not yet been made, so the rows that name it are
-covered only once it is.
+findings are listed below with the test or run that covers each. Run R22
+is the release run of release 1.4.
 
 .. table:: Findings on the release 1.4 plan
 

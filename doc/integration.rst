@@ -15,9 +15,11 @@ port. The frame ports run on ``clk`` at 1.0 GHz and the register port on
 ``hclk`` at 500 MHz, asynchronous to ``clk``. The figures below are those of
 the final layouts of run R18 (release 1.2) unless a section names another
 source. Release 1.1 (run R14) changed the partition by an ECO on release
-1.0's layout, and release 1.2 keeps that partition and lays the top out
-again inside the same outline, pins and LEF. Sections 8.1 and 8.2 give what
-each release changes for integration.
+1.0's layout, release 1.2 kept that partition and laid the top out again
+inside the same outline, pins and LEF, release 1.3 added the 1.1 GHz grade,
+and release 1.4 (run R22) gates the register files' clocks and lays both
+levels of both grades out again. Sections 8.1 to 8.4 give what each
+release changes for integration.
 
 1 Outline and pins
 ==================
@@ -258,26 +260,26 @@ bumps must stand on these sites, or the drop figures do not hold.
    VSS   125, 175, 225  37.76 to 239.36, every 50.4 (5 a row)   15
    ====  =============  ======================================  =====
 
-The current of each rail is listed below. It is the total power of run R18
-from the sign-off power check (402.3 mW) divided by the supply voltage, and
-spread evenly over the bump sites of the rail. The power was computed at TT
+The current of each rail is listed below. It is the total power of run R22
+from the sign-off power check (185.2 mW at 1.0 GHz) divided by the supply
+voltage, and spread evenly over the bump sites of the rail. The power was computed at TT
 (0.70 V, 25 C) in the functional mode, with the activity of the top bench's
 uniform workload (``workload_uniform``, seed 1) at ``clk`` 1 ns and
 ``hclk`` 2 ns. That activity comes from a simulation without cell delays,
-so glitch power is left out. Each partition counts with the 89.52 mW of its
-own run.
+so glitch power is left out. Each partition counts with the 35.20 mW of its
+own run. The 1.1 GHz grade's figures are in section 8.4.
 
 .. table:: Current per rail at TT
 
    ====  ==========  =======  ============  =====  ==============
    Rail  Power (mW)  Voltage  Current (mA)  Sites  Mean per site
    ====  ==========  =======  ============  =====  ==============
-   VDD   402.3       0.70 V   574.8         35     16.4 mA
-   VSS   402.3       0.70 V   574.8         35     16.4 mA
+   VDD   185.2       0.70 V   264.5         35     7.6 mA
+   VSS   185.2       0.70 V   264.5         35     7.6 mA
    ====  ==========  =======  ============  =====  ==============
 
-Fed at these sites with ideal supplies, the static drop is 1.18% on VDD and
-1.03% on VSS at the top, and 1.78% and 1.58% with the partition's own drop
+Fed at these sites with ideal supplies, the static drop is 1.17% on VDD and
+1.02% on VSS at the top, and 1.46% and 1.59% with the partition's own drop
 added, against 3% per rail.
 
 6 Scan
@@ -404,13 +406,13 @@ netlist and SPEF, as the project's flat timing check does. The source
 constraints stay in ``flow/constraints``.
 
 The views of a release are compared with those of the release before by
-``doc/tables/view_delta.py``, which takes both hand-off folders and writes
-``doc/tables/view_delta.rst``. It compares the LEF of ``msrx_port`` byte for
-byte and by its size, pins, pin shapes and obstructions, and for each
-corner's Liberty view gives the largest change of every timing arc's delay
-or constraint values, with the arcs that moved listed by the size of their
-change. ``make view-delta`` compares the partition's views of release 1.1
-with those of the rebuilt release 1.0.
+``doc/tables/view_delta.py``, which takes both hand-off folders. It compares
+a level's LEF byte for byte and by its size, pins, pin shapes and
+obstructions, and for each corner's Liberty view gives the largest change
+of every timing arc's delay or constraint values, with the arcs that moved
+listed by the size of their change. ``make view-delta PREVIOUS_BUILD=DIR``
+compares both levels of each grade with those of the build folder DIR of
+the previous release.
 
 8.1 Changes for release 1.1
 ---------------------------
@@ -535,6 +537,75 @@ folders.
 .. include:: tables/view_delta_g1100_top.rst
    :start-after: Do not edit
 
+8.4 Changes for release 1.4
+---------------------------
+
+Release 1.4 gates the register files' clocks inside the partition at both
+grades and lays both levels of both grades out again, inside release 1.2's
+outlines, ports and pins. Each grade's hand-off keeps its folder and file
+names (``build/handoff`` and ``build/g1100/handoff``). An integrator who
+holds release 1.3 of a grade must take every file of both levels of that
+grade and check the items below; the floorplan and the wiring to the block
+do not change.
+
+.. table:: Release 1.4 against release 1.3, each grade
+
+   ==========================  ========================================  ========================================
+   Item                        1.0 GHz grade (runs R22 and R20)          1.1 GHz grade (runs R22 and R20)
+   ==========================  ========================================  ========================================
+   LEF of both levels          equal byte for byte to release 1.2's      equal byte for byte to release 1.2's
+   Partition view latency      max 187.2 ps at SS (191.1), 110.9 ps at   max 183.3 ps at SS (200.7), 110.6 ps at
+                               FF (113.8); min 143.3 ps at SS (169.5)    FF (120.8); min 142.4 ps at SS (154.6)
+   Partition Liberty views     every arc is present in both, 888 a       every arc is present in both, 888 a
+                               corner; 250 moved by more than 40 ps at   corner; 292 moved by more than 40 ps at
+                               SS and 36 at FF, the most ``vrd_data``    SS and 76 at FF, the most
+                               setup at SS (+158.1 ps). The ``clk``      ``mac_head_data`` setup at SS (+133.9
+                               pin's capacitance rose from 1.4 to 13.4   ps). The ``clk`` pin's capacitance rose
+                               fF, since it now drives the gates' root   from 1.4 to 13.3 fF
+                               buffer as well
+   Top Liberty views           every arc is present in both, 3,030 a     every arc is present in both, 3,030 a
+                               corner; 1,159 moved by more than 40 ps    corner; 971 moved by more than 40 ps at
+                               at SS and 163 at FF, the most             SS and 148 at FF, the most
+                               ``gcm3_desc_data`` output delay at SS     ``gcm1_vrd_data`` setup at SS (-155.0
+                               (+153.4 ps)                               ps)
+   Top view latency, ``clk``   max 442.8 ps at SS (415.6), 267.6 ps at   max 455.7 ps at SS (428.4), 277.1 ps at
+                               FF (254.5); min 328.9 ps at SS (320.7)    FF (261.7); min 339.6 ps at SS (322.1)
+   SDC                         unchanged                                 the partition's ``desc_ready`` has a
+                                                                         minimum delay of -20 ps (constraints
+                                                                         document, section 7.1)
+   Scan chains                 same ports, clocks and lengths at both    same ports, clocks and lengths at both
+                               levels; new order in the partition        levels; new order in the partition
+   Power and current           185.2 mW at TT (402.3), 264.5 mA per      202.8 mW at TT (441.4), 289.7 mA per
+                               rail (574.8), 7.6 mA per bump site on     rail (630.6), 8.3 mA per bump site on
+                               average (16.4)                            average (18.0)
+   Static drop, sum of levels  1.46% VDD, 1.59% VSS (1.78%, 1.58%)       1.60% VDD, 1.72% VSS (1.95%, 1.72%)
+   Chip-level timing           to be repeated with the new views; the    to be repeated with the new views; the
+                               project's flat check reads setup +36.8    project's flat check reads setup +20.4
+                               ps and hold +11.9 ps (+28.9, +4.5)        ps and hold +11.8 ps (+4.3, +11.4)
+   ==========================  ========================================  ========================================
+
+The partition's clock latency is the view's ``max_clock_tree_path`` and
+``min_clock_tree_path`` at the first slew of its table. The register files
+sit on a branch of their own from the partition's clock pin, so the view's
+clock pin drives one more buffer input. The arcs that moved are listed
+below, from the hand-off views of run R22 against those of run R20, written
+by the command in each table's source, where ``R20/handoff`` and
+``R22/handoff`` (``g1100/handoff`` for the 1.1 GHz grade) are the runs'
+hand-off folders; ``make view-delta PREVIOUS_BUILD=DIR`` runs the same.
+Arcs that moved by 40 ps or less are counted but not listed.
+
+.. include:: tables/view_delta_release_main_port.rst
+   :start-after: Do not edit
+
+.. include:: tables/view_delta_release_main_top.rst
+   :start-after: Do not edit
+
+.. include:: tables/view_delta_release_g1100_port.rst
+   :start-after: Do not edit
+
+.. include:: tables/view_delta_release_g1100_top.rst
+   :start-after: Do not edit
+
 9 Estimates
 =============
 
@@ -554,9 +625,9 @@ some figures rest on them. Those figures are estimates, as listed below.
                                            plus a fixed figure from the design specification (section
                                            7), 1.2 mW for each ``fakeregfile_64x64`` and 1.5 mW for
                                            each ``fakeram7_128x64``, 1.32 and 1.65 mW in the 1.1 GHz
-                                           grade. The macros give 80.5 of each partition's 89.5 mW and
-                                           356.7 of the block's 402.3 mW (88.4 of 98.2 mW and 391.4 of
-                                           441.4 mW in the 1.1 GHz grade).
+                                           grade. In release 1.4 the macros give 26.5 of each
+                                           partition's 35.2 mW and 140.4 of the block's 185.2 mW (28.9
+                                           of 38.5 mW and 153.7 of 202.8 mW in the 1.1 GHz grade).
    Current per rail and static drop        both follow from the power above
    ======================================  ================================================================
 

@@ -8,13 +8,226 @@
 MSRX releases
 =============
 
-MSRX has been released four times. Releases 1.0 to 1.2 are the 1.0 GHz
-grade, and release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``.
+MSRX has been released five times. Releases 1.0 to 1.2 are the 1.0 GHz
+grade, release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``, and
+release 1.4 gates the register files' clocks in both grades.
 Each section below gives what a release changed, the figures of its
 release run against those of the release before, and its known weaknesses,
 newest first.
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 gates the clocks of the partition's register files and brings
+both grades out again with it. Each register file clock pin runs only on a
+cycle whose enable at that pin is high. The function, the lookup latency of
+9 cycles, the window loop of one cycle, the registers, the ports and the
+scan ports are release 1.3's, and the locked testbench passes unchanged at
+both levels. The top's RTL does not change. Both levels of both grades are
+laid out afresh inside release 1.2's outlines, ports, pin positions and pin
+order, and each level's LEF equals release 1.2's byte for byte, so each
+grade is a drop-in for release 1.3 of that grade. ``make signoff`` builds
+and signs off release 1.4 at both grades and no longer rebuilds release
+1.2.
+
+1.1 Cause
+---------
+
+The power reports of run R20 are split by group below
+(``doc/tables/power_groups.py``). A ``fakeregfile_64x64`` view charges
+1.345 pJ on each edge of each of its two clock pins whatever its enables,
+and no clock was gated, so the 48 register files' clock pins drew 258.2 mW
+of the block's 402.3 mW at 1.0 GHz and 283.8 mW of 441.4 mW at 1.1 GHz.
+Run R20 rebuilt release 1.2 to run R18's checksums, so its 1.0 GHz figures
+are run R18's.
+
+.. include:: tables/power_groups_r20.rst
+   :start-after: Do not edit
+
+1.2 Changes
+-----------
+
+The changes below were made for the cause above and for the findings of
+the reviews of release 1.3 and of this release's plan (design review
+document, sections 7 and 8). Run R21's record gives the trials.
+
+- RTL: the ``regfile_64x64`` wrapper clocks its macro's read pin through a
+  ``clock_gate`` enabled by ``read_enable`` and its write pin through one
+  enabled by ``write_enable``. The window banks' read enables already hold
+  the bank select. The wrapper's new ``scan_en`` is the gates' test enable,
+  which ``sc_lookup`` and ``replay_update`` take from the partition's
+  ``scan_en`` port. ``clock_gate`` is the kit's ``ICGx8DC_ASAP7_75t_R``,
+  since the x1 gate's transition into a register file's 25 fF clock pin is
+  357 ps at SS, past the 320 ps limit. No other unit changed.
+- The top's eight counter SRAMs stay ungated. Their enable is on in at
+  least 81% of cycles at the sign-off workload, so a gate would save at
+  most about 4 mW, and it would take away the 100 ps clock advance that
+  keeps their input hold off the data paths (release 1.2).
+- Placement puts each gate beside its macro's clock pin, outside the halo,
+  and keeps it there with the RTL's cell.
+- The clock tree is built with the gates off the clock. Taken for
+  registers, they made the tree two levels deeper (trial G2 of run R21).
+  The gates then hang on a branch of their own from the clock port, a root
+  buffer and a branch buffer for each macro, which the macro clock balance
+  sets so that each register file is clocked 30 ps ahead of the registers'
+  mean at SS, where release 1.3's macro tree had them.
+- The 1.1 GHz grade's partition takes ``desc_ready`` up to 20 ps ahead of
+  its mean clock (constraints document, section 7.1), and its hold repair
+  keeps ``desc_ready``'s setup paths under 80 ps out of each repair. The top
+  then puts no hold buffer ahead of any ``desc_ready`` (finding F1).
+- The clock spread check reads each register file clock pin behind its
+  gate in both modes, and its bounds come from the functional cycle in the
+  shift mode too. The counter memories' tolerance is derived from their
+  paths' slack (finding F3).
+- The release 1.0 rebuild and release 1.1's ECO stage left the build.
+  The outline, rows, macros and pins of release 1.2's final DEFs are kept
+  in ``flow/shapes`` and start every sign-off's frozen check.
+
+1.3 The releases compared
+-------------------------
+
+The figures of release 1.4 come from run R22, one ``make signoff`` on a
+clean checkout of commit f30ecc2, and those of release 1.3 from run R20
+on commit a8d0686. The power of both releases by group is listed below.
+
+.. include:: tables/power_groups_main.rst
+   :start-after: Do not edit
+
+.. include:: tables/power_groups_g1100.rst
+   :start-after: Do not edit
+
+The block draws 185.2 mW at 1.0 GHz (260 mW at most) and 202.8 mW at
+1.1 GHz (285 mW at most), and a partition 35.2 and 38.5 mW (55 and 60 mW at
+most), from 402.3, 441.4, 89.5 and 98.2 mW in release 1.3. The register
+files' clock pins fall from 64.6 to 10.5 mW per partition at 1.0 GHz: their
+toggles at the partition's workload come to 3.9 of the 24 clock pins
+running in every cycle, fewer than the 8 that the plan had assumed from
+the top's traffic, so the block lands below the expected 230 and 252 mW.
+Each partition counts in the block with its own run's figure. The gates
+themselves add 0.1 mW per partition, the clock tree and the gates' branch
+0.3 mW less than release 1.3's tree, and the counter SRAMs, the fixed macro
+figure, flops and logic are unchanged. The counter SRAMs stay ungated and
+draw 22.6 mW (24.7 mW at 1.1 GHz), about 2.8 mW per memory. Their enable is
+on in at least 81% of cycles at the sign-off workload, so a gate would save
+at most about 4 mW in all.
+
+The worst slack of both grades by path group is listed below. The four
+gate groups are the gates' enables, timed as clock gating checks against
+the gates' clock pins.
+
+.. include:: tables/setup_groups_port.rst
+   :start-after: do not edit.
+
+.. include:: tables/setup_groups_top.rst
+   :start-after: do not edit.
+
+.. include:: tables/hold_groups_port.rst
+   :start-after: do not edit.
+
+.. include:: tables/hold_groups_top.rst
+   :start-after: do not edit.
+
+The other figures of both grades are listed below, release 1.3 (run R20)
+against release 1.4 (run R22).
+
+.. table:: Release 1.3 against release 1.4, both grades
+
+   ========================================  =====================  =====================  =====================  =====================
+   Figure                                    1.0 GHz, 1.3           1.0 GHz, 1.4           1.1 GHz, 1.3           1.1 GHz, 1.4
+   ========================================  =====================  =====================  =====================  =====================
+   Partition setup, hold                     +29.0 ps, +8.7 ps      +52.6 ps, +11.9 ps     +39.0 ps, +11.9 ps     +55.6 ps, +12.0 ps
+   Top setup, hold                           +53.4 ps, +7.1 ps      +53.1 ps, +11.9 ps     +11.4 ps, +11.4 ps     +41.2 ps, +11.8 ps
+   Flat setup, hold                          +28.9 ps, +4.5 ps      +36.8 ps, +11.9 ps     +4.3 ps, +11.4 ps      +20.4 ps, +11.8 ps
+   Flat engine ports, setup                  +67.6 ps               +36.8 ps               +4.3 ps                +20.4 ps
+   MAC head ports at the top, setup, hold    +182.5 ps, +14.8 ps    +157.0 ps, +13.5 ps    +100.7 ps, +21.7 ps    +112.9 ps, +17.6 ps
+   Engine ports at the top, setup, hold      +63.0 ps, +14.5 ps     +53.1 ps, +13.2 ps     +11.4 ps, +20.5 ps     +41.2 ps, +17.8 ps
+   AHB-Lite ports at the top, setup, hold    +378.1 ps, +9.1 ps     +368.3 ps, +30.8 ps    +314.9 ps, +43.0 ps    +373.7 ps, +25.2 ps
+   Crossings within one ``clk`` period       +613.1 ps              +612.8 ps              +536.9 ps              +534.0 ps
+   Window loop                               +91.4 ps               +100.5 ps              +91.9 ps               +143.0 ps
+   Partition view latency at SS, max, min    191.1, 169.5 ps        187.2, 143.3 ps        200.7, 154.6 ps        183.3, 142.4 ps
+   Partition view latency at FF, max, min    113.8, 98.7 ps         110.9, 82.9 ps         120.8, 88.9 ps         110.6, 82.3 ps
+   Top view latency at SS, max, min          415.6, 320.7 ps        442.8, 328.9 ps        428.4, 322.1 ps        455.7, 339.6 ps
+   SLVT share, partition and top             1.5%, 6.4%             1.3%, 7.1%             1.4%, 8.9%             1.0%, 6.2%
+   Placed cells, partition, top, block       20,049, 26,469,        19,695, 25,974,        19,632, 26,568,        19,535, 26,248,
+                                             106,665                104,754                105,096                104,388
+   Block power, workload at TT               402.3 mW               185.2 mW               441.4 mW               202.8 mW
+   Partition power                           89.5 mW                35.2 mW                98.2 mW                38.5 mW
+   Static drop, partition, VDD and VSS       0.59%, 0.55%           0.29%, 0.57%           0.65%, 0.59%           0.32%, 0.60%
+   Static drop, top, VDD and VSS             1.18%, 1.03%           1.17%, 1.02%           1.30%, 1.13%           1.28%, 1.12%
+   Static drop, sum of levels                1.78%, 1.58%           1.46%, 1.59%           1.95%, 1.72%           1.60%, 1.72%
+   ========================================  =====================  =====================  =====================  =====================
+
+The flat engine-port setup of release 1.3's 1.0 GHz grade was measured on
+run R20's layouts with sign-off's parasitics (run R21); the others are the
+flat check's own figures. The window loop and the partition's setup gain
+because both grades' partitions are laid out afresh with the gated clocks,
+which put the register files on a branch of their own and leave the
+register tree with 3.7 ps of skew at the tree stage.
+
+The placed cells of each grade by kind are listed below, with the gates and
+their branch buffers apart.
+
+.. include:: tables/cell_kinds_main.rst
+   :end-before: .. hold buffers
+
+.. include:: tables/cell_kinds_g1100.rst
+   :end-before: .. hold buffers
+
+The partition holds 1.8% fewer placed cells than release 1.2's at 1.0 GHz
+and 0.5% fewer than release 1.3's at 1.1 GHz, and the top 1.9% and 1.2%
+fewer, all within 5%. Each partition adds 24 gates and 13 branch buffers
+(a root and one for each macro). Its tree and the gates' branch hold 179
+and 180 buffers in the two grades, against 189 in release 1.2's partition
+and 204 in release 1.3's 1.1 GHz partition, whose tree gave the register
+files a macro tree of their own.
+
+1.4 Release
+-----------
+
+One ``make signoff`` on a clean checkout of commit f30ecc2 with an empty
+build folder and 8 threads (run R22, 125 minutes) laid out both levels of
+both grades, held both LEFs of each grade to release 1.2's checksums, and
+gave SIGNOFF PASS at both levels of both grades with ``--record``, each with
+the frozen check against release 1.2's shape, and 9 of 9 project checks for
+each grade. ``signoff run --release`` then passed at both levels of both
+grades, and ``make handoff`` and ``make GRADE=g1100 handoff`` gathered each
+grade's views into folders of their own. ``make proofs``, ``make model``,
+``make unit`` and ``make bench-depths`` ran on the same clone and passed.
+The run record gives the reports.
+
+.. table:: Known weaknesses of release 1.4
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Flat engine-port setup of the 1.0 GHz grade    +36.8 ps (``gcm0_desc_ready`` into ``u_port0/u_desc_queue.count[4]``),
+                                                  against +67.6 ps on release 1.3's layouts. The fresh partition's own
+                                                  path from ``desc_ready`` through the ``count`` adder is longer than
+                                                  that of release 1.0's layout, which release 1.3 kept at this grade;
+                                                  the top puts no hold buffer ahead of it. The aim of no loss at this
+                                                  grade is missed.
+   Short hold path at ``desc_ready``, 1.1 GHz     ``desc_ready`` to ``count[4]`` shares every cell with the guarded
+                                                  setup paths, so no hold delay can go on it; it kept +6.5 ps at FF
+                                                  in the trial partition, under the 10 ps margin but positive. The
+                                                  20 ps budget rests on one measured top layout.
+   ``head_in`` proofs                             they read the gate wrapper and its model now, and no longer run:
+                                                  the gated clocks stop them at elaboration, and with clocks as
+                                                  signals they are far too slow. The survivor they cover is unchanged.
+   Gate proof scope                               the proof compares the wrapper alone; the enables that each unit
+                                                  gives its gates rest on the benches and mutants
+   Power of the register files                    estimates from typical views and the partition bench's workload,
+                                                  whose register file clocks run less than the top's traffic would
+                                                  make them
+   Grade's figures at the bench's period          the bench, coverage, mutation and gate-level runs of sign-off run at
+                                                  the bench's 1.0 ns; only the power workload runs at 909 ps
+   =============================================  ====================================================================
+
+The weaknesses of releases 1.0 to 1.3 that the sections below list still
+hold where this release did not answer them: typical-only memory views,
+DRC on sampled windows, the ``head_in`` unbounded proof, and the window
+read of a PN-0 head that no bench can observe.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds the 1.1 GHz speed grade ``g1100``, in which ``clk`` runs
@@ -27,7 +240,7 @@ of the top are those of the 1.0 GHz grade (constraints document, section
 7). Release 1.2 stays the main grade, unchanged, and ``make signoff`` still
 builds it to run R18's checksums before it builds the grade.
 
-1.1 What limited the grade
+2.1 What limited the grade
 --------------------------
 
 Both levels were first laid out with release 1.2's flow and settings and
@@ -44,7 +257,7 @@ changed its LEF, sign-off read 110 of the scan enable's pins at the top up
 to 331.8 ps of slew against 320 ps, and the hold of the shift mode at SS
 was as thin as in release 1.2 (+7.6 ps on an AHB input).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes below were each made for a report of run R19, and the run
@@ -73,7 +286,7 @@ record gives the figures.
 No RTL change was needed, the SLVT share stayed far under its limit, and
 no macro moved.
 
-1.3 The grades compared
+2.3 The grades compared
 -----------------------
 
 The figures of both grades below come from run R20, one ``make signoff``
@@ -126,7 +339,7 @@ The drops rise with the current, and their sums keep 1.05 and 1.28 points
 of the 3% per rail.
 
 The grade's placed cells by kind are listed below, and those of release
-1.2 in section 2.
+1.2 in section 3.
 
 .. include:: tables/cell_kinds_g1100.rst
    :end-before: .. hold buffers
@@ -139,7 +352,7 @@ fewer slew buffers, and 1,168 hold buffers against release 1.2's 1,762,
 441 of them added on the routed wires in both modes. The top adds 179 hold buffers, 307 of them on the
 routed wires, and 224 fewer slew buffers.
 
-1.4 Release
+2.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit a8d0686 with an empty
@@ -178,10 +391,10 @@ views into folders of their own. The run record gives the reports.
                                                   unchanged since release 1.1
    =============================================  ====================================================================
 
-The weaknesses of release 1.2 (section 2) still hold for the 1.0 GHz
+The weaknesses of release 1.2 (section 3) still hold for the 1.0 GHz
 grade, and those of releases 1.0 and 1.1 for both.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.1 placed 36,696 cells at the top, 11,570 of them hold buffers.
@@ -273,13 +486,12 @@ record), and the benches, coverage, mutation and gate-level simulation of
 both levels ran inside its sign-off.
 
 Each release is built from its own commit. ``make signoff`` on commit
-7e95fc7 or later builds release 1.2, and from release 1.3 on the 1.1 GHz
-grade after it (README, section 3). ``make release-1.0`` builds release
-1.0 from commit fefd9af with that commit's own flow into
-``build/release_1.0``, and ``make signoff`` does so first. Release 1.1 is
-``make signoff`` on commit 83a4621, or on this checkout ``make
-build/top/final/msrx_top.gds TOP_SOURCE=release`` after ``make port-eco``,
-which copies release 1.0's top database.
+7e95fc7 builds release 1.2, and on commit a8d0686 release 1.3, whose
+``make signoff`` builds release 1.2 and then the 1.1 GHz grade (README,
+section 3). On those commits ``make release-1.0`` builds release 1.0 from
+commit fefd9af with that commit's own flow into ``build/release_1.0``, and
+``make signoff`` does so first. Release 1.1 is ``make signoff`` on commit
+83a4621.
 
 .. table:: Known weaknesses of release 1.2
 
@@ -302,11 +514,11 @@ which copies release 1.0's top database.
                                                   repairing hold at both corners
    =============================================  ====================================================================
 
-The weaknesses of release 1.1 (section 3) still hold, except two: the cell
+The weaknesses of release 1.1 (section 4) still hold, except two: the cell
 table is now made from both release layouts with the ECO's cells, and the
 top's frozen check now starts from release 1.1's final top DEF.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.0 dropped every head whose PN field is 0 as malformed. Under the
@@ -324,7 +536,8 @@ The change was made as a functional ECO on release 1.0's partition, which
 checksums. The new RTL is synthesized, the fan-in cones of the 47 register
 and macro inputs whose function changed are copied into the released
 database, with every released cell locked, and only the nets whose pins
-changed are routed again (section 5.4 of the floorplan document). The top's
+changed are routed again (section 5.4 of the floorplan document as of that
+release). The top's
 database is release 1.0's, with its GDS merged again with the new
 partition. The figures of run R14 (commit 83a4621) are listed below.
 
@@ -382,9 +595,9 @@ as the checkout holds that commit.
                                                   cells are counted apart
    =============================================  ====================================================================
 
-The weaknesses of release 1.0 (section 4) still hold.
+The weaknesses of release 1.0 (section 5) still hold.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 gives the figures of commit fefd9af, built by run R13.
@@ -408,7 +621,7 @@ but each is a known weakness of this release, with its figure.
    Head counters of a port                        no run passes bit 16 of ``NO_SC_COUNT`` and the others (2^31
                                                   heads would be needed)
    Top's cell count off plan                      36,696 placed cells against about 16,000, of which 11,570 are hold
-                                                  buffers; release 1.2 takes the top to 26,469 (section 2)
+                                                  buffers; release 1.2 takes the top to 26,469 (section 3)
    Frozen 2:1 window select                       estimated from the present paths (+509.1 ps at bank A0), since
                                                   no frozen layout exists
    DRC                                            the flow's deck on a sample of windows (36 of 132 in the

@@ -129,9 +129,18 @@ of the lookup for copy A and stage V2 of the verdict pipeline for copy B.
 ``make check-window-path`` times the read cycle of every window macro at SS,
 from its read clock through its read data and the select to the capture
 register, and fails on a negative slack. It writes the tables below, which
-are for the final partition layout of run R14 (release 1.1).
+are for the final partition layout of run R22 (release 1.4) at 1.0 GHz. From
+release 1.4 each macro's read clock comes through its clock gate, so the
+clock arrivals below include the gate, and the bank select reaches the
+gate's enable as well as the macro's: that enable's clock gating check kept
++251.1 ps of setup at SS in the same run (window read gates, releases
+document, section 1.3).
 
 .. include:: window_read.rst
+
+The 1.1 GHz grade's partition of the same run gives the tables below.
+
+.. include:: window_read_g1100.rst
 
 No frozen layout exists, so the frozen figures are estimates. The withdrawn
 ``fakeregfile_128x64`` Liberty of the installed ASAP7 kit was read in a
@@ -384,24 +393,26 @@ on every head, and one read bank and one write bank of each window copy run
 in a cycle. Then 8 of a partition's 24 register file clock pins run in a
 cycle instead of all 24.
 
-The power of release 1.3 from the reports of runs R18 and R20 and the
-expected power of the gated design are listed below, at 1.0 GHz unless
-stated. The expected figures are estimates from the memory views and will
-be replaced by those of the release run.
+The power of release 1.3 (runs R18 and R20) and of release 1.4 (run R22)
+at the sign-off workload is listed below, at 1.0 GHz unless stated. The
+plan had expected about 37.5 mW of register files in each partition, from
+8 of 24 clock pins running in every cycle. The partition's workload ran
+3.9 of them on average, so the figures came out lower. They rest on the
+memories' views and stay estimates.
 
 .. table:: Power at the sign-off workload
 
-   =============================================  ============  ===============
-   Part                                           Release 1.3   Gated, expected
-   =============================================  ============  ===============
-   Register files of one partition (12)           80.5 mW       about 37.5 mW
-   Clock tree, flops and logic of one partition   9.0 mW        9.0 mW
-   One partition                                  89.5 mW       about 46.5 mW
+   =============================================  ============  ============
+   Part                                           Release 1.3   Release 1.4
+   =============================================  ============  ============
+   Register files of one partition (12)           80.5 mW       26.5 mW
+   Clock tree, flops and logic of one partition   9.0 mW        8.7 mW
+   One partition                                  89.5 mW       35.2 mW
    Counter SRAMs (8)                              34.6 mW       34.6 mW
-   Top's own cells                                9.7 mW        9.7 mW
-   Block                                          402.3 mW      about 230 mW
-   Block at 1.1 GHz                               441.4 mW      about 252 mW
-   =============================================  ============  ===============
+   Top's own cells                                9.7 mW        9.8 mW
+   Block                                          402.3 mW      185.2 mW
+   Block at 1.1 GHz                               441.4 mW      202.8 mW
+   =============================================  ============  ============
 
 8 Test
 ======

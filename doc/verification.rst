@@ -321,8 +321,9 @@ heads one to seven edges behind a PN-0 drop.
 Commit e26d975 clocks each register file pin through a ``clock_gate``
 enabled by the pin's own enable, with ``scan_en`` as the gates' test
 enable. The figures of this section were measured on commit e26d975's RTL
-(the later commits up to 5767101 change only its comments) before the
-release run R22, which will measure them again. Every run of both benches
+(the later commits up to f30ecc2 change only its comments), and the release
+run R22 measured the same coverage and mutation figures at both levels of
+both grades. Every run of both benches
 passed: the partition's twelve with head and verdict rates of 100% and a
 lookup latency of 9 cycles, the top's eleven with update rates of 3.246
 (3.201 to 4.000) and a lookup latency of 9 cycles.

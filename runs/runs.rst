@@ -49,6 +49,9 @@ the core. A dash marks a figure that the stage does not give.
    R18   7e95fc7     both       release 1.2        +29, +53  0         +8.7       1         0      53.8%, 42.2%
    R19   67f01e9     both       1.1 GHz trials     +39, +11  0         +11.4      0         --     53.2%, 42.2%
    R20   a8d0686     both       release 1.3        +39, +11  0         +11.4      0         0      53.2%, 42.2%
+   R21   b3c4d25     both       gate trials        +50, +52  0         +12.1      0         --     53.6%, 42.2%
+   R22   f30ecc2     both       release 1.4        +53, +53  0         +11.9      0         0      53.6%, 42.2%
+   R22   f30ecc2     both       1.4 at 1.1 GHz     +56, +41  0         +11.8      0         0      53.6%, 42.2%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -74,3 +77,5 @@ The records below give the cause and fix of each.
    r18_release_1_2
    r19_grade_trials
    r20_release_1_3
+   r21_gate_trials
+   r22_release_1_4
