@@ -449,6 +449,17 @@ a few paths from ``hclk`` to ``clk`` missed hold by 3 ps there, and left
 bus budgets count from ``hclk``'s own mean arrival, so the longer tree costs
 nothing there.
 
+The partition's register files are clocked through their clock gates from
+release 1.4. Placement puts each gate beside its macro's clock pin, just
+outside the halo, and keeps it there. The tree is built for the registers
+alone, with the gates off the clock, and the gates then hang on a branch of
+their own from the clock port: a BUFx12 root at the gates' centre and one
+BUFx4 branch buffer beside each macro's two gates. The balance aims each
+macro 30 ps ahead of the registers' mean at SS, adding buffers ahead of a
+branch that comes early. In run R22 no branch needed one, and the
+partition's register tree kept 3.7 ps of skew at the tree stage (6.5 ps at
+1.1 GHz). Run R21's record compares the ways that were tried.
+
 4.3 Routing and fill
 --------------------
 
