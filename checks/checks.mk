@@ -240,13 +240,42 @@ check-four-state-bad: check-simulator | $(CHECKS_DIR)/bad
 	$(call expect_failure,four_state,unknown port control output,sh $(FOUR_STATE_BAD)/tests/four_state/run.sh)
 
 # ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+
+# The [power] from_ns and to_ns of both levels' sign-off configurations must
+# equal the traffic phase of their workload runs: the locked bench runs in
+# Verilator beside tests/power_window/window_tb.sv with the plusargs that the
+# sign-off's activity run gives it (its period plusarg first, as the grade's
+# workload string puts it), and the first head and last verdict are read off.
+POWER_WINDOW_PERIOD = $(if $(GRADE),+period_ns=0.909 )
+POWER_WINDOW        = $(PYTHON) tests/power_window/window.py
+
+.PHONY: check-power-window check-power-window-bad
+check-power-window:
+	$(POWER_WINDOW) port --plusargs "$(POWER_WINDOW_PERIOD)+test=workload +period_ns=1" \
+	    --work $(BUILD)/power_window/port --out $(CHECKS_DIR)/power_window/port.json \
+	    --config signoff/msrx_port$(SIGNOFF_SUFFIX).toml
+	$(POWER_WINDOW) top --plusargs "$(POWER_WINDOW_PERIOD)+test=workload_uniform +seed=1 +period_ns=1" \
+	    --work $(BUILD)/power_window/top --out $(CHECKS_DIR)/power_window/top.json \
+	    --config signoff/msrx_top$(SIGNOFF_SUFFIX).toml
+
+# A configuration whose window starts one cycle late, against a saved
+# measurement
+check-power-window-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,power_window,\[power\] from_ns = ,\
+	    $(POWER_WINDOW) port --measured $(CHECK_CASES)/power_window_bad/measured.json \
+	    --config $(CHECK_CASES)/power_window_bad/msrx_port.toml)
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 CHECKS     := check-scan-port check-scan-top check-flat-timing check-window-path check-clock-spread \
-              check-layout-targets check-bump-sources check-drop-sum check-four-state
+              check-layout-targets check-bump-sources check-drop-sum check-four-state check-power-window
 BAD_CHECKS := check-scan-bad check-flat-timing-bad check-window-path-bad check-clock-spread-bad \
-              check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad check-four-state-bad
+              check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad check-four-state-bad \
+              check-power-window-bad
 
 # Every check runs, and the closing line counts them
 # run_all(targets, log folder)

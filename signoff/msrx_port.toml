@@ -22,6 +22,27 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.4 is laid out afresh inside release 1.2's outline, ports, pins and pin order"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload is the first run named *workload* in the bench's list.
+#
+# Power and the static drop that rests on it are taken at line rate: over the
+# traffic phase of the workload run, from the clock edge at which the bench
+# drives its first head to the edge that takes its last verdict. The bench
+# prints no such marks; tests/power_window/window_tb.sv runs the locked bench
+# unchanged in Verilator with this run's plusargs (+test=workload
+# +period_ns=1) and reads them off its ports. make check-power-window measures
+# them again and fails unless they equal these figures.
+#
+# First head driven at 1669.5 ns, last verdict taken at 4085.5 ns: 2,416 cycles
+# of the run's 4,714. The register files' clock pins run 7.49 of 24 per cycle
+# inside the window and 3.90 over the whole run.
+[power]
+from_ns = 1669.500
+to_ns   = 4085.500
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

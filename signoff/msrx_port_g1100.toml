@@ -25,9 +25,23 @@ reason = "release 1.4 at 1.1 GHz is laid out afresh inside release 1.2's outline
 # Power
 # ------------------------------------------------------------------------------
 
-# The bench runs clk at 1.0 ns unless told the grade's period
+# The bench runs clk at 1.0 ns unless told the grade's period.
+#
+# Power and the static drop that rests on it are taken at line rate: over the
+# traffic phase of the workload run, from the clock edge at which the bench
+# drives its first head to the edge that takes its last verdict. The bench
+# prints no such marks; tests/power_window/window_tb.sv runs the locked bench
+# unchanged in Verilator with this run's plusargs (+period_ns=0.909
+# +test=workload +period_ns=1) and reads them off its ports. make check-power-
+# window measures them again and fails unless they equal these figures.
+#
+# First head driven at 1519.245 ns, last verdict taken at 3717.805 ns: 2,416
+# cycles of 0.91 ns of the run's 4,714. The register files' clock pins run
+# 7.49 of 24 per cycle inside the window and 3.90 over the whole run.
 [power]
 workload = "test=workload +period_ns=0.909"
+from_ns  = 1519.245
+to_ns    = 3717.805
 
 # ------------------------------------------------------------------------------
 # Modes
