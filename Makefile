@@ -198,9 +198,23 @@ model:
 # The merge bound of the counter bank, and the trace that shows the bound
 # check failing at 24 merges; the gated register file wrapper against the
 # ungated one, and the gate on the wrong enable that the proof must reject
+#
+# head_in_raw: the partition with and without the reset of head_in's run
+# register, both copies on release 1.3's ungated register file wrapper,
+# which the gate proof shows equal to the gated one; it passes when it finds
+# the difference on desc_data while desc_valid is 0.
 proofs:
 	$(MAKE) -C tests/proofs bound_128 bound_32 reach_24 gate_scan_low gate_scan_free gate_wrong_enable \
-	    WORK=$(abspath $(BUILD))/proofs
+	    head_in_raw WORK=$(abspath $(BUILD))/proofs
+
+# head_in_valid (data compared only with its valid, to depth 24) and
+# head_in_prove (the same without a bound) have never finished. This target
+# runs both side by side for PROOF_MINUTES and prints how far each got; it
+# fails unless both pass.
+PROOF_MINUTES ?= 60
+.PHONY: proof-status
+proof-status:
+	sh tests/proofs/status.sh $(abspath $(BUILD))/proofs $(PROOF_MINUTES) valid prove
 
 bench-depths:
 	bash tests/run_depths.sh
