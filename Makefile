@@ -18,6 +18,10 @@ export PLATFORM_DIR THREADS
 # keeps
 RELEASE_1_2_SUMS := runs/release_1.2.md5
 
+# Release 1.4's final DEF files of each grade (run R22, written by md5sum in
+# R22's build folder), which later releases rebuild unchanged
+RELEASE_1_4_SUMS := runs/release_1.4_$(or $(GRADE),main).md5
+
 # Speed grades. The main grade (1.0 GHz) builds in $(BUILD) from the
 # constraints in flow/constraints. GRADE=g1100 builds the 1.1 GHz grade in
 # $(BUILD)/g1100, from the same files read behind flow/constraints/g1100,
@@ -154,10 +158,38 @@ SIGNOFF    := signoff
 PORT_FINAL := $(PORT_DIR)/final/msrx_port.def $(PORT_DIR)/final/msrx_port.gds
 TOP_FINAL  := $(TOP_DIR)/final/msrx_top.def $(TOP_DIR)/final/msrx_top.gds
 
-.PHONY: signoff port-corner-views signoff-grade signoff-grade-port signoff-grade-top
+.PHONY: signoff port-corner-views signoff-grade signoff-grade-port signoff-grade-top space-check space-check-bad
 
-# Release 1.4 at the main grade and each speed grade, with their checks
-signoff:
+# Space for a whole release run (make release), measured on run R22: its
+# build folder held 12.0 GB after make signoff and both hand-offs (du -s),
+# and its four sign-off folders, which the release checks repeat in folders
+# of their own, 7.9 GB of that. 12.0 + 7.9 = 19.9 GB, and a quarter more for
+# the runs' temporary files: 25 GB.
+SPACE_NEEDED_GB ?= 25
+
+space-check:
+	@mkdir -p $(BUILD)/
+	@free=$$(df --output=avail -B1G $(BUILD)/ | tail -n 1 | tr -d ' '); \
+	if [ "$$free" -lt $(SPACE_NEEDED_GB) ]; then \
+	    echo "space-check: FAIL: $$free GB free under $(BUILD)/, a whole run needs $(SPACE_NEEDED_GB) GB (run R22)"; \
+	    exit 1; \
+	fi; \
+	echo "space-check: $$free GB free under $(BUILD)/, a whole run needs $(SPACE_NEEDED_GB) GB (run R22)"
+
+# The check on a demand that no disk meets
+space-check-bad:
+	@mkdir -p $(BUILD)/
+	@if $(MAKE) --no-print-directory space-check SPACE_NEEDED_GB=1000000 > $(BUILD)/space_check_bad.log 2>&1; then \
+	    cat $(BUILD)/space_check_bad.log; echo "space-check passed a bad case"; exit 1; \
+	elif ! grep -q "space-check: FAIL: .* a whole run needs 1000000 GB" $(BUILD)/space_check_bad.log; then \
+	    cat $(BUILD)/space_check_bad.log; echo "space-check failed, but not on the planted demand"; exit 1; \
+	else \
+	    cat $(BUILD)/space_check_bad.log; echo "space-check rejected the bad case, as it should"; \
+	fi
+
+# Release 1.5 (release 1.4's layouts) at the main grade and each speed
+# grade, with their checks
+signoff: space-check
 	$(MAKE) signoff-grade
 	$(MAKE) checks
 	set -e; for grade in $(GRADES); do \
@@ -177,15 +209,61 @@ signoff-grade: signoff-grade-top
 
 signoff-grade-port: setup synth-port
 	$(MAKE) $(PORT_FINAL)
+	cd $(LEVEL_BUILD) && grep ' port/final' $(abspath $(RELEASE_1_4_SUMS)) | md5sum -c
 	$(MAKE) port-corner-views
 	cd $(LEVEL_BUILD) && grep ' port/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(SIGNOFF) run signoff/msrx_port$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
 
 signoff-grade-top: signoff-grade-port
 	$(MAKE) $(TOP_FINAL) $(TOP_DIR)/views/msrx_top_SS.lib
+	cd $(LEVEL_BUILD) && grep ' top/final' $(abspath $(RELEASE_1_4_SUMS)) | md5sum -c
 	cd $(LEVEL_BUILD) && grep ' top/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------------
+
+# One release from a clean checkout and an empty build folder, with nothing
+# done by hand: make signoff (both grades, both levels, --record, and each
+# grade's checks), the hand-off of each grade, the release bars at both
+# levels of both grades (each in a folder of its own under
+# $(BUILD)/release, so that the recorded sign-off folders stay), the
+# documents' tables and pictures, and the proofs. Thread counts are pinned:
+# they enter every stage's stamp, and run R22 used 8.
+RELEASE_THREADS  := 8
+RELEASE_RUN      ?= R23
+RELEASE_CONFIGS  := msrx_port msrx_top $(foreach grade,$(GRADES),msrx_port_$(grade) msrx_top_$(grade))
+
+.PHONY: release release-checks release-documents
+release:
+	$(MAKE) THREADS=$(RELEASE_THREADS) signoff
+	$(MAKE) THREADS=$(RELEASE_THREADS) handoff
+	set -e; for grade in $(GRADES); do $(MAKE) THREADS=$(RELEASE_THREADS) GRADE=$$grade handoff; done
+	$(MAKE) THREADS=$(RELEASE_THREADS) release-documents
+	$(MAKE) THREADS=$(RELEASE_THREADS) release-checks
+	$(MAKE) THREADS=$(RELEASE_THREADS) proofs
+	-$(MAKE) proof-status
+
+# Every release check runs; the closing line counts them
+release-checks:
+	@passed=0; failed=0; for config in $(RELEASE_CONFIGS); do \
+	    echo "=== release $$config"; \
+	    if $(SIGNOFF) run signoff/$$config.toml --release --out $(BUILD)/release/$$config -j $(THREADS) \
+	           > $(BUILD)/release_$$config.log 2>&1; then \
+	        tail -n 1 $(BUILD)/release_$$config.log; passed=$$((passed + 1)); \
+	    else \
+	        tail -n 8 $(BUILD)/release_$$config.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "release checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release-documents:
+	$(MAKE) doc-images
+	$(MAKE) release-tables RELEASE_TABLE_RUN=$(RELEASE_RUN)
+	$(MAKE) power-tables POWER_TABLE_RUN=$(RELEASE_RUN)
 
 # ----------------------------------------------------------------------------
 # Models and depth runs
@@ -243,7 +321,7 @@ ci-top-early: synth-top
 	$(SIGNOFF) run signoff/msrx_top.toml --early $(TOP_SYNTH)/msrx_top.v --out $(CI_DIR)/top_early -j $(THREADS)
 
 CI_STEPS := ci-port-bench ci-top-bench setup synth-port synth-top place-port-ci equiv-port-placed \
-            ci-port-early ci-top-early floorplan-check-bad
+            ci-port-early ci-top-early floorplan-check-bad space-check-bad
 
 # Every step runs, and the closing line counts them
 ci:
@@ -336,6 +414,23 @@ view-delta:
 	            doc/tables/view_delta_release_$${grade}_$${design#msrx_}.rst --design $$design \
 	            --labels "$(PREVIOUS_RELEASE), $$label" "$(RELEASE), $$label" --threshold 40; \
 	    done; \
+	done
+
+# Power by group, current per rail and drop of each grade at line rate
+# (this build's sign-off folders) against release 1.4's whole-run figures,
+# which runs/power_groups_r22.json keeps from run R22's sign-off folders
+POWER_TABLE_RUN ?= R23
+POWER_BASELINE  := runs/power_groups_r22.json
+
+.PHONY: power-tables
+power-tables:
+	set -e; for grade in main $(GRADES); do \
+	    suffix=$$([ $$grade = main ] || echo _$$grade); \
+	    label=$$([ $$grade = main ] && echo "1.0 GHz" || echo "1.1 GHz"); \
+	    $(PYTHON) doc/tables/power_groups.py --baseline "$(POWER_BASELINE):R22 whole run, $$label" \
+	        "$(POWER_TABLE_RUN) line rate, $$label=$(BUILD)/signoff/msrx_port$$suffix,$(BUILD)/signoff/msrx_top$$suffix" \
+	        --title "Power by group, current and drop at $$label: run R22 over the whole workload run against run $(POWER_TABLE_RUN) at line rate" \
+	        --out doc/tables/power_line_rate_$$grade.rst; \
 	done
 
 # ----------------------------------------------------------------------------
