@@ -230,20 +230,30 @@ signoff-grade-top: signoff-grade-port
 # grade's checks), the hand-off of each grade, the release bars at both
 # levels of both grades (each in a folder of its own under
 # $(BUILD)/release, so that the recorded sign-off folders stay), the
-# documents' tables and pictures, and the proofs. Thread counts are pinned:
-# they enter every stage's stamp, and run R22 used 8.
+# documents' tables and pictures, and the proofs. The proofs (make proofs,
+# then make proof-status, whose undecided proofs are reported and do not
+# stop the run) go on beside the release checks, which run one at a time;
+# their log is printed at the end. Thread counts are pinned: they enter
+# every stage's stamp, and run R22 used 8.
 RELEASE_THREADS  := 8
 RELEASE_RUN      ?= R23
 RELEASE_CONFIGS  := msrx_port msrx_top $(foreach grade,$(GRADES),msrx_port_$(grade) msrx_top_$(grade))
 
-.PHONY: release release-checks release-documents
+.PHONY: release release-checks release-documents release-proofs
 release:
 	$(MAKE) THREADS=$(RELEASE_THREADS) signoff
 	$(MAKE) THREADS=$(RELEASE_THREADS) handoff
 	set -e; for grade in $(GRADES); do $(MAKE) THREADS=$(RELEASE_THREADS) GRADE=$$grade handoff; done
 	$(MAKE) THREADS=$(RELEASE_THREADS) release-documents
-	$(MAKE) THREADS=$(RELEASE_THREADS) release-checks
-	$(MAKE) THREADS=$(RELEASE_THREADS) proofs
+	$(MAKE) THREADS=$(RELEASE_THREADS) release-proofs > $(BUILD)/release_proofs.log 2>&1 & proofs=$$!; \
+	checks=0; $(MAKE) THREADS=$(RELEASE_THREADS) release-checks || checks=$$?; \
+	status=0; wait $$proofs || status=$$?; \
+	echo "=== proofs"; cat $(BUILD)/release_proofs.log; \
+	echo "release checks exit $$checks, proofs exit $$status"; \
+	test $$checks -eq 0 && test $$status -eq 0
+
+release-proofs:
+	$(MAKE) proofs
 	-$(MAKE) proof-status
 
 # Every release check runs; the closing line counts them
