@@ -9,7 +9,7 @@ msrx_port,excepted_endpoints,0
 msrx_port,exceptions,3
 msrx_port,hold_slack_ns,0.011903
 msrx_port,period_ns,1
-msrx_port,power_mw,35.1953
+msrx_port,power_mw,45.8846
 msrx_port,setup_slack_ns,0.052617
 msrx_port,synth_cells,15574
 msrx_port,timed_endpoints,19225
@@ -24,7 +24,7 @@ msrx_port_g1100,excepted_endpoints,0
 msrx_port_g1100,exceptions,3
 msrx_port_g1100,hold_slack_ns,0.011993
 msrx_port_g1100,period_ns,0.909
-msrx_port_g1100,power_mw,38.5467
+msrx_port_g1100,power_mw,50.3077
 msrx_port_g1100,setup_slack_ns,0.055621
 msrx_port_g1100,synth_cells,15531
 msrx_port_g1100,timed_endpoints,19225
@@ -39,7 +39,7 @@ msrx_top,exceptions,10
 msrx_top,hold_slack_ns,0.01192
 msrx_top,max_delays_ns,1
 msrx_top,period_ns,1
-msrx_top,power_mw,185.154
+msrx_top,power_mw,229.305
 msrx_top,setup_slack_ns,0.053105
 msrx_top,synth_cells,18408
 msrx_top,timed_endpoints,20014
@@ -54,7 +54,7 @@ msrx_top_g1100,exceptions,10
 msrx_top_g1100,hold_slack_ns,0.011846
 msrx_top_g1100,max_delays_ns,0.909
 msrx_top_g1100,period_ns,0.909
-msrx_top_g1100,power_mw,202.76
+msrx_top_g1100,power_mw,251.322
 msrx_top_g1100,setup_slack_ns,0.041225
 msrx_top_g1100,synth_cells,18686
 msrx_top_g1100,timed_endpoints,20014
