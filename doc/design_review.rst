@@ -242,3 +242,36 @@ is the release run of release 1.4.
          a gate enable are functionally equal to the                equivalent, and the power figure covers them    report
          design
    ====  ===============================================  ========  ==============================================  ================================
+
+9 Review of release 1.4
+=======================
+
+The findings below on release 1.4 (run R22) are answered in release 1.5,
+each with the test or run that covers it. Run R23 is the release run of
+release 1.5.
+
+.. table:: Findings on release 1.4
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   I1    The ``head_in_run`` proofs stopped running in    medium    Both copies read release 1.3's ungated          ``make proofs`` (``head_in_raw``)
+         release 1.4: the gated clocks stop them at                 wrapper, on the ground of the gate proof,       and ``make proof-status``
+         elaboration                                                which shows the gated wrapper equal to it in    (``head_in_valid``,
+                                                                    read data and rows on every step. The ground    ``head_in_prove``) on the
+                                                                    is stated in the proof file and the             release commit, run R23
+                                                                    verification document, section 6
+   I2    R22's ``make proofs`` ran on a commit whose      low       The release commit holds every file that the    Run R23: ``make release`` on
+         proof target did not yet hold the gate proof               release run uses, and later commits change      commit c5384d5, whose
+                                                                    documents only                                  ``make proofs`` holds the gate
+                                                                                                                    and ``head_in_raw`` tasks
+   I3    R22 filled the disk after ``make signoff``, and  medium    ``make signoff`` checks first that the build    ``space-check-bad`` (a CI step),
+         its hand-off, tables and picture were run                  folder's file system has the 25 GB that a       run R23 (``make release``, no
+         again by hand, one hand-off at 4 threads                   whole run needs (run R22's figure) and stops    step by hand)
+                                                                    with both figures otherwise. ``make release``
+                                                                    runs every step of a release with 8 threads
+   I4    The partition's ``clk`` pin load rose from 1.4   low       The layout is kept. The integration notes       Integration notes, section
+         to 13.4 fF, since the gates' root buffer hangs             give the pin's load and the transition that     8.5; releases document, known
+         on the port net                                            the top must deliver there, and the releases    weaknesses of release 1.5
+                                                                    document lists the load as a weakness
+   ====  ===============================================  ========  ==============================================  ================================

@@ -18,8 +18,9 @@ source. Release 1.1 (run R14) changed the partition by an ECO on release
 1.0's layout, release 1.2 kept that partition and laid the top out again
 inside the same outline, pins and LEF, release 1.3 added the 1.1 GHz grade,
 and release 1.4 (run R22) gates the register files' clocks and lays both
-levels of both grades out again. Sections 8.1 to 8.4 give what each
-release changes for integration.
+levels of both grades out again. Release 1.5 (run R23) keeps release
+1.4's layouts and takes power and drop at line rate. Sections 8.1 to 8.5
+give what each release changes for integration.
 
 1 Outline and pins
 ==================
@@ -260,26 +261,29 @@ bumps must stand on these sites, or the drop figures do not hold.
    VSS   125, 175, 225  37.76 to 239.36, every 50.4 (5 a row)   15
    ====  =============  ======================================  =====
 
-The current of each rail is listed below. It is the total power of run R22
-from the sign-off power check (185.2 mW at 1.0 GHz) divided by the supply
-voltage, and spread evenly over the bump sites of the rail. The power was computed at TT
-(0.70 V, 25 C) in the functional mode, with the activity of the top bench's
-uniform workload (``workload_uniform``, seed 1) at ``clk`` 1 ns and
-``hclk`` 2 ns. That activity comes from a simulation without cell delays,
-so glitch power is left out. Each partition counts with the 35.20 mW of its
-own run. The 1.1 GHz grade's figures are in section 8.4.
+The current of each rail is listed below. It is the total power of run R23
+from the sign-off power check (229.3 mW at 1.0 GHz) divided by the supply
+voltage, and spread evenly over the bump sites of the rail. The power was
+computed at TT (0.70 V, 25 C) in the functional mode, with the activity of
+the line-rate phase of the top bench's uniform workload
+(``workload_uniform``, seed 1, from 75,284.5 to 78,615.5 ns) at ``clk``
+1 ns and ``hclk`` 2 ns. That activity comes from a simulation without cell
+delays, so glitch power is left out. Each partition counts with the
+45.89 mW of its own run over the line-rate phase of the partition bench's
+workload. Over the whole workload runs (run R22) the block drew 185.2 mW.
+The 1.1 GHz grade's figures are in section 8.5.
 
-.. table:: Current per rail at TT
+.. table:: Current per rail at TT, line rate
 
    ====  ==========  =======  ============  =====  ==============
    Rail  Power (mW)  Voltage  Current (mA)  Sites  Mean per site
    ====  ==========  =======  ============  =====  ==============
-   VDD   185.2       0.70 V   264.5         35     7.6 mA
-   VSS   185.2       0.70 V   264.5         35     7.6 mA
+   VDD   229.3       0.70 V   327.6         35     9.4 mA
+   VSS   229.3       0.70 V   327.6         35     9.4 mA
    ====  ==========  =======  ============  =====  ==============
 
-Fed at these sites with ideal supplies, the static drop is 1.17% on VDD and
-1.02% on VSS at the top, and 1.46% and 1.59% with the partition's own drop
+Fed at these sites with ideal supplies, the static drop is 1.21% on VDD and
+1.04% on VSS at the top, and 1.65% and 1.61% with the partition's own drop
 added, against 3% per rail.
 
 6 Scan
@@ -371,7 +375,8 @@ usual sequences are listed below, with the sections that define them.
 8 Hand-off files
 ================
 
-``make handoff``, run after ``make signoff``, writes each level's views one
+``make handoff``, run after ``make signoff`` (``make release`` runs both),
+writes each level's views one
 corner per session where they are out of date and gathers the files below
 in ``build/handoff/msrx_top`` and ``build/handoff/msrx_port``. ``LEVEL`` is
 ``msrx_top`` or ``msrx_port``.
@@ -605,6 +610,77 @@ Arcs that moved by 40 ps or less are counted but not listed.
 
 .. include:: tables/view_delta_release_g1100_top.rst
    :start-after: Do not edit
+
+8.5 Changes for release 1.5
+---------------------------
+
+Release 1.5 keeps release 1.4's layouts of both grades: both final DEF
+files of each grade equal run R22's checksums, and every hand-off file of
+run R23 equals run R22's but for the dates in the GDS and SPEF headers
+(compared record by record and line by line). The sign-off now takes
+power, and the static drop that rests on it, over the line-rate phase of
+each level's workload run (releases document, section 1.2), and the
+figures that a chip's rail and package budget should use are those below.
+Each is at TT (0.70 V, 25 C) in the functional mode; release 1.4's figures
+over the whole run (run R22) stand beside those at line rate (run R23).
+The current per rail is the power over the supply, and the block's drop
+is the sum of the partition's and the top's.
+
+.. table:: Power, current per rail and static drop at TT, whole run (R22) and line rate (R23)
+
+   ==============  ===================  ===================  ===================  ===================
+   Level           Power (mW)           Current per rail     Drop on VDD          Drop on VSS
+                                        (mA)
+   ==============  ===================  ===================  ===================  ===================
+   1.0 GHz grade
+   Partition       35.2, 45.9           50.3, 65.5           0.29%, 0.44%         0.57%, 0.57%
+   Top's own       44.4, 45.8           63.4, 65.4           1.17%, 1.21%         1.02%, 1.04%
+   Block           185.2, 229.3         264.5, 327.6         1.46%, 1.65% (sum)   1.59%, 1.61% (sum)
+   1.1 GHz grade
+   Partition       38.5, 50.3           55.1, 71.9           0.31%, 0.49%         0.60%, 0.60%
+   Top's own       48.6, 50.1           69.4, 71.6           1.28%, 1.30%         1.12%, 1.14%
+   Block           202.8, 251.3         289.7, 359.0         1.59%, 1.79% (sum)   1.72%, 1.74% (sum)
+   ==============  ===================  ===================  ===================  ===================
+
+The top's own cells are the block less its four partitions, each of which
+counts with its own run's power; the top's drop is that of the top's own
+sign-off analysis, fed at the bump sites. The limits are
+55 and 60 mW per partition, 260 and 285 mW for the block, 1.0% of drop in
+the partition, 2.0% at the top and 3% for the sum per rail. The groups
+behind these figures are in the releases document, section 1.4.
+
+The bump sites of section 5 are unchanged. Spread evenly over the 35
+sites of each rail, the block's current at line rate is 9.4 mA per site at
+1.0 GHz and 10.3 mA at 1.1 GHz (7.6 and 8.3 mA over the whole run).
+
+The partition's ``clk`` pin loads the top's clock tree with 13.39 fF at
+SS, 13.57 fF at TT and 13.85 fF at FF (its Liberty views), against 1.4 fF
+before release 1.4: the pin now also drives the root buffer of the
+register file gates' branch, whose net crosses the partition to the gates'
+centre. The layout is kept in this release. The partition was signed off
+with ``clk`` driven by the constraints' driving cell, a ``BUFx4``, which
+gave a transition of 58.9 to 61.1 ps at SS and 26.7 to 27.6 ps at FF at the
+pin. The top's tree should deliver no slower an edge there: its Liberty
+view is characterized for input transitions up to 294 ps and time a
+slower edge correctly at the top, but the partition's own hold margins
+were judged with the edge above. Run R22's top, measured in its sign-off
+database with its SS and FF parasitics, delivered the transitions below
+(each pin's rising edge, functional mode).
+
+.. table:: Transition at each partition's ``clk`` pin in run R22's top
+
+   ===========  ==========================  ==========================
+   Pin          1.0 GHz, SS and FF          1.1 GHz, SS and FF
+   ===========  ==========================  ==========================
+   ``u_port0``  35.4 ps, 19.3 ps            34.8 ps, 19.0 ps
+   ``u_port1``  36.8 ps, 22.3 ps            36.4 ps, 22.1 ps
+   ``u_port2``  56.6 ps, 31.2 ps            36.0 ps, 21.9 ps
+   ``u_port3``  35.8 ps, 21.8 ps            37.4 ps, 22.8 ps
+   ===========  ==========================  ==========================
+
+At FF the 1.0 GHz grade's ``u_port2`` pin sees 31.2 ps, 3.6 ps slower than
+the partition's sign-off assumed; the top's sign-off and the project's
+flat timing check, which time that edge, both pass hold (+11.9 ps flat).
 
 9 Estimates
 =============

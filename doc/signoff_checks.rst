@@ -60,6 +60,10 @@ The checks, their inputs and their limits are listed below.
    ``check-four-state``      the RTL and the top bench's     no control output of the top is unknown     gate-level netlists, which the
                              ``resets`` run                  once a reset has acted, from unknown        sign-off command simulates in two
                                                              registers and memories                      states from random starts
+   ``check-power-window``    the RTL, the locked benches'    each level's sign-off configuration sets    whether the window's activity is
+                             workload runs, both levels'     ``[power]`` ``from_ns`` and ``to_ns`` to    that of the netlist, which the
+                             sign-off configurations         the traffic phase of its workload run, to   sign-off command simulates
+                                                             the picosecond
    ========================  ==============================  ==========================================  ===================================
 
 2.1 Scan shift
@@ -215,6 +219,27 @@ wherever they lie, which overstates the sum when, as here, they are far
 apart. A missing file, an unexpected header or an unparsed line fails the
 check.
 
+2.7 Power window
+----------------
+
+Power, and the static drop that rests on it, are judged at line rate: over
+the traffic phase of each level's workload run, from the clock edge at
+which the bench drives its first head to the edge that takes its last
+verdict (at the top, the line-rate phase at all four ports, which ends
+before the bench's drain). The locked benches print no such marks.
+``tests/power_window/window_tb.sv`` instantiates a level's bench unchanged
+and watches its head and verdict handshakes, the register files' gate
+enables and the counter SRAMs' enables from outside it.
+``tests/power_window/window.py`` runs it in Verilator with the power run's
+plusargs and the sign-off's Verilator options, but for the C++ compiler's
+optimisation (-O0: the bench's model then builds in under 4 minutes in
+place of over 20), and fails unless each configuration's ``from_ns`` and
+``to_ns`` equal the measured edges. A build or bench failure, a run that
+prints no window or a configuration without the keys fails the check. The
+four-state simulator is not used here: its random draws differ from
+Verilator's, and its partition run ended 321 cycles later than the
+sign-off's and its top window 5 cycles earlier.
+
 3 Failure cases
 ===============
 
@@ -239,7 +264,14 @@ below pass only when the check rejects its case for the planted fault.
    ``check-drop-sum-bad``        ``drop_bad``          1.43% in the partition and 2.86% at the top on VDD
    ``check-four-state-bad``      ``four_state_bad``    a copy of the RTL whose descriptor queue's store flag
                                                        has lost its reset
+   ``check-power-window-bad``    ``power_window_bad``  a partition window that starts one cycle after the first
+                                                       head is driven, against a saved measurement
    ============================  ====================  ==========================================================
+
+The space check of ``make signoff`` (``space-check``) stops a run whose
+build folder's file system has less free space than a whole release run
+needs, 25 GB from run R22's use; ``space-check-bad``, a CI step, asks for
+1,000,000 GB and passes only when the check stops with both figures.
 
 4 Not covered
 =============

@@ -375,11 +375,15 @@ balances the gates' own clock branch so that the register file clock pins
 arrive 30 ps ahead of the partition registers' mean at SS. Release 1.3's
 macro tree had put the ungated register files 27 to 38 ps ahead at SS.
 
-The eight counter SRAMs of the top are not gated. At the sign-off workload
-their enable is high in at least 81% of cycles, so a gate would save at
-most about 4 mW. A gate in their clock path would also remove the 100 ps
-clock advance of release 1.2, which keeps their input hold off the data
-paths.
+The eight counter SRAMs of the top are not gated. Their power hardly
+follows their enable: 22.6 mW in all over the sign-off's whole workload
+run, with the enables high in about 2% of its cycles, and 22.6 mW at line
+rate, with the enables high in 72 to 80% of cycles (run R23). A gate would
+save the clock's share in the idle cycles, about 5 mW at line rate, and a
+gate in their clock path would remove the 100 ps clock advance of release
+1.2, which keeps their input hold off the data paths. (Release 1.4's
+documents gave the enables as high in at least 81% of cycles at the
+sign-off workload; run R22's activity gives about 2% over its whole run.)
 
 7.3 Expected power
 ------------------
@@ -394,25 +398,32 @@ in a cycle. Then 8 of a partition's 24 register file clock pins run in a
 cycle instead of all 24.
 
 The power of release 1.3 (runs R18 and R20) and of release 1.4 (run R22)
-at the sign-off workload is listed below, at 1.0 GHz unless stated. The
-plan had expected about 37.5 mW of register files in each partition, from
-8 of 24 clock pins running in every cycle. The partition's workload ran
-3.9 of them on average, so the figures came out lower. They rest on the
-memories' views and stay estimates.
+over the whole sign-off workload run, and of release 1.5 (run R23, on
+release 1.4's layouts) over its line-rate phase, is listed below, at
+1.0 GHz unless stated. The whole runs first install the tables and windows
+through the configuration ports, so the partition's register files ran
+3.9 of their 24 clock pins per cycle over its whole run. From release 1.5
+the sign-off takes power, and the static drop that rests on it, over the
+traffic phase of each level's workload run, from the first head that the
+bench sends to its last verdict (the ``[power]`` window of each sign-off
+configuration). There the partition runs 7.49 of its 24 clock pins per
+cycle, close to the plan's 8, and the top's uniform traffic 5.97 in each
+partition. The figures rest on the memories' views and stay estimates.
 
 .. table:: Power at the sign-off workload
 
-   =============================================  ============  ============
-   Part                                           Release 1.3   Release 1.4
-   =============================================  ============  ============
-   Register files of one partition (12)           80.5 mW       26.5 mW
-   Clock tree, flops and logic of one partition   9.0 mW        8.7 mW
-   One partition                                  89.5 mW       35.2 mW
-   Counter SRAMs (8)                              34.6 mW       34.6 mW
-   Top's own cells                                9.7 mW        9.8 mW
-   Block                                          402.3 mW      185.2 mW
-   Block at 1.1 GHz                               441.4 mW      202.8 mW
-   =============================================  ============  ============
+   =============================================  ============  ============  ==============
+   Part                                           Release 1.3   Release 1.4   Release 1.5,
+                                                                              line rate
+   =============================================  ============  ============  ==============
+   Register files of one partition (12)           80.5 mW       26.5 mW       36.2 mW
+   Clock tree, flops and logic of one partition   9.0 mW        8.7 mW        9.7 mW
+   One partition                                  89.5 mW       35.2 mW       45.9 mW
+   Counter SRAMs (8)                              34.6 mW       34.6 mW       34.6 mW
+   Top's own cells                                9.7 mW        9.8 mW        11.1 mW
+   Block                                          402.3 mW      185.2 mW      229.3 mW
+   Block at 1.1 GHz                               441.4 mW      202.8 mW      251.3 mW
+   =============================================  ============  ============  ==============
 
 8 Test
 ======
