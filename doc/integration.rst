@@ -661,9 +661,9 @@ centre. The layout is kept in this release. The partition was signed off
 with ``clk`` driven by the constraints' driving cell, a ``BUFx4``, which
 gave a transition of 58.9 to 61.1 ps at SS and 26.7 to 27.6 ps at FF at the
 pin. The top's tree should deliver no slower an edge there: its Liberty
-view is characterized for input transitions up to 294 ps and time a
-slower edge correctly at the top, but the partition's own hold margins
-were judged with the edge above. Run R22's top, measured in its sign-off
+view is characterized for input transitions up to 294 ps, so the top's
+timing follows a slower edge, but the partition's own hold margins were
+judged with the edge above. Run R22's top, measured in its sign-off
 database with its SS and FF parasitics, delivered the transitions below
 (each pin's rising edge, functional mode).
 
@@ -701,9 +701,9 @@ some figures rest on them. Those figures are estimates, as listed below.
                                            plus a fixed figure from the design specification (section
                                            7), 1.2 mW for each ``fakeregfile_64x64`` and 1.5 mW for
                                            each ``fakeram7_128x64``, 1.32 and 1.65 mW in the 1.1 GHz
-                                           grade. In release 1.4 the macros give 26.5 of each
-                                           partition's 35.2 mW and 140.4 of the block's 185.2 mW (28.9
-                                           of 38.5 mW and 153.7 of 202.8 mW in the 1.1 GHz grade).
+                                           grade. In release 1.5, at line rate, the macros give 36.2
+                                           of each partition's 45.9 mW and 179.3 of the block's 229.3 mW
+                                           (39.6 of 50.3 mW and 196.4 of 251.3 mW in the 1.1 GHz grade).
    Current per rail and static drop        both follow from the power above
    ======================================  ================================================================
 
