@@ -8,14 +8,204 @@
 MSRX releases
 =============
 
-MSRX has been released five times. Releases 1.0 to 1.2 are the 1.0 GHz
-grade, release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``, and
-release 1.4 gates the register files' clocks in both grades.
+MSRX has been released six times. Releases 1.0 to 1.2 are the 1.0 GHz
+grade, release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``,
+release 1.4 gates the register files' clocks in both grades, and release
+1.5 keeps release 1.4's layouts and judges power and drop at line rate.
 Each section below gives what a release changed, the figures of its
 release run against those of the release before, and its known weaknesses,
 newest first.
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is an analysis release on release 1.4's layouts, at both
+grades. The RTL, flows, constraints, the locked testbench and the locked
+limits are release 1.4's, and ``make signoff`` rebuilds both levels of both
+grades to run R22's final DEF checksums, which it compares before each
+sign-off. What changes is the activity that power, and the static drop
+that rests on it, are judged on: the line-rate phase of each level's
+workload run in place of the whole run. Each grade stays a drop-in for
+release 1.4 of that grade, and every view but the power figures is
+release 1.4's.
+
+1.1 Cause
+---------
+
+Release 1.4's sign-off (run R22) took power over the whole workload run of
+each level's bench. That run first installs the tables and windows through
+the configuration ports and then sends its traffic, so over the whole
+partition run the register files clocked 3.9 of their 24 clock pins per
+cycle, where line rate clocks 8 (four table reads per head, and one window
+read and one window write per copy per verdict). The block's 185.2 mW
+(1.0 GHz) and 202.8 mW (1.1 GHz) were therefore not the figures that a
+chip's rail and package budget needs.
+
+1.2 Measured first
+------------------
+
+The traffic phase of each workload run was read from the run itself, since
+the locked benches print no marks: ``tests/power_window/window_tb.sv``
+instantiates a level's bench unchanged and watches from outside it the
+head and verdict handshakes, the enables of the register files' clock
+gates and the counter SRAMs' enables. Run in Verilator with the power
+run's plusargs, each run ended at the same time as run R22's activity run
+of that level and grade. The phase starts at the clock edge at which the
+bench drives its first head and ends at the edge that takes its last
+verdict; at the top it is the line-rate traffic at all four ports, which
+ends at the last verdict before the bench's drain, ahead of a mixed tail
+at 70% of heads that is left out.
+
+.. table:: Traffic phase of the power workload runs
+
+   ===============  ===================  ===================  =======  ============================  ======================
+   Level, grade     First head (ns)      Last verdict (ns)    Cycles   Register file clock pins per  Counter SRAM enable
+                                                                       cycle and partition, phase    duty, phase (whole
+                                                                       (whole run)                   run)
+   ===============  ===================  ===================  =======  ============================  ======================
+   Partition, 1.0   1,669.5              4,085.5              2,416    7.49 of 24 (3.90)             --
+   Partition, 1.1   1,519.245            3,717.805            2,416    7.49 of 24 (3.90)             --
+   Top, 1.0         75,284.5             78,615.5             3,331    5.97 of 24 (0.15)             77.1% (2.0%)
+   Top, 1.1         74,887.995           77,917.385           3,329    5.94 of 24 (0.14)             76.6% (1.8%)
+   ===============  ===================  ===================  =======  ============================  ======================
+
+The 1.1 GHz runs take ``+period_ns=0.909``, which the bench's clock gives
+as 910 ps edges at its 1 ps resolution; the runs end at 4,714.5,
+4,290.195, 170,619.74 and 168,845.74 ns. The partition's line rate comes
+within 7% of the plan's 8 clock pins a cycle. The top bench's uniform
+traffic runs each partition's register files at 5.97 pins a cycle, three
+quarters of line rate, since it offers fewer heads per cycle than the
+partition bench (3.25 counter updates a cycle over its four ports in its
+measured 3,000 cycles).
+
+Release 1.4's documents gave the counter SRAMs' enables as high in at
+least 81% of cycles at the sign-off workload. Run R22's activity has them
+high in about 2% of its whole run (1.9% at ``u_cnt_bank0``), and in 72 to
+80% of the line-rate phase. Their power hardly follows the enable (22.6 mW
+in both), so a gate would save the clock's share in the idle cycles,
+about 5 mW at line rate; release 1.4's reason to keep them ungated, the
+100 ps clock advance that keeps their input hold off the data paths,
+stands.
+
+1.3 Changes
+-----------
+
+- Each level's sign-off configuration at each grade sets ``[power]``
+  ``from_ns`` and ``to_ns`` to the phase above, with the derivation in a
+  comment beside the times. The power and ir checks then judge the block
+  at line rate; the annotated-pin bar of the power check still passes.
+- ``check-power-window`` (``make checks``, both grades) measures the phase
+  again and fails unless the configurations hold it to the picosecond;
+  ``check-power-window-bad`` rejects a window one cycle late.
+- ``doc/tables/power_groups.py`` adds the current per rail and each rail's
+  drop, and puts run R22's whole-run figures, saved in
+  ``runs/power_groups_r22.json``, beside the release run's.
+- Findings of the review of release 1.4 (design review document, section
+  9): the ``head_in_run`` proofs read release 1.3's ungated register file
+  wrapper on the ground of the gate proof, and run again (I1); the release
+  commit holds every file of the release run, and ``make release`` runs
+  the whole release, proofs included, with no step by hand (I2, I3);
+  ``make signoff`` first checks that the build folder's file system has
+  the 25 GB that a whole run needs, from run R22's use (I3); the
+  partition's ``clk`` load is given in the integration notes (I4).
+
+1.4 The releases compared
+-------------------------
+
+The figures of release 1.4 come from run R22 (commit f30ecc2) over each
+level's whole workload run, and those of release 1.5 from run R23 (commit
+654336c) over its line-rate phase, on the same layouts. The power of each
+grade by group, the current per rail and the static drop are listed below.
+
+.. include:: tables/power_line_rate_main.rst
+   :start-after: Do not edit
+
+.. include:: tables/power_line_rate_g1100.rst
+   :start-after: Do not edit
+
+At line rate the block draws 229.3 mW at 1.0 GHz (260 mW at most) and
+251.3 mW at 1.1 GHz (285 mW at most), and a partition 45.9 and 50.3 mW (55
+and 60 mW at most), against 185.2, 202.8, 35.2 and 38.5 mW over release
+1.4's whole runs. The plan expected about 230 mW for the block and 46.5 mW
+for a partition at 1.0 GHz, about 21 mW of it register file clocks; the
+clock pins come to 20.2 mW per partition (22.2 mW at 1.1 GHz). They give
+38.7 mW of the block's rise of 44.2 mW at 1.0 GHz, flops and logic 5.0 mW,
+and the gates and the rest of the register files 0.4 mW. The counter SRAMs,
+whose clocks are not gated, stay at 22.6 mW (24.8 mW at 1.1 GHz). The top's
+own cells count at the top bench's traffic, which runs below line rate
+(section 1.2), and each partition at its own run's line rate.
+
+The current per rail rises from 264.5 to 327.6 mA at 1.0 GHz and from
+289.7 to 359.0 mA at 1.1 GHz, 9.4 and 10.3 mA per bump site on average.
+The partition's drop on VDD rises from 0.29% to 0.44% (0.31% to 0.49% at
+1.1 GHz) and on VSS stays 0.57% (0.60%), within its 1.0%; the top's rises
+by at most 0.04 points, to 1.21% and 1.04% (1.30% and 1.14%), within its
+2.0%. The sums per rail are 1.65% and 1.61% at 1.0 GHz and 1.79% and 1.74%
+at 1.1 GHz, within 3%.
+
+Every other figure of the release run equals run R22's: both final DEF
+files of each grade are R22's, and the slack of every path group, the
+cells, the outlines and the scan chains are those of release 1.4 (section
+2.3).
+
+1.5 Release
+-----------
+
+One ``make release`` on a clean checkout of commit 654336c with an empty
+build folder and 8 threads (run R23, 218 minutes) checked the free
+space, rebuilt both levels of both grades to run R22's final DEF checksums
+with both LEFs equal to release 1.2's, and gave SIGNOFF PASS at both levels
+of both grades with ``--record``, each with the frozen check against
+release 1.2's shape, and 10 of 10 project checks for each grade. It then
+gathered each grade's hand-off, whose files equal run R22's but for the
+dates in the GDS and SPEF headers, wrote the documents' tables and
+picture, and ran ``signoff run --release`` at both levels of both grades,
+which passed, with ``make proofs`` (passed) and ``make proof-status``
+beside it. Nothing was done by hand. Release 1.5 is built by ``make
+release`` (or ``make signoff`` alone) on commit 654336c, and release 1.4
+by ``make signoff`` on commit f30ecc2. The run record gives the reports.
+
+.. table:: Known weaknesses of release 1.5
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Top's own power below line rate                the top bench's uniform traffic runs each partition's register files
+                                                  at 5.97 clock pins a cycle, three quarters of line rate, so the
+                                                  top's own cells (45.8 and 50.1 mW) count at that traffic; each
+                                                  partition counts at its own bench's line rate (7.49 pins a cycle)
+   Partition's ``clk`` load                       13.4 fF at SS (1.4 fF before release 1.4): the pin drives the
+                                                  gates' root buffer across the partition. The partition was signed
+                                                  off with 61 ps of transition at SS and 28 ps at FF at the pin; run
+                                                  R22's top gives up to 56.6 ps and 31.2 ps (``u_port2``, 1.0 GHz),
+                                                  which the top's sign-off and the flat check time
+                                                  (integration notes, section 8.5)
+   Power of the memories                          estimates from typical views and fixed figures, with activity from
+                                                  a simulation without cell delays (no glitch power)
+   Window tied to the locked bench                the times are those of the bench as locked; a change of the bench,
+                                                  its plusargs or the simulator's random draws moves them, which
+                                                  ``check-power-window`` then reports
+   Window check's compiler setting                the check builds the bench with the C++ compiler at -O0, where the
+                                                  sign-off uses -O1; its times equal the sign-off's runs' ends
+   Space figure                                   the 25 GB rests on run R22's final use and a quarter more, not on
+                                                  a measured peak; run R23's build folder peaked at 19.9 GB, at its end
+   ``head_in`` proofs                             ``head_in_raw`` runs again and finds its difference; ``head_in_valid``
+                                                  reached step 13 of 24 and ``head_in_prove`` frame 23 in 60 minutes,
+                                                  undecided, so the lost-reset survivor stays listed; both rest on the
+                                                  gate proof's equality of the gated and ungated wrappers
+   Counter SRAM enable, release 1.4's figure      release 1.4's documents gave the enables as high in at least 81% of
+                                                  cycles at the sign-off workload; run R22's activity had them high
+                                                  in about 2% of its whole run (section 1.2)
+   First start of run R23                         stopped 34 minutes in: its clone stood where the sign-off command
+                                                  found no lock, and the proofs would have run after the release
+                                                  checks; the run was started again on commit 654336c
+   =============================================  ====================================================================
+
+The weaknesses of release 1.4 (section 2.4) still hold but for the
+``head_in`` proofs, which run again, and the power that rested on the
+partition bench's whole run.
+
+2 Release 1.4
 =============
 
 Release 1.4 gates the clocks of the partition's register files and brings
@@ -30,7 +220,7 @@ grade is a drop-in for release 1.3 of that grade. ``make signoff`` builds
 and signs off release 1.4 at both grades and no longer rebuilds release
 1.2.
 
-1.1 Cause
+2.1 Cause
 ---------
 
 The power reports of run R20 are split by group below
@@ -44,7 +234,7 @@ are run R18's.
 .. include:: tables/power_groups_r20.rst
    :start-after: Do not edit
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes below were made for the cause above and for the findings of
@@ -60,7 +250,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   since the x1 gate's transition into a register file's 25 fF clock pin is
   357 ps at SS, past the 320 ps limit. No other unit changed.
 - The top's eight counter SRAMs stay ungated. Their enable is on in at
-  least 81% of cycles at the sign-off workload, so a gate would save at
+  least 81% of cycles at the sign-off workload (corrected in section 1.2), so a gate would save at
   most about 4 mW, and it would take away the 100 ps clock advance that
   keeps their input hold off the data paths (release 1.2).
 - Placement puts each gate beside its macro's clock pin, outside the halo,
@@ -83,7 +273,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   The outline, rows, macros and pins of release 1.2's final DEFs are kept
   in ``flow/shapes`` and start every sign-off's frozen check.
 
-1.3 The releases compared
+2.3 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22, one ``make signoff`` on a
@@ -108,7 +298,7 @@ themselves add 0.1 mW per partition, the clock tree and the gates' branch
 0.3 mW less than release 1.3's tree, and the counter SRAMs, the fixed macro
 figure, flops and logic are unchanged. The counter SRAMs stay ungated and
 draw 22.6 mW (24.7 mW at 1.1 GHz), about 2.8 mW per memory. Their enable is
-on in at least 81% of cycles at the sign-off workload, so a gate would save
+on in at least 81% of cycles at the sign-off workload (corrected in section 1.2), so a gate would save
 at most about 4 mW in all.
 
 The worst slack of both grades by path group is listed below. The four
@@ -181,7 +371,7 @@ and 180 buffers in the two grades, against 189 in release 1.2's partition
 and 204 in release 1.3's 1.1 GHz partition, whose tree gave the register
 files a macro tree of their own.
 
-1.4 Release
+2.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit f30ecc2 with an empty
@@ -227,7 +417,7 @@ hold where this release did not answer them: typical-only memory views,
 DRC on sampled windows, the ``head_in`` unbounded proof, and the window
 read of a PN-0 head that no bench can observe.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds the 1.1 GHz speed grade ``g1100``, in which ``clk`` runs
@@ -240,7 +430,7 @@ of the top are those of the 1.0 GHz grade (constraints document, section
 7). Release 1.2 stays the main grade, unchanged, and ``make signoff`` still
 builds it to run R18's checksums before it builds the grade.
 
-2.1 What limited the grade
+3.1 What limited the grade
 --------------------------
 
 Both levels were first laid out with release 1.2's flow and settings and
@@ -257,7 +447,7 @@ changed its LEF, sign-off read 110 of the scan enable's pins at the top up
 to 331.8 ps of slew against 320 ps, and the hold of the shift mode at SS
 was as thin as in release 1.2 (+7.6 ps on an AHB input).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes below were each made for a report of run R19, and the run
@@ -286,7 +476,7 @@ record gives the figures.
 No RTL change was needed, the SLVT share stayed far under its limit, and
 no macro moved.
 
-2.3 The grades compared
+3.3 The grades compared
 -----------------------
 
 The figures of both grades below come from run R20, one ``make signoff``
@@ -339,7 +529,7 @@ The drops rise with the current, and their sums keep 1.05 and 1.28 points
 of the 3% per rail.
 
 The grade's placed cells by kind are listed below, and those of release
-1.2 in section 3.
+1.2 in section 4.
 
 .. include:: tables/cell_kinds_g1100.rst
    :end-before: .. hold buffers
@@ -352,7 +542,7 @@ fewer slew buffers, and 1,168 hold buffers against release 1.2's 1,762,
 441 of them added on the routed wires in both modes. The top adds 179 hold buffers, 307 of them on the
 routed wires, and 224 fewer slew buffers.
 
-2.4 Release
+3.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit a8d0686 with an empty
@@ -391,10 +581,10 @@ views into folders of their own. The run record gives the reports.
                                                   unchanged since release 1.1
    =============================================  ====================================================================
 
-The weaknesses of release 1.2 (section 3) still hold for the 1.0 GHz
+The weaknesses of release 1.2 (section 4) still hold for the 1.0 GHz
 grade, and those of releases 1.0 and 1.1 for both.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.1 placed 36,696 cells at the top, 11,570 of them hold buffers.
@@ -514,11 +704,11 @@ commit fefd9af with that commit's own flow into ``build/release_1.0``, and
                                                   repairing hold at both corners
    =============================================  ====================================================================
 
-The weaknesses of release 1.1 (section 4) still hold, except two: the cell
+The weaknesses of release 1.1 (section 5) still hold, except two: the cell
 table is now made from both release layouts with the ECO's cells, and the
 top's frozen check now starts from release 1.1's final top DEF.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.0 dropped every head whose PN field is 0 as malformed. Under the
@@ -595,9 +785,9 @@ as the checkout holds that commit.
                                                   cells are counted apart
    =============================================  ====================================================================
 
-The weaknesses of release 1.0 (section 5) still hold.
+The weaknesses of release 1.0 (section 6) still hold.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 gives the figures of commit fefd9af, built by run R13.
@@ -621,7 +811,7 @@ but each is a known weakness of this release, with its figure.
    Head counters of a port                        no run passes bit 16 of ``NO_SC_COUNT`` and the others (2^31
                                                   heads would be needed)
    Top's cell count off plan                      36,696 placed cells against about 16,000, of which 11,570 are hold
-                                                  buffers; release 1.2 takes the top to 26,469 (section 3)
+                                                  buffers; release 1.2 takes the top to 26,469 (section 4)
    Frozen 2:1 window select                       estimated from the present paths (+509.1 ps at bank A0), since
                                                   no frozen layout exists
    DRC                                            the flow's deck on a sample of windows (36 of 132 in the

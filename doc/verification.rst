@@ -265,7 +265,8 @@ of ``make proofs``, under the assumptions that the proof states. In the
 partition, the lost reset of ``head_in``'s ``run`` register changes only
 ``desc_data`` while ``desc_valid`` is 0, which the interface leaves
 undefined. The proof files for this second survivor are in
-``tests/proofs``, and ``make proofs`` does not run them.
+``tests/proofs``; ``make proofs`` runs ``head_in_raw`` and ``make
+proof-status`` the other two (section 6).
 
 The benches found two errors in the interface specification, which has
 since been corrected. In section 4.5 a window write reached copy A on the
@@ -360,7 +361,44 @@ inverted, and the bench caught both. The other survivors are those of R13.
    ``msrx_top``   99.0% (822 of 830)  98.6% (353 of 358)  28 of 30, 1 equal by H3        20 of 20, 1 proved equal
    =============  ==================  ==================  =============================  ========================
 
-With the gate wrapper and its model in their file lists, the proofs of
-``head_in_run.sby`` no longer run: without clocks as signals the gated
+In release 1.4, with the gate wrapper and its model in their file lists,
+the proofs of ``head_in_run.sby`` did not run (section 6 gives release
+1.5's): without clocks as signals the gated
 clocks stop them at elaboration, and with them ``head_in_raw`` reached 13
 of its 32 steps in 10 minutes. The survivor they cover is unchanged.
+
+6 Release 1.5: power at line rate and the head_in proofs
+========================================================
+
+Release 1.5 changes no RTL and no bench. Its sign-off takes power and drop
+over the traffic phase of each level's workload run, which the locked
+benches do not mark. ``tests/power_window/window_tb.sv`` instantiates a
+level's bench unchanged and watches from outside it the head and verdict
+handshakes, the register files' gate enables and the counter SRAMs'
+enables; ``check-power-window`` runs it in Verilator with each power run's
+plusargs and holds the sign-off configurations to the measured window
+(signoff checks document, section 2.7). Each of its four runs ended at the
+same time as run R22's activity run of that level and grade. The same
+monitor in the four-state simulator ended the window 5 cycles earlier at
+the top and the partition run 321 cycles later: its random draws differ
+from Verilator's, and the sign-off runs the bench in Verilator, so the
+check does too.
+
+The proofs of ``head_in_run.sby`` read release 1.3's ungated register
+file wrapper again, in both copies. The ground is the gate proof of
+section 5: from any common start, the gated wrapper with the gate and
+macro models gives the same read data and the same rows as release 1.3's
+wrapper in every step, with ``scan_en`` 0 and free. The proof file states
+this ground beside the files it reads. On the release commit (run R23, ``make release``),
+``make proofs`` passed every task: ``bound_128`` and ``bound_32`` by
+k-induction, ``reach_24`` found its trace at step 157, ``gate_scan_low``
+and ``gate_scan_free`` passed by k-induction in 8 minutes each,
+``gate_wrong_enable`` failed in step 1 as it must, and ``head_in_raw``
+found the lost reset's difference at step 10 in 17 seconds, on
+``desc_data`` while ``desc_valid`` is 0, as in release 1.1.
+``head_in_valid`` (data compared only with its valid, to depth 24) and
+``head_in_prove`` (the same without a bound) ran side by side in ``make
+proof-status`` for 60 minutes: ``head_in_valid`` had completed step 13 of
+24 and ``head_in_prove`` had reached frame 23, both undecided, which is no
+pass. Neither has ever finished, and
+the survivor that they cover stays listed.

@@ -52,6 +52,8 @@ the core. A dash marks a figure that the stage does not give.
    R21   b3c4d25     both       gate trials        +50, +52  0         +12.1      0         --     53.6%, 42.2%
    R22   f30ecc2     both       release 1.4        +53, +53  0         +11.9      0         0      53.6%, 42.2%
    R22   f30ecc2     both       1.4 at 1.1 GHz     +56, +41  0         +11.8      0         0      53.6%, 42.2%
+   R23   654336c     both       release 1.5        +53, +53  0         +11.9      0         0      53.6%, 42.2%
+   R23   654336c     both       1.5 at 1.1 GHz     +56, +41  0         +11.8      0         0      53.6%, 42.2%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -79,3 +81,4 @@ The records below give the cause and fix of each.
    r20_release_1_3
    r21_gate_trials
    r22_release_1_4
+   r23_release_1_5
