@@ -262,7 +262,7 @@ release 1.5.
                                                                     is stated in the proof file and the             release commit, run R23
                                                                     verification document, section 6
    I2    R22's ``make proofs`` ran on a commit whose      low       The release commit holds every file that the    Run R23: ``make release`` on
-         proof target did not yet hold the gate proof               release run uses, and later commits change      commit c5384d5, whose
+         proof target did not yet hold the gate proof               release run uses, and later commits change      commit 654336c, whose
                                                                     documents only                                  ``make proofs`` holds the gate
                                                                                                                     and ``head_in_raw`` tasks
    I3    R22 filled the disk after ``make signoff``, and  medium    ``make signoff`` checks first that the build    ``space-check-bad`` (a CI step),
