@@ -119,7 +119,9 @@ The drop-sum check read, at 1.0 GHz and 1.1 GHz:
 - CI: ``make ci`` on a fresh clone of commit c5384d5 (the same code as
   654336c but for the release target's order of proofs) with an empty
   HOME passed 11 of 11 steps in 1,851 s with 4 threads, beside the first
-  start of this run.
+  start of this run; after the run, ``make ci`` on a fresh clone of commit
+  30eff04 (release commit plus documents) with an empty HOME passed 11 of
+  11 steps in 1,058 s with 8 threads.
 - Proofs, beside the release checks: ``make proofs`` passed every task
   (``bound_128`` and ``bound_32`` by k-induction, ``reach_24`` found its
   trace at step 157, ``gate_scan_low`` and ``gate_scan_free`` passed in 8
