@@ -19,8 +19,10 @@ export PLATFORM_DIR THREADS
 RELEASE_1_2_SUMS := runs/release_1.2.md5
 
 # Release 1.4's final DEF files of each grade (run R22, written by md5sum in
-# R22's build folder), which later releases rebuild unchanged
-RELEASE_1_4_SUMS := runs/release_1.4_$(or $(GRADE),main).md5
+# R22's build folder), which the rebuilt release 1.4 partition must equal,
+# and the placed DEF files of both levels, which release 1.6 keeps
+RELEASE_1_4_SUMS       := runs/release_1.4_$(or $(GRADE),main).md5
+RELEASE_1_4_PLACE_SUMS := runs/release_1.4_place_$(or $(GRADE),main).md5
 
 # Speed grades. The main grade (1.0 GHz) builds in $(BUILD) from the
 # constraints in flow/constraints. GRADE=g1100 builds the 1.1 GHz grade in
@@ -32,6 +34,7 @@ LEVEL_BUILD    := $(if $(GRADE),$(BUILD)/$(GRADE),$(BUILD))
 SDC_DIR        := flow/constraints$(if $(GRADE),/$(GRADE))
 SIGNOFF_SUFFIX := $(if $(GRADE),_$(GRADE))
 PORT_DIR       := $(LEVEL_BUILD)/port
+PORT_14_DIR    := $(LEVEL_BUILD)/port_1.4
 TOP_DIR        := $(LEVEL_BUILD)/top
 PORT_SDC       := $(SDC_DIR)/msrx_port_func.sdc
 TOP_SDC        := $(SDC_DIR)/msrx_top_func.sdc
@@ -107,8 +110,10 @@ $(PORT_SYNTH)/inputs.stamp: FORCE
 $(PORT_SYNTH)/msrx_port.v: $(PORT_SYNTH)/inputs.stamp $(PLATFORM_DIR)/config.mk
 	$(call synthesize,$(PORT_SYNTH),msrx_port,$(PORT_FILES),$(PORT_SDC),,rst_n)
 
-# The partition stays a black box, timed by its slow view once one exists
-PORT_SLOW_VIEW := $(wildcard $(PORT_DIR)/views/msrx_port_SS.lib)
+# The partition stays a black box, timed by release 1.4's slow view once
+# one exists (flow/flow.mk, PORT_14_DIR), so that the top's netlist stays
+# release 1.4's
+PORT_SLOW_VIEW := $(wildcard $(PORT_14_DIR)/views/msrx_port_SS.lib)
 
 $(TOP_SYNTH)/inputs.stamp: FORCE
 	@$(STAMP) $@ $(TOP_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(PORT_SLOW_VIEW) --value "$(SYNTH)"
@@ -187,8 +192,8 @@ space-check-bad:
 	    cat $(BUILD)/space_check_bad.log; echo "space-check rejected the bad case, as it should"; \
 	fi
 
-# Release 1.5 (release 1.4's layouts) at the main grade and each speed
-# grade, with their checks
+# Release 1.6 (release 1.4's placements, each level laid out again from its
+# clock tree stage) at the main grade and each speed grade, with their checks
 signoff: space-check
 	$(MAKE) signoff-grade
 	$(MAKE) checks
@@ -204,19 +209,23 @@ port-corner-views:
 	$(MAKE) port-views CORNER=SS
 
 # A grade: both levels inside release 1.2's outlines, ports and pins, with
-# each level's LEF equal to release 1.2's (run R18's checksums)
+# each level's LEF equal to release 1.2's (run R18's checksums). The rebuilt
+# release 1.4 partition must equal run R22's final DEF, and both levels'
+# placed DEF files run R22's.
 signoff-grade: signoff-grade-top
 
 signoff-grade-port: setup synth-port
+	$(MAKE) port-1.4
+	cd $(LEVEL_BUILD) && grep ' port/final' $(abspath $(RELEASE_1_4_SUMS)) | sed 's| port/| port_1.4/|' | md5sum -c
 	$(MAKE) $(PORT_FINAL)
-	cd $(LEVEL_BUILD) && grep ' port/final' $(abspath $(RELEASE_1_4_SUMS)) | md5sum -c
+	cd $(LEVEL_BUILD) && grep ' port/' $(abspath $(RELEASE_1_4_PLACE_SUMS)) | md5sum -c
 	$(MAKE) port-corner-views
 	cd $(LEVEL_BUILD) && grep ' port/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(SIGNOFF) run signoff/msrx_port$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
 
 signoff-grade-top: signoff-grade-port
 	$(MAKE) $(TOP_FINAL) $(TOP_DIR)/views/msrx_top_SS.lib
-	cd $(LEVEL_BUILD) && grep ' top/final' $(abspath $(RELEASE_1_4_SUMS)) | md5sum -c
+	cd $(LEVEL_BUILD) && grep ' top/' $(abspath $(RELEASE_1_4_PLACE_SUMS)) | md5sum -c
 	cd $(LEVEL_BUILD) && grep ' top/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
@@ -236,7 +245,7 @@ signoff-grade-top: signoff-grade-port
 # their log is printed at the end. Thread counts are pinned: they enter
 # every stage's stamp, and run R22 used 8.
 RELEASE_THREADS  := 8
-RELEASE_RUN      ?= R23
+RELEASE_RUN      ?= R24
 RELEASE_CONFIGS  := msrx_port msrx_top $(foreach grade,$(GRADES),msrx_port_$(grade) msrx_top_$(grade))
 
 .PHONY: release release-checks release-documents release-proofs

@@ -144,7 +144,7 @@ check-flat-timing: check-layouts
 define timing_script
 	mkdir -p $(dir $(2))
 	$(3) $(TIMING_SESSION) $(1) > $(2) 2>&1 || (grep -v '^read ' $(2) | tail -30; exit 1)
-	grep -E '^(window_path|clock_spread):' $(2)
+	grep -E '^(window_path|clock_spread|clock_pins):' $(2)
 endef
 
 PORT_TIMING = TOP=msrx_port TOP_NETLIST=$(port_NETLIST) TOP_SPEF=$(port_SPEF) \
@@ -180,6 +180,36 @@ check-clock-spread: check-layouts
 	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/func.log,$(SPREAD_TIMING) MODE=func)
 	$(call timing_script,checks/clock_spread.tcl,$(CHECKS_DIR)/spread/shift.log,\
 	    $(SPREAD_TIMING) MODE=shift SDC=$(SDC_DIR)/msrx_top_shift.sdc FUNC_PERIOD=$(FUNC_PERIOD))
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The transition at the four partition clk pins in the top's layout, flat,
+# at each corner and mode (TT only on sign-off's extracted parasitics, since
+# the estimates are written at SS and FF), one session each, against the
+# range that the integration notes promise for the pin (section 8.6), in ps.
+# Each grade's range runs from its trial top's fastest edge at FF to its
+# slowest at SS on estimated wires, rounded outward: 7.7 to 21.1 ps at
+# 1.0 GHz, 5.8 to 19.4 ps at 1.1 GHz. The partition's own driving cell gives
+# 7.7 to 8.1 ps at FF and 15.3 to 17.0 ps at SS at the pin, inside both.
+PORT_CLOCK_RANGE ?= $(if $(GRADE),5.0 25.0,7.0 25.0)
+CLOCK_PIN_TIMING  = $(FLAT_TIMING) CLOCK_PIN_RANGE="$(PORT_CLOCK_RANGE)"
+
+# clock_pins(corner, mode)
+define clock_pins
+	$(call timing_script,checks/clock_pins.tcl,$(CHECKS_DIR)/clock_pins/$(2)_$(1).log,\
+	    $(CLOCK_PIN_TIMING) CORNERS=$(1) MODE=$(2) SDC=$(SDC_DIR)/msrx_top_$(2).sdc)
+endef
+
+.PHONY: check-clock-pins
+check-clock-pins: check-layouts
+	$(call clock_pins,SS,func)
+	$(call clock_pins,FF,func)
+	$(call clock_pins,SS,shift)
+	$(call clock_pins,FF,shift)
+	$(if $(top_EXTRACTED),$(call clock_pins,TT,func))
+	$(if $(top_EXTRACTED),$(call clock_pins,TT,shift))
 
 # ----------------------------------------------------------------------------
 # Utilization, SLVT share and partition placement
@@ -272,10 +302,11 @@ check-power-window-bad: | $(CHECKS_DIR)/bad
 # ----------------------------------------------------------------------------
 
 CHECKS     := check-scan-port check-scan-top check-flat-timing check-window-path check-clock-spread \
-              check-layout-targets check-bump-sources check-drop-sum check-four-state check-power-window
+              check-clock-pins check-layout-targets check-bump-sources check-drop-sum check-four-state \
+              check-power-window
 BAD_CHECKS := check-scan-bad check-flat-timing-bad check-window-path-bad check-clock-spread-bad \
-              check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad check-four-state-bad \
-              check-power-window-bad
+              check-clock-pins-bad check-layout-targets-bad check-bump-sources-bad check-drop-sum-bad \
+              check-four-state-bad check-power-window-bad
 
 # Every check runs, and the closing line counts them
 # run_all(targets, log folder)
@@ -364,6 +395,13 @@ check-clock-spread-bad: | $(CHECKS_DIR)/bad
 	    $(BAD_MACRO_CLOCK) $(BAD_SPREAD) $(TIMING_SESSION) checks/clock_spread.tcl)
 	@! grep -q "register clock spread over its limit" $(CHECKS_DIR)/bad/clock_spread_macro.log || \
 	    (echo "clock_spread_macro failed on the register spread as well"; exit 1)
+
+# The bad case's pins, timed in the timing case's layout, against a range of
+# 1 to 2 ps that no delivered edge meets
+.PHONY: check-clock-pins-bad
+check-clock-pins-bad: | $(CHECKS_DIR)/bad
+	$(call expect_failure,clock_pins,transition outside the stated range: u_port0/clk at SS func,\
+	    $(BAD_TIMING) CORNERS=SS MODE=func CLOCK_PIN_RANGE="1.0 2.0" $(TIMING_SESSION) checks/clock_pins.tcl)
 
 check-layout-targets-bad: | $(CHECKS_DIR)/bad
 	$(call expect_failure,layout_targets,FAIL: utilization$(COMMA) slvt partition$(COMMA) partitions,\

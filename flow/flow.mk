@@ -52,20 +52,29 @@ $(1)/$(2)/$(3).odb: $(1)/$(2)/$(3).stamp
 	$$(call stage,$(6),$(4),$(1)/logs/$(3).log)
 endef
 
-# level_rules(level folder, level, netlist, common inputs, environment)
+# level_rules(level folder, level, netlist, common inputs, environment,
+#             floorplan and placement inputs, their environment,
+#             tree inputs, their environment)
 # The floorplan is the level's own script; later stages are shared. The
 # targets port-place, top-route and so on come with the stages; the final
-# files come from the stage that each level names.
+# files come from the stage that each level names. A level may give its
+# floorplan and placement, and its tree, other inputs and environment than
+# its later stages (the top places and builds its tree over release 1.4's
+# partition view); with tree inputs of its own, stage 3_1_views balances
+# and repairs the tree over the level's inputs before the global route.
 define level_rules
 $(call stage_rules,$(1),1_floorplan,1_floorplan,$(FLOW)/$(2)/floorplan.tcl, \
-    $(3) $(4) $(FLOW)/$(2)/floorplan.tcl $(FLOW)/$(2)/pdn.tcl $(FLOW)/common/pdn.tcl,$(5))
+    $(3) $(or $(6),$(4)) $(FLOW)/$(2)/floorplan.tcl $(FLOW)/$(2)/pdn.tcl $(FLOW)/common/pdn.tcl,$(or $(7),$(5)))
 $(call stage_rules,$(1),2_place,2_place,$(FLOW)/common/place.tcl, \
-    $(1)/1_floorplan/1_floorplan.odb $(4) $(FLOW)/common/place.tcl,$(5))
+    $(1)/1_floorplan/1_floorplan.odb $(or $(6),$(4)) $(FLOW)/common/place.tcl,$(or $(7),$(5)))
 $(call stage_rules,$(1),3_cts,3_cts,$(FLOW)/common/cts.tcl, \
-    $(1)/2_place/2_place.odb $(4) $(FLOW)/common/cts.tcl $(FLOW)/common/balance.tcl \
-    $(FLOW)/common/hold_report.tcl,$(5))
+    $(1)/2_place/2_place.odb $(or $(8),$(4)) $(FLOW)/common/cts.tcl $(FLOW)/common/balance.tcl \
+    $(FLOW)/common/hold_report.tcl,$(or $(9),$(5)))
+$(if $(8),$(call stage_rules,$(1),3_cts,3_1_views,$(FLOW)/common/cts_views.tcl, \
+    $(1)/3_cts/3_cts.odb $(4) $(FLOW)/common/cts_views.tcl $(FLOW)/common/balance.tcl \
+    $(FLOW)/common/hold_report.tcl,$(5)))
 $(call stage_rules,$(1),4_route,4_1_groute,$(FLOW)/common/groute.tcl, \
-    $(1)/3_cts/3_cts.odb $(4) $(FLOW)/common/groute.tcl,$(5))
+    $(1)/3_cts/$(if $(8),3_1_views,3_cts).odb $(4) $(FLOW)/common/groute.tcl,$(5) $(if $(8),TREE_STAGE=3_1_views))
 $(call stage_rules,$(1),4_route,4_route,$(FLOW)/common/droute.tcl, \
     $(1)/4_route/4_1_groute.odb $(4) $(FLOW)/common/droute.tcl,$(5))
 $(call stage_rules,$(1),4_route,4_2_eco,$(FLOW)/common/hold_eco.tcl, \
@@ -151,6 +160,37 @@ $(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.
 $(PORT_GDS): $(PORT_DIR)/final/gds.stamp
 	$(call gds,$(PORT_DIR),msrx_port,,)
 
+# Release 1.4's partition
+
+# Release 1.4's partition (no clock entry; clk driven by the driving cell)
+# is laid out again from the same netlist with CLOCK_ENTRY=0 in
+# $(PORT_14_DIR). Its final DEF must equal run R22's, and its slow view then
+# times the top's synthesis, floorplan and placement, which thus stay
+# release 1.4's; the top's tree and later stages read the partition's own
+# views.
+PORT_14_DIR ?= $(BUILD)/port_1.4
+PORT_14_ENV  = $(subst OUT_DIR=$(abspath $(PORT_DIR)) ,OUT_DIR=$(abspath $(PORT_14_DIR)) ,$(PORT_ENV)) CLOCK_ENTRY=0
+
+$(eval $(call level_rules,$(PORT_14_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_14_ENV)))
+
+$(PORT_14_DIR)/final/msrx_port.def: $(PORT_14_DIR)/5_finish/5_finish.odb
+	@test -f $@
+
+$(PORT_14_DIR)/views/msrx_port_%.stamp: $(PORT_14_DIR)/5_finish/5_finish.odb $(FLOW)/common/views.tcl FORCE
+	@$(STAMP) $@ $(PORT_14_DIR)/5_finish/5_finish.odb $(FLOW)/common/views.tcl $(FLOW)/common/setup.tcl \
+	    $(FLOW)/common/checks.tcl $(PORT_CONSTRAINTS) --value "$(PORT_14_ENV) VIEW_STAGE=5_finish CORNER=$*"
+
+$(PORT_14_DIR)/views/msrx_port_%.lib: $(PORT_14_DIR)/views/msrx_port_%.stamp
+	$(call stage,$(PORT_14_ENV) VIEW_STAGE=5_finish CORNER=$*,$(FLOW)/common/views.tcl,$(PORT_14_DIR)/logs/views_$*.log)
+
+.PRECIOUS: $(PORT_14_DIR)/views/msrx_port_%.stamp
+
+# The slow and the fast view, one session each
+.PHONY: port-1.4
+port-1.4: $(PORT_14_DIR)/final/msrx_port.def
+	$(MAKE) $(PORT_14_DIR)/views/msrx_port_FF.lib
+	$(MAKE) $(PORT_14_DIR)/views/msrx_port_SS.lib
+
 # Hand-off views: the LEF and a Liberty view of each corner (SS, TT, FF),
 # each in a session of its own, from the final database.
 PORT_VIEW_STAGE ?= 5_finish
@@ -235,10 +275,19 @@ TOP_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THR
                    BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
                    BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(TOP_SETTINGS)) \
                    $(if $(ROUTE_ECO),ROUTE_ECO=1))
+# The floorplan and placement read release 1.4's partition view (see
+# PORT_14_DIR), so that they stay release 1.4's.
+TOP_PLACE_LIBS  ?= $(PORT_14_DIR)/views/msrx_port_SS.lib
+TOP_PLACE_BASE   = $(strip $(FLOW_BASE) $(FLOW)/top/settings.tcl \
+                   $(filter-out $(FLOW)/top/settings.tcl,$(TOP_SETTINGS)) $(TOP_CONSTRAINTS) \
+                   $(TOP_BLOCKS) $(TOP_PLACE_LIBS))
+TOP_PLACE_ENV    = $(subst BLOCK_LIBS="$(abspath $(TOP_LIBS))",BLOCK_LIBS="$(abspath $(TOP_PLACE_LIBS))",$(TOP_ENV))
+# The tree is built over release 1.4's slow and fast views as well
+TOP_TREE_BASE    = $(TOP_PLACE_BASE) $(subst _SS.lib,_FF.lib,$(TOP_PLACE_LIBS))
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 
-$(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV)))
+$(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV),$(TOP_PLACE_BASE),$(TOP_PLACE_ENV),$(TOP_TREE_BASE),$(TOP_PLACE_ENV)))
 
 $(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb
 	cp $(TOP_DIR)/3_cts/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
@@ -302,3 +351,38 @@ $(TOP_DIR)/views/msrx_top_%.sdc: $(TOP_DIR)/views/sdc_%.stamp
 .PRECIOUS: $(TOP_DIR)/views/sdc_%.stamp
 
 top-all-sdc: $(foreach mode,func shift,$(TOP_DIR)/views/msrx_top_$(mode).sdc)
+
+# ----------------------------------------------------------------------------
+# Tree-stage measurement
+# ----------------------------------------------------------------------------
+
+# Clock arrivals and the slack of the partition's boundary groups in a saved
+# stage (MEASURE_STAGE, the tree stage by default) of each level, at SS and FF
+# in both modes, one corner a session, written to MEASURE_DIR as
+# STAGE_MODE_CORNER.tsv. MEASURE_PORT_DIR and MEASURE_TOP_DIR measure the
+# databases of another build folder, whose partition views the top then reads
+# (MEASURE_VIEW).
+MEASURE_STAGE    ?= 3_cts
+MEASURE_PORT_DIR ?= $(PORT_DIR)
+MEASURE_TOP_DIR  ?= $(TOP_DIR)
+MEASURE_VIEW     ?= $(MEASURE_PORT_DIR)/views/msrx_port_SS.lib
+MEASURE_DIR      ?= $(LEVEL_BUILD)/measure
+
+# tree_measure(level folder, design, environment, output prefix)
+define tree_measure
+	mkdir -p $(MEASURE_DIR)/logs
+	set -e; for mode in func shift; do for corner in SS FF; do \
+	    out=$(abspath $(MEASURE_DIR))/$(4)_$(MEASURE_STAGE)_$${mode}_$${corner}; \
+	    $(3) SDC=$(abspath $(SDC_DIR))/$(2)_$${mode}.sdc MEASURE_DB=$(abspath $(1))/$(if $(filter 3_1_views,$(MEASURE_STAGE)),3_cts,$(MEASURE_STAGE))/$(MEASURE_STAGE).odb \
+	        MEASURE_CORNER=$$corner MEASURE_MODE=$$mode MEASURE_OUT=$$out.tsv \
+	        $(PNR) $(PNR_FLAGS) $(FLOW)/common/tree_measure.tcl > $(MEASURE_DIR)/logs/$(4)_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -20 $(MEASURE_DIR)/logs/$(4)_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+endef
+
+.PHONY: port-tree-measure top-tree-measure
+port-tree-measure:
+	$(call tree_measure,$(MEASURE_PORT_DIR),msrx_port,$(PORT_ENV),port)
+
+top-tree-measure:
+	$(call tree_measure,$(MEASURE_TOP_DIR),msrx_top,$(TOP_ENV) BLOCK_LIBS=$(abspath $(MEASURE_VIEW)),top)

@@ -87,8 +87,9 @@ proc mean {values} {
 # master is given. An early pin gets buffers in front of it, one at a time,
 # until it is within the tolerance, and counts as a fault if it stays
 # early. A late pin is only reported, since only a new tree could mend it.
-# Pins behind clock gates are left to balance_gated_clocks.
-proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
+# Pins behind clock gates are left to balance_gated_clocks; with masters
+# given, only those masters' pins are balanced.
+proc balance_macro_clocks {views advances buffer tolerance max_buffers {masters {}}} {
     set register_arrivals [register_arrivals clock_pins]
     set faults 0
     set added 0
@@ -98,6 +99,9 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
         }
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         set master_name [get_property [get_property $pin instance] ref_name]
+        if {[llength $masters] && $master_name ni $masters} {
+            continue
+        }
         set target [mean [dict get $register_arrivals $clock]]
         if {[dict exists $advances $master_name]} {
             set target [expr {$target - [dict get $advances $master_name]}]
@@ -219,21 +223,134 @@ proc gated_offset {pins advances arrivals} {
     return $offset
 }
 
+# Clock entry
+
+# One buffer beside the clock pin is the port net's only load, so that the
+# pin loads its user's clock tree with one buffer input and a short wire.
+# It takes the place of the tree's first stage: the tree builder's root
+# buffer, which drives the tree's first level alone, is removed and the
+# entry buffer drives that level. The pin is found by query; the buffer is
+# put on the row nearest the pin's height, at the core's edge nearest the
+# pin, and the stage's detailed placement then moves it to the nearest free
+# sites. Returns the entry net, from which the gate branch is hung as well.
+proc insert_clock_entry {cell} {
+    set block [ord::get_db_block]
+    set port [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+        error "clock entry: the $port net has [llength $loads] loads before the entry, the tree's root alone expected"
+    }
+    set root [[lindex $loads 0] getInst]
+    if {[$root findITerm A] eq "NULL" || [$root findITerm Y] eq "NULL"} {
+        error "clock entry: the $port net drives [$root getName], no buffer"
+    }
+
+    # The root's loads move to the port net; the entry buffer is then
+    # inserted on it and drives them.
+    set root_net [[$root findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm getInst] ne $root} {
+            lappend moved $iterm
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    set root_name [$root getName]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    set entry [insert_buffer -buffer_cell $cell -net [$port_net getName] \
+                   -buffer_name ${port}_entry -net_name ${port}_entry]
+    set entry_inst [$block findInst [get_name $entry]]
+    set ::clock_entry_name [$entry_inst getName]
+
+    # Position: the row site nearest the pin's centre
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[[ord::get_db] findMaster $cell] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set site [$row getSpacing]
+        set x [expr {min(max($pin_x, [$row_box xMin]), [$row_box xMax] - $width)}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+        set distance [expr {abs($x - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x [$row_box yMin] [$row getOrient]]
+        }
+    }
+    lassign $best -> x row_y orient
+    $entry_inst setOrient $orient
+    $entry_inst setLocation $x $row_y
+    $entry_inst setPlacementStatus PLACED
+    set_dont_touch $entry
+
+    set entry_net [[$entry_inst findITerm Y] getNet]
+    set um [expr {double([$block getDbUnitsPerMicron])}]
+    puts [format "clock entry: %s (%s) put at %.3f %.3f um, pin at %.3f %.3f um, in place of %s, drives %d pins" \
+              [$entry_inst getName] $cell [expr {$x / $um}] [expr {$row_y / $um}] \
+              [expr {$pin_x / $um}] [expr {$pin_y / $um}] $root_name \
+              [expr {[llength [$entry_net getITerms]] - 1}]]
+    return $entry_net
+}
+
+# Position of the entry buffer after legalization, and its distance from
+# the pin
+proc report_clock_entry {} {
+    set block [ord::get_db_block]
+    set port [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+    set bterm [$block findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "clock entry: the $port net has [llength $loads] loads, one expected"
+    }
+    set entry [[lindex $loads 0] getInst]
+    set um [expr {double([$block getDbUnitsPerMicron])}]
+    set box [$entry getBBox]
+    set pin [$bterm getBBox]
+    set distance [expr {(abs([$box xMin] - [$pin xMax]) + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)) / $um}]
+    puts [format "clock entry: %s (%s) at %.3f %.3f um, %.2f um from the pin, the %s net's only load" \
+              [$entry getName] [[$entry getMaster] getName] [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] \
+              $distance $port]
+}
+
+# An instance moved beside another, on its row and to its right; the
+# stage's detailed placement legalizes it
+proc place_beside {name anchor_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set anchor [$block findInst $anchor_name]
+    set box [$anchor getBBox]
+    $inst setOrient [$anchor getOrient]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
 # Clock gates
 
 # The gates hang on a branch of their own from the clock port: a root buffer
 # at their centre drives a branch buffer beside each macro's gates. Hung on
 # the register tree instead, each branch loaded the upper levels and
-# delayed the registers by about 30 ps.
-proc hang_clock_gates {gates root_buffer buffer} {
+# delayed the registers by about 30 ps. A level with a clock entry hangs
+# the branch buffers on the entry's net, with no root buffer (an empty
+# root_buffer): the entry buffer is the branch's root, and its delay takes
+# the place of the root's.
+proc hang_clock_gates {gates root_buffer buffer {source_net ""}} {
     set block [ord::get_db_block]
     set clock_pins {}
     set groups [dict create]
-    set port [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
-    set port_net [[$block findBTerm $port] getNet]
+    if {$source_net eq ""} {
+        set port [get_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+        set source_net [[$block findBTerm $port] getNet]
+    }
     foreach gate $gates {
         $gate setDoNotTouch 0
-        [$gate findITerm CLK] connect $port_net
+        [$gate findITerm CLK] connect $source_net
         lappend clock_pins [get_pins [$gate getName]/CLK]
         foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -241,20 +358,26 @@ proc hang_clock_gates {gates root_buffer buffer} {
             }
         }
     }
-    set root [insert_buffer -buffer_cell $root_buffer -load_pins $clock_pins \
-                  -buffer_name gate_clock_root -net_name gate_clock_root]
-    set_dont_touch $root
+    if {$root_buffer ne ""} {
+        set root [insert_buffer -buffer_cell $root_buffer -load_pins $clock_pins \
+                      -buffer_name gate_clock_root -net_name gate_clock_root]
+        set_dont_touch $root
+    }
 
-    dict for {macro members} $groups {
-        set name [string map {. _} $macro]_clock_branch
-        set_dont_touch [insert_buffer -buffer_cell $buffer \
-                            -load_pins [lmap gate $members {get_pins [$gate getName]/CLK}] \
-                            -buffer_name $name -net_name $name]
+    if {$buffer ne ""} {
+        dict for {macro members} $groups {
+            set name [string map {. _} $macro]_clock_branch
+            set_dont_touch [insert_buffer -buffer_cell $buffer \
+                                -load_pins [lmap gate $members {get_pins [$gate getName]/CLK}] \
+                                -buffer_name $name -net_name $name]
+        }
     }
     foreach gate $gates {
         $gate setDoNotTouch 1
     }
-    puts "clock tree: [llength $gates] clock gates hung on [dict size $groups] branches"
+    puts "clock tree: [llength $gates] clock gates hung on\
+          [expr {$buffer ne "" ? [dict size $groups] : 1}] branches, root [expr {$root_buffer ne "" ? $root_buffer : "none"}]"
+    return [expr {$root_buffer ne "" ? [get_name $root] : ""}]
 }
 
 # The branch buffer ahead of the clock gate that drives a macro clock pin

@@ -44,8 +44,39 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable
 
+# A level with a clock entry (clock_entry_cell in its settings) puts that
+# buffer beside its clock pin in place of the tree's root, and hangs the
+# gates' branch from it too. CLOCK_ENTRY=0 leaves it out, as release 1.4 was
+# built.
+if {![info exists clock_entry_cell] || !$::clock_entry} {
+    set clock_entry_cell ""
+}
+set gate_source ""
+set gate_root   BUFx12_ASAP7_75t_L
+set gate_branch BUFx4_ASAP7_75t_L
+if {$clock_entry_cell ne ""} {
+    set gate_source [insert_clock_entry $clock_entry_cell]
+    set gate_root   $entry_gate_root
+    set gate_branch $entry_gate_branch
+}
 if {[llength $gates]} {
-    hang_clock_gates $gates BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    set gate_root_name [hang_clock_gates $gates $gate_root $gate_branch $gate_source]
+    # Behind an entry, the branch's root stands beside the register tree's
+    # first level, the entry net's other load, so that the entry drives one
+    # trunk (settings).
+    if {$gate_source ne "" && $gate_root_name ne ""} {
+        set first ""
+        foreach iterm [$gate_source getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [$inst getName] ne $gate_root_name} {
+                lappend first [$inst getName]
+            }
+        }
+        if {[llength $first] != 1} {
+            error "clock entry: [llength $first] loads besides the gates' root on the entry net, one expected: $first"
+        }
+        place_beside $gate_root_name $first
+    }
 }
 set_propagated_clock [all_clocks]
 
@@ -98,6 +129,9 @@ repair_shift_hold
 
 detailed_placement
 check_placement
+if {$clock_entry_cell ne ""} {
+    report_clock_entry
+}
 
 # Reports
 

@@ -9,10 +9,11 @@ source $flow_dir/common/floorplan.tcl
 set in_dir  $::env(OUT_DIR)/3_cts
 set out_dir $::env(OUT_DIR)/4_route
 file mkdir $out_dir
+set tree_stage [expr {[info exists ::env(TREE_STAGE)] ? $::env(TREE_STAGE) : "3_cts"}]
 
 # Design at two corners
 
-read_tree_design $in_dir/3_cts.odb
+read_tree_design $in_dir/$tree_stage.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {

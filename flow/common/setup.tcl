@@ -9,6 +9,10 @@ set lib_dir      $platform_dir/lib/NLDM
 
 set_thread_count $::env(THREADS)
 
+# A partition with a clock entry buffer, as from release 1.6, unless
+# CLOCK_ENTRY=0 asks for release 1.4's clock entry
+set ::clock_entry [expr {![info exists ::env(CLOCK_ENTRY)] || $::env(CLOCK_ENTRY)}]
+
 # Technology and cells
 
 proc read_technology {} {

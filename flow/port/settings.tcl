@@ -63,3 +63,23 @@ set shift_clock_pair {}
 # the window stacks overflowed by a track here and there, since the macros
 # block M1 to M4 and M6 is the only horizontal layer over them.
 set route_adjustments {M2-M5 0.2 M6 0.1}
+
+# Clock entry
+
+# One BUFx12 (LVT, 1.16 fF at its input) stands beside the clk pin as the
+# port net's only load, in place of the tree's root, so that the pin loads
+# the top's tree with one buffer input and a short wire (2.5 fF at most).
+# A BUFx12f or larger has 2.26 fF at its input, which with the wire would
+# leave no margin. The register tree's first level and the gates' branch
+# hang on its net. The branch's root is a BUFx16f beside that first level,
+# which keeps the entry's load near the one that the tree's old root drove,
+# so that the registers keep release 1.4's latency from the pin; the branch
+# buffers are BUFx6f, whose sharper edges take back the entry's delay ahead
+# of the gates. Tree-stage trials (runs document, run R24) read the
+# registers 3.7 ps later than release 1.4 at SS and FF and the register
+# files on their aim within the balance tolerance; a root at the gates'
+# centre made the registers 10 ps later, one beside the entry left the gates
+# 40 to 80 ps late, and BUFx4 branches left them 30 to 40 ps late.
+set clock_entry_cell        BUFx12_ASAP7_75t_L
+set entry_gate_root         BUFx16f_ASAP7_75t_L
+set entry_gate_branch       BUFx6f_ASAP7_75t_L
