@@ -289,3 +289,40 @@ these paths do not take, and a short path that shares all of its cells with
 a guarded path (``desc_ready`` to ``count[4]``) keeps its own slack, 6.5 ps
 at FF on the routed layout against the 10 ps margin. The top then reads over
 20 ps of hold at every ``desc_ready`` before its repair and buffers none.
+
+8 Partition clock pin
+=====================
+
+From release 1.6 the partition's ``clk`` pin drives one clock entry buffer
+(``BUFx12_ASAP7_75t_L``) placed beside the pin, and nothing else, so the pin
+loads the top's tree with one buffer input and a short wire. ``clk`` keeps
+the driving cell of every other input (``BUFx4_ASAP7_75t_R``), since the
+sign-off's constraint check requires a driving cell on every input, clocks
+included, and rejected a stated transition on ``clk`` ("no set_driving_cell
+for both edges, min and max"). Into the new pin the driving cell gives a
+transition of 15.3 to 17.0 ps at SS and 7.7 to 8.1 ps at FF, each corner
+timed with its own edge.
+
+The top must deliver an edge within the range below at each partition pin,
+at every corner and in both modes. Each grade's range runs from the fastest
+edge at FF to the slowest at SS that its trial top layout delivered on
+estimated wires, rounded outward, and it holds the driving cell's edges at
+both corners.
+
+.. table:: Transition range at the partition's ``clk`` pin
+
+   =======  ========  ========  ================================================
+   Grade    Minimum   Maximum   Trial top layout
+   =======  ========  ========  ================================================
+   1.0 GHz  7.0 ps    25.0 ps   7.7 ps at FF (``u_port0``), 21.1 ps at SS
+                                (``u_port2``)
+   1.1 GHz  5.0 ps    25.0 ps   5.8 ps at FF (``u_port0``), 19.4 ps at SS
+                                (``u_port3``)
+   =======  ========  ========  ================================================
+
+``make check-clock-pins`` times the top's final layout flat, one corner a
+session (SS and FF, and TT on sign-off's extracted wires), in both modes, and
+fails where an edge at any of the four pins, rising or falling, early or
+late, lies outside the grade's range. ``make check-clock-pins-bad`` runs it
+on the timing case's layout against a range of 1 to 2 ps, which it must
+reject.

@@ -87,9 +87,8 @@ proc mean {values} {
 # master is given. An early pin gets buffers in front of it, one at a time,
 # until it is within the tolerance, and counts as a fault if it stays
 # early. A late pin is only reported, since only a new tree could mend it.
-# Pins behind clock gates are left to balance_gated_clocks; with masters
-# given, only those masters' pins are balanced.
-proc balance_macro_clocks {views advances buffer tolerance max_buffers {masters {}}} {
+# Pins behind clock gates are left to balance_gated_clocks.
+proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
     set register_arrivals [register_arrivals clock_pins]
     set faults 0
     set added 0
@@ -99,9 +98,6 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers {masters 
         }
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         set master_name [get_property [get_property $pin instance] ref_name]
-        if {[llength $masters] && $master_name ni $masters} {
-            continue
-        }
         set target [mean [dict get $register_arrivals $clock]]
         if {[dict exists $advances $master_name]} {
             set target [expr {$target - [dict get $advances $master_name]}]
@@ -143,6 +139,155 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers {masters 
     }
     puts "clock balance: $added buffers"
     return $faults
+}
+
+# Block register arrivals
+
+# Arrival of each hardened block's registers at the slow corner: its clock
+# pin's arrival plus the latency that its view gives at the pin's
+# transition.
+proc block_register_arrival {pin views} {
+    set master_name [get_property [get_property $pin instance] ref_name]
+    set slew [get_property $pin slew_max_rise]
+    return [expr {[get_property $pin arrival_max_rise] +
+                  [view_clock_latency [dict get $views $master_name] [get_property $pin name] $slew]}]
+}
+
+proc block_clock_pins {views} {
+    register_arrivals clock_pins
+    set pins {}
+    foreach pin $clock_pins {
+        if {[dict exists $views [get_property [get_property $pin instance] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc write_block_arrivals {views file} {
+    set out [open $file w]
+    foreach pin [block_clock_pins $views] {
+        puts $out [format "%s\t%.2f" [get_full_name $pin] [block_register_arrival $pin $views]]
+    }
+    close $out
+}
+
+# Each block's registers are brought back to the arrival that a saved file
+# gives them (write_block_arrivals), within the tolerance where the cells
+# allow. Every pairing of a buffer in front of the pin (none, or one of the
+# buffer cells) with a size of the leaf buffer that drives the pin alone
+# (one of the leaf cells) is tried and undone, and the pairing that leaves
+# the pin nearest its aim is kept.
+proc match_block_arrivals {views file leaf_cells cells tolerance} {
+    set aims [dict create]
+    set in [open $file]
+    foreach line [split [string trim [read $in]] \n] {
+        lassign [split $line \t] name arrival
+        dict set aims $name $arrival
+    }
+    close $in
+    set db [ord::get_db]
+    set added 0
+    foreach pin [block_clock_pins $views] {
+        set pin_name [get_full_name $pin]
+        if {![dict exists $aims $pin_name]} {
+            error "clock balance: no saved arrival for $pin_name in $file"
+        }
+        set aim [dict get $aims $pin_name]
+        set gap [expr {$aim - [block_register_arrival $pin $views]}]
+        set name [string map {/ _ . _ [ _ ] _} $pin_name]_match
+        set leaf [dedicated_driver $pin]
+        if {abs($gap) <= $tolerance || $leaf eq ""} {
+            puts [format "clock balance: %s registers %.1f ps from their saved arrival, left as they are" \
+                      $pin_name [expr {-$gap}]]
+            continue
+        }
+        set touch [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        set original [[$leaf getMaster] getName]
+        set best [list "" $original $gap]
+        foreach buffer_cell [concat [list ""] $cells] {
+            if {$buffer_cell ne ""} {
+                set inserted [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                                  -buffer_name $name -net_name $name]
+                place_beside_driver $inserted
+            }
+            foreach leaf_cell $leaf_cells {
+                $leaf swapMaster [$db findMaster $leaf_cell]
+                estimate_parasitics -placement
+                set trial [expr {$aim - [block_register_arrival $pin $views]}]
+                if {abs($trial) < abs([lindex $best 2])} {
+                    set best [list $buffer_cell $leaf_cell $trial]
+                }
+            }
+            $leaf swapMaster [$db findMaster $original]
+            if {$buffer_cell ne ""} {
+                remove_inserted_buffer $inserted $pin
+            }
+        }
+        lassign $best buffer_cell leaf_cell
+        $leaf swapMaster [$db findMaster $leaf_cell]
+        $leaf setDoNotTouch $touch
+        if {$buffer_cell ne ""} {
+            set inserted [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                              -buffer_name $name -net_name $name]
+            place_beside_driver $inserted
+            set_dont_touch $inserted
+            incr added
+        }
+        estimate_parasitics -placement
+        set gap [expr {$aim - [block_register_arrival $pin $views]}]
+        puts [format "clock balance: %s registers %.1f ps from their saved arrival, leaf %s %s to %s, %s" \
+                  $pin_name [expr {-$gap}] [$leaf getName] $original $leaf_cell \
+                  [expr {$buffer_cell eq "" ? "no buffer" : "$buffer_cell in front"}]]
+        if {abs($gap) > $tolerance} {
+            puts "clock balance: $pin_name stays [format %.1f [expr {-$gap}]] ps off its saved arrival"
+        }
+    }
+    puts "clock balance: $added buffers to match saved block arrivals"
+}
+
+# The buffer that drives a pin's net with no other load, if any
+proc dedicated_driver {pin} {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin name]]
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] findITerm A] ne "NULL"} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# A buffer in front of a block pin is put where legalization would take
+# it, beside the cell that drives it, since the pin itself lies inside the
+# block and the wire to the pin counts
+proc place_beside_driver {inserted} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst [get_name $inserted]]
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            place_beside [$buffer getName] [[$iterm getInst] getName]
+            return
+        }
+    }
+}
+
+# A buffer that insert_buffer put in front of a pin is taken out again
+proc remove_inserted_buffer {inserted pin} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst [get_name $inserted]]
+    set source [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm Y] getNet]
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin name]]
+    $iterm disconnect
+    $iterm connect $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
 }
 
 # Pins behind clock gates

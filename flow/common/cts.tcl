@@ -122,7 +122,7 @@ write_hold_report $out_dir before_repair $chain_file
 
 # Repair
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_port_margins $setup_margin
 repair_hold func
 
 repair_shift_hold
@@ -141,6 +141,11 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 report_design_area
+
+# Block register arrivals as placed, for a later stage over new block views
+if {$balance_macros && [dict size $views]} {
+    write_block_arrivals $views $out_dir/block_arrivals.tsv
+}
 
 incr faults [count_unconstrained_endpoints]
 incr faults [count_macro_faults $orients]

@@ -17,8 +17,8 @@ file mkdir $out_dir
 # from the sinks' pin loads, and over the new view (1.4 fF at each partition
 # clk pin in place of 13.4 fF) it built another tree, which moved the top's
 # registers by 16 ps and the partition pins by up to 47 ps at SS. Here the
-# partition's own views are read, its pins are balanced as the tree stage
-# balances them, and setup and hold are repaired again.
+# partition's own views are read, its pins are brought back to their tree
+# stage arrival, and setup and hold are repaired again.
 
 read_tree_design $in_dir/3_cts.odb
 set_dont_use $dont_use_cells
@@ -27,14 +27,22 @@ estimate_parasitics -placement
 
 # Block clock pins
 
+# Each partition's registers are brought back to the arrival that the tree
+# stage gave them over release 1.4's view (block_arrivals.tsv), which the
+# boundary paths of release 1.4 were closed with. The lighter pin load of
+# the new view makes the pins earlier. The leaf that drives a pin alone is
+# resized, with a buffer ahead of the pin where that helps, to the pairing
+# that comes nearest, so as to bring the pin within 5 ps.
 set views [dict create]
 foreach lib $::env(BLOCK_LIBS) {
     dict set views [string map {_SS.lib ""} [file tail $lib]] $lib
 }
-# Only the partition pins, whose views are new: the memories' pins keep the
-# tree stage's balance, which a second pass would lift again.
-set faults [balance_macro_clocks $views $macro_clock_advance BUFx4_ASAP7_75t_L $balance_tolerance 4 \
-                [dict keys $views]]
+set leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+match_block_arrivals $views $in_dir/block_arrivals.tsv $leaf_cells \
+    {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} 5.0
+detailed_placement
+estimate_parasitics -placement
 
 # Repair
 
@@ -48,6 +56,12 @@ repair_shift_hold
 detailed_placement
 check_placement
 
+estimate_parasitics -placement
+foreach pin [block_clock_pins $views] {
+    puts [format "clock balance: %s registers at %.1f ps after repair" [get_full_name $pin] \
+              [block_register_arrival $pin $views]]
+}
+
 # Reports
 
 estimate_parasitics -placement
@@ -56,7 +70,7 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 
-incr faults [count_unconstrained_endpoints]
+set faults [count_unconstrained_endpoints]
 incr faults [count_macro_faults $orients]
 incr faults [count_unconnected_supplies]
 save_stage $out_dir 3_1_views

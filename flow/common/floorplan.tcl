@@ -189,6 +189,87 @@ proc read_mode_constraints {sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# Setup repair against tighter input budgets
+
+# A level may repair the setup paths from some inputs against a budget
+# tighter than its constraints give (port_repair_margin in its settings:
+# port, the constraints' budget variable, ps more), where the top is known
+# to use more of the period than the budget gives it. The constraints are
+# read again after the repair, so hold repair and sign-off see the stated
+# budgets.
+proc repair_setup_with_port_margins {margin} {
+    global port_repair_margin
+    if {![info exists port_repair_margin] || ![llength $port_repair_margin]} {
+        repair_timing -setup -setup_margin $margin
+        return
+    }
+    foreach {port budget extra} $port_repair_margin {
+        set_input_delay {*}$::outside -max [expr {[set ::$budget] + $extra}] [get_ports $port]
+        puts "repair: $port repaired against [set ::$budget] + $extra ps"
+    }
+    repair_timing -setup -setup_margin $margin
+    read_mode_constraints $::env(SDC)
+}
+
+# Hold cell recovery
+
+# Hold repair steps in whole hold cells, and on the chains of hold cells
+# from a level's inputs it can leave far more hold than the margin. Each
+# hold cell of such a chain, from the endpoint back to the input, is made
+# one size smaller at a time while every path through it keeps the margin
+# at both corners; the cells that changed are returned.
+proc recover_port_hold {ports margin} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set smaller {HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+                 HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+    set changed {}
+    foreach port [get_ports $ports] {
+        set chain {}
+        set net [[$block findBTerm [get_name $port]] getNet]
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} {
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+            if {![dict exists $smaller [[$inst getMaster] getName]] &&
+                ![string match HB1xp67* [[$inst getMaster] getName]]} {
+                break
+            }
+            lappend chain $inst
+            set net [[$inst findITerm Y] getNet]
+        }
+        foreach inst [lreverse $chain] {
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            while {[dict exists $smaller [[$inst getMaster] getName]]} {
+                set from [[$inst getMaster] getName]
+                $inst swapMaster [$db findMaster [dict get $smaller $from]]
+                set paths [find_timing_paths -path_delay min -through [get_pins [$inst getName]/Y]]
+                if {![llength $paths] || [get_property [lindex $paths 0] slack] < $margin} {
+                    $inst swapMaster [$db findMaster $from]
+                    break
+                }
+                if {$inst ni $changed} {
+                    lappend changed $inst
+                }
+            }
+            $inst setDoNotTouch $touch
+        }
+    }
+    foreach inst $changed {
+        puts "hold recovery: [$inst getName] now [[$inst getMaster] getName]"
+    }
+    puts "hold recovery: [llength $changed] hold cells made smaller"
+    return $changed
+}
+
 # Hold repair
 
 # The kit's hold buffers are kept out of everything but hold repair, where

@@ -33,7 +33,7 @@ report_tns
 # Slew keeps 3% in hand, since sign-off's extraction put a few scan enable
 # pins 2 ps over the 320 ps limit that these wires had just met.
 repair_design -slew_margin 3
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_port_margins $setup_margin
 repair_hold func
 repair_shift_hold
 global_route -start_incremental

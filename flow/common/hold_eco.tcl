@@ -69,11 +69,28 @@ repair_design -slew_margin 3
 read_mode_constraints $::env(SDC)
 repair_hold func
 repair_shift_hold
+# Hold cells on the chains from some inputs are made smaller where the
+# chain's endpoint keeps its hold margin (settings). They keep their place
+# and the wires on both their pins are routed again.
+set recovered {}
+if {[info exists hold_recovery_ports]} {
+    set recovered [recover_port_hold $hold_recovery_ports $hold_recovery_margin]
+}
+
 detailed_placement
 check_placement
 
 # Nets whose pins changed are routed again whole.
 set rerouted [llength [unroute_changed_nets $routed_pins]]
+foreach inst $recovered {
+    foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
 
 # Route
 
