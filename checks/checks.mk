@@ -189,11 +189,12 @@ check-clock-spread: check-layouts
 # at each corner and mode (TT only on sign-off's extracted parasitics, since
 # the estimates are written at SS and FF), one session each, against the
 # range that the integration notes promise for the pin (section 8.6), in ps.
-# Each grade's range runs from its trial top's fastest edge at FF to its
-# slowest at SS on estimated wires, rounded outward: 7.7 to 21.1 ps at
-# 1.0 GHz, 5.8 to 19.4 ps at 1.1 GHz. The partition's own driving cell gives
-# 7.7 to 8.1 ps at FF and 15.3 to 17.0 ps at SS at the pin, inside both.
-PORT_CLOCK_RANGE ?= $(if $(GRADE),5.0 25.0,7.0 25.0)
+# The range runs from the fastest edge at FF to the slowest at SS that the
+# trial top layouts of both grades gave on sign-off's extracted wires (8.1
+# to 20.5 ps at 1.0 GHz, 7.7 to 21.5 ps at 1.1 GHz), rounded outward. The
+# partition's own driving cell gives 7.7 to 8.1 ps at FF and 15.3 to
+# 17.0 ps at SS at the pin, inside it.
+PORT_CLOCK_RANGE ?= 7.0 25.0
 CLOCK_PIN_TIMING  = $(FLAT_TIMING) CLOCK_PIN_RANGE="$(PORT_CLOCK_RANGE)"
 
 # clock_pins(corner, mode)

@@ -303,26 +303,24 @@ for both edges, min and max"). Into the new pin the driving cell gives a
 transition of 15.3 to 17.0 ps at SS and 7.7 to 8.1 ps at FF, each corner
 timed with its own edge.
 
-The top must deliver an edge within the range below at each partition pin,
-at every corner and in both modes. Each grade's range runs from the fastest
-edge at FF to the slowest at SS that its trial top layout delivered on
-estimated wires, rounded outward, and it holds the driving cell's edges at
-both corners.
+The top must deliver an edge between 7.0 and 25.0 ps at each partition
+pin, at every corner and in both modes, in either grade. The range runs from
+the fastest edge at FF to the slowest at SS that the trial top layouts
+delivered on sign-off's extracted wires, rounded outward, and it holds the
+driving cell's edges at both corners.
 
-.. table:: Transition range at the partition's ``clk`` pin
+.. table:: Edges at the partition ``clk`` pins in the trial top layouts
 
-   =======  ========  ========  ================================================
-   Grade    Minimum   Maximum   Trial top layout
-   =======  ========  ========  ================================================
-   1.0 GHz  7.0 ps    25.0 ps   7.7 ps at FF (``u_port0``), 21.1 ps at SS
-                                (``u_port2``)
-   1.1 GHz  5.0 ps    25.0 ps   5.8 ps at FF (``u_port0``), 19.4 ps at SS
-                                (``u_port3``)
-   =======  ========  ========  ================================================
+   =======  ==========================  ==========================
+   Grade    Fastest at FF               Slowest at SS
+   =======  ==========================  ==========================
+   1.0 GHz  8.1 ps (``u_port0``)        20.5 ps (``u_port3``)
+   1.1 GHz  7.7 ps (``u_port0``)        21.5 ps (``u_port2``)
+   =======  ==========================  ==========================
 
 ``make check-clock-pins`` times the top's final layout flat, one corner a
 session (SS and FF, and TT on sign-off's extracted wires), in both modes, and
 fails where an edge at any of the four pins, rising or falling, early or
-late, lies outside the grade's range. ``make check-clock-pins-bad`` runs it
+late, lies outside the range. ``make check-clock-pins-bad`` runs it
 on the timing case's layout against a range of 1 to 2 ps, which it must
 reject.
