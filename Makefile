@@ -300,9 +300,12 @@ model:
 # register, both copies on release 1.3's ungated register file wrapper,
 # which the gate proof shows equal to the gated one; it passes when it finds
 # the difference on desc_data while desc_valid is 0.
+#
+# head_in_cone_prove: the same comparison on the cone of head_in's run
+# register, with the cone's state compared, by k-induction without a bound.
 proofs:
 	$(MAKE) -C tests/proofs bound_128 bound_32 reach_24 gate_scan_low gate_scan_free gate_wrong_enable \
-	    head_in_raw WORK=$(abspath $(BUILD))/proofs
+	    head_in_raw head_in_cone_prove WORK=$(abspath $(BUILD))/proofs
 
 # head_in_valid (data compared only with its valid, to depth 24) and
 # head_in_prove (the same without a bound) have never finished. This target

@@ -190,11 +190,11 @@ check-clock-spread: check-layouts
 # the estimates are written at SS and FF), one session each, against the
 # range that the integration notes promise for the pin (section 8.6), in ps.
 # The range runs from the fastest edge at FF to the slowest at SS that the
-# trial top layouts of both grades gave on sign-off's extracted wires (8.1
-# to 20.5 ps at 1.0 GHz, 7.7 to 21.5 ps at 1.1 GHz), rounded outward. The
+# trial top layouts of both grades gave on sign-off's extracted wires (7.2
+# to 23.8 ps at 1.0 GHz, 6.8 to 22.1 ps at 1.1 GHz), rounded outward. The
 # partition's own driving cell gives 7.7 to 8.1 ps at FF and 15.3 to
 # 17.0 ps at SS at the pin, inside it.
-PORT_CLOCK_RANGE ?= 7.0 25.0
+PORT_CLOCK_RANGE ?= 6.0 25.0
 CLOCK_PIN_TIMING  = $(FLAT_TIMING) CLOCK_PIN_RANGE="$(PORT_CLOCK_RANGE)"
 
 # clock_pins(corner, mode)

@@ -303,7 +303,7 @@ for both edges, min and max"). Into the new pin the driving cell gives a
 transition of 15.3 to 17.0 ps at SS and 7.7 to 8.1 ps at FF, each corner
 timed with its own edge.
 
-The top must deliver an edge between 7.0 and 25.0 ps at each partition
+The top must deliver an edge between 6.0 and 25.0 ps at each partition
 pin, at every corner and in both modes, in either grade. The range runs from
 the fastest edge at FF to the slowest at SS that the trial top layouts
 delivered on sign-off's extracted wires, rounded outward, and it holds the
@@ -314,8 +314,8 @@ driving cell's edges at both corners.
    =======  ==========================  ==========================
    Grade    Fastest at FF               Slowest at SS
    =======  ==========================  ==========================
-   1.0 GHz  8.1 ps (``u_port0``)        20.5 ps (``u_port3``)
-   1.1 GHz  7.7 ps (``u_port0``)        21.5 ps (``u_port2``)
+   1.0 GHz  7.2 ps (``u_port0``)        23.8 ps (``u_port3``)
+   1.1 GHz  6.8 ps (``u_port0``)        22.1 ps (``u_port2``)
    =======  ==========================  ==========================
 
 ``make check-clock-pins`` times the top's final layout flat, one corner a

@@ -275,3 +275,61 @@ release 1.5.
          on the port net                                            the top must deliver there, and the releases    weaknesses of release 1.5
                                                                     document lists the load as a weakness
    ====  ===============================================  ========  ==============================================  ================================
+
+10 Review of the release 1.6 plan
+=================================
+
+The plan for release 1.6, one clock entry buffer beside the partition's
+``clk`` pin, was reviewed by a reader who had the requirements and the plan
+only. The findings below are answered in release 1.6, each with the test or
+run that covers it. Run R24 is its release run; the tree-stage figures are in
+its run record.
+
+.. table:: Findings on the release 1.6 plan
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   K1    An entry buffer that adds its delay to the       high      The entry buffer takes the place of the         Tree-stage measurement of both
+         pin-to-register latency shifts every port                  register tree's root, and the gate branch's     levels of both grades (run
+         budget, so that the 1.1 GHz ``desc_ready``                 root moves beside the tree's first level, so    R24); partition view latency
+         hold repair costs the flat setup path                      that the entry drives one trunk. The            against R22's; partition and
+                                                                    registers' latency from the pin stays within    flat sign-off
+                                                                    3.7 ps of R22's at SS and FF, so no budget is
+                                                                    derived again
+   K2    Setup and hold of the 1.1 GHz ``desc_ready``     high      Targets as bands of 5 ps about R22's figures;   Releases document, section 1
+         path move in opposite directions with the                  every figure outside its band, either way, is   (figure table of run R24
+         partition clock                                            listed with its cause                           against R23)
+   K3    Making up the entry's delay at the top would     high      The top's tree is built over release 1.4's      Run R24: the top's tree stage
+         move every top-port path                                   partition view, so that its branches are        equals R22's by checksum, and
+                                                                    release 1.4's (checksum of the tree stage's     the measurement of every
+                                                                    DEF). A stage over the new views then brings    boundary group at 3_1_views
+                                                                    each partition's registers back to their
+                                                                    tree-stage arrival by a leaf resize and at
+                                                                    most one buffer
+   K4    One stated transition from the slowest corner    medium    The sign-off rejects a stated transition on a   ``make check-clock-pins`` on
+         overstates the FF latency and a check above               clock port, so ``clk`` keeps its driving cell,  the top's final layout, at
+         the figure passes at FF by construction                    which now gives 15.3 to 17.0 ps at SS and 7.7   each corner and mode, and
+                                                                    to 8.1 ps at FF. The integration notes promise  ``check-clock-pins-bad``
+                                                                    a range of 6.0 to 25.0 ps, and the check fails
+                                                                    where a delivered edge at any corner lies
+                                                                    outside it, on either side
+   K5    Hanging the partition pins one level higher      low       No branch point moves: the top's tree is        Top and flat sign-off slack of
+         adds OCV pessimism on the top-to-partition                 release 1.4's, and only the leaf of each        run R24
+         paths                                                      partition pin is resized or given one buffer
+   ====  ===============================================  ========  ==============================================  ================================
+
+11 Review of release 1.5
+========================
+
+The finding below on release 1.5 (run R23) is answered in release 1.6.
+
+.. table:: Findings on release 1.5
+
+   ====  ===============================================  ========  ==============================================  ================================
+   Case  Failing case                                     Severity  Fix                                             Covered by
+   ====  ===============================================  ========  ==============================================  ================================
+   J1    ``head_in_valid`` and ``head_in_prove`` were     medium    One further attempt at each, on a different     Verification document,
+         undecided after 60 minutes each                            ground (verification document, section 6);      section 6
+                                                                    an undecided proof stays listed as undecided
+   ====  ===============================================  ========  ==============================================  ================================

@@ -444,6 +444,19 @@ proc insert_clock_entry {cell} {
     return $entry_net
 }
 
+# The register tree's first level, the entry net's load, is made a cell
+# stronger so that it takes back part of the entry's delay
+proc resize_entry_loads {entry_net cell} {
+    set master [[ord::get_db] findMaster $cell]
+    foreach iterm [$entry_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            puts "clock entry: [$inst getName] resized from [[$inst getMaster] getName] to $cell"
+            $inst swapMaster $master
+        }
+    }
+}
+
 # Position of the entry buffer after legalization, and its distance from
 # the pin
 proc report_clock_entry {} {

@@ -56,6 +56,9 @@ set gate_root   BUFx12_ASAP7_75t_L
 set gate_branch BUFx4_ASAP7_75t_L
 if {$clock_entry_cell ne ""} {
     set gate_source [insert_clock_entry $clock_entry_cell]
+    if {[info exists entry_first_level_cell]} {
+        resize_entry_loads $gate_source $entry_first_level_cell
+    }
     set gate_root   $entry_gate_root
     set gate_branch $entry_gate_branch
 }

@@ -72,14 +72,13 @@ set route_adjustments {M2-M5 0.2 M6 0.1}
 # A BUFx12f or larger has 2.26 fF at its input, which with the wire would
 # leave no margin. The register tree's first level and the gates' branch
 # hang on its net. The branch's root is a BUFx16f beside that first level,
-# which keeps the entry's load near the one that the tree's old root drove,
-# so that the registers keep release 1.4's latency from the pin; the branch
-# buffers are BUFx6f, whose sharper edges take back the entry's delay ahead
-# of the gates. Tree-stage trials (runs document, run R24) read the
-# registers 3.7 ps later than release 1.4 at SS and FF and the register
-# files on their aim within the balance tolerance; a root at the gates'
-# centre made the registers 10 ps later, one beside the entry left the gates
-# 40 to 80 ps late, and BUFx4 branches left them 30 to 40 ps late.
+# so that the entry drives one trunk, and its branch buffers are BUFx6f,
+# whose sharper edges take back part of the entry's delay ahead of the
+# gates. The first level becomes a BUFx12f, which takes back the delay that
+# the root's load adds to the entry: with a BUFx12 there, the views'
+# latency from the pin was 5.3 ps (1.0 GHz) and 8.2 ps (1.1 GHz) over
+# release 1.4's at SS. Trials are in the runs document, run R24.
 set clock_entry_cell        BUFx12_ASAP7_75t_L
+set entry_first_level_cell  BUFx12f_ASAP7_75t_L
 set entry_gate_root         BUFx16f_ASAP7_75t_L
 set entry_gate_branch       BUFx6f_ASAP7_75t_L

@@ -28,6 +28,18 @@ $(HEAD_IN_TASKS):
 	mkdir -p $(WORK)
 	$(SBY) -f -d $(WORK)/head_in_run_$(@:head_in_%=%) head_in_run.sby $(@:head_in_%=%)
 
+# The same comparison on the cone of run: head_in, sectag_parse, sc_lookup,
+# replay_check and the descriptor queue, with free units in place of
+# replay_update, cnt_send and port_regs (head_in_cone.sv says why that is
+# enough). head_in_cone_valid is bounded to depth 24 as head_in_valid is.
+# head_in_cone_prove also compares the cone's state and closes by k-induction.
+CONE_TASKS := head_in_cone_valid head_in_cone_prove
+
+.PHONY: $(CONE_TASKS)
+$(CONE_TASKS):
+	mkdir -p $(WORK)
+	$(SBY) -f -d $(WORK)/head_in_cone_$(@:head_in_cone_%=%) head_in_cone.sby $(@:head_in_cone_%=%)
+
 # The gated register file wrapper against release 1.3's ungated one, with
 # clocks as signals: same read data and rows in every step, by k-induction,
 # with scan_en 0 (gate_scan_low) and free (gate_scan_free).
