@@ -92,12 +92,14 @@ if {$aim_corner ni $corners} {
 # Aims from the levels' settings
 
 # Each settings file is read in an interpreter of its own, which keeps its
-# variables out of this session.
+# variables out of this session. The interpreter gets the flow's clock entry
+# switch, which the partition's grade settings read.
 proc level_advances {variable} {
     if {![info exists ::env($variable)]} {
         error "$variable names no settings file for the macro aims"
     }
     set settings [interp create]
+    $settings eval [list set ::clock_entry $::clock_entry]
     $settings eval [list source $::env($variable)]
     set advances {}
     if {[$settings eval {expr {[info exists balance_macros] && $balance_macros
