@@ -157,7 +157,7 @@ FLAT_TIMING = TOP=msrx_top TOP_NETLIST=$(top_NETLIST) TOP_SPEF=$(top_SPEF) \
 # The window table is written into the specification. Name the layout run
 # that it was timed on whenever the layouts change.
 WINDOW_TABLE  = doc/window_read$(SIGNOFF_SUFFIX).rst
-WINDOW_RUN   ?= R22
+WINDOW_RUN   ?= R24
 
 .PHONY: check-window-path check-clock-spread
 check-window-path: check-layouts

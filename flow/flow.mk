@@ -359,7 +359,7 @@ top-all-sdc: $(foreach mode,func shift,$(TOP_DIR)/views/msrx_top_$(mode).sdc)
 # Clock arrivals and the slack of the partition's boundary groups in a saved
 # stage (MEASURE_STAGE, the tree stage by default) of each level, at SS and FF
 # in both modes, one corner a session, written to MEASURE_DIR as
-# STAGE_MODE_CORNER.tsv. MEASURE_PORT_DIR and MEASURE_TOP_DIR measure the
+# LEVEL_STAGE_MODE_CORNER.tsv. MEASURE_PORT_DIR and MEASURE_TOP_DIR measure the
 # databases of another build folder, whose partition views the top then reads
 # (MEASURE_VIEW).
 MEASURE_STAGE    ?= 3_cts
@@ -367,13 +367,19 @@ MEASURE_PORT_DIR ?= $(PORT_DIR)
 MEASURE_TOP_DIR  ?= $(TOP_DIR)
 MEASURE_VIEW     ?= $(MEASURE_PORT_DIR)/views/msrx_port_SS.lib
 MEASURE_DIR      ?= $(LEVEL_BUILD)/measure
+# MEASURE_STAGE=final reads each level's final database, with the sign-off's
+# extracted parasitics named here (CORNER for the corner)
+MEASURE_SPEF_port ?=
+MEASURE_SPEF_top  ?=
 
 # tree_measure(level folder, design, environment, output prefix)
 define tree_measure
 	mkdir -p $(MEASURE_DIR)/logs
 	set -e; for mode in func shift; do for corner in SS FF; do \
 	    out=$(abspath $(MEASURE_DIR))/$(4)_$(MEASURE_STAGE)_$${mode}_$${corner}; \
-	    $(3) SDC=$(abspath $(SDC_DIR))/$(2)_$${mode}.sdc MEASURE_DB=$(abspath $(1))/$(if $(filter 3_1_views,$(MEASURE_STAGE)),3_cts,$(MEASURE_STAGE))/$(MEASURE_STAGE).odb \
+	    $(3) SDC=$(abspath $(SDC_DIR))/$(2)_$${mode}.sdc \
+	        MEASURE_DB=$(abspath $(1))/$(if $(filter final,$(MEASURE_STAGE)),final/$(2),$(if $(filter 3_1_views,$(MEASURE_STAGE)),3_cts,$(MEASURE_STAGE))/$(MEASURE_STAGE)).odb \
+	        MEASURE_SPEF="$(MEASURE_SPEF_$(4))" \
 	        MEASURE_CORNER=$$corner MEASURE_MODE=$$mode MEASURE_OUT=$$out.tsv \
 	        $(PNR) $(PNR_FLAGS) $(FLOW)/common/tree_measure.tcl > $(MEASURE_DIR)/logs/$(4)_$${mode}_$${corner}.log 2>&1 \
 	        || { tail -20 $(MEASURE_DIR)/logs/$(4)_$${mode}_$${corner}.log; exit 1; }; \

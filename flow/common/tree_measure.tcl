@@ -5,7 +5,8 @@
 
 # Reads a saved database at one corner (MEASURE_CORNER, SS or FF) in one mode
 # (MEASURE_MODE, with that mode's constraints in SDC), with parasitics
-# estimated from placement as the tree stage's repair saw them, and writes
+# estimated from placement as the tree stage's repair saw them, or those of
+# MEASURE_SPEF, and writes
 # one line a figure to MEASURE_OUT: figure, value in ps. One corner a session,
 # since with two loaded a block's fast view can take the slow arcs.
 #
@@ -50,7 +51,14 @@ if {$partition} {
 }
 set_propagated_clock [all_clocks]
 set_wire_values
-estimate_parasitics -placement
+
+# A final layout is read with the sign-off's extracted parasitics where
+# MEASURE_SPEF names them (CORNER stands for the corner)
+if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+    read_spef [string map [list CORNER $corner] $::env(MEASURE_SPEF)]
+} else {
+    estimate_parasitics -placement
+}
 
 set out [open $::env(MEASURE_OUT) w]
 proc figure {name value} {
