@@ -308,7 +308,7 @@ its run record.
                                                                     tree-stage arrival by a leaf resize and at
                                                                     most one buffer
    K4    One stated transition from the slowest corner    medium    The sign-off rejects a stated transition on a   ``make check-clock-pins`` on
-         overstates the FF latency and a check above               clock port, so ``clk`` keeps its driving cell,  the top's final layout, at
+         overstates the FF latency and a check above                clock port, so ``clk`` keeps its driving cell,  the top's final layout, at
          the figure passes at FF by construction                    which now gives 15.3 to 17.0 ps at SS and 7.7   each corner and mode, and
                                                                     to 8.1 ps at FF. The integration notes promise  ``check-clock-pins-bad``
                                                                     a range of 6.0 to 25.0 ps, and the check fails
@@ -329,7 +329,11 @@ The finding below on release 1.5 (run R23) is answered in release 1.6.
    ====  ===============================================  ========  ==============================================  ================================
    Case  Failing case                                     Severity  Fix                                             Covered by
    ====  ===============================================  ========  ==============================================  ================================
-   J1    ``head_in_valid`` and ``head_in_prove`` were     medium    One further attempt at each, on a different     Verification document,
-         undecided after 60 minutes each                            ground (verification document, section 6);      section 6
-                                                                    an undecided proof stays listed as undecided
+   J1    ``head_in_valid`` and ``head_in_prove`` were     medium    One further attempt at each, on the cone of     ``make proofs``
+         undecided after 60 minutes each                            ``run`` with free stand-ins for the units       (``head_in_cone_prove``) in run
+                                                                    that only read the cone's registers: the        R24; verification document,
+                                                                    unbounded task passed by k-induction (smtbmc    section 7
+                                                                    z3, 31 s); the bounded one reached step 14 of
+                                                                    24 in 75 minutes and stays undecided, as do
+                                                                    ``head_in_valid`` and ``head_in_prove``
    ====  ===============================================  ========  ==============================================  ================================

@@ -19,8 +19,9 @@ source. Release 1.1 (run R14) changed the partition by an ECO on release
 inside the same outline, pins and LEF, release 1.3 added the 1.1 GHz grade,
 and release 1.4 (run R22) gates the register files' clocks and lays both
 levels of both grades out again. Release 1.5 (run R23) keeps release
-1.4's layouts and takes power and drop at line rate. Sections 8.1 to 8.5
-give what each release changes for integration.
+1.4's layouts and takes power and drop at line rate, and release 1.6 (run
+R24) gives the partition's clock pin a single entry buffer. Sections 8.1
+to 8.6 give what each release changes for integration.
 
 1 Outline and pins
 ==================
@@ -619,7 +620,7 @@ files of each grade equal run R22's checksums, and every hand-off file of
 run R23 equals run R22's but for the dates in the GDS and SPEF headers
 (compared record by record and line by line). The sign-off now takes
 power, and the static drop that rests on it, over the line-rate phase of
-each level's workload run (releases document, section 1.2), and the
+each level's workload run (releases document, section 2.2), and the
 figures that a chip's rail and package budget should use are those below.
 Each is at TT (0.70 V, 25 C) in the functional mode; release 1.4's figures
 over the whole run (run R22) stand beside those at line rate (run R23).
@@ -647,40 +648,77 @@ counts with its own run's power; the top's drop is that of the top's own
 sign-off analysis, fed at the bump sites. The limits are
 55 and 60 mW per partition, 260 and 285 mW for the block, 1.0% of drop in
 the partition, 2.0% at the top and 3% for the sum per rail. The groups
-behind these figures are in the releases document, section 1.4.
+behind these figures are in the releases document, section 2.4.
 
 The bump sites of section 5 are unchanged. Spread evenly over the 35
 sites of each rail, the block's current at line rate is 9.4 mA per site at
 1.0 GHz and 10.3 mA at 1.1 GHz (7.6 and 8.3 mA over the whole run).
 
-The partition's ``clk`` pin loads the top's clock tree with 13.39 fF at
-SS, 13.57 fF at TT and 13.85 fF at FF (its Liberty views), against 1.4 fF
-before release 1.4: the pin now also drives the root buffer of the
-register file gates' branch, whose net crosses the partition to the gates'
-centre. The layout is kept in this release. The partition was signed off
-with ``clk`` driven by the constraints' driving cell, a ``BUFx4``, which
-gave a transition of 58.9 to 61.1 ps at SS and 26.7 to 27.6 ps at FF at the
-pin. The top's tree should deliver no slower an edge there: its Liberty
-view is characterized for input transitions up to 294 ps, so the top's
-timing follows a slower edge, but the partition's own hold margins were
-judged with the edge above. Run R22's top, measured in its sign-off
-database with its SS and FF parasitics, delivered the transitions below
-(each pin's rising edge, functional mode).
+Release 1.4 and 1.5's partition ``clk`` pin loaded the top's clock tree
+with 13.4 fF, since it drove the register file gates' root buffer as well;
+release 1.6 replaces that pin with one of a single buffer input, and
+section 8.6 gives its load and the transition that the top must deliver.
 
-.. table:: Transition at each partition's ``clk`` pin in run R22's top
+8.6 Changes for release 1.6
+---------------------------
 
-   ===========  ==========================  ==========================
-   Pin          1.0 GHz, SS and FF          1.1 GHz, SS and FF
-   ===========  ==========================  ==========================
-   ``u_port0``  35.4 ps, 19.3 ps            34.8 ps, 19.0 ps
-   ``u_port1``  36.8 ps, 22.3 ps            36.4 ps, 22.1 ps
-   ``u_port2``  56.6 ps, 31.2 ps            36.0 ps, 21.9 ps
-   ``u_port3``  35.8 ps, 21.8 ps            37.4 ps, 22.8 ps
-   ===========  ==========================  ==========================
+Release 1.6 gives the partition's ``clk`` pin one clock entry buffer
+(``BUFx12_ASAP7_75t_L``) placed beside the pin, which is the port net's only
+load; the register tree and the register file gates' branch are built from
+its output. Both levels of both grades are laid out again from their clock
+tree stage: synthesis, floorplan, macro and pin placement, grid and
+placement are release 1.4's (both levels' placed DEF files equal run R22's),
+both LEFs equal release 1.2's, and the top's clock tree stage equals
+release 1.4's. The pin's capacitance in the Liberty views and the
+transition that the top's tree must deliver at each partition pin are
+listed below (run R24).
 
-At FF the 1.0 GHz grade's ``u_port2`` pin sees 31.2 ps, 3.6 ps slower than
-the partition's sign-off assumed; the top's sign-off and the project's
-flat timing check, which time that edge, both pass hold (+11.9 ps flat).
+.. table:: Partition ``clk`` pin, release 1.6
+
+   ===========  ==============================  ==============================
+   Corner       1.0 GHz grade                   1.1 GHz grade
+   ===========  ==============================  ==============================
+   Capacitance  1.36 fF at SS, 1.45 fF at TT,   1.37 fF at SS, 1.46 fF at TT,
+                1.59 fF at FF (13.39, 13.57,    1.60 fF at FF (13.28, 13.46,
+                13.85 fF in release 1.5)        13.74 fF in release 1.5)
+   Transition   6.0 to 25.0 ps at every corner  6.0 to 25.0 ps at every corner
+   to deliver   and in both modes               and in both modes
+   ===========  ==============================  ==============================
+
+The partition's constraints drive ``clk`` with the same driving cell as
+every other input, which into the new pin gives 15.3 to 17.0 ps at SS and
+7.7 to 8.1 ps at FF, inside the range (constraints document, section 8).
+``make check-clock-pins`` holds the top's final layout to the range at
+every corner and in both modes. Run R24's top delivers the edges below at
+the four pins, rising and falling, early and late (flat timing on the
+sign-off's extracted wires, functional mode; the shift mode's are the
+same).
+
+.. include:: tables/clock_pins_r24.rst
+   :start-after: Do not edit
+
+The partition's latency from its ``clk`` pin, the views'
+``max_clock_tree_path`` and ``min_clock_tree_path`` at the first slew of
+their tables, moved as listed below. The latest register keeps release
+1.4's latency within 5.1 ps at SS and FF; the earliest is later by 8 to
+11 ps, so the registers spread less.
+
+.. table:: Partition view latency from ``clk``, release 1.5 and 1.6
+
+   ==============  ==========================  ==========================
+   Figure          1.0 GHz grade               1.1 GHz grade
+   ==============  ==========================  ==========================
+   max at SS       187.2, 183.7 ps             183.2, 183.5 ps
+   max at TT       138.7, 137.6 ps             137.1, 140.2 ps
+   max at FF       110.8, 111.0 ps             110.6, 115.7 ps
+   min at SS       143.3, 153.9 ps             142.4, 151.7 ps
+   min at FF       82.9, 92.0 ps               82.3, 91.9 ps
+   ==============  ==========================  ==========================
+
+The other figures of this document that release 1.6 moves are given in
+the releases document, section 1.4. An integrator who holds release 1.5
+of a grade must take every file of both levels of that grade; the
+floorplan, the pins and the wiring to the block do not change.
 
 9 Estimates
 =============

@@ -8,15 +8,265 @@
 MSRX releases
 =============
 
-MSRX has been released six times. Releases 1.0 to 1.2 are the 1.0 GHz
+MSRX has been released seven times. Releases 1.0 to 1.2 are the 1.0 GHz
 grade, release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``,
-release 1.4 gates the register files' clocks in both grades, and release
-1.5 keeps release 1.4's layouts and judges power and drop at line rate.
-Each section below gives what a release changed, the figures of its
-release run against those of the release before, and its known weaknesses,
-newest first.
+release 1.4 gates the register files' clocks in both grades, release 1.5
+keeps release 1.4's layouts and judges power and drop at line rate, and
+release 1.6 gives the partition's clock pin a single entry buffer. Each
+section below gives what a release changed, the figures of its release run
+against those of the release before, and its known weaknesses, newest
+first.
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 is a clock-structure release of the partition, at both
+grades. The RTL, the locked testbench, the locked limits, synthesis,
+floorplan, macro and pin placement, grid and placement are release 1.4's:
+the flow rebuilds release 1.4's partition to run R22's final DEF, and
+both levels' placed DEF files equal run R22's. Each level of each grade is
+laid out again from its clock tree stage, and both LEFs stay equal to
+release 1.2's.
+
+1.1 Cause
+---------
+
+Since release 1.4 the register file gates' branch root, a BUFx12 at the
+gates' centre, hung on the ``clk`` port net beside the register tree's
+root, so the pin loaded the top's tree with 13.4 fF at SS and 13.9 fF at
+FF (1.4 fF in release 1.3). The partition was signed off with ``clk``
+driven by the constraints' driving cell, which gave 59 to 61 ps at SS and
+26.7 to 27.6 ps at FF at the pin, while run R22's top delivered up to 56.6
+ps at SS and 31.2 ps at FF (``u_port2``, 1.0 GHz): the partition's timing
+rested on an edge that the top did not promise.
+
+1.2 Changes
+-----------
+
+- The partition's tree stage puts one ``BUFx12_ASAP7_75t_L`` beside the
+  ``clk`` pin, found by query, in place of the tree builder's root; it is
+  the port net's only load. The register tree's first level hangs on it as
+  a ``BUFx12f``, one size stronger, which takes back the load that the
+  gates' branch adds to the entry. The branch's root, a ``BUFx16f``, stands
+  beside that first level, so that the entry drives one trunk, and its
+  branch buffers are ``BUFx6f``. The pin's capacitance is 1.36 to 1.60 fF.
+- ``clk`` keeps its driving cell: the sign-off's constraint check requires
+  one on every input, clocks included, and rejected a stated transition.
+  Into the new pin it gives 15.3 to 17.0 ps at SS and 7.7 to 8.1 ps at FF.
+  The integration notes promise a range of 6.0 to 25.0 ps at the pin, and
+  ``check-clock-pins`` holds the top's final layout to it at every corner
+  and mode (signoff checks document, section 2.8).
+- Release 1.4's partition is rebuilt in ``port_1.4`` (``CLOCK_ENTRY=0``),
+  and its views time the top's synthesis, placement and tree stage, so the
+  top's tree keeps release 1.4's branches (its tree stage equals run R22's
+  by checksum). A new stage, ``3_1_views``, reads the partition's own views
+  and brings each partition's registers back to the arrival that the tree
+  stage gave them, by resizing the leaf that drives the pin and, where
+  that helps, one buffer ahead of it; setup and hold are then repaired
+  again.
+- At 1.1 GHz the partition repairs the paths from ``desc_ready`` against a
+  budget 40 ps tighter than its constraints (in the flow only), and its
+  routed ECO makes the hold cells on the scan input chains smaller while
+  each path keeps 15 ps of hold.
+
+The trials behind these choices are in the run record of run R24.
+
+1.3 Release
+-----------
+
+Run R24 is ``make release`` on a clean checkout of commit 67edd27 with an
+empty build folder and 8 threads. Its ``make signoff`` checked the free
+space, rebuilt release 1.4's partition of each grade to run R22's final
+DEF, matched both levels' placed DEF files of each grade to run R22's and
+both LEFs to release 1.2's, and gave SIGNOFF PASS at both levels of both
+grades with ``--record``, each with the frozen check. The 1.0 GHz grade's
+11 project checks passed; at the 1.1 GHz grade the clock spread check
+stopped on a fault of its own script (it read the partition's grade
+settings in an interpreter without the flow's clock entry switch), and
+``make release`` stopped there, 68 minutes in. Commit 58a586d mends that
+script and changes no flow input. The rest of the release target then ran
+on it in the same clone and build folder, by the recipe's own targets in
+its order: the 1.1 GHz grade's checks (11 of 11 passed), the hand-off of
+each grade, the documents' tables and pictures, and ``signoff run
+--release`` at both levels of both grades, one at a time, with ``make
+proofs`` and ``make proof-status`` beside them. The release bars passed at both levels of both grades (4 of 4: each
+partition 30 passed, each top 31 passed, nothing open), and ``make
+proofs`` passed every task, ``head_in_cone_prove`` among them;
+``head_in_valid`` and ``head_in_prove`` stayed undecided in ``make
+proof-status`` (step 13 of 24 and frame 24 in 60 minutes), which is no
+pass. The second part took 85 minutes. Release 1.6
+is built by ``make release`` (or ``make signoff`` alone) on commit 58a586d;
+releases 1.4 and 1.5 by ``make signoff`` on commits f30ecc2 and 654336c. The
+run record gives the trials and the reports.
+
+1.4 The releases compared
+-------------------------
+
+The figures of release 1.5 come from run R23 (commit 654336c) and those
+of release 1.6 from run R24 (commits 67edd27 and 58a586d). The partition
+registers' arrival is the pin's arrival in the top plus the partition
+view's latency at the pin's transition, against the top's clock port, and
+against the mean of the top's own registers in brackets, measured after
+the run by ``make top-tree-measure MEASURE_STAGE=final`` on each top's
+final layout with the sign-off's extracted parasitics. The transitions of
+R23 are each pin's rising edge, as release 1.5's integration notes give
+them; those of R24 are the range of rising and falling edges, early and
+late, that ``check-clock-pins`` read (integration notes, section 8.6).
+
+.. table:: Release 1.5 (R23) against release 1.6 (R24), 1.0 GHz grade
+
+   ======================================  ============================  ============================
+   Figure                                  R23                           R24
+   ======================================  ============================  ============================
+   ``clk`` pin capacitance, SS, TT, FF     13.39, 13.57, 13.85 fF        1.36, 1.45, 1.59 fF
+   Transition at the pins, SS              35.4 to 56.6 ps               12.5 to 23.8 ps
+   Transition at the pins, FF              19.3 to 31.2 ps               7.2 to 12.3 ps
+   Partition latency, view, SS, FF (max)   187.2, 110.8 ps               183.7, 111.0 ps
+   Partition latency, view, SS, FF (min)   143.3, 82.9 ps                153.9, 92.0 ps
+   Registers' arrival, ``u_port0``, SS     461.5 ps (+7.6)               461.6 ps (+5.0)
+   Registers' arrival, ``u_port1``, SS     468.1 ps (+14.2)              465.1 ps (+8.5)
+   Registers' arrival, ``u_port2``, SS     474.1 ps (+20.2)              464.1 ps (+7.5)
+   Registers' arrival, ``u_port3``, SS     467.0 ps (+13.1)              468.8 ps (+12.2)
+   Registers' arrival, FF, four pins       275.6 to 288.0 ps             279.4 to 287.7 ps
+   Top's registers, mean, SS, FF           453.9, 270.5 ps               456.6, 272.4 ps
+   Flat setup, hold                        +36.8, +11.9 ps               +49.8, +11.7 ps
+   Partition setup, hold                   +52.6, +11.9 ps               +59.9, +11.9 ps
+   Top setup, hold                         +53.1, +11.9 ps               +60.6, +11.7 ps
+   MAC heads at the top                    +157.0, +13.5 ps              +168.0, +18.1 ps
+   Engine ports at the top                 +53.1, +13.2 ps               +60.6, +17.6 ps
+   AHB-Lite ports at the top               +368.3, +30.8 ps              +369.5, +35.9 ps
+   Window loop at SS                       +100.5 ps                     +109.2 ps
+   Block, partition power at TT (l)        229.3, 45.9 mW                229.4, 45.9 mW
+   Drop, sum per rail (l)                  1.65% VDD, 1.61% VSS          1.63% VDD, 1.43% VSS
+   SLVT, partition, top                    1.3%, 7.1%                    1.5%, 6.0%
+   Placed cells, partition, top's own      19,695, 25,974                19,818, 26,036
+   ======================================  ============================  ============================
+
+.. table:: Release 1.5 (R23) against release 1.6 (R24), 1.1 GHz grade
+
+   ======================================  ============================  ============================
+   Figure                                  R23                           R24
+   ======================================  ============================  ============================
+   ``clk`` pin capacitance, SS, TT, FF     13.28, 13.46, 13.74 fF        1.37, 1.46, 1.60 fF
+   Transition at the pins, SS              34.8 to 37.4 ps               11.2 to 22.1 ps
+   Transition at the pins, FF              19.0 to 22.8 ps               6.8 to 12.2 ps
+   Partition latency, view, SS, FF (max)   183.2, 110.6 ps               183.5, 115.7 ps
+   Partition latency, view, SS, FF (min)   142.4, 82.3 ps                151.7, 91.9 ps
+   Registers' arrival, ``u_port0``, SS     472.7 ps (+11.5)              471.7 ps (+11.8)
+   Registers' arrival, ``u_port1``, SS     474.5 ps (+13.3)              471.8 ps (+11.9)
+   Registers' arrival, ``u_port2``, SS     486.5 ps (+25.3)              488.4 ps (+28.5)
+   Registers' arrival, ``u_port3``, SS     470.6 ps (+9.4)               473.4 ps (+13.5)
+   Registers' arrival, FF, four pins       282.0 to 296.7 ps             288.5 to 301.8 ps
+   Top's registers, mean, SS, FF           461.2, 275.9 ps               459.9, 275.3 ps
+   Flat setup, hold                        +20.4, +11.8 ps               +24.4, +11.8 ps
+   Partition setup, hold                   +55.6, +12.0 ps               +45.7, +11.9 ps
+   Top setup, hold                         +41.2, +11.8 ps               +34.7, +11.9 ps
+   MAC heads at the top                    +112.9, +17.6 ps              +84.7, +17.8 ps
+   Engine ports at the top                 +41.2, +17.8 ps               +38.9, +24.0 ps
+   ``desc_ready`` hold at FF, top          +18.5 ps                      +27.3 ps
+   AHB-Lite ports at the top               +373.7, +25.2 ps              +345.1, +26.8 ps
+   Window loop at SS                       +143.0 ps                     +77.9 ps
+   Block, partition power at TT (l)        251.3, 50.3 mW                251.5, 50.4 mW
+   Drop, sum per rail (l)                  1.79% VDD, 1.74% VSS          1.79% VDD, 1.76% VSS
+   SLVT, partition, top                    1.0%, 6.2%                    0.9%, 6.1%
+   Placed cells, partition, top's own      19,535, 26,248                19,882, 26,557
+   ======================================  ============================  ============================
+
+The power of each grade by group, the current per rail and the static drop
+at line rate, and the worst slack of the top by path group, are listed
+below for run R24. These tables are written again by every release run,
+and run R23's figures stand in the text of section 2.4 and in the table
+above.
+
+.. include:: tables/power_line_rate_main.rst
+   :start-after: Do not edit
+
+.. include:: tables/power_line_rate_g1100.rst
+   :start-after: Do not edit
+
+.. include:: tables/setup_groups_top.rst
+   :start-after: do not edit.
+
+.. include:: tables/hold_groups_top.rst
+   :start-after: do not edit.
+
+Against the bands of the plan (5 ps about R22's figure for latency,
+arrival and each slack, better being no miss), the figures outside are:
+
+- 1.0 GHz: ``u_port2``'s registers arrive 10.0 ps earlier at SS (R22 474.1
+  ps, R24 464.1 ps). The stage over the new views matched each pin to the
+  tree stage's arrival as that stage's two-corner session reads it, and
+  for ``u_port2``, whose pin had the slowest edge in release 1.4 (56.5 ps),
+  that figure lies 7 ps below the one-corner measurement. Flat and top
+  hold are 0.2 ps below R22's, inside the band.
+- 1.1 GHz: the partition's view latency at FF is 5.1 ps over R22's (115.7
+  against 110.6 ps), and the registers of ``u_port0``, ``u_port2`` and
+  ``u_port3`` arrive 5.1 to 6.6 ps later at FF. The top's setup is 6.5 ps
+  below R22's (+34.7 against +41.2 ps), on its scan port paths; the MAC
+  head ports' setup 28.2 ps below (+84.7 against +112.9 ps) and the
+  AHB-Lite ports' 28.6 ps below (+345.1 against +373.7 ps), on a top laid
+  out again from its tree stage; the window loop keeps +77.9 ps in place
+  of +143.0 ps in a partition laid out again from its tree stage. Each
+  keeps positive slack, and flat setup (+24.4 ps) and the ``desc_ready``
+  hold at FF (+27.3 ps) are better than R22's.
+- Both grades: the earliest register is 8.5 to 10.6 ps later in the views,
+  so the registers spread less; the register files, whose branch now
+  follows the entry buffer, sit 16 to 34 ps after their aim of 30 ps ahead
+  of the registers' mean (release 1.4: within 10 ps), inside the clock
+  spread check's 45.5 ps.
+
+1.5 Known weaknesses
+--------------------
+
+.. table:: Known weaknesses of release 1.6
+
+   =============================================  ====================================================================
+   Item                                           Figure
+   =============================================  ====================================================================
+   Release run in two parts                       run R24's ``make release`` stopped at the 1.1 GHz grade's checks on
+                                                  a fault of the clock spread check's script (commit 58a586d mends
+                                                  it); the rest of the release target ran on that commit in the
+                                                  same build folder (section 1.3), not as one uninterrupted run
+   Stated transition not used                     the sign-off's constraint check requires a driving cell on
+                                                  ``clk``, so the partition is timed with the driving cell's edge
+                                                  (15.3 to 17.0 ps at SS, 7.7 to 8.1 ps at FF), not at the ends of
+                                                  the 6.0 to 25.0 ps that the integration notes promise
+   Range taken from the checked layouts           the promised range was read off the trial tops, which the release
+                                                  run rebuilt unchanged; it holds their fastest edges at FF by 0.8
+                                                  and 1.2 ps
+   Figures outside the plan's bands               section 1.4: ``u_port2``'s registers 10.0 ps early at SS (1.0
+                                                  GHz); at 1.1 GHz the FF latency +5.1 ps, three partitions'
+                                                  registers 5.1 to 6.6 ps late at FF, top setup -6.5 ps, MAC head
+                                                  ports -28.2 ps, AHB-Lite ports -28.6 ps, window loop +77.9 ps in
+                                                  place of +143.0 ps
+   Matching at the top                            the aims come from the tree stage's session with SS and FF
+                                                  loaded, which reads ``u_port2`` 7 ps from a session at SS alone
+   Register files against their aim               16 to 34 ps after the aim of 30 ps ahead of the registers' mean
+                                                  (release 1.4: within 10 ps), inside the clock spread check's 45.5
+                                                  ps
+   1.1 GHz repairs read off one trial             the tighter ``desc_ready`` budget (40 ps, flow only) and the hold
+                                                  cell recovery on the scan input chains (15 ps) answer the paths of
+                                                  one trial layout; another layout may need others
+   Release 1.4 partition in the flow              the flow lays release 1.4's partition out again in every build
+                                                  (about 5 minutes a grade) for the top's synthesis, placement and
+                                                  tree, which thus do not see the partition that they instantiate
+                                                  until stage ``3_1_views``
+   ``head_in`` proofs                             ``head_in_cone_prove`` passes on a cut that rests on a reading of
+                                                  the left-out units; ``head_in_valid``, ``head_in_prove`` and
+                                                  ``head_in_cone_valid`` stay undecided; the ``head_in_run`` tasks
+                                                  never drove the macros' free read data (verification document,
+                                                  section 7)
+   Measurements of the record                     the tree-stage and final arrival figures come from the project's
+                                                  own sessions (``tree_measure.tcl``), one corner at a time, not
+                                                  from the sign-off command
+   =============================================  ====================================================================
+
+The weaknesses of release 1.5 (section 2.5) still hold but for the
+partition's ``clk`` load and the ``head_in`` proofs, which this release
+answers as above.
+
+
+2 Release 1.5
 =============
 
 Release 1.5 is an analysis release on release 1.4's layouts, at both
@@ -29,7 +279,7 @@ workload run in place of the whole run. Each grade stays a drop-in for
 release 1.4 of that grade, and every view but the power figures is
 release 1.4's.
 
-1.1 Cause
+2.1 Cause
 ---------
 
 Release 1.4's sign-off (run R22) took power over the whole workload run of
@@ -41,7 +291,7 @@ read and one window write per copy per verdict). The block's 185.2 mW
 (1.0 GHz) and 202.8 mW (1.1 GHz) were therefore not the figures that a
 chip's rail and package budget needs.
 
-1.2 Measured first
+2.2 Measured first
 ------------------
 
 The traffic phase of each workload run was read from the run itself, since
@@ -87,7 +337,7 @@ about 5 mW at line rate; release 1.4's reason to keep them ungated, the
 100 ps clock advance that keeps their input hold off the data paths,
 stands.
 
-1.3 Changes
+2.3 Changes
 -----------
 
 - Each level's sign-off configuration at each grade sets ``[power]``
@@ -109,13 +359,16 @@ stands.
   the 25 GB that a whole run needs, from run R22's use (I3); the
   partition's ``clk`` load is given in the integration notes (I4).
 
-1.4 The releases compared
+2.4 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22 (commit f30ecc2) over each
 level's whole workload run, and those of release 1.5 from run R23 (commit
 654336c) over its line-rate phase, on the same layouts. The power of each
 grade by group, the current per rail and the static drop are listed below.
+
+The tables below are written again by every release run, so they give the
+figures of the latest one, run R24 (release 1.6).
 
 .. include:: tables/power_line_rate_main.rst
    :start-after: Do not edit
@@ -133,7 +386,7 @@ clock pins come to 20.2 mW per partition (22.2 mW at 1.1 GHz). They give
 and the gates and the rest of the register files 0.4 mW. The counter SRAMs,
 whose clocks are not gated, stay at 22.6 mW (24.8 mW at 1.1 GHz). The top's
 own cells count at the top bench's traffic, which runs below line rate
-(section 1.2), and each partition at its own run's line rate.
+(section 2.2), and each partition at its own run's line rate.
 
 The current per rail rises from 264.5 to 327.6 mA at 1.0 GHz and from
 289.7 to 359.0 mA at 1.1 GHz, 9.4 and 10.3 mA per bump site on average.
@@ -148,7 +401,7 @@ files of each grade are R22's, and the slack of every path group, the
 cells, the outlines and the scan chains are those of release 1.4 (section
 2.3).
 
-1.5 Release
+2.5 Release
 -----------
 
 One ``make release`` on a clean checkout of commit 654336c with an empty
@@ -195,17 +448,17 @@ by ``make signoff`` on commit f30ecc2. The run record gives the reports.
                                                   gate proof's equality of the gated and ungated wrappers
    Counter SRAM enable, release 1.4's figure      release 1.4's documents gave the enables as high in at least 81% of
                                                   cycles at the sign-off workload; run R22's activity had them high
-                                                  in about 2% of its whole run (section 1.2)
+                                                  in about 2% of its whole run (section 2.2)
    First start of run R23                         stopped 34 minutes in: its clone stood where the sign-off command
                                                   found no lock, and the proofs would have run after the release
                                                   checks; the run was started again on commit 654336c
    =============================================  ====================================================================
 
-The weaknesses of release 1.4 (section 2.4) still hold but for the
+The weaknesses of release 1.4 (section 3.4) still hold but for the
 ``head_in`` proofs, which run again, and the power that rested on the
 partition bench's whole run.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 gates the clocks of the partition's register files and brings
@@ -220,7 +473,7 @@ grade is a drop-in for release 1.3 of that grade. ``make signoff`` builds
 and signs off release 1.4 at both grades and no longer rebuilds release
 1.2.
 
-2.1 Cause
+3.1 Cause
 ---------
 
 The power reports of run R20 are split by group below
@@ -234,7 +487,7 @@ are run R18's.
 .. include:: tables/power_groups_r20.rst
    :start-after: Do not edit
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes below were made for the cause above and for the findings of
@@ -250,7 +503,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   since the x1 gate's transition into a register file's 25 fF clock pin is
   357 ps at SS, past the 320 ps limit. No other unit changed.
 - The top's eight counter SRAMs stay ungated. Their enable is on in at
-  least 81% of cycles at the sign-off workload (corrected in section 1.2), so a gate would save at
+  least 81% of cycles at the sign-off workload (corrected in section 2.2), so a gate would save at
   most about 4 mW, and it would take away the 100 ps clock advance that
   keeps their input hold off the data paths (release 1.2).
 - Placement puts each gate beside its macro's clock pin, outside the halo,
@@ -273,7 +526,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   The outline, rows, macros and pins of release 1.2's final DEFs are kept
   in ``flow/shapes`` and start every sign-off's frozen check.
 
-2.3 The releases compared
+3.3 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22, one ``make signoff`` on a
@@ -298,12 +551,15 @@ themselves add 0.1 mW per partition, the clock tree and the gates' branch
 0.3 mW less than release 1.3's tree, and the counter SRAMs, the fixed macro
 figure, flops and logic are unchanged. The counter SRAMs stay ungated and
 draw 22.6 mW (24.7 mW at 1.1 GHz), about 2.8 mW per memory. Their enable is
-on in at least 81% of cycles at the sign-off workload (corrected in section 1.2), so a gate would save
+on in at least 81% of cycles at the sign-off workload (corrected in section 2.2), so a gate would save
 at most about 4 mW in all.
 
 The worst slack of both grades by path group is listed below. The four
 gate groups are the gates' enables, timed as clock gating checks against
 the gates' clock pins.
+
+The tables below are written again by every release run, so they give the
+figures of the latest one, run R24 (release 1.6).
 
 .. include:: tables/setup_groups_port.rst
    :start-after: do not edit.
@@ -357,6 +613,9 @@ register tree with 3.7 ps of skew at the tree stage.
 The placed cells of each grade by kind are listed below, with the gates and
 their branch buffers apart.
 
+The tables below are written again by every release run, so they give the
+figures of the latest one, run R24 (release 1.6).
+
 .. include:: tables/cell_kinds_main.rst
    :end-before: .. hold buffers
 
@@ -371,7 +630,7 @@ and 180 buffers in the two grades, against 189 in release 1.2's partition
 and 204 in release 1.3's 1.1 GHz partition, whose tree gave the register
 files a macro tree of their own.
 
-2.4 Release
+3.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit f30ecc2 with an empty
@@ -417,7 +676,7 @@ hold where this release did not answer them: typical-only memory views,
 DRC on sampled windows, the ``head_in`` unbounded proof, and the window
 read of a PN-0 head that no bench can observe.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 adds the 1.1 GHz speed grade ``g1100``, in which ``clk`` runs
@@ -430,7 +689,7 @@ of the top are those of the 1.0 GHz grade (constraints document, section
 7). Release 1.2 stays the main grade, unchanged, and ``make signoff`` still
 builds it to run R18's checksums before it builds the grade.
 
-3.1 What limited the grade
+4.1 What limited the grade
 --------------------------
 
 Both levels were first laid out with release 1.2's flow and settings and
@@ -447,7 +706,7 @@ changed its LEF, sign-off read 110 of the scan enable's pins at the top up
 to 331.8 ps of slew against 320 ps, and the hold of the shift mode at SS
 was as thin as in release 1.2 (+7.6 ps on an AHB input).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes below were each made for a report of run R19, and the run
@@ -476,12 +735,15 @@ record gives the figures.
 No RTL change was needed, the SLVT share stayed far under its limit, and
 no macro moved.
 
-3.3 The grades compared
+4.3 The grades compared
 -----------------------
 
 The figures of both grades below come from run R20, one ``make signoff``
 on a clean checkout of commit a8d0686, which rebuilt release 1.2 to run
 R18's checksums and then built and signed off the grade.
+
+The tables below are written again by every release run, so they give the
+figures of the latest one, run R24 (release 1.6).
 
 .. include:: tables/setup_groups_port.rst
    :start-after: do not edit.
@@ -529,7 +791,10 @@ The drops rise with the current, and their sums keep 1.05 and 1.28 points
 of the 3% per rail.
 
 The grade's placed cells by kind are listed below, and those of release
-1.2 in section 4.
+1.2 in section 5.
+
+The tables below are written again by every release run, so they give the
+figures of the latest one, run R24 (release 1.6).
 
 .. include:: tables/cell_kinds_g1100.rst
    :end-before: .. hold buffers
@@ -542,7 +807,7 @@ fewer slew buffers, and 1,168 hold buffers against release 1.2's 1,762,
 441 of them added on the routed wires in both modes. The top adds 179 hold buffers, 307 of them on the
 routed wires, and 224 fewer slew buffers.
 
-3.4 Release
+4.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit a8d0686 with an empty
@@ -581,10 +846,10 @@ views into folders of their own. The run record gives the reports.
                                                   unchanged since release 1.1
    =============================================  ====================================================================
 
-The weaknesses of release 1.2 (section 4) still hold for the 1.0 GHz
+The weaknesses of release 1.2 (section 5) still hold for the 1.0 GHz
 grade, and those of releases 1.0 and 1.1 for both.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.1 placed 36,696 cells at the top, 11,570 of them hold buffers.
@@ -652,6 +917,9 @@ Placed cells are standard cells without fill, decap and tap cells, as the
 sign-off command counts them, and are listed by kind below for release 1.2,
 the partition's ECO of release 1.1 included.
 
+The tables below are written again by every release run, so they give the
+figures of the latest one, run R24 (release 1.6).
+
 .. include:: tables/cell_kinds.rst
    :end-before: .. hold buffers
 
@@ -704,11 +972,11 @@ commit fefd9af with that commit's own flow into ``build/release_1.0``, and
                                                   repairing hold at both corners
    =============================================  ====================================================================
 
-The weaknesses of release 1.1 (section 5) still hold, except two: the cell
+The weaknesses of release 1.1 (section 6) still hold, except two: the cell
 table is now made from both release layouts with the ECO's cells, and the
 top's frozen check now starts from release 1.1's final top DEF.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.0 dropped every head whose PN field is 0 as malformed. Under the
@@ -785,9 +1053,9 @@ as the checkout holds that commit.
                                                   cells are counted apart
    =============================================  ====================================================================
 
-The weaknesses of release 1.0 (section 6) still hold.
+The weaknesses of release 1.0 (section 7) still hold.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 gives the figures of commit fefd9af, built by run R13.
@@ -811,7 +1079,7 @@ but each is a known weakness of this release, with its figure.
    Head counters of a port                        no run passes bit 16 of ``NO_SC_COUNT`` and the others (2^31
                                                   heads would be needed)
    Top's cell count off plan                      36,696 placed cells against about 16,000, of which 11,570 are hold
-                                                  buffers; release 1.2 takes the top to 26,469 (section 4)
+                                                  buffers; release 1.2 takes the top to 26,469 (section 5)
    Frozen 2:1 window select                       estimated from the present paths (+509.1 ps at bank A0), since
                                                   no frozen layout exists
    DRC                                            the flow's deck on a sample of windows (36 of 132 in the

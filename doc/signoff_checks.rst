@@ -50,6 +50,10 @@ The checks, their inputs and their limits are listed below.
                              levels' settings                clock pin, behind its gate where it has
                                                              one, is within its tolerance of its aim,
                                                              in ``func`` and ``shift`` at SS and FF
+   ``check-clock-pins``      both netlists and parasitics,   the transition at each partition's          the pins' capacitance, which the
+                             top SDC of each mode            ``clk`` pin, rising and falling, early and  partition's Liberty views give
+                                                             late, lies within 6.0 to 25.0 ps, in
+                                                             ``func`` and ``shift`` at SS, TT and FF
    ``check-layout-targets``  partition DEF and netlist,      utilization 45 to 54%, SLVT at most 35%,    routing inside the channels
                              top DEF and netlist, LEF        channels at most 12 um, four partitions
                                                              placed as planned
@@ -240,6 +244,20 @@ four-state simulator is not used here: its random draws differ from
 Verilator's, and its partition run ended 321 cycles later than the
 sign-off's and its top window 5 cycles earlier.
 
+2.8 Partition clock pins
+------------------------
+
+The partition's ``clk`` pin drives one clock entry buffer, and the
+integration notes promise the edge that the top's tree must deliver there
+(section 8.6): 6.0 to 25.0 ps at every corner in both modes.
+``check-clock-pins`` times the top's final layout flat, with both levels'
+netlists and the sign-off's extracted parasitics, one corner a session, in
+each mode, and reads the rising and falling transition, early and late, at
+the four ``clk`` pins. It fails where one lies outside the range. Before
+sign-off has extracted the layouts it reads SS and FF on estimated wires,
+since the estimates are written only at those corners; ``make signoff``
+runs it after sign-off, at all three.
+
 3 Failure cases
 ===============
 
@@ -258,6 +276,8 @@ below pass only when the check rejects its case for the planted fault.
    ``check-clock-spread-bad``    ``timing_bad``        one partition's clock behind twelve buffers
                                  ``macro_clock_bad``   a counter memory clocked three buffers behind its
                                                        registers, where it is aimed 100 ps ahead
+   ``check-clock-pins-bad``      ``timing_bad``        a stated range of 1 to 2 ps, which no edge at its two
+                                                       partition pins meets
    ``check-layout-targets-bad``  ``layout_bad``        75% utilization, 60% SLVT, a 20 um channel, a flipped
                                                        partition, a partition off the row
    ``check-bump-sources-bad``    ``bump_bad``          one feed point moved by 2 um

@@ -402,3 +402,68 @@ proof-status`` for 60 minutes: ``head_in_valid`` had completed step 13 of
 24 and ``head_in_prove`` had reached frame 23, both undecided, which is no
 pass. Neither has ever finished, and
 the survivor that they cover stays listed.
+
+7 Release 1.6: the head_in proofs on the run register's cone
+=============================================================
+
+Release 1.6 changes no RTL and no bench; the partition's clock entry is a
+layout change, and the benches and gate-level runs of ``make signoff`` and
+the sign-off command cover it as before.
+
+The unbounded ``head_in_run`` proofs never finished on the whole
+partition, so ``tests/proofs/head_in_cone.sby`` takes the same two copies
+(with and without the reset of head_in's ``run`` register, on release 1.3's
+ungated register file wrapper as in section 6) on a smaller cone. The two
+copies differ in ``run`` for exactly one cycle, the one after a reset edge
+that found ``stall_held`` low, and every valid bit is 0 in both copies in
+that cycle. Only ``head_in``, ``sectag_parse``, ``sc_lookup`` and
+``replay_check`` read ``run``, and the descriptor queue stays in the cone
+because it loads ``desc_entry`` into ``desc_data`` without a write.
+``replay_update`` (with the fence table and the eight window macros),
+``cnt_send`` and ``port_regs`` are replaced by stand-ins whose outputs are
+free inputs shared by both copies, and which give for comparison the cone's
+signals as the real unit reads them (``lookup_read_sa`` only under
+``lookup_read_enable``, ``late_sa`` only under ``late_valid``). Every
+signal that these units feed back into the cone comes from a register, so
+equal states and equal compared signals stay equal from cycle to cycle,
+and the result carries over to the whole partition. The ``prove`` task
+also compares the control state, each stage's data while its valid bit is
+set, ``run`` outside the one quiet cycle, the macro read data registers and
+the queue entries.
+
+.. table:: head_in cone proofs
+
+   ======================  =========================  ==========  ==============================================
+   Task                    Engine, depth              Wall time   Result
+   ======================  =========================  ==========  ==============================================
+   ``head_in_cone_prove``  smtbmc z3, k-induction to  31 s        passed: the induction step closed at 2 steps
+                           depth 8                                and the base case passed to step 7
+   ``head_in_cone_valid``  abc bmc3, 24 steps         75 min      undecided: step 14 of 24 completed after
+                                                                  28 minutes, step 15 not finished when the
+                                                                  run was stopped, which is no pass
+   ======================  =========================  ==========  ==============================================
+
+Each check was seen to fail on a bad input, on copies outside the
+repository. With the reset of ``replay_check``'s valid register removed,
+``valid`` failed at step 10 (a reset while a head sat in stages 6 and 7,
+after which ``desc_write`` differed), and ``prove`` failed in its base case
+at step 8 with a depth of 12 (at depth 8 it gave no answer, which is no
+pass). With ``run`` compared without the quiet condition, ``prove`` failed
+at step 1. ``head_in_cone_prove`` runs in ``make proofs``; the original
+``head_in_valid`` and ``head_in_prove`` stay in ``make proof-status``, and
+both, with ``head_in_cone_valid``, stay listed as undecided.
+
+The proof has these weaknesses. The cut rests on a reading of the left-out
+units' RTL, what they read from the cone and how, which no tool checked; a
+change to ``replay_update``, ``cnt_send``, ``port_regs`` or their ports
+requires ``head_in_cone.sv`` to be read again. As in ``head_in_run``, the
+base case and the bounded check start every register at zero; the
+induction step is not limited to that. The stand-ins allow any output
+sequence, which is sound but may be why the bounded task is slow. While
+the cone proof was written it was found that ``head_in_run.sby`` never
+drives the macros' free read data: its ``prep`` ties the undriven
+``free_data`` to x and ``setundef -zero`` then makes it 0, so every macro
+read in ``head_in_raw``, ``head_in_valid`` and ``head_in_prove`` returns 0,
+against what ``head_in_run.sv`` says. Those tasks are unchanged and this is
+listed as a weakness; ``head_in_cone.sby`` exposes the free inputs before
+``prep``.
