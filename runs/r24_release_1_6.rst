@@ -533,3 +533,11 @@ settings were read only through the sign-off's slack check, the flat
 check and the tree-stage measurement, not by whole sign-off runs.
 ``make view-delta`` against release 1.5 was not run; the view figures that
 moved are in the integration notes, section 8.6.
+
+7 CI
+----
+
+``make ci`` through ``.ci/run`` with an empty ``HOME``, on a fresh clone of
+commit 3a9fe96 (the release commit plus the measurement target, the window
+table's run name and documents) with 8 threads, passed 11 of 11 steps in
+855 s.
