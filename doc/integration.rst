@@ -266,7 +266,7 @@ The current of each rail is listed below. It is the total power of run R23
 from the sign-off power check (229.3 mW at 1.0 GHz) divided by the supply
 voltage, and spread evenly over the bump sites of the rail. The power was
 computed at TT (0.70 V, 25 C) in the functional mode, with the activity of
-the line-rate phase of the top bench's uniform workload
+the line-rate phase of the top bench's workload mix
 (``workload_uniform``, seed 1, from 75,284.5 to 78,615.5 ns) at ``clk``
 1 ns and ``hclk`` 2 ns. That activity comes from a simulation without cell
 delays, so glitch power is left out. Each partition counts with the

@@ -56,6 +56,10 @@ The AHB-Lite group is ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
 ``ahb_hrdata[31:0]``, ``ahb_hresp`` (outputs). ``ahb_hburst`` and ``ahb_hprot``
 are accepted and ignored.
 
+``clk`` may stop (low, with no pulse cut short) and start again while
+``hclk`` runs (section 5.1). ``hclk`` may stop only while no transfer is
+under way.
+
 The scan chains are stitched after placement. Chains 0 to 39 run through the
 port partitions (chain ``10*N+k`` is chain ``k`` of port ``N``), and chains 40
 to 47 through the top's own registers. In the RTL every ``scan_out`` bit is 0.
@@ -235,7 +239,8 @@ A head is accepted on an edge where ``mac_head_valid`` and ``mac_head_ready`` ar
 both high. The port parses the SecTAG, finds the SCI in the stash (four
 entries) and in the two bank rows given by the hash, and then takes the SA
 number for the frame's AN from the policy. A stash hit takes precedence over
-bank 0, and bank 0 over bank 1. An entry hits when its valid bit is set and its
+bank 0, and bank 0 over bank 1. Among stash entries that hit, the
+lowest-numbered one is used. An entry hits when its valid bit is set and its
 key equals the SCI. A head that hits no entry is counted in ``NO_SC_COUNT``; one
 whose AN is not valid in the policy is counted in ``NO_SA_COUNT``. Both are
 dropped without a descriptor or counter update, whatever their PN field.
@@ -270,8 +275,11 @@ when the queue has two or fewer free entries, when the counter update FIFO is
 nearly full (it fills when the top returns no credits), or for one cycle when
 a table read takes the lookup's read slot (section 6), repeated every 6 cycles
 while the read still waits behind a stall. It is registered, and
-the lookup stalls as a whole while it is low. With ``desc_ready`` high, free
-credits and no table access, the port accepts one head every cycle.
+the lookup stalls as a whole while it is low. When the queue or the FIFO
+lowers it, the lookup holds on the edge that ends the cycle after each cycle
+in which ``mac_head_ready`` is low, so it still moves on the edge that ends
+the first low cycle. With ``desc_ready`` high, free credits and no table
+access, the port accepts one head every cycle.
 
 4.3 Verdicts
 ------------
@@ -330,16 +338,21 @@ copy A on the 4th edge after its slot edge, and a head accepted on edge ``k``
 reads copy A on edge ``k+5``, so a head accepted on the slot edge or later
 reads the new LAPN and one accepted before it the old. ``cfg_done`` of
 a window write comes after the edge on which the write reaches copy A.
-``FENCE_STATUS`` shows an entry from the write until it expires, so an entry
-stays active for a few cycles after a write even with no traffic, and as long
-as the lookup stalls. A late head that read the old window is counted as a
+A fence entry expires on the 2nd edge after the last verdict numbered below
+its count is accepted. With no such verdict outstanding, it expires on the later
+of the edge on which the write reaches copy A and the edge on which the last
+head that read the old LAPN leaves stage 8. ``FENCE_STATUS`` shows an entry
+from the write and clears it on the edge after it expires. A late head that read the old window is counted as a
 drop of its SA, like any late head, because its frame is dropped. The fence table holds four entries; a window
 write while four fences are active has no effect and ends with ``cfg_error``,
 so the register port answers ERROR and software retries later.
 
-Copy A is read only by the lookup and may lag copy B by a few cycles. LAPN only
-grows between window writes, so the lag can let a late frame pass the lookup's
-check but never drops a good one; the verdict-side check is final.
+Copy A is read only by the lookup. Both copies are written on the same edge,
+the 4th after the verdict is accepted, so a head that reads copy A on edge
+``e`` sees every verdict accepted up to edge ``e-5``. LAPN only grows between
+window writes, so a head that misses the later verdicts can let a late frame
+pass the lookup's check but never drops a good one. The verdict-side check is
+final.
 
 4.6 Counter updates
 -------------------
@@ -370,6 +383,9 @@ at most 40 ``hclk`` cycles. A transfer that the port domain does not answer
 within 36 ``hclk`` cycles gets ERROR. The port still finishes the request,
 and the next request to that port waits for it. ``ID`` and ``STATUS`` are answered in the ``hclk``
 domain with no wait state.
+While ``clk`` is stopped (section 1), a transfer that needs the port domain
+ends with the time-out, ``ID`` and ``STATUS`` are still answered, and the
+port finishes the request once ``clk`` runs again.
 
 5.2 Register map
 ----------------
@@ -472,45 +488,52 @@ either result is correct and software or the MAC must not rely on one.
 
 .. table:: Requests that meet
 
-   ====================================  =================================================================
-   Requests                              Outcome
-   ====================================  =================================================================
-   Table write and lookup of its SC      A head whose descriptor or drop came out before the transfer's
-                                         address phase used the old entry. A head accepted after the
-                                         response used the new entry. For heads in between the order
-                                         is free, and each sees the old or the new key, policy and valid
-                                         bit of each word that the transfer writes.
-   Window write and verdict of its SA    The verdict slot orders them (section 4.5). A verdict accepted
-                                         before the slot edge is checked against the old LAPN, and one
-                                         accepted after it against the new LAPN and the fence.
-   Window write and head of its SA       The write reaches copy A on the 4th edge after its slot edge. A
-                                         head accepted on the slot edge or later reads the new LAPN, and
-                                         one accepted before it the old (section 4.5).
-   Counter read and update of its row    The order is free within the bounds of section 6. The read never
-                                         returns less than an earlier read of that counter, nor more
-                                         than the updates the port sent before the response, and after
-                                         300 idle cycles it is exact.
-   Several ports' updates, one row       Every update is counted exactly once. The order between ports is
-                                         free, and updates of one row may be retired by one
-                                         read-modify-write.
-   Counter clear and first updates       They never meet. The first credits return only after the clear
-                                         has passed every row, so every update after ``rst_n`` counts from
-                                         zero. A counter read during the clear answers ERROR.
-   Verdict and late drop, one cycle      The verdict's update is sent first (section 4.6).
-   Two bad tags, one cycle               A head malformed at parse and an earlier head dropped at stage 5
-                                         for its PN field both count, and ``BAD_TAG_COUNT`` adds two on
-                                         that edge (section 5.2).
-   Transfer during ``rst_n``, clear      A transfer that needs the port domain answers ERROR and has no
-                                         effect, while ``rst_n`` is in effect and while the counters are
-                                         cleared. ``ID`` and ``STATUS`` answer normally, and ``STATUS[0]``
-                                         reads 1.
-   Transfer during ``ahb_hresetn``       The slave takes no transfer. ``ahb_hreadyout`` is 1 and
-                                         ``ahb_hresp`` OKAY, a transfer whose address phase falls in the
-                                         reset is dropped with no effect, and its read data is undefined.
-                                         A transfer in the first cycle after the release is handled
-                                         normally (section 8.2).
-   ``STATUS`` write 1 during ``rst_n``   The reset wins and ``STATUS[0]`` stays 1.
-   ====================================  =================================================================
+   =========================================================  =================================================================
+   Requests                                                   Outcome
+   =========================================================  =================================================================
+   Table write and lookup of its SC                           A head whose descriptor or drop came out before the transfer's
+                                                              address phase used the old entry. A head accepted after the
+                                                              response used the new entry. For heads in between the order
+                                                              is free, and each sees the old or the new key, policy and valid
+                                                              bit of each word that the transfer writes.
+   Window write and verdict of its SA                         The verdict slot orders them (section 4.5). A verdict accepted
+                                                              before the slot edge is checked against the old LAPN, and one
+                                                              accepted after it against the new LAPN and the fence.
+   Window write and head of its SA                            The write reaches copy A on the 4th edge after its slot edge. A
+                                                              head accepted on the slot edge or later reads the new LAPN, and
+                                                              one accepted before it the old (section 4.5).
+   Counter read and update of its row                         The order is free within the bounds of section 6. The read never
+                                                              returns less than an earlier read of that counter, nor more
+                                                              than the updates the port sent before the response, and after
+                                                              300 idle cycles it is exact.
+   Several ports' updates, one row                            Every update is counted exactly once. The order between ports is
+                                                              free, and updates of one row may be retired by one
+                                                              read-modify-write.
+   Counter clear and first updates                            They never meet. The first credits return only after the clear
+                                                              has passed every row, so every update after ``rst_n`` counts from
+                                                              zero. A counter read during the clear answers ERROR.
+   Verdict and late drop, one cycle                           The verdict's update is sent first (section 4.6).
+   Two bad tags, one cycle                                    A head malformed at parse and an earlier head dropped at stage 5
+                                                              for its PN field both count, and ``BAD_TAG_COUNT`` adds two on
+                                                              that edge (section 5.2).
+   Transfer during ``rst_n``, clear                           A transfer that needs the port domain answers ERROR and has no
+                                                              effect from the fall of ``rst_n`` until the counter clear ends,
+                                                              128 to 140 ``clk`` cycles after ``rst_n`` rises, and normally
+                                                              from then. Section 8.1 gives the exception for a transfer under
+                                                              way at the fall. ``ID`` and ``STATUS`` answer normally, and
+                                                              ``STATUS[0]`` reads 1.
+   Transfer during ``ahb_hresetn``                            The slave takes no transfer. ``ahb_hreadyout`` is 1 and
+                                                              ``ahb_hresp`` OKAY, a transfer whose address phase falls in the
+                                                              reset is dropped with no effect, and its read data is undefined.
+                                                              A transfer in the first cycle after the release is handled
+                                                              normally (section 8.2).
+   ``STATUS`` write 1 during ``rst_n``                        The reset wins and ``STATUS[0]`` stays 1.
+   ``CTRL`` or ``REPLAY_WINDOW`` write and heads or verdicts  A head whose descriptor or drop came out, or a verdict whose
+                                                              result came out, before the transfer's address phase used the old
+                                                              value. A head or verdict accepted after the response used the new
+                                                              value. For those in between the order is free, and each uses the
+                                                              old or the new value.
+   =========================================================  =================================================================
 
 7 Counter banks
 ===============
@@ -536,9 +559,8 @@ the lookup, the queues, the verdict pipeline, the fences, the SC valid bits,
 the stash valid bits, the port registers and the credit counts, and then
 every counter row. The window, key and policy memories and the stash keys and
 policies keep their contents. While it is in
-effect, ``mac_head_ready`` and ``vrd_ready`` are 0, ``desc_valid``,
-``res_valid`` and ``cnt_valid`` are 0, and transfers on the register port that
-need the port domain get ERROR. These outputs are 0 from the 6th ``clk`` edge
+effect, ``mac_head_ready`` and ``vrd_ready`` are 0, and ``desc_valid``,
+``res_valid`` and ``cnt_valid`` are 0. These outputs are 0 from the 6th ``clk`` edge
 after ``rst_n`` falls (three synchronizer stages, the top's register for each
 partition, the partition's input register and the output register). At the
 partition's own ``rst_n`` they are 0 in the cycle after the 2nd edge that
@@ -550,10 +572,13 @@ reset. The MAC and the engine must be reset with ``rst_n``, because a verdict
 for a descriptor issued before the reset cannot be recognized after it.
 Heads are accepted again at most 8 cycles after ``rst_n`` rises; counter
 updates wait for the credits, which return at most 140 cycles after it rises.
-Transfers that need the port domain are answered normally from 140 ``clk``
-cycles after ``rst_n`` rises. A transfer under way when ``rst_n`` falls
-answers ERROR, and whether a table or window write in it took effect is not
-defined, because software re-installs the port's tables after the reset.
+A transfer that needs the port domain answers ERROR from the fall of
+``rst_n`` until the counter clear ends, which is 128 to 140 ``clk`` cycles
+after ``rst_n`` rises, and is answered normally from then. A transfer under
+way when ``rst_n`` falls answers ERROR, except that one ending within 5
+``hclk`` cycles of the fall may end normally, with data from before the
+reset. Whether a table or window write under way at the fall took effect is
+not defined, because software re-installs the port's tables after the reset.
 
 8.2 Bus reset ``ahb_hresetn``
 -----------------------------

@@ -245,10 +245,12 @@ is not yet visible to a read already issued, including a write on the same
 edge as the read. The write data is 64 bits into eight macros, 512 pins, so
 the result register is duplicated per copy and placed between the copies.
 
-Copy A is read only by the lookup and may lag copy B by the write latency.
-LAPN only grows between window writes, so a stale read can let a late frame
-past the early check but never drops a good one. The verdict-side check is
-final, and its result output tells the receiver to discard a late frame.
+Copy A is read only by the lookup. Both copies are written on the same edge,
+the 4th after the verdict is accepted, so a head that reads copy A on edge
+``e`` sees every verdict accepted up to edge ``e-5``. LAPN only grows between
+window writes, so a stale read can let a late frame past the early check but
+never drops a good one. The verdict-side check is final, and its result
+output tells the receiver to discard a late frame.
 
 3.4 Fences
 ----------

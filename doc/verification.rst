@@ -123,9 +123,9 @@ them and their last runs are listed below.
    Head and verdict rate                 ``port:workload``            100% and 100% with full-rate heads and back-to-back verdicts  R18
    Lookup latency                        ``port:workload``, top       9 cycles for every unstalled head, limit 10                   R18
                                          workloads
-   Counter update rate                   ``top:workload_uniform``,    3.246 and 3.201 with uniform SAs, 4.000 with one SA per port  R18
-                                         ``top:workload_one_sa``,     and with a constant AN, limit 2.4
-                                         ``top:workload_const_an``
+   Counter update rate                   ``top:workload_uniform``,    3.246 and 3.201 in the workload mix (SCs drawn from 66, 3%    R18
+                                         ``top:workload_one_sa``,     of heads repeated), 4.000 with one SA per port and with a
+                                         ``top:workload_const_an``    constant AN, limit 2.4
    Protocol model cases                  ``port:models``              forwarding at a copy B read, a refused fifth window write,    R18
                                                                       replay heads on each side of a window write's slot edge
    PN field 0 (release 1.1)              ``port:pn_zero``             suites 0 to 3 in the stash and both banks, no SC, no SA,      R18
