@@ -250,15 +250,17 @@ stage 5 (section 3.1). For every other head that finds its SA, the port reads
 the SA's lowest acceptable packet number (LAPN) from window copy A and
 recovers the XPN. For suites 0 and 1 the XPN is ``{32'b0, pn}``. For suites 2
 and 3 the upper half is ``LAPN[63:32]`` when ``pn >= LAPN[31:0]``, and
-``LAPN[63:32] + 1`` otherwise (modulo 2^32).
+``LAPN[63:32] + 1`` otherwise (modulo 2^32), where a LAPN of 2^64 (section
+4.4) counts as 2^64 - 1.
 When ``CTRL.REPLAY_PROTECT`` is set and ``XPN < LAPN``, the frame is late. A
 late frame gets no descriptor, and sends a counter update (``cnt_ok`` = 0) for
 its SA. Every other head gets a descriptor, in head order.
 
 The lookup latency is 9 cycles: a head accepted on edge ``k`` is on
 ``desc_data`` with ``desc_valid`` high in the cycle after edge ``k+8``, and is
-taken on edge ``k+9`` if ``desc_ready`` is high, provided the queue was empty
-and ``mac_head_ready`` stayed high.
+taken on edge ``k+9`` if ``desc_ready`` is high, provided the queue was empty,
+``mac_head_ready`` stayed high and no table read held the lookup's first
+stages (section 4.2).
 The limit is 10.
 
 The lookup has nine stages. While it does not stall, a head accepted on edge
@@ -272,14 +274,30 @@ behind it, and no other head is delayed or reordered.
 
 The descriptor queue holds ``DESC_DEPTH`` entries (16). ``mac_head_ready`` falls
 when the queue has two or fewer free entries, when the counter update FIFO is
-nearly full (it fills when the top returns no credits), or for one cycle when
-a table read takes the lookup's read slot (section 6), repeated every 6 cycles
-while the read still waits behind a stall. It is registered, and
-the lookup stalls as a whole while it is low. When the queue or the FIFO
+nearly full (it fills when the top returns no credits), or for a table read
+(below). It is registered, and the lookup stalls as a whole while the queue
+or the FIFO holds it low. When the queue or the FIFO
 lowers it, the lookup holds on the edge that ends the cycle after each cycle
 in which ``mac_head_ready`` is low, so it still moves on the edge that ends
 the first low cycle. With ``desc_ready`` high, free credits and no table
 access, the port accepts one head every cycle.
+
+A key or policy read takes the memories' read port on one edge, its slot.
+Counting from the cycle in which ``cfg_valid`` is high as cycle 0,
+``mac_head_ready`` is low in cycle 3, and the slot is the edge that ends the
+first cycle from cycle 3 on in which one of the following holds:
+
+1. The lookup moves and stage 3 is empty, so a bubble enters stage 4.
+2. The lookup moves and stage 1 is empty. Stages 1 to 3 then hold on the slot
+   edge while stage 4 takes a bubble, so the heads in stages 2 and 3 take one
+   cycle more, 10 in all.
+3. The lookup is stalled, and stage 4 is empty or the next cycle is stalled
+   too. A head in stage 4 has its rows read again on the next edge.
+
+The slot ends cycle 3, 4 or 5, and ``cfg_done`` is high 3 cycles after the
+slot's cycle, in cycle 6, 7 or 8. ``mac_head_ready`` is also low in cycle 4
+when the slot has not come in cycle 3 and cycle 4 is stalled, so a read
+costs at most one cycle of its own without a head.
 
 4.3 Verdicts
 ------------
@@ -307,8 +325,13 @@ earlier verdict and window write:
 4. Good: otherwise. A counter update with ``cnt_ok`` = 1 is sent,
    ``res_accept`` is 1, and the LAPN becomes
    ``max(LAPN, pn + 1 - REPLAY_WINDOW)``, where a negative difference counts
-   as 0 and ``pn + 1`` does not wrap (it is taken in 65 bits, and a result at
-   2^64 is written as 2^64 - 1).
+   as 0 and ``pn + 1`` does not wrap (it is taken in 65 bits).
+
+A LAPN of 2^64, which only a good verdict for PN 2^64 - 1 with
+``REPLAY_WINDOW`` 0 reaches, lies above every PN. With
+``CTRL.REPLAY_PROTECT`` set, every later frame of that SA is then late, at
+the lookup and at its verdict, until a window write installs the SA again.
+A ``WINDOW`` read of such an SA returns 2^64 - 1.
 
 With ``REPLAY_WINDOW`` 0 a frame's replay is caught here even when both heads
 passed the lookup's check before the first verdict returned: the second
@@ -380,9 +403,15 @@ low or the counters are being cleared get the two-cycle ERROR response and
 have no effect. Transfers that need the port domain cross to ``clk``, take one
 request at a time, and hold ``ahb_hreadyout`` low until they finish. Each takes
 at most 40 ``hclk`` cycles. A transfer that the port domain does not answer
-within 36 ``hclk`` cycles gets ERROR. The port still finishes the request,
-and the next request to that port waits for it. ``ID`` and ``STATUS`` are answered in the ``hclk``
-domain with no wait state.
+within 36 ``hclk`` cycles gets ERROR. The port still performs the request,
+also one that the crossing had not yet taken, and the next request to that
+port waits for it. Beyond the request that the crossing holds, the slave
+keeps one timed-out request, with its write data, and passes it to the port
+ahead of any later one. A request that times out while another timed-out
+request still waits in the slave is not performed, and a kept request is
+dropped by ``rst_n`` or ``ahb_hresetn``. ``ID`` and ``STATUS`` are answered
+in the ``hclk`` domain with no wait state, and a read of ``STATUS`` in the
+data phase of a write to it returns the value after that write.
 While ``clk`` is stopped (section 1), a transfer that needs the port domain
 ends with the time-out, ``ID`` and ``STATUS`` are still answered, and the
 port finishes the request once ``clk`` runs again.

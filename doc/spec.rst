@@ -208,8 +208,16 @@ descriptor is valid at ``desc_valid``. The stages are listed below.
 
 The lookup latency is therefore 9 cycles against a limit of 10. The lookup
 stalls as a whole on a registered stall, set when the queue has two or fewer
-free entries, when the counter FIFO is nearly full, or for a table read slot.
-The read data of every macro is held across a stall. With ``desc_ready`` high
+free entries or when the counter FIFO is nearly full. The read data of every
+macro is held across a stall.
+
+A key or policy read needs the read port of the table macros for one edge
+after which stage 4 uses no read data. It lowers ``mac_head_ready`` for one
+cycle, which empties stage 1, and takes the first such edge: a bubble moving
+into stage 4, an empty stage 1 in a running cycle (stages 1 to 3 then hold
+for that edge and stage 4 takes the bubble), or the first edge of a stall of
+two cycles or more, after which stage 4's rows are read again. One of these
+comes within three cycles whatever the stalls do. With ``desc_ready`` high
 the head rate is one per cycle at every depth from 4 to 16, and the depth sets
 only how long a cipher stall is absorbed.
 
@@ -231,8 +239,8 @@ The verdict pipeline accepts one verdict per cycle.
    Stage  Work
    =====  ==================================================================
    V1     verdict register, copy B read
-   V2     bank-selected LAPN registered, candidate ``pn + 1 - window`` in
-          65 bits, held at 0 when negative
+   V2     bank-selected LAPN and end bit registered, candidate
+          ``pn + 1 - window`` in 65 bits, held at 0 when negative
    V3     the loop: current LAPN by forwarding, classification, advance
           ``max(current, candidate)``, result registered
    V4     write of copy A and copy B, counter update, result output
@@ -244,6 +252,11 @@ there is one, else the value read. Forwarding covers every update whose write
 is not yet visible to a read already issued, including a write on the same
 edge as the read. The write data is 64 bits into eight macros, 512 pins, so
 the result register is duplicated per copy and placed between the copies.
+
+A LAPN of 2^64 does not fit the macros' 64 bits. It is stored as 2^64 - 1
+with the SA's end bit set, one of 256 flip-flops that are written with both
+copies and read on the same edges as each copy, so the loop and the late
+checks work in 65 bits. A window write clears the bit.
 
 Copy A is read only by the lookup. Both copies are written on the same edge,
 the 4th after the verdict is accepted, so a head that reads copy A on edge
@@ -271,7 +284,8 @@ the engine.
 4 Top level
 ===========
 
-The top contains the AHB-Lite slave ``ahb_slave`` (hclk), the clock crossing
+The top contains the AHB-Lite slave ``ahb_slave`` (hclk), which also keeps one
+request that timed out before the crossing took it, the clock crossing
 ``ahb_cdc`` (a four-phase request and acknowledge handshake with held data),
 ``reg_decode``, the counter crossbar ``cnt_xbar`` with four 16-entry credit
 queues, eight ``cnt_bank`` merging read-modify-write engines, the reset

@@ -67,18 +67,21 @@ def make_policy(sas, an_valid, suite):
     return policy | (an_valid & 0xF) << 32 | (suite & 3) << 36
 
 
+# A LAPN of 2^64, reached by a good verdict for PN 2^64 - 1 with a window of
+# 0, accepts no PN. Its window reads as 2^64 - 1.
 def window_candidate(pn, window):
-    candidate = pn + 1 - window
-    if candidate < 0:
-        return 0
-    return min(candidate, MASK64)
+    return max(pn + 1 - window, 0)
+
+
+def window_value(lapn):
+    return min(lapn, MASK64)
 
 
 def recover_xpn(pn, lapn, suite):
     if suite < 2:
         return pn
-    upper = lapn >> 32
-    if pn < (lapn & 0xFFFFFFFF):
+    upper = window_value(lapn) >> 32
+    if pn < (window_value(lapn) & 0xFFFFFFFF):
         upper = (upper + 1) & 0xFFFFFFFF
     return upper << 32 | pn
 
@@ -366,6 +369,23 @@ def self_test():
     check(results == [(GOOD, 1), (LATE, 0)], "quick replay: %s" % results)
     check(port.updates == [(31, 1), (31, 0)] and port.lapn[31] == 101, "quick replay: updates")
 
+    # The window's end: after PN 2^64 - 1 with a window of 0, no PN is good
+    for start in (0xFFFF_FFFF_FFFF_FFF0, MASK64):
+        port = Port(replay_window=0)
+        port.install(sci, make_policy([0, 0, 0, 0], 1, 2), 4)
+        port.write_window(0, start)
+        outcomes = []
+        for _ in range(3):
+            kind, descriptor = port.head(make_head(sci, 0x20, 0xFFFF_FFFF))
+            if descriptor is not None:
+                kind = port.verdict(descriptor.number, 1, descriptor.sa, descriptor.pn)
+            outcomes.append(kind)
+        check(outcomes == [(GOOD, 1), LATE, LATE], "window end: %s" % outcomes)
+        check(window_value(port.lapn[0]) == MASK64, "window end: read")
+        port.write_window(0, start)
+        kind, descriptor = port.head(make_head(sci, 0x20, 0xFFFF_FFFF))
+        check(port.verdict(descriptor.number, 1, descriptor.sa, descriptor.pn) == (GOOD, 1), "window end: re-install")
+
     # O4: twenty good frames and twenty replays give forty updates
     port = Port(replay_window=0)
     port.install(other, make_policy([7, 0, 0, 0], 1, 0), 5)
@@ -410,7 +430,7 @@ def self_test():
     port.replay_window = 0
     port.write_window(41, MASK64 - 15)
     descriptors, results = run_frames(port, [make_head(sci, 0x21, 0xFFFF_FFFF)])
-    check(descriptors[0].pn == MASK64 and port.lapn[41] == MASK64, "ceiling")
+    check(descriptors[0].pn == MASK64 and window_value(port.lapn[41]) == MASK64, "ceiling")
 
     # Malformed heads and misses
     port = Port()

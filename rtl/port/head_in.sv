@@ -55,7 +55,7 @@ module head_in (
     // A stall lowers mac_head_ready at once and freezes the pipeline one
     // cycle later, so a head accepted on an edge always leaves the input
     // register on the next. A slot request lowers only mac_head_ready, which
-    // sends a bubble down the running pipeline for a table read.
+    // leaves the input register empty for a table read.
     logic stall;
     logic stall_held;
 

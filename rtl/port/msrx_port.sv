@@ -58,6 +58,7 @@ module msrx_port #(
     logic         slot_request;
     logic         run;
     logic         run_next;
+    logic         run_front;
     logic         head_valid;
     logic [169:0] head_fields;
 
@@ -85,7 +86,7 @@ module msrx_port #(
     sectag_parse u_sectag_parse (
         .clk           (clk),
         .rst_n         (reset_n),
-        .run           (run),
+        .run           (run_front),
         .head_valid    (head_valid),
         .head_fields   (head_fields),
         .parse_valid   (parse_valid),
@@ -131,6 +132,9 @@ module msrx_port #(
         .scan_en            (scan_en),
         .run                (run),
         .run_next           (run_next),
+        .head_valid         (head_valid),
+        .head_ready         (mac_head_ready),
+        .run_front          (run_front),
         .parse_valid        (parse_valid),
         .parse_sci          (parse_sci),
         .parse_pn           (parse_pn),
@@ -178,6 +182,7 @@ module msrx_port #(
     logic         lookup_read_enable;
     logic [7:0]   lookup_read_sa;
     logic [255:0] lookup_read_data;
+    logic         lookup_read_end;
     logic [2:0]   lookup_pending;
     logic         desc_write;
     logic         late_drop;
@@ -198,6 +203,7 @@ module msrx_port #(
         .lookup_read_enable (lookup_read_enable),
         .lookup_read_sa     (lookup_read_sa),
         .lookup_read_data   (lookup_read_data),
+        .lookup_read_end    (lookup_read_end),
         .lookup_pending     (lookup_pending),
         .desc_write         (desc_write),
         .late_drop          (late_drop),
@@ -249,6 +255,7 @@ module msrx_port #(
         .lookup_read_enable (lookup_read_enable),
         .lookup_read_sa     (lookup_read_sa),
         .lookup_read_data   (lookup_read_data),
+        .lookup_read_end    (lookup_read_end),
         .desc_write         (desc_write),
         .late_drop          (late_drop),
         .lookup_pending     (lookup_pending),

@@ -18,6 +18,7 @@ module replay_check (
     output logic         lookup_read_enable,
     output logic [7:0]   lookup_read_sa,
     input  logic [255:0] lookup_read_data,
+    input  logic         lookup_read_end,
     output logic [2:0]   lookup_pending,
 
     output logic         desc_write,
@@ -73,12 +74,14 @@ module replay_check (
     // ------------------------------------------------------------------------
 
     logic [63:0] lapn7;
+    logic        end7;
 
     always_ff @(posedge clk) begin
         if (run) begin
             frame6 <= '{found_sa, found_suite, found_pn, found_flags};
             frame7 <= frame6;
             lapn7  <= lookup_read_data[64*frame6.sa[7:6] +: 64];
+            end7   <= lookup_read_end;
         end
     end
 
@@ -91,6 +94,7 @@ module replay_check (
     logic        pn_below8;
     logic        upper_ones8;
     logic        upper_zero8;
+    logic        end8;
 
     always_ff @(posedge clk) begin
         if (run) begin
@@ -100,6 +104,7 @@ module replay_check (
             pn_below8   <= frame7.pn < lapn7[31:0];
             upper_ones8 <= &lapn7[63:32];
             upper_zero8 <= ~|lapn7[63:32];
+            end8        <= end7;
         end
     end
 
@@ -109,14 +114,14 @@ module replay_check (
 
     // XPN < LAPN reduces to the terms below. With an XPN suite the upper half
     // steps past LAPN's unless it wraps from all ones. Otherwise the upper
-    // half is 0.
+    // half is 0. A window at its end bit is past every PN.
     logic        extended;
     logic [31:0] xpn_upper;
     logic        late;
 
     assign extended  = frame8.suite[1];
     assign xpn_upper = !extended ? 32'd0 : (pn_below8 ? upper_next8 : upper8);
-    assign late      = replay_protect & (extended ? (pn_below8 & upper_ones8) : (!upper_zero8 | pn_below8));
+    assign late      = replay_protect & (end8 | (extended ? (pn_below8 & upper_ones8) : (!upper_zero8 | pn_below8)));
 
     assign desc_write = run & valid[8] & !late;
     assign late_drop  = run & valid[8] & late;

@@ -21,6 +21,7 @@ module replay_update (
     input  logic         lookup_read_enable,
     input  logic [7:0]   lookup_read_sa,
     output logic [255:0] lookup_read_data,
+    output logic         lookup_read_end,
 
     input  logic         desc_write,
     input  logic         late_drop,
@@ -133,6 +134,7 @@ module replay_update (
 
     logic [63:0] copy_b_read_data [4];
     logic [63:0] copy_b_lapn;
+    logic        copy_b_end;
 
     assign copy_b_lapn = copy_b_read_data[v2_sa[7:6]];
 
@@ -143,30 +145,40 @@ module replay_update (
     logic [7:0]  result_sa;
     logic [63:0] result_lapn_a;
     logic [63:0] result_lapn_b;
+    logic        result_end;
     logic        delayed_write;
     logic [7:0]  delayed_sa;
     logic [63:0] delayed_lapn;
+    logic        delayed_end;
     logic        forward_result;
     logic        forward_delayed;
     logic [63:0] v2_base;
+    logic        v2_base_end;
 
     assign forward_result  = result_write & (result_sa == v2_sa);
     assign forward_delayed = delayed_write & (delayed_sa == v2_sa);
 
     always_comb begin
-        if (forward_result)
-            v2_base = result_lapn_b;
-        else if (forward_delayed)
-            v2_base = delayed_lapn;
-        else
-            v2_base = copy_b_lapn;
+        if (forward_result) begin
+            v2_base     = result_lapn_b;
+            v2_base_end = result_end;
+        end else if (forward_delayed) begin
+            v2_base     = delayed_lapn;
+            v2_base_end = delayed_end;
+        end else begin
+            v2_base     = copy_b_lapn;
+            v2_base_end = copy_b_end;
+        end
     end
 
     // The candidate is taken in 66 bits. Bit 65 is set for a negative
-    // difference, and bit 64 only for 2^64, which is written as 2^64 - 1.
+    // difference, and bit 64 only for 2^64. A window at 2^64 accepts no PN:
+    // it is kept as 2^64 - 1 with its end bit set.
     logic [65:0] window_difference;
     logic [63:0] window_candidate;
+    logic        window_candidate_end;
     logic [63:0] v2_candidate;
+    logic        v2_candidate_end;
 
     assign window_difference = {2'b00, v2_pn} + 66'd1 - {34'd0, replay_window};
 
@@ -179,7 +191,9 @@ module replay_update (
             window_candidate = window_difference[63:0];
     end
 
-    assign v2_candidate = v2_cfg_write ? v2_pn : window_candidate;
+    assign window_candidate_end = !window_difference[65] & window_difference[64];
+    assign v2_candidate         = v2_cfg_write ? v2_pn : window_candidate;
+    assign v2_candidate_end     = !v2_cfg_write & window_candidate_end;
 
     // fence check and allocation
     logic fence_stale;
@@ -216,7 +230,9 @@ module replay_update (
     logic [7:0]  v3_sa;
     logic [63:0] v3_pn;
     logic [63:0] v3_candidate;
+    logic        v3_candidate_end;
     logic [63:0] v3_base;
+    logic        v3_base_end;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -239,8 +255,10 @@ module replay_update (
         v3_same_sa   <= (v2_sa == v3_sa);
         v3_sa        <= v2_sa;
         v3_pn        <= v2_pn;
-        v3_candidate <= v2_candidate;
-        v3_base      <= v2_base;
+        v3_candidate     <= v2_candidate;
+        v3_candidate_end <= v2_candidate_end;
+        v3_base          <= v2_base;
+        v3_base_end      <= v2_base_end;
     end
 
     // ------------------------------------------------------------------------
@@ -261,14 +279,16 @@ module replay_update (
     logic        take_candidate;
     logic [63:0] current_lapn;
     logic [63:0] next_lapn;
+    logic        current_end;
+    logic        next_end;
     logic [3:0]  v3_bank;
 
     assign forward_previous = v3_same_sa & result_write;
 
-    assign late_against_result    = v3_pn < result_lapn_b;
-    assign late_against_base      = v3_pn < v3_base;
-    assign advance_against_result = v3_candidate > result_lapn_b;
-    assign advance_against_base   = v3_candidate > v3_base;
+    assign late_against_result    = result_end | (v3_pn < result_lapn_b);
+    assign late_against_base      = v3_base_end | (v3_pn < v3_base);
+    assign advance_against_result = {v3_candidate_end, v3_candidate} > {result_end, result_lapn_b};
+    assign advance_against_base   = {v3_candidate_end, v3_candidate} > {v3_base_end, v3_base};
 
     assign late    = replay_protect & (forward_previous ? late_against_result : late_against_base);
     assign advance = forward_previous ? advance_against_result : advance_against_base;
@@ -276,7 +296,9 @@ module replay_update (
 
     assign take_candidate = v3_cfg_write | (good & advance);
     assign current_lapn   = forward_previous ? result_lapn_b : v3_base;
+    assign current_end    = forward_previous ? result_end : v3_base_end;
     assign next_lapn      = take_candidate ? v3_candidate : current_lapn;
+    assign next_end       = take_candidate ? v3_candidate_end : current_end;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank_decode
         assign v3_bank[bank] = (v3_sa[7:6] == bank);
@@ -322,6 +344,7 @@ module replay_update (
         result_sa     <= v3_sa;
         result_lapn_a <= next_lapn;
         result_lapn_b <= next_lapn;
+        result_end    <= next_end;
         upd_sa        <= v3_sa;
     end
 
@@ -342,6 +365,31 @@ module replay_update (
     always_ff @(posedge clk) begin
         delayed_sa   <= result_sa;
         delayed_lapn <= result_lapn_b;
+        delayed_end  <= result_end;
+    end
+
+    // ------------------------------------------------------------------------
+    // Window end bits
+    // ------------------------------------------------------------------------
+
+    // One bit per SA beside both window copies, written with them and read on
+    // the same edges, so a read and a write of one SA on one edge return the
+    // old bit. Like the window memories, the bits keep their values through
+    // rst_n.
+    logic [255:0] window_end;
+
+    always_ff @(posedge clk) begin
+        for (int sa = 0; sa < 256; sa++) begin
+            if (result_write && result_sa == 8'(sa))
+                window_end[sa] <= result_end;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (lookup_read_enable)
+            lookup_read_end <= window_end[lookup_read_sa];
+        if (v1_valid)
+            copy_b_end <= window_end[v1_sa];
     end
 
     // ------------------------------------------------------------------------

@@ -10,6 +10,9 @@ module sc_lookup (
     input  logic         scan_en,
     input  logic         run,
     input  logic         run_next,
+    input  logic         head_valid,
+    input  logic         head_ready,
+    output logic         run_front,
 
     input  logic         parse_valid,
     input  logic [63:0]  parse_sci,
@@ -98,11 +101,17 @@ module sc_lookup (
     head_t      head4;
     logic [3:0] stash_match3;
 
+    logic inject;
+
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             valid <= '0;
-        else if (run)
-            valid <= {valid[4:3], parse_valid};
+        end else if (run) begin
+            valid[5] <= valid[4];
+            valid[4] <= valid[3] & !inject;
+            if (run_front)
+                valid[3] <= parse_valid;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -125,7 +134,7 @@ module sc_lookup (
     end
 
     always_ff @(posedge clk) begin
-        if (run) begin
+        if (run_front) begin
             head3        <= '{parse_sci, parse_pn, parse_flags, hash_row0, hash_row1};
             stash_match3 <= stash_match;
         end
@@ -183,28 +192,29 @@ module sc_lookup (
     // Table read slot
     // ------------------------------------------------------------------------
 
-    // A table read uses an edge after which stage 4 needs no read data: a
-    // bubble moving into stage 4, or a stall with stage 4 empty. Under a
-    // stall of two cycles or more it also takes the edge in front of stage 4
-    // and reads stage 4's rows again on the next edge. The slot request is
-    // repeated every six cycles, since a stall can swallow the bubble.
+    // A table read uses an edge after which stage 4 needs no read data. A
+    // running lookup gives one when a bubble moves into stage 4, or when
+    // stage 1 is empty: stages 1 to 3 then hold for that edge and stage 4
+    // takes a bubble. A stall of two cycles or more gives its first edge, and
+    // stage 4's rows are read again on the next. mac_head_ready is lowered
+    // for the read until it fires, except where an empty stage 1 is already
+    // on its way into a running cycle.
     logic       read_pending;
     logic       read_policy;
     logic       read_bank;
     logic [5:0] read_row;
-    logic [2:0] read_wait;
     logic       read_fire;
     logic       read_capture;
     logic       restore;
 
-    assign read_fire = read_pending & (run ? !valid[3] : (!valid[4] | !run_next));
-
-    assign slot_request = table_read_start | (read_pending & (read_wait == 3'd5));
+    assign read_fire    = read_pending & (run ? (!valid[3] | !head_valid) : (!valid[4] | !run_next));
+    assign inject       = read_fire & run & valid[3];
+    assign run_front    = run & !inject;
+    assign slot_request = table_read_start | (read_pending & !read_fire & !(run_next & !head_ready));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pending    <= 1'b0;
-            read_wait       <= 3'd0;
             read_capture    <= 1'b0;
             restore         <= 1'b0;
             table_read_done <= 1'b0;
@@ -213,10 +223,6 @@ module sc_lookup (
                 read_pending <= 1'b1;
             else if (read_fire)
                 read_pending <= 1'b0;
-            if (table_read_start || read_wait == 3'd5)
-                read_wait <= 3'd0;
-            else
-                read_wait <= read_wait + 3'd1;
             read_capture    <= read_fire;
             restore         <= read_fire & !run & valid[4];
             table_read_done <= read_capture;

@@ -67,9 +67,54 @@ module ahb_slave (
     logic [5:0] wait_count;
     logic       give_up;
 
-    assign give_up       = !port_rst_n || (wait_count == WAIT_LIMIT);
-    assign request_valid = waiting && !issued && !request_busy && !give_up;
-    assign request_wdata = hwdata;
+    assign give_up = !port_rst_n || (wait_count == WAIT_LIMIT);
+
+    // ------------------------------------------------------------------------
+    // Timed-out request
+    // ------------------------------------------------------------------------
+
+    // A request that times out before the crossing takes it is kept, with its
+    // write data, and passed ahead of the next request once the crossing is
+    // free, because software is told that a timed-out transfer still lands.
+    // Only one is kept: a request that times out while another still waits
+    // here is not performed.
+    logic        kept;
+    logic [13:0] kept_addr;
+    logic        kept_write;
+    logic [31:0] kept_wdata;
+    logic        pass_kept;
+    logic        pass_waiting;
+    logic        keep_waiting;
+    logic [13:0] waiting_addr;
+    logic        waiting_write;
+
+    assign pass_kept    = kept && !request_busy;
+    assign pass_waiting = waiting && !issued && !kept && !request_busy && !give_up;
+    assign keep_waiting = waiting && !issued && give_up && port_rst_n && (!kept || pass_kept);
+
+    always_ff @(posedge hclk) begin
+        if (!hresetn || !port_rst_n) begin
+            kept <= 1'b0;
+        end else begin
+            if (pass_kept)
+                kept <= 1'b0;
+            if (keep_waiting)
+                kept <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge hclk) begin
+        if (keep_waiting) begin
+            kept_addr  <= waiting_addr;
+            kept_write <= waiting_write;
+            kept_wdata <= hwdata;
+        end
+    end
+
+    assign request_valid = pass_kept || pass_waiting;
+    assign request_addr  = kept ? kept_addr : waiting_addr;
+    assign request_write = kept ? kept_write : waiting_write;
+    assign request_wdata = kept ? kept_wdata : hwdata;
 
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
@@ -81,7 +126,7 @@ module ahb_slave (
             wait_count   <= '0;
         end else if (waiting) begin
             wait_count <= wait_count + 6'd1;
-            if (request_valid)
+            if (pass_waiting)
                 issued <= 1'b1;
             if (issued && response_valid) begin
                 waiting   <= 1'b0;
@@ -117,17 +162,19 @@ module ahb_slave (
     // Read data and request fields
     // ------------------------------------------------------------------------
 
+    // A STATUS read in the data phase of a write of 1 to STATUS sees the clear.
+
     always_ff @(posedge hclk) begin
         if (waiting && issued && response_valid)
             hrdata <= response_rdata;
         else if (!waiting && hreadyout && transfer)
-            hrdata <= status_hit ? {31'd0, status_bit} : ID_VALUE;
+            hrdata <= status_hit ? {31'd0, status_bit && !(status_write && hwdata[0])} : ID_VALUE;
     end
 
     always_ff @(posedge hclk) begin
         if (!waiting && hreadyout && transfer) begin
-            request_addr  <= haddr[15:2];
-            request_write <= hwrite;
+            waiting_addr  <= haddr[15:2];
+            waiting_write <= hwrite;
         end
     end
 

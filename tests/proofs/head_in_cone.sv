@@ -41,6 +41,7 @@ module replay_update (
     input  logic         lookup_read_enable,
     input  logic [7:0]   lookup_read_sa,
     output logic [255:0] lookup_read_data,
+    output logic         lookup_read_end,
     input  logic         desc_write,
     input  logic         late_drop,
     input  logic [2:0]   lookup_pending,
@@ -59,10 +60,10 @@ module replay_update (
     input  logic         update_stall
 );
 
-    (* anyseq, keep *) logic [339:0] free_outputs;
+    (* anyseq, keep *) logic [340:0] free_outputs;
     (* keep *) logic [13:0] cone_use;
 
-    assign {vrd_ready, res_valid, res_accept, lookup_read_data, win_cfg_done,
+    assign {vrd_ready, res_valid, res_accept, lookup_read_data, lookup_read_end, win_cfg_done,
             win_cfg_error, win_cfg_rdata, fence_active, stale_pulse, upd_valid,
             upd_sa, upd_ok} = free_outputs;
 
@@ -192,11 +193,11 @@ module head_in_cone_view (
     output logic [9:0]    scan_out,
     output logic [176:0]  head_state,
     output logic [99:0]   parse_data,
-    output logic [19:0]   lookup_control,
+    output logic [16:0]   lookup_control,
     output logic [289:0]  lookup_data,
     output logic [255:0]  macro_data,
     output logic [2:0]    check_control,
-    output logic [268:0]  check_data,
+    output logic [270:0]  check_data,
     output logic [18:0]   queue_control,
     output logic [1199:0] queue_store,
     output logic [79:0]   queue_data
@@ -243,7 +244,6 @@ module head_in_cone_view (
 
     assign lookup_control = {lookup_valid,
                              u_view.u_port.u_sc_lookup.read_pending,
-                             u_view.u_port.u_sc_lookup.read_wait,
                              u_view.u_port.u_sc_lookup.read_capture,
                              u_view.u_port.u_sc_lookup.restore,
                              u_view.u_port.u_sc_lookup.read_policy,
@@ -293,20 +293,22 @@ module head_in_cone_view (
     assign check_valid   = u_view.u_port.u_replay_check.valid;
     assign check_control = check_valid;
 
-    assign check_data[268:223] = check_valid[6] ? u_view.u_port.u_replay_check.frame6 : '0;
+    assign check_data[270:225] = check_valid[6] ? u_view.u_port.u_replay_check.frame6 : '0;
 
-    assign check_data[222:113] = check_valid[7]
+    assign check_data[224:114] = check_valid[7]
                                ? {u_view.u_port.u_replay_check.frame7,
-                                  u_view.u_port.u_replay_check.lapn7}
+                                  u_view.u_port.u_replay_check.lapn7,
+                                  u_view.u_port.u_replay_check.end7}
                                : '0;
 
-    assign check_data[112:0] = check_valid[8]
+    assign check_data[113:0] = check_valid[8]
                              ? {u_view.u_port.u_replay_check.frame8,
                                 u_view.u_port.u_replay_check.upper8,
                                 u_view.u_port.u_replay_check.upper_next8,
                                 u_view.u_port.u_replay_check.pn_below8,
                                 u_view.u_port.u_replay_check.upper_ones8,
-                                u_view.u_port.u_replay_check.upper_zero8}
+                                u_view.u_port.u_replay_check.upper_zero8,
+                                u_view.u_port.u_replay_check.end8}
                              : '0;
 
     assign queue_control = {u_view.u_port.u_desc_queue.write_ptr,
