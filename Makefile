@@ -18,12 +18,6 @@ export PLATFORM_DIR THREADS
 # keeps
 RELEASE_1_2_SUMS := runs/release_1.2.md5
 
-# Release 1.4's final DEF files of each grade (run R22, written by md5sum in
-# R22's build folder), which the rebuilt release 1.4 partition must equal,
-# and the placed DEF files of both levels, which release 1.6 keeps
-RELEASE_1_4_SUMS       := runs/release_1.4_$(or $(GRADE),main).md5
-RELEASE_1_4_PLACE_SUMS := runs/release_1.4_place_$(or $(GRADE),main).md5
-
 # Speed grades. The main grade (1.0 GHz) builds in $(BUILD) from the
 # constraints in flow/constraints. GRADE=g1100 builds the 1.1 GHz grade in
 # $(BUILD)/g1100, from the same files read behind flow/constraints/g1100,
@@ -110,9 +104,8 @@ $(PORT_SYNTH)/inputs.stamp: FORCE
 $(PORT_SYNTH)/msrx_port.v: $(PORT_SYNTH)/inputs.stamp $(PLATFORM_DIR)/config.mk
 	$(call synthesize,$(PORT_SYNTH),msrx_port,$(PORT_FILES),$(PORT_SDC),,rst_n)
 
-# The partition stays a black box, timed by release 1.4's slow view once
-# one exists (flow/flow.mk, PORT_14_DIR), so that the top's netlist stays
-# release 1.4's
+# The partition stays a black box, timed by the slow view of the partition
+# without its clock entry once one exists (flow/flow.mk, PORT_14_DIR)
 PORT_SLOW_VIEW := $(wildcard $(PORT_14_DIR)/views/msrx_port_SS.lib)
 
 $(TOP_SYNTH)/inputs.stamp: FORCE
@@ -192,8 +185,7 @@ space-check-bad:
 	    cat $(BUILD)/space_check_bad.log; echo "space-check rejected the bad case, as it should"; \
 	fi
 
-# Release 1.6 (release 1.4's placements, each level laid out again from its
-# clock tree stage) at the main grade and each speed grade, with their checks
+# Release 1.7 at the main grade and each speed grade, with their checks
 signoff: space-check
 	$(MAKE) signoff-grade
 	$(MAKE) checks
@@ -209,23 +201,18 @@ port-corner-views:
 	$(MAKE) port-views CORNER=SS
 
 # A grade: both levels inside release 1.2's outlines, ports and pins, with
-# each level's LEF equal to release 1.2's (run R18's checksums). The rebuilt
-# release 1.4 partition must equal run R22's final DEF, and both levels'
-# placed DEF files run R22's.
+# each level's LEF equal to release 1.2's (run R18's checksums)
 signoff-grade: signoff-grade-top
 
 signoff-grade-port: setup synth-port
 	$(MAKE) port-1.4
-	cd $(LEVEL_BUILD) && grep ' port/final' $(abspath $(RELEASE_1_4_SUMS)) | sed 's| port/| port_1.4/|' | md5sum -c
 	$(MAKE) $(PORT_FINAL)
-	cd $(LEVEL_BUILD) && grep ' port/' $(abspath $(RELEASE_1_4_PLACE_SUMS)) | md5sum -c
 	$(MAKE) port-corner-views
 	cd $(LEVEL_BUILD) && grep ' port/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(SIGNOFF) run signoff/msrx_port$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
 
 signoff-grade-top: signoff-grade-port
 	$(MAKE) $(TOP_FINAL) $(TOP_DIR)/views/msrx_top_SS.lib
-	cd $(LEVEL_BUILD) && grep ' top/' $(abspath $(RELEASE_1_4_PLACE_SUMS)) | md5sum -c
 	cd $(LEVEL_BUILD) && grep ' top/views' $(abspath $(RELEASE_1_2_SUMS)) | md5sum -c
 	$(MAKE) check-bump-sources
 	$(SIGNOFF) run signoff/msrx_top$(SIGNOFF_SUFFIX).toml --record -j $(THREADS)
@@ -245,7 +232,7 @@ signoff-grade-top: signoff-grade-port
 # their log is printed at the end. Thread counts are pinned: they enter
 # every stage's stamp, and run R22 used 8.
 RELEASE_THREADS  := 8
-RELEASE_RUN      ?= R24
+RELEASE_RUN      ?= R26
 RELEASE_CONFIGS  := msrx_port msrx_top $(foreach grade,$(GRADES),msrx_port_$(grade) msrx_top_$(grade))
 
 .PHONY: release release-checks release-documents release-proofs

@@ -59,8 +59,8 @@ endef
 # targets port-place, top-route and so on come with the stages; the final
 # files come from the stage that each level names. A level may give its
 # floorplan and placement, and its tree, other inputs and environment than
-# its later stages (the top places and builds its tree over release 1.4's
-# partition view); with tree inputs of its own, stage 3_1_views balances
+# its later stages (the top places and builds its tree over the view of the
+# partition without its clock entry); with tree inputs of its own, stage 3_1_views balances
 # and repairs the tree over the level's inputs before the global route.
 define level_rules
 $(call stage_rules,$(1),1_floorplan,1_floorplan,$(FLOW)/$(2)/floorplan.tcl, \
@@ -160,14 +160,14 @@ $(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.
 $(PORT_GDS): $(PORT_DIR)/final/gds.stamp
 	$(call gds,$(PORT_DIR),msrx_port,,)
 
-# Release 1.4's partition
+# Partition without its clock entry
 
-# Release 1.4's partition (no clock entry; clk driven by the driving cell)
-# is laid out again from the same netlist with CLOCK_ENTRY=0 in
-# $(PORT_14_DIR). Its final DEF must equal run R22's, and its slow view then
-# times the top's synthesis, floorplan and placement, which thus stay
-# release 1.4's; the top's tree and later stages read the partition's own
-# views.
+# The partition is also laid out from the same netlist with CLOCK_ENTRY=0
+# (clk driven by the driving cell, as in release 1.4) in $(PORT_14_DIR). Its
+# slow view times the top's synthesis, floorplan and placement, and its slow
+# and fast views the top's tree stage, on which the top's placement and tree
+# were built; stage 3_1_views and everything after it read the partition's
+# own views.
 PORT_14_DIR ?= $(BUILD)/port_1.4
 PORT_14_ENV  = $(subst OUT_DIR=$(abspath $(PORT_DIR)) ,OUT_DIR=$(abspath $(PORT_14_DIR)) ,$(PORT_ENV)) CLOCK_ENTRY=0
 
@@ -275,14 +275,14 @@ TOP_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THR
                    BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
                    BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(TOP_SETTINGS)) \
                    $(if $(ROUTE_ECO),ROUTE_ECO=1))
-# The floorplan and placement read release 1.4's partition view (see
-# PORT_14_DIR), so that they stay release 1.4's.
+# The floorplan and placement read the view of the partition without its
+# clock entry (see PORT_14_DIR).
 TOP_PLACE_LIBS  ?= $(PORT_14_DIR)/views/msrx_port_SS.lib
 TOP_PLACE_BASE   = $(strip $(FLOW_BASE) $(FLOW)/top/settings.tcl \
                    $(filter-out $(FLOW)/top/settings.tcl,$(TOP_SETTINGS)) $(TOP_CONSTRAINTS) \
                    $(TOP_BLOCKS) $(TOP_PLACE_LIBS))
 TOP_PLACE_ENV    = $(subst BLOCK_LIBS="$(abspath $(TOP_LIBS))",BLOCK_LIBS="$(abspath $(TOP_PLACE_LIBS))",$(TOP_ENV))
-# The tree is built over release 1.4's slow and fast views as well
+# The tree is built over its slow and fast views as well
 TOP_TREE_BASE    = $(TOP_PLACE_BASE) $(subst _SS.lib,_FF.lib,$(TOP_PLACE_LIBS))
 
 TOP_GDS := $(TOP_DIR)/final/msrx_top.gds

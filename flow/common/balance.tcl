@@ -105,6 +105,7 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
         set pin_name [get_property $pin name]
 
         set lifts 0
+        set lifted ""
         for {set count 0} {1} {incr count} {
             set latency 0.0
             if {[dict exists $views $master_name]} {
@@ -112,10 +113,28 @@ proc balance_macro_clocks {views advances buffer tolerance max_buffers} {
                                  [get_property $pin slew_max_rise]]
             }
             set offset [expr {[get_property $pin arrival_max_rise] + $latency - $target}]
-            if {$offset > $tolerance && $count == 0 && [lift_clock_leaf $pin]} {
-                incr lifts
+
+            # A lift onto a parent that stands far off adds more wire than
+            # it saves a buffer, so one that made the pin later is undone.
+            if {$lifted ne "" && $offset >= $before_lift} {
+                puts [format "clock balance: %s lift undone, it left the pin %.1f ps later" \
+                          [get_full_name $pin] [expr {$offset - $before_lift}]]
+                undo_clock_lift $lifted
                 estimate_parasitics -placement
-                continue
+                incr lifts -1
+                incr count -1
+                set offset $before_lift
+                break
+            }
+            set lifted ""
+            if {$offset > $tolerance && $count == 0} {
+                set lifted [lift_clock_leaf $pin]
+                if {$lifted ne ""} {
+                    set before_lift $offset
+                    incr lifts
+                    estimate_parasitics -placement
+                    continue
+                }
             }
             if {$offset > -$tolerance || $count == $max_buffers} {
                 break
@@ -558,23 +577,31 @@ proc clock_branch_of {pin} {
 
 # A late pin whose leaf buffer drives it alone is made earlier by one level
 # of the tree: the leaf buffer, which stays beside the pin, is driven from
-# the net that drives its parent.
+# the net that drives its parent. Returns the leaf's input and its former
+# net, for undo_clock_lift, or nothing.
 proc lift_clock_leaf {pin} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set net [[$inst findITerm [get_property $pin name]] getNet]
     set leaf [clock_driver $net]
     if {$leaf eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
-        return 0
+        return ""
     }
     set leaf_input [$leaf findITerm A]
-    set parent [clock_driver [$leaf_input getNet]]
+    set former [$leaf_input getNet]
+    set parent [clock_driver $former]
     if {$parent eq ""} {
-        return 0
+        return ""
     }
     set upper [[$parent findITerm A] getNet]
     $leaf_input disconnect
     $leaf_input connect $upper
-    return 1
+    return [list $leaf_input $former]
+}
+
+proc undo_clock_lift {lifted} {
+    lassign $lifted leaf_input former
+    $leaf_input disconnect
+    $leaf_input connect $former
 }
 
 proc clock_driver {net} {

@@ -39,10 +39,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # LVT buffers keep the insertion delay short; the tree is routed on the
-# level's clock layers.
+# level's clock layers. A level may bound the way between two cells of the
+# tree (tree_buffer_distance).
+set tree_options {}
+if {[info exists tree_buffer_distance]} {
+    set tree_options [list -distance_between_buffers $tree_buffer_distance]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -sink_clustering_enable {*}$tree_options
 
 # A level with a clock entry (clock_entry_cell in its settings) puts that
 # buffer beside its clock pin in place of the tree's root, and hangs the

@@ -189,14 +189,14 @@ proc read_mode_constraints {sdc} {
     set_propagated_clock [all_clocks]
 }
 
-# Setup repair against tighter input budgets
+# Setup repair against tighter port budgets
 
-# A level may repair the setup paths from some inputs against a budget
-# tighter than its constraints give (port_repair_margin in its settings:
-# port, the constraints' budget variable, ps more), where the top is known
-# to use more of the period than the budget gives it. The constraints are
-# read again after the repair, so hold repair and sign-off see the stated
-# budgets.
+# A level may repair the setup paths from some inputs, or to some outputs,
+# against a budget tighter than its constraints give (port_repair_margin in
+# its settings: port, the constraints' budget variable, ps more), where the
+# top is known to use more of the period than the budget gives it. The
+# constraints are read again after the repair, so hold repair and sign-off
+# see the stated budgets.
 proc repair_setup_with_port_margins {margin} {
     global port_repair_margin
     if {![info exists port_repair_margin] || ![llength $port_repair_margin]} {
@@ -204,7 +204,15 @@ proc repair_setup_with_port_margins {margin} {
         return
     }
     foreach {port budget extra} $port_repair_margin {
-        set_input_delay {*}$::outside -max [expr {[set ::$budget] + $extra}] [get_ports $port]
+        set delay [expr {[set ::$budget] + $extra}]
+        set inputs [get_ports -quiet $port -filter "direction == input"]
+        set outputs [get_ports -quiet $port -filter "direction == output"]
+        if {[llength $inputs]} {
+            set_input_delay {*}$::outside -max $delay $inputs
+        }
+        if {[llength $outputs]} {
+            set_output_delay {*}$::outside -max $delay $outputs
+        }
         puts "repair: $port repaired against [set ::$budget] + $extra ps"
     }
     repair_timing -setup -setup_margin $margin

@@ -82,3 +82,12 @@ set clock_entry_cell        BUFx12_ASAP7_75t_L
 set entry_first_level_cell  BUFx12f_ASAP7_75t_L
 set entry_gate_root         BUFx16f_ASAP7_75t_L
 set entry_gate_branch       BUFx6f_ASAP7_75t_L
+
+# Setup repair
+
+# The top's routes from a partition's scan outputs to its own scan ports
+# take up to 230 ps of the top's half of the period, and a scan output of
+# release 1.7, met inside the partition by over 200 ps, left the top's
+# path 104 ps short. The scan outputs are therefore repaired against a
+# budget 250 ps tighter than the constraints give.
+set port_repair_margin {scan_out[*] scan_budget 250.0}

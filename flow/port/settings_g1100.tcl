@@ -18,14 +18,15 @@ set hold_guard_slack 80.0
 
 # Setup repair
 
-# The paths from desc_ready are repaired against a budget 40 ps tighter than
+# The paths from desc_ready are repaired against a budget 60 ps tighter than
 # the constraints give. Release 1.4's tree stage left them at 54.1 ps at SS,
-# which the flat check read as +41.8 ps through the top; a trial of this
-# release, repaired only to the 10 ps margin, left them at 26.2 ps, and the
-# flat check then read +1.5 ps. Release 1.4's partition, rebuilt with
-# CLOCK_ENTRY=0, keeps its own repair.
+# which the flat check read as +41.8 ps through the top; a trial of release
+# 1.6, repaired only to the 10 ps margin, left them at 26.2 ps, and the flat
+# check then read +1.5 ps. Against 40 ps, release 1.7's top missed its
+# desc_ready paths by 4.2 ps behind two hold cells; against 60 ps it kept
+# +9.8 ps. The partition without its clock entry keeps its own repair.
 if {$::clock_entry} {
-    set port_repair_margin {desc_ready cipher_budget 40.0}
+    lappend port_repair_margin desc_ready cipher_budget 60.0
 }
 
 # Hold cell recovery

@@ -56,6 +56,15 @@ set sdc_hold_uncertainty 10.0
 set balance_macros    1
 set balance_tolerance 15.0
 
+# The partitions take their clock about 200 ps ahead of the registers (their
+# views' latency), on a branch that the tree builder runs along the die's
+# lower edge. Left to choose its own spans, it drove the leaves of three
+# partitions from one buffer over up to 320 um of wire, and the farthest pin
+# came 109 to 151 ps after its aim, which the balance below can only
+# report. With cells at most 100 um apart every pin came within 15 ps at
+# both grades.
+set tree_buffer_distance 100
+
 # The counter memories hold their inputs for 50 ps after the clock, which
 # at the registers' mean arrival took about 2,150 hold buffers on their data
 # inputs. Their clock is aimed 100 ps ahead of the registers at SS instead:
