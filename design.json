@@ -71,7 +71,8 @@
             "+test=workload_uniform +seed=8 +hclk_ns=1.95",
             "+test=drop_carry +seed=9 +hclk_ns=2.05",
             "+test=meetings +seed=10 +hclk_ns=2.09",
-            "+test=pn_zero +seed=11 +hclk_ns=2.01"
+            "+test=pn_zero +seed=11 +hclk_ns=2.01",
+            "+test=repairs +seed=12"
         ]
     },
     "spec": "doc/spec.rst",
