@@ -392,6 +392,7 @@ detailed routing and fill follow. Each level's settings are in its
    Hold margin, clock crossings     --           20 ps        shift mode, one clock on both trees
    Slew kept in hand at routing     3%           3%           sign-off's extraction reads a little higher
    Clock buffers                    BUFx4 to 12  BUFx4 to 12  LVT, short insertion delay
+   Longest span of the tree         any          100 um       partition pins along the lower edge
    Macro clock balance              off          15 ps        memories and partitions against registers
    Memory clock advance             --           100 ps       memories' 50 ps input hold
    Hold buffers in hold repair      BUFx2 (1.0)  HB1 to HB4   RVT kit hold buffers, hold repair only
@@ -412,8 +413,13 @@ same cycle.
 ----------------------------
 
 The tree builder hangs the memories and the partitions on a macro tree of
-its own and balances it only coarsely against the registers. After the
-tree, each macro clock pin is compared with the mean arrival of the
+its own and balances it only coarsely against the registers. The
+partitions' pins lie along the die's lower edge, 330 um apart from first to
+last, and must be clocked about 200 ps ahead of the registers. Left to
+choose its own spans, the builder once drove three of them from one buffer
+over up to 320 um of wire, and the farthest pin came 109 to 151 ps late,
+so the top bounds the way between two cells of its tree to 100 um. After
+the tree, each macro clock pin is compared with the mean arrival of the
 registers of its clock at the slow corner. A partition's pin counts with its
 own latency from clock pin to registers, read from the ``max_clock_tree_path``
 table of its slow view at the pin's transition (about 198 ps). A pin more
@@ -428,7 +434,9 @@ memory's pin sits alone on a leaf buffer of the tree. A memory that is late
 against its aim has that leaf buffer driven from the net one level higher,
 so the buffer stays beside the memory and the memory's clock comes one
 level of the tree earlier. Each memory took one such step and no balance
-buffer, and ends 48 to 90 ps ahead of the registers at SS. Moving the pin
+buffer, and ends 48 to 90 ps ahead of the registers at SS. A step that
+leaves a pin later than before, as where the higher net's driver stands
+far off, is undone. Moving the pin
 itself to the higher net left a long unbuffered wire that made the
 memories late (run R16, trial T3).
 
