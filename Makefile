@@ -185,14 +185,17 @@ space-check-bad:
 	    cat $(BUILD)/space_check_bad.log; echo "space-check rejected the bad case, as it should"; \
 	fi
 
-# Release 1.7 at the main grade and each speed grade, with their checks
+# Release 1.7 at the main grade and each speed grade, with their checks. A
+# project check that fails does not stop the next grade; the target still
+# fails at its end.
 signoff: space-check
 	$(MAKE) signoff-grade
-	$(MAKE) checks
-	set -e; for grade in $(GRADES); do \
-	    $(MAKE) GRADE=$$grade signoff-grade; \
-	    $(MAKE) GRADE=$$grade checks; \
-	done
+	status=0; $(MAKE) checks || status=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) GRADE=$$grade signoff-grade || exit 1; \
+	    $(MAKE) GRADE=$$grade checks || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "signoff: a project check failed, see each grade's checks line"; exit 1; }
 
 # One session for each corner, so the fast view keeps its own clock-to-output
 port-corner-views:
@@ -229,15 +232,18 @@ signoff-grade-top: signoff-grade-port
 # documents' tables and pictures, and the proofs. The proofs (make proofs,
 # then make proof-status, whose undecided proofs are reported and do not
 # stop the run) go on beside the release checks, which run one at a time;
-# their log is printed at the end. Thread counts are pinned: they enter
-# every stage's stamp, and run R22 used 8.
+# their log is printed at the end. A failed make signoff (a failed sign-off
+# stops it, a failed project check only at its end) does not stop the
+# steps after it, and the release still fails at the end. Thread counts are
+# pinned: they enter every stage's stamp, and run R22 used 8.
 RELEASE_THREADS  := 8
 RELEASE_RUN      ?= R26
 RELEASE_CONFIGS  := msrx_port msrx_top $(foreach grade,$(GRADES),msrx_port_$(grade) msrx_top_$(grade))
 
 .PHONY: release release-checks release-documents release-proofs
 release:
-	$(MAKE) THREADS=$(RELEASE_THREADS) signoff
+	rm -f $(BUILD)/release_signoff.failed
+	$(MAKE) THREADS=$(RELEASE_THREADS) signoff || touch $(BUILD)/release_signoff.failed
 	$(MAKE) THREADS=$(RELEASE_THREADS) handoff
 	set -e; for grade in $(GRADES); do $(MAKE) THREADS=$(RELEASE_THREADS) GRADE=$$grade handoff; done
 	$(MAKE) THREADS=$(RELEASE_THREADS) release-documents
@@ -246,7 +252,8 @@ release:
 	status=0; wait $$proofs || status=$$?; \
 	echo "=== proofs"; cat $(BUILD)/release_proofs.log; \
 	echo "release checks exit $$checks, proofs exit $$status"; \
-	test $$checks -eq 0 && test $$status -eq 0
+	if [ -e $(BUILD)/release_signoff.failed ]; then echo "release: make signoff failed"; fi; \
+	test $$checks -eq 0 && test $$status -eq 0 && test ! -e $(BUILD)/release_signoff.failed
 
 release-proofs:
 	$(MAKE) proofs
