@@ -56,6 +56,8 @@ the core. A dash marks a figure that the stage does not give.
    R23   654336c     both       1.5 at 1.1 GHz     +56, +41  0         +11.8      0         0      53.6%, 42.2%
    R24   58a586d     both       release 1.6        +60, +61  0         +11.7      0         0      53.7%, 42.2%
    R24   58a586d     both       1.6 at 1.1 GHz     +46, +35  0         +11.9      0         0      53.8%, 42.2%
+   R25   e8b377e     both       release 1.6        +60, +61  0         +11.7      0         0      53.7%, 42.2%
+   R25   e8b377e     both       1.6 at 1.1 GHz     +46, +35  0         +11.9      0         0      53.8%, 42.2%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -85,3 +87,4 @@ The records below give the cause and fix of each.
    r22_release_1_4
    r23_release_1_5
    r24_release_1_6
+   r25_release_1_6
