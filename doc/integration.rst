@@ -19,9 +19,11 @@ source. Release 1.1 (run R14) changed the partition by an ECO on release
 inside the same outline, pins and LEF, release 1.3 added the 1.1 GHz grade,
 and release 1.4 (run R22) gates the register files' clocks and lays both
 levels of both grades out again. Release 1.5 (run R23) keeps release
-1.4's layouts and takes power and drop at line rate, and release 1.6 (run
-R24) gives the partition's clock pin a single entry buffer. Sections 8.1
-to 8.6 give what each release changes for integration.
+1.4's layouts and takes power and drop at line rate, release 1.6 (run
+R24) gives the partition's clock pin a single entry buffer, and release 1.7
+(run R26) repairs four faults at the register port and the replay window
+and lays both levels of both grades out again. Sections 8.1 to 8.7 give
+what each release changes for integration.
 
 1 Outline and pins
 ==================
@@ -371,6 +373,11 @@ usual sequences are listed below, with the sections that define them.
                        for the whole bus, so two masters must not interleave counter
                        reads. A read is exact once the ports have been idle for the
                        time that section 6 gives, and bounded during traffic.
+   Recover from a      A transfer that ends with the time-out is still performed once       1, 5.1
+   time-out            ``clk`` runs, and the next port request waits for it, so it is not
+                       repeated. Beyond the request that the crossing holds, only one
+                       timed-out request is kept, so after a time-out the next port
+                       transfer is issued once ``clk`` is known to run.
    ==================  ===================================================================  =============
 
 8 Hand-off files
@@ -620,7 +627,7 @@ files of each grade equal run R22's checksums, and every hand-off file of
 run R23 equals run R22's but for the dates in the GDS and SPEF headers
 (compared record by record and line by line). The sign-off now takes
 power, and the static drop that rests on it, over the line-rate phase of
-each level's workload run (releases document, section 2.2), and the
+each level's workload run (releases document, section 3.2), and the
 figures that a chip's rail and package budget should use are those below.
 Each is at TT (0.70 V, 25 C) in the functional mode; release 1.4's figures
 over the whole run (run R22) stand beside those at line rate (run R23).
@@ -648,7 +655,7 @@ counts with its own run's power; the top's drop is that of the top's own
 sign-off analysis, fed at the bump sites. The limits are
 55 and 60 mW per partition, 260 and 285 mW for the block, 1.0% of drop in
 the partition, 2.0% at the top and 3% for the sum per rail. The groups
-behind these figures are in the releases document, section 2.4.
+behind these figures are in the releases document, section 3.4.
 
 The bump sites of section 5 are unchanged. Spread evenly over the 35
 sites of each rail, the block's current at line rate is 9.4 mA per site at
@@ -716,9 +723,24 @@ their tables, moved as listed below. The latest register keeps release
    ==============  ==========================  ==========================
 
 The other figures of this document that release 1.6 moves are given in
-the releases document, section 1.4. An integrator who holds release 1.5
+the releases document, section 2.4. An integrator who holds release 1.5
 of a grade must take every file of both levels of that grade; the
 floorplan, the pins and the wiring to the block do not change.
+
+8.7 Changes for release 1.7
+---------------------------
+
+Release 1.7 changes what the register port and the replay window do
+(interface specification, sections 4.2, 4.4 and 5.1): a timed-out transfer
+is still performed, a key or policy read answers 6 to 8 cycles after
+``cfg_valid``, an SA whose window reaches 2^64 takes no frame until its
+window is written, and a ``STATUS`` read sees a clear written in the cycle
+before. Both levels of both grades are laid out afresh inside the same
+outlines, pins and LEFs, so every file of both levels of a grade changes.
+The partition's ``clk`` pin stays 1.37 fF at SS, 1.46 fF at TT and 1.60 fF
+at FF, and run R26's top delivers 7.3 to 23.8 ps at the pins at 1.0 GHz.
+Release 1.7 is not signed off (README, section 1), so an integrator keeps
+release 1.6 until it is.
 
 9 Estimates
 =============

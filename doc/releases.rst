@@ -8,16 +8,176 @@
 MSRX releases
 =============
 
-MSRX has been released seven times. Releases 1.0 to 1.2 are the 1.0 GHz
+MSRX has been released eight times. Releases 1.0 to 1.2 are the 1.0 GHz
 grade, release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``,
 release 1.4 gates the register files' clocks in both grades, release 1.5
-keeps release 1.4's layouts and judges power and drop at line rate, and
-release 1.6 gives the partition's clock pin a single entry buffer. Each
+keeps release 1.4's layouts and judges power and drop at line rate,
+release 1.6 gives the partition's clock pin a single entry buffer, and
+release 1.7 repairs four faults at the register port and the replay
+window. Each
 section below gives what a release changed, the figures of its release run
 against those of the release before, and its known weaknesses, newest
 first.
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 repairs four faults at the register port and the replay
+window, found on release 1.6, at both grades. Both levels are synthesized
+and laid out afresh inside release 1.2's outlines, ports and pins, and both
+LEFs stay equal to release 1.2's. The figures of this section are those of
+run R26, ``make release`` on a clean checkout of commit c2adee1 continued
+on commit 8ae50e5 (section 1.3), against
+run R25, the same target on release 1.6's commit e8b377e.
+
+1.1 Faults
+----------
+
+The faults of release 1.6 and their causes are listed below.
+
+.. table:: Faults mended in release 1.7
+
+   ==  ==========================================  ====================================================
+   #   Fault                                       Cause
+   ==  ==========================================  ====================================================
+   1   A transfer that timed out before the        The AHB slave passed a request to the crossing only
+       crossing took it was never performed, also  while the crossing was free, and ended a timed-out
+       with ``clk`` at 1.0 GHz                     transfer by dropping a request not yet passed
+   2   A key or policy read could wait without     The read took its slot only on a bubble entering
+       bound for its lookup slot                   stage 4, a stall of two cycles, or an empty stage 4,
+                                                   and a stall that came and went in every cycle took
+                                                   in each bubble that its request made
+   3   With ``REPLAY_WINDOW`` 0 a replay of PN     A result of 2^64 was written as 2^64 - 1, which
+       2^64 - 1 was released                       still accepts PN 2^64 - 1
+   4   A ``STATUS`` read right behind a write of   The read data register took the bit on the edge on
+       1 returned the old 1                        which the write cleared it
+   ==  ==========================================  ====================================================
+
+1.2 Changes
+-----------
+
+RTL (interface specification, sections 4.1, 4.2, 4.4 and 5.1; design
+specification, sections 3.2, 3.3 and 4):
+
+- ``ahb_slave`` keeps one request that times out before the crossing takes
+  it, with its write data, and passes it ahead of the next request once the
+  crossing is free. A request that times out while another still waits in
+  the slave is not performed, and ``rst_n`` and ``ahb_hresetn`` drop a kept
+  request.
+- ``sc_lookup`` also takes a read's slot on a running cycle with stage 1
+  empty, holding stages 1 to 3 for that edge while stage 4 takes a bubble,
+  and keeps ``mac_head_ready`` low for the read while the next cycle is
+  stalled. The slot comes in cycle 3, 4 or 5 after ``cfg_valid`` and
+  ``cfg_done`` in cycle 6, 7 or 8, and the request repeated every six
+  cycles is gone.
+- ``replay_update`` keeps an end bit for each SA beside both window
+  copies (256 flip-flops), so a LAPN of 2^64 rejects every later frame of
+  the SA at the lookup and at its verdict until a window write. The loop
+  compares in 65 bits, and a ``WINDOW`` read returns 2^64 - 1.
+- ``ahb_slave``'s read data sees a ``STATUS`` clear written in the same
+  cycle.
+
+The reference model follows the window end. The tests of each fault are
+listed in the verification document, section 8.
+
+Flow:
+
+- The partition without its clock entry is still laid out to time the
+  top's synthesis, placement and tree stage, but no longer held to run
+  R22's final DEF, and neither level's placement to run R22's.
+- The top's tree bounds the way between two of its cells to 100 um. Over
+  the new partition views the tree builder had driven three partitions'
+  leaves from one buffer over up to 320 um of wire, and the farthest clock
+  pin came 109 to 151 ps after its aim (2,900 hold buffers and -141 ps of
+  top setup in the first trial). A balance step that leaves a pin later is
+  undone.
+- The partition's scan outputs are repaired against a budget 250 ps
+  tighter than the constraints give, since the top's routes from them take
+  up to 230 ps and a last flop's x1 output left the top's scan output paths
+  104 ps short. At 1.1 GHz ``desc_ready`` is repaired against 60 ps instead
+  of 40.
+- A failed project check no longer stops ``make signoff`` or ``make
+  release``, which still fail at their end.
+
+Tried and left out: a tree bound of ``-max_skew`` 10% of the period (one
+grade met, the other left a partition 109 ps late), and a branch of its own
+for the partition pins with the register tree delayed at its root (pins
+within 5 ps at SS, but 33 to 55 ps late at FF, and the hold cells that
+followed cost 100 ps of setup at the top).
+
+1.3 Release
+-----------
+
+Release 1.7 is not signed off. Run R26 gave SIGNOFF PASS for the partition
+at both grades, but both tops failed the sign-off's mutation check, 25 of 30
+drawn mutants caught against a bar of 26, with every other check passing
+(run R26's record, section 2). The project checks passed 10 of 11 at each
+grade; ``check-layout-targets`` failed on the partition's utilization. The
+hand-off, the release bars and the proofs of the release target did not
+run.
+
+1.4 The releases compared
+-------------------------
+
+The sign-off figures of run R26 are listed below against run R25's
+(release 1.6).
+
+.. table:: Sign-off figures of releases 1.6 and 1.7
+
+   ==============================  ======================  ======================
+   Figure                          1.0 GHz, R25 / R26      1.1 GHz, R25 / R26
+   ==============================  ======================  ======================
+   Partition setup, hold           +59.9 / +82.0 ps,       +45.7 / +42.4 ps,
+                                   +11.9 / +12.0 ps        +11.9 / +11.9 ps
+   Top setup, hold                 +60.6 / +61.8 ps,       +34.7 / +9.2 ps,
+                                   +11.7 / +11.9 ps        +11.9 / +11.9 ps
+   Flat setup (functional, SS)     +49.8 / +44.5 ps        +24.4 / +10.7 ps
+   Partition power at TT           45.9 / 46.3 mW          50.4 / 50.8 mW
+   Block power at TT               229.4 / 231.2 mW        251.5 / 253.4 mW
+   Drop, partition + top (VDD)     1.63 / 1.62%            1.79 / 1.78%
+   Partition placed cells          19,818 / 21,508         19,882 / 21,570
+   Top's own placed cells          26,036 / 27,650         26,557 / 27,236
+   Partition utilization           53.7 / 55.6%            53.8 / 55.7%
+   Partition clock latency (SS)    181.5 / 183.6 ps        174.8 / 175.6 ps
+   Top mutants caught              28 of 30 / 25 of 30     28 of 30 / 25 of 30
+   ==============================  ======================  ======================
+
+The top's own placed cells exceed the plan's 27,000 at both grades
+(27,650 and 27,236). The scan chains keep at most 541 flops, and the edges
+at the partitions' ``clk`` pins stay within 6.0 to 25.0 ps (7.3 to 23.8 ps
+at 1.0 GHz).
+
+1.5 Known weaknesses
+--------------------
+
+- The partition's utilization is 55.6% and 55.7% at both grades, over the 54% that
+  the floorplan targets ask, because the outline is frozen and the window
+  end bits add 176 um2 of cells in synthesis (256 flip-flops with their
+  decode and two read selects). ``check-layout-targets`` fails on it at
+  both grades; no figure was eased to hide it.
+- Only one timed-out request is kept beyond the one that the crossing
+  holds, so a third transfer that times out while ``clk`` stays stopped is
+  not performed, as section 5.1 of the interface specification states. No
+  test times out a third transfer.
+- A ``WINDOW`` read of an SA at its window's end returns 2^64 - 1, the
+  same as one whose LAPN is 2^64 - 1.
+- The top bench takes no window to its end, so the top's mutation draw can
+  leave survivors in the partitions' window end bits, which the partition
+  bench catches (run R26's record).
+- The ``CTRL`` and ``REPLAY_WINDOW`` write against traffic of section 6 of
+  the interface specification has no test.
+- The top's tree bound of 100 um was read off trial layouts of both grades
+  at 4 threads and the release run; one more change of the partition views
+  can move the tree builder's partition branch again, which the balance
+  reports but cannot mend.
+- The scan output margin (250 ps) and the 1.1 GHz ``desc_ready`` margin
+  (60 ps) were each read off one trial layout.
+- The release run did not run as one uninterrupted ``make release``
+  (section 1.3), and the release bars, the hand-off and the proofs were
+  not run.
+- The weaknesses of release 1.6 (section 2.5) still hold.
+
+2 Release 1.6
 =============
 
 Release 1.6 is a clock-structure release of the partition, at both
@@ -28,7 +188,7 @@ both levels' placed DEF files equal run R22's. Each level of each grade is
 laid out again from its clock tree stage, and both LEFs stay equal to
 release 1.2's.
 
-1.1 Cause
+2.1 Cause
 ---------
 
 Since release 1.4 the register file gates' branch root, a BUFx12 at the
@@ -40,7 +200,7 @@ driven by the constraints' driving cell, which gave 59 to 61 ps at SS and
 ps at SS and 31.2 ps at FF (``u_port2``, 1.0 GHz): the partition's timing
 rested on an edge that the top did not promise.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - The partition's tree stage puts one ``BUFx12_ASAP7_75t_L`` beside the
@@ -71,7 +231,7 @@ rested on an edge that the top did not promise.
 
 The trials behind these choices are in the run record of run R24.
 
-1.3 Release
+2.3 Release
 -----------
 
 Run R24 is ``make release`` on a clean checkout of commit 67edd27 with an
@@ -99,7 +259,7 @@ is built by ``make release`` (or ``make signoff`` alone) on commit 58a586d;
 releases 1.4 and 1.5 by ``make signoff`` on commits f30ecc2 and 654336c. The
 run record gives the trials and the reports.
 
-1.4 The releases compared
+2.4 The releases compared
 -------------------------
 
 The figures of release 1.5 come from run R23 (commit 654336c) and those
@@ -175,7 +335,7 @@ late, that ``check-clock-pins`` read (integration notes, section 8.6).
 The power of each grade by group, the current per rail and the static drop
 at line rate, and the worst slack of the top by path group, are listed
 below for run R24. These tables are written again by every release run,
-and run R23's figures stand in the text of section 2.4 and in the table
+and run R23's figures stand in the text of section 3.4 and in the table
 above.
 
 .. include:: tables/power_line_rate_main.rst
@@ -215,7 +375,7 @@ arrival and each slack, better being no miss), the figures outside are:
   of the registers' mean (release 1.4: within 10 ps), inside the clock
   spread check's 45.5 ps.
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 .. table:: Known weaknesses of release 1.6
@@ -226,7 +386,7 @@ arrival and each slack, better being no miss), the figures outside are:
    Release run in two parts                       run R24's ``make release`` stopped at the 1.1 GHz grade's checks on
                                                   a fault of the clock spread check's script (commit 58a586d mends
                                                   it); the rest of the release target ran on that commit in the
-                                                  same build folder (section 1.3), not as one uninterrupted run
+                                                  same build folder (section 2.3), not as one uninterrupted run
    Stated transition not used                     the sign-off's constraint check requires a driving cell on
                                                   ``clk``, so the partition is timed with the driving cell's edge
                                                   (15.3 to 17.0 ps at SS, 7.7 to 8.1 ps at FF), not at the ends of
@@ -234,7 +394,7 @@ arrival and each slack, better being no miss), the figures outside are:
    Range taken from the checked layouts           the promised range was read off the trial tops, which the release
                                                   run rebuilt unchanged; it holds their fastest edges at FF by 0.8
                                                   and 1.2 ps
-   Figures outside the plan's bands               section 1.4: ``u_port2``'s registers 10.0 ps early at SS (1.0
+   Figures outside the plan's bands               section 2.4: ``u_port2``'s registers 10.0 ps early at SS (1.0
                                                   GHz); at 1.1 GHz the FF latency +5.1 ps, three partitions'
                                                   registers 5.1 to 6.6 ps late at FF, top setup -6.5 ps, MAC head
                                                   ports -28.2 ps, AHB-Lite ports -28.6 ps, window loop +77.9 ps in
@@ -261,12 +421,12 @@ arrival and each slack, better being no miss), the figures outside are:
                                                   from the sign-off command
    =============================================  ====================================================================
 
-The weaknesses of release 1.5 (section 2.5) still hold but for the
+The weaknesses of release 1.5 (section 3.5) still hold but for the
 partition's ``clk`` load and the ``head_in`` proofs, which this release
 answers as above.
 
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 is an analysis release on release 1.4's layouts, at both
@@ -279,7 +439,7 @@ workload run in place of the whole run. Each grade stays a drop-in for
 release 1.4 of that grade, and every view but the power figures is
 release 1.4's.
 
-2.1 Cause
+3.1 Cause
 ---------
 
 Release 1.4's sign-off (run R22) took power over the whole workload run of
@@ -291,7 +451,7 @@ read and one window write per copy per verdict). The block's 185.2 mW
 (1.0 GHz) and 202.8 mW (1.1 GHz) were therefore not the figures that a
 chip's rail and package budget needs.
 
-2.2 Measured first
+3.2 Measured first
 ------------------
 
 The traffic phase of each workload run was read from the run itself, since
@@ -337,7 +497,7 @@ about 5 mW at line rate; release 1.4's reason to keep them ungated, the
 100 ps clock advance that keeps their input hold off the data paths,
 stands.
 
-2.3 Changes
+3.3 Changes
 -----------
 
 - Each level's sign-off configuration at each grade sets ``[power]``
@@ -359,7 +519,7 @@ stands.
   the 25 GB that a whole run needs, from run R22's use (I3); the
   partition's ``clk`` load is given in the integration notes (I4).
 
-2.4 The releases compared
+3.4 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22 (commit f30ecc2) over each
@@ -386,7 +546,7 @@ clock pins come to 20.2 mW per partition (22.2 mW at 1.1 GHz). They give
 and the gates and the rest of the register files 0.4 mW. The counter SRAMs,
 whose clocks are not gated, stay at 22.6 mW (24.8 mW at 1.1 GHz). The top's
 own cells count at the top bench's traffic, which runs below line rate
-(section 2.2), and each partition at its own run's line rate.
+(section 3.2), and each partition at its own run's line rate.
 
 The current per rail rises from 264.5 to 327.6 mA at 1.0 GHz and from
 289.7 to 359.0 mA at 1.1 GHz, 9.4 and 10.3 mA per bump site on average.
@@ -401,7 +561,7 @@ files of each grade are R22's, and the slack of every path group, the
 cells, the outlines and the scan chains are those of release 1.4 (section
 2.3).
 
-2.5 Release
+3.5 Release
 -----------
 
 One ``make release`` on a clean checkout of commit 654336c with an empty
@@ -448,17 +608,17 @@ by ``make signoff`` on commit f30ecc2. The run record gives the reports.
                                                   gate proof's equality of the gated and ungated wrappers
    Counter SRAM enable, release 1.4's figure      release 1.4's documents gave the enables as high in at least 81% of
                                                   cycles at the sign-off workload; run R22's activity had them high
-                                                  in about 2% of its whole run (section 2.2)
+                                                  in about 2% of its whole run (section 3.2)
    First start of run R23                         stopped 34 minutes in: its clone stood where the sign-off command
                                                   found no lock, and the proofs would have run after the release
                                                   checks; the run was started again on commit 654336c
    =============================================  ====================================================================
 
-The weaknesses of release 1.4 (section 3.4) still hold but for the
+The weaknesses of release 1.4 (section 4.4) still hold but for the
 ``head_in`` proofs, which run again, and the power that rested on the
 partition bench's whole run.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 gates the clocks of the partition's register files and brings
@@ -473,7 +633,7 @@ grade is a drop-in for release 1.3 of that grade. ``make signoff`` builds
 and signs off release 1.4 at both grades and no longer rebuilds release
 1.2.
 
-3.1 Cause
+4.1 Cause
 ---------
 
 The power reports of run R20 are split by group below
@@ -487,7 +647,7 @@ are run R18's.
 .. include:: tables/power_groups_r20.rst
    :start-after: Do not edit
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes below were made for the cause above and for the findings of
@@ -503,7 +663,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   since the x1 gate's transition into a register file's 25 fF clock pin is
   357 ps at SS, past the 320 ps limit. No other unit changed.
 - The top's eight counter SRAMs stay ungated. Their enable is on in at
-  least 81% of cycles at the sign-off workload (corrected in section 2.2), so a gate would save at
+  least 81% of cycles at the sign-off workload (corrected in section 3.2), so a gate would save at
   most about 4 mW, and it would take away the 100 ps clock advance that
   keeps their input hold off the data paths (release 1.2).
 - Placement puts each gate beside its macro's clock pin, outside the halo,
@@ -526,7 +686,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   The outline, rows, macros and pins of release 1.2's final DEFs are kept
   in ``flow/shapes`` and start every sign-off's frozen check.
 
-3.3 The releases compared
+4.3 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22, one ``make signoff`` on a
@@ -551,7 +711,7 @@ themselves add 0.1 mW per partition, the clock tree and the gates' branch
 0.3 mW less than release 1.3's tree, and the counter SRAMs, the fixed macro
 figure, flops and logic are unchanged. The counter SRAMs stay ungated and
 draw 22.6 mW (24.7 mW at 1.1 GHz), about 2.8 mW per memory. Their enable is
-on in at least 81% of cycles at the sign-off workload (corrected in section 2.2), so a gate would save
+on in at least 81% of cycles at the sign-off workload (corrected in section 3.2), so a gate would save
 at most about 4 mW in all.
 
 The worst slack of both grades by path group is listed below. The four
@@ -630,7 +790,7 @@ and 180 buffers in the two grades, against 189 in release 1.2's partition
 and 204 in release 1.3's 1.1 GHz partition, whose tree gave the register
 files a macro tree of their own.
 
-3.4 Release
+4.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit f30ecc2 with an empty
@@ -676,7 +836,7 @@ hold where this release did not answer them: typical-only memory views,
 DRC on sampled windows, the ``head_in`` unbounded proof, and the window
 read of a PN-0 head that no bench can observe.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 adds the 1.1 GHz speed grade ``g1100``, in which ``clk`` runs
@@ -689,7 +849,7 @@ of the top are those of the 1.0 GHz grade (constraints document, section
 7). Release 1.2 stays the main grade, unchanged, and ``make signoff`` still
 builds it to run R18's checksums before it builds the grade.
 
-4.1 What limited the grade
+5.1 What limited the grade
 --------------------------
 
 Both levels were first laid out with release 1.2's flow and settings and
@@ -706,7 +866,7 @@ changed its LEF, sign-off read 110 of the scan enable's pins at the top up
 to 331.8 ps of slew against 320 ps, and the hold of the shift mode at SS
 was as thin as in release 1.2 (+7.6 ps on an AHB input).
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes below were each made for a report of run R19, and the run
@@ -735,7 +895,7 @@ record gives the figures.
 No RTL change was needed, the SLVT share stayed far under its limit, and
 no macro moved.
 
-4.3 The grades compared
+5.3 The grades compared
 -----------------------
 
 The figures of both grades below come from run R20, one ``make signoff``
@@ -791,7 +951,7 @@ The drops rise with the current, and their sums keep 1.05 and 1.28 points
 of the 3% per rail.
 
 The grade's placed cells by kind are listed below, and those of release
-1.2 in section 5.
+1.2 in section 6.
 
 The tables below are written again by every release run, so they give the
 figures of the latest one, run R24 (release 1.6).
@@ -807,7 +967,7 @@ fewer slew buffers, and 1,168 hold buffers against release 1.2's 1,762,
 441 of them added on the routed wires in both modes. The top adds 179 hold buffers, 307 of them on the
 routed wires, and 224 fewer slew buffers.
 
-4.4 Release
+5.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit a8d0686 with an empty
@@ -846,10 +1006,10 @@ views into folders of their own. The run record gives the reports.
                                                   unchanged since release 1.1
    =============================================  ====================================================================
 
-The weaknesses of release 1.2 (section 5) still hold for the 1.0 GHz
+The weaknesses of release 1.2 (section 6) still hold for the 1.0 GHz
 grade, and those of releases 1.0 and 1.1 for both.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.1 placed 36,696 cells at the top, 11,570 of them hold buffers.
@@ -972,11 +1132,11 @@ commit fefd9af with that commit's own flow into ``build/release_1.0``, and
                                                   repairing hold at both corners
    =============================================  ====================================================================
 
-The weaknesses of release 1.1 (section 6) still hold, except two: the cell
+The weaknesses of release 1.1 (section 7) still hold, except two: the cell
 table is now made from both release layouts with the ECO's cells, and the
 top's frozen check now starts from release 1.1's final top DEF.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.0 dropped every head whose PN field is 0 as malformed. Under the
@@ -1053,9 +1213,9 @@ as the checkout holds that commit.
                                                   cells are counted apart
    =============================================  ====================================================================
 
-The weaknesses of release 1.0 (section 7) still hold.
+The weaknesses of release 1.0 (section 8) still hold.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 gives the figures of commit fefd9af, built by run R13.

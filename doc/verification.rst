@@ -467,3 +467,80 @@ read in ``head_in_raw``, ``head_in_valid`` and ``head_in_prove`` returns 0,
 against what ``head_in_run.sv`` says. Those tasks are unchanged and this is
 listed as a weakness; ``head_in_cone.sby`` exposes the free inputs before
 ``prep``.
+
+8 Release 1.7: register port and replay window
+==============================================
+
+Release 1.7 changes the RTL of both levels (interface specification,
+sections 4.2, 4.4 and 5.1), and each change has a test in the project's
+benches that failed on release 1.6 and passes on release 1.7. Those tests
+are listed below.
+
+.. table:: Tests of release 1.7
+
+   ===========================  ============================  ===================================================
+   Behaviour                    Run                           Test and first failure on release 1.6
+   ===========================  ============================  ===================================================
+   A timed-out transfer is      ``top:repairs``               ``clk`` stopped in the answer cycle of a ``CTRL``
+   still performed                                            read (ten stop points), a ``REPLAY_WINDOW`` write
+                                                              that times out lands once ``clk`` runs 1 to 10
+                                                              ``hclk`` cycles later; two writes timed out with
+                                                              ``clk`` stopped leave the second value; a
+                                                              timed-out low-half read (``WINDOW``, ``KEY``)
+                                                              still loads the held high half. Release 1.6 read
+                                                              back the old value (d7b2a158 expected, 055d1d59
+                                                              seen)
+   Key and policy reads within  ``port:tables`` (seeds 2, 3)  96 low-half reads with the queue at its mark
+   16 cycles                    and ``top:repairs``           under alternating and random ``desc_ready``, each
+                                                              answered within 16 cycles with the right data;
+                                                              eight ``KEY`` reads at each port while its
+                                                              ``mac_head_ready`` alternates answer OKAY.
+                                                              Release 1.6 gave no ``cfg_done`` within 16
+                                                              cycles, and ERROR after 38 ``hclk`` cycles at the
+                                                              top
+   The window's end at 2^64     ``port:review``               SA 5 (suite 2) from ``WINDOW`` 0xFFFF_FFFF_FFFF_FFF0
+                                                              and all ones: the frame with XPN 2^64 - 1 is
+                                                              released, every later frame of the SA is dropped
+                                                              until a window write, and ``WINDOW`` reads all
+                                                              ones; then each of the 256 SAs in turn reaches
+                                                              its end, a frame of another SA is released, and
+                                                              the replay is still dropped. Release 1.6
+                                                              released the replay (``res_accept`` 1)
+   ``STATUS`` read behind a     ``top:repairs``               a write of 1 to ``STATUS`` followed in its data
+   write of 1                                                 phase by a read of ``STATUS`` reads 0, with no wait
+                                                              state. Release 1.6 read 1
+   A kept request and a bus     ``top:repairs``               a ``REPLAY_WINDOW`` write kept behind a stopped
+   reset                                                      ``clk`` is not performed after ``ahb_hresetn``
+   ===========================  ============================  ===================================================
+
+The tests of the sweep of every SA, of the key reads at every port and of
+the bus reset were added after the partition's and the top's mutation runs
+on the first test set left survivors in the window end bits' write, in
+port 2's slot request and ``run_next``, and in the kept request's reset
+(run R26's record). The top bench now has twelve runs, its limit. Each part of ``repairs`` was
+seen failing on release 1.6 with the parts before it left out, since the
+run stops at its first failure. ``head_in_cone.sv`` was read again for the
+new ports: ``replay_check`` now reads the window end bit from
+``replay_update``, a register output that the stand-in drives freely, and
+``sc_lookup`` reads ``head_in``'s stage 1 valid and ``mac_head_ready``,
+which lie inside the cone. The proof compares the end bits of stages 7 and
+8, drops the removed retry counter, and ``head_in_cone_prove`` passed.
+
+These weaknesses stay. At the partition only the alternating pattern (and
+at seed 3 one random pattern) fails on release 1.6: in the plain random
+phases the slowest read of release 1.6 took 15 cycles, inside the bound,
+and the test demands 16 cycles, not the 8 that release 1.7 gives. The new
+tests run at ``DESC_DEPTH`` 16 only, since the bench takes no parameter,
+and ``bench-depths`` runs only the workload and stall runs at other
+depths. No test makes a third transfer time out while two are held, the
+case in which a transfer is not performed. The row of section 6 of the
+interface specification for ``CTRL`` or ``REPLAY_WINDOW`` writes against
+heads and verdicts has no test: the partition bench writes these
+registers only with the lookup drained.
+The top bench does not take a window to its end, and its key reads answer
+within the 38 ``hclk`` cycles however late the slot comes, so the top's
+mutation draw of run R26 left survivors in port 2's window end bits, late
+check, slot request and ``run_next``, and in the kept request's bus reset;
+the top caught 25 of 30, one short of the bar, and release 1.7 is not
+signed off on it (run R26's record). The partition bench catches every
+drawn mutant of those units.

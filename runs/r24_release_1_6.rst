@@ -493,7 +493,7 @@ shift mode's edges are the same, and TT lies between)::
 ---------
 
 The figures of each grade against run R23's, with the targets' bands, are
-in the releases document, section 1.4, and the pin's capacitance and the
+in the releases document, section 2.4, and the pin's capacitance and the
 transitions at each pin in the integration notes, section 8.6. The
 partition's Liberty views give the ``clk`` pin 1.36, 1.45 and 1.59 fF at
 SS, TT and FF (1.37, 1.46 and 1.60 fF at 1.1 GHz).
