@@ -103,5 +103,14 @@ new RTL outside the release target.
 4 CI
 ----
 
-``make ci`` was started on commit 325197d and stopped to free the cores for
-the sign-offs; it did not complete on any commit of release 1.7.
+``make ci`` through ``.ci/run`` with an empty ``HOME``, on a fresh clone of
+commit 70e0e8c with 8 threads, ran 11 steps in 2,127 s and failed one::
+
+    PASS ci-port-bench          (mutants 30 of 30 and 20 of 20)
+    FAIL ci-top-bench           (fail all: 83.333 % (at least 85), 25 of 30 caught)
+    10 passed, 1 failed
+
+Every other step passed: synthesis of both levels, the placed partition,
+its proof against the RTL, both levels' early sign-off and both checks'
+bad cases. An earlier start on commit 325197d was stopped to free the
+cores for the sign-offs.
