@@ -494,18 +494,30 @@ are listed below.
    16 cycles                    and ``top:repairs``           under alternating and random ``desc_ready``, each
                                                               answered within 16 cycles with the right data;
                                                               eight ``KEY`` reads at each port while its
-                                                              ``mac_head_ready`` alternates answer OKAY.
-                                                              Release 1.6 gave no ``cfg_done`` within 16
-                                                              cycles, and ERROR after 38 ``hclk`` cycles at the
-                                                              top
-   The window's end at 2^64     ``port:review``               SA 5 (suite 2) from ``WINDOW`` 0xFFFF_FFFF_FFFF_FFF0
-                                                              and all ones: the frame with XPN 2^64 - 1 is
+                                                              ``mac_head_ready`` alternates answer OKAY, then
+                                                              36 ``KEY`` and ``POLICY`` reads at each port with
+                                                              heads in every cycle (or at 80%) and
+                                                              ``desc_ready`` high always or at random (55 to
+                                                              77%), each answered OKAY with the right data and
+                                                              every descriptor checked. Release 1.6 gave no
+                                                              ``cfg_done`` within 16 cycles, and ERROR after 38
+                                                              ``hclk`` cycles at the top
+   The window's end at 2^64     ``port:review``,              SA 5 (suite 2) from ``WINDOW`` 0xFFFF_FFFF_FFFF_FFF0
+                                ``top:repairs``               and all ones: the frame with XPN 2^64 - 1 is
                                                               released, every later frame of the SA is dropped
                                                               until a window write, and ``WINDOW`` reads all
                                                               ones; then each of the 256 SAs in turn reaches
                                                               its end, a frame of another SA is released, and
-                                                              the replay is still dropped. Release 1.6
-                                                              released the replay (``res_accept`` 1)
+                                                              the replay is still dropped. At the top, at each
+                                                              port, every SA of an XPN SC (135 in all) reaches
+                                                              its end from 2^64 - 16, all ones or a random
+                                                              value below: its replay right behind it passes
+                                                              the lookup and is discarded at its verdict, a
+                                                              head of another SA is released, a later head is
+                                                              late at the lookup, ``WINDOW`` reads all ones,
+                                                              and a window write installs the SA again, with
+                                                              every counter read back. Release 1.6 released
+                                                              the replay (``res_accept`` 1)
    ``STATUS`` read behind a     ``top:repairs``               a write of 1 to ``STATUS`` followed in its data
    write of 1                                                 phase by a read of ``STATUS`` reads 0, with no wait
                                                               state. Release 1.6 read 1
