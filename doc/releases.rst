@@ -27,8 +27,9 @@ window, found on release 1.6, at both grades. Both levels are synthesized
 and laid out afresh inside release 1.2's outlines, ports and pins, and both
 LEFs stay equal to release 1.2's. The figures of this section are those of
 run R26, ``make release`` on a clean checkout of commit c2adee1 continued
-on commit 8ae50e5 (section 1.3), against
-run R25, the same target on release 1.6's commit e8b377e.
+on commit 8ae50e5, and of run R27, which signed off both levels of both
+grades on those layouts with the top bench of commit 54390ad (section
+1.3), against run R25, the same target on release 1.6's commit e8b377e.
 
 1.1 Faults
 ----------
@@ -108,19 +109,25 @@ followed cost 100 ps of setup at the top).
 1.3 Release
 -----------
 
-Release 1.7 is not signed off. Run R26 gave SIGNOFF PASS for the partition
-at both grades, but both tops failed the sign-off's mutation check, 25 of 30
-drawn mutants caught against a bar of 26, with every other check passing
-(run R26's record, section 2). The project checks passed 10 of 11 at each
-grade; ``check-layout-targets`` failed on the partition's utilization. The
+Release 1.7 is signed off at both levels of both grades by run R27 on
+commit 54390ad: SIGNOFF PASS for ``msrx_port``, ``msrx_top``,
+``msrx_port_g1100`` and ``msrx_top_g1100``. Run R26 had given SIGNOFF PASS
+for the partition at both grades, but both tops failed the sign-off's
+mutation check, 25 of 30 drawn mutants caught against a bar of 26. The top
+bench then took a window to its end at every port and read the tables
+under a running lookup, and both tops caught 26 of 30 and 16 of 20 (run
+R27's record, section 2). Run R27 ran no layout stage: the layouts, and
+every sign-off figure, are run R26's. The project checks passed 10 of 11
+at each grade on those layouts in run R26; ``check-layout-targets`` failed
+on the partition's utilization, which stays a miss (section 1.5). The
 hand-off, the release bars and the proofs of the release target did not
-run.
+run, and neither run is one uninterrupted ``make release``.
 
 1.4 The releases compared
 -------------------------
 
-The sign-off figures of run R26 are listed below against run R25's
-(release 1.6).
+The sign-off figures of runs R26 and R27 (the same layouts) are listed
+below against run R25's (release 1.6).
 
 .. table:: Sign-off figures of releases 1.6 and 1.7
 
@@ -139,7 +146,7 @@ The sign-off figures of run R26 are listed below against run R25's
    Top's own placed cells          26,036 / 27,650         26,557 / 27,236
    Partition utilization           53.7 / 55.6%            53.8 / 55.7%
    Partition clock latency (SS)    181.5 / 183.6 ps        174.8 / 175.6 ps
-   Top mutants caught              28 of 30 / 25 of 30     28 of 30 / 25 of 30
+   Top mutants caught (R27)        28 of 30 / 26 of 30     28 of 30 / 26 of 30
    ==============================  ======================  ======================
 
 The top's own placed cells exceed the plan's 27,000 at both grades
@@ -161,9 +168,15 @@ at 1.0 GHz).
   test times out a third transfer.
 - A ``WINDOW`` read of an SA at its window's end returns 2^64 - 1, the
   same as one whose LAPN is 2^64 - 1.
-- The top bench takes no window to its end, so the top's mutation draw can
-  leave survivors in the partitions' window end bits, which the partition
-  bench catches (run R26's record).
+- The top bench ends the window of one SA of each XPN SC at each port, not
+  all 256, so the top's mutation draw left survivors in single rows of
+  port 0's and port 2's end bits' write (survivors 28, 94 and 102), which
+  the partition bench's sweep of every SA catches. Port 2's slot request
+  hold and ``run_next`` (survivors 4 and 95) survive at the top; the same
+  changes at every port fail the top bench at port 0. A clock gate forced
+  open (survivor 15, possibly equivalent, no proof run), a counter bank's
+  drop sum past 127 (survivor 24) and a kept request's bus reset
+  (survivor 106) also survive (run R27's record).
 - The ``CTRL`` and ``REPLAY_WINDOW`` write against traffic of section 6 of
   the interface specification has no test.
 - The top's tree bound of 100 um was read off trial layouts of both grades
@@ -172,9 +185,9 @@ at 1.0 GHz).
   reports but cannot mend.
 - The scan output margin (250 ps) and the 1.1 GHz ``desc_ready`` margin
   (60 ps) were each read off one trial layout.
-- The release run did not run as one uninterrupted ``make release``
-  (section 1.3), and the release bars, the hand-off and the proofs were
-  not run.
+- Release 1.7 was not made by one uninterrupted ``make release``
+  (section 1.3), and the release bars, the hand-off, the documents'
+  generated tables and pictures and the proofs were not run on it.
 - The weaknesses of release 1.6 (section 2.5) still hold.
 
 2 Release 1.6

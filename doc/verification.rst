@@ -501,7 +501,9 @@ are listed below.
                                                               77%), each answered OKAY with the right data and
                                                               every descriptor checked. Release 1.6 gave no
                                                               ``cfg_done`` within 16 cycles, and ERROR after 38
-                                                              ``hclk`` cycles at the top
+                                                              ``hclk`` cycles at the top; it passed the reads
+                                                              under a running lookup, which stand for the
+                                                              slot's hold and repeated request
    The window's end at 2^64     ``port:review``,              SA 5 (suite 2) from ``WINDOW`` 0xFFFF_FFFF_FFFF_FFF0
                                 ``top:repairs``               and all ones: the frame with XPN 2^64 - 1 is
                                                               released, every later frame of the SA is dropped
@@ -517,7 +519,8 @@ are listed below.
                                                               late at the lookup, ``WINDOW`` reads all ones,
                                                               and a window write installs the SA again, with
                                                               every counter read back. Release 1.6 released
-                                                              the replay (``res_accept`` 1)
+                                                              the replay (``res_accept`` 1), at the partition
+                                                              and at the top's port 0
    ``STATUS`` read behind a     ``top:repairs``               a write of 1 to ``STATUS`` followed in its data
    write of 1                                                 phase by a read of ``STATUS`` reads 0, with no wait
                                                               state. Release 1.6 read 1
@@ -526,12 +529,14 @@ are listed below.
    ===========================  ============================  ===================================================
 
 The tests of the sweep of every SA, of the key reads at every port and of
-the bus reset were added after the partition's and the top's mutation runs
+the bus reset, and at the top those of the window end and of the reads
+under a running lookup, were added after the partition's and the top's mutation runs
 on the first test set left survivors in the window end bits' write, in
-port 2's slot request and ``run_next``, and in the kept request's reset
-(run R26's record). The top bench now has twelve runs, its limit. Each part of ``repairs`` was
-seen failing on release 1.6 with the parts before it left out, since the
-run stops at its first failure. ``head_in_cone.sv`` was read again for the
+port 2's slot request and ``run_next``, in port 2's late check, and in
+the kept request's reset (runs R26 and R27). The top bench now has twelve runs, its limit. Each part of ``repairs`` but
+the reads under a running lookup was seen failing on release 1.6 with the
+parts before it left out, since the run stops at its first failure; the
+reads under a running lookup pass on release 1.6. ``head_in_cone.sv`` was read again for the
 new ports: ``replay_check`` now reads the window end bit from
 ``replay_update``, a register output that the stand-in drives freely, and
 ``sc_lookup`` reads ``head_in``'s stage 1 valid and ``mac_head_ready``,
@@ -549,10 +554,13 @@ case in which a transfer is not performed. The row of section 6 of the
 interface specification for ``CTRL`` or ``REPLAY_WINDOW`` writes against
 heads and verdicts has no test: the partition bench writes these
 registers only with the lookup drained.
-The top bench does not take a window to its end, and its key reads answer
-within the 38 ``hclk`` cycles however late the slot comes, so the top's
-mutation draw of run R26 left survivors in port 2's window end bits, late
-check, slot request and ``run_next``, and in the kept request's bus reset;
-the top caught 25 of 30, one short of the bar, and release 1.7 is not
-signed off on it (run R26's record). The partition bench catches every
-drawn mutant of those units.
+The top bench ends the window of one SA of each XPN SC at each port (about
+34 of 256), so the top's mutation draw of run R27 left survivors in single
+rows of the end bits' write at ports 0 and 2 (survivors 28, 94 and 102),
+and in port 2's slot request hold and ``run_next`` (survivors 4 and 95),
+whose same changes at every port fail the top bench at port 0. A clock
+gate forced open (survivor 15, possibly equivalent; no proof was run), a
+counter bank's drop sum past 127 (survivor 24) and a kept request's bus
+reset (survivor 106) also survive. The tops catch 26 of 30 and 16 of 20,
+at the bars (run R27's record); the partition bench catches every drawn
+mutant of the port's units.

@@ -60,6 +60,8 @@ the core. A dash marks a figure that the stage does not give.
    R25   e8b377e     both       1.6 at 1.1 GHz     +46, +35  0         +11.9      0         0      53.8%, 42.2%
    R26   8ae50e5     both       1.7, top mutants   +82, +62  0         +11.9      0         0      55.6%, 42.3%
    R26   8ae50e5     both       1.7 g1100 mutants  +42, +9   0         +11.9      0         0      55.7%, 42.2%
+   R27   54390ad     both       release 1.7        +82, +62  0         +11.9      0         0      55.6%, 42.3%
+   R27   54390ad     both       1.7 at 1.1 GHz     +42, +9   0         +11.9      0         0      55.7%, 42.2%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -91,3 +93,4 @@ The records below give the cause and fix of each.
    r24_release_1_6
    r25_release_1_6
    r26_release_1_7
+   r27_release_1_7
