@@ -106,9 +106,11 @@ Every figure equals run R26's, as the layouts are the same::
 3 Not run
 ---------
 
-The hand-off, the documents' tables and pictures, the release bars
+The hand-off, the documents' generated tables, the release bars
 (``signoff run --release``) and the proofs of the release target did not
-run on release 1.7. The project checks were not run again; on the same
+run on release 1.7. ``make doc-images`` ran in the same clone after the
+sign-offs and drew the routed layouts of the main grade below (run R26's
+layouts, drawn in run R27), which the README now shows. The project checks were not run again; on the same
 layouts run R26's passed 10 of 11 at each grade, ``check-layout-targets``
 failing on the partition's utilization (55.6% and 55.7%, target 54%),
 which stays a miss.
@@ -116,4 +118,19 @@ which stays a miss.
 4 CI
 ----
 
-CI_LINES
+``make ci`` through ``.ci/run`` with an empty ``HOME``, on a fresh clone of
+commit d192081 (this record's text aside, the tree of run R27) with 8
+threads, ran 11 steps in 1,205 s and passed every one::
+
+    PASS ci-port-bench          (mutants 30 of 30 and 20 of 20)
+    PASS ci-top-bench           (mutants 26 of 30 and 16 of 20)
+    11 passed, 0 failed
+
+5 Pictures
+----------
+
+.. image:: images/r27_msrx_top.png
+   :alt: Routed msrx_top of the 1.0 GHz grade, release 1.7, run R27
+
+.. image:: images/r27_msrx_port.png
+   :alt: Routed msrx_port of the 1.0 GHz grade, release 1.7, run R27
