@@ -42,7 +42,11 @@ close $library_list
 
 # Flops are DFFHQN only, because the layout swaps each for its SDFH scan
 # twin. DFFHQx4, negative-edge, asynchronous and latch cells have none.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# The fractional-drive cells (xp) stay in. An OAI22xp33 takes a flop's QN
+# straight into its enable mux, where whole drives need an inverter and an
+# AO32: without them the partition's cells took 2,499 um2 in place of 2,157.
+# Repair in layout still keeps to whole drives.
+set_dont_use {*x1p*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # Flops come from the first Vt alone, as the clock buffers do in layout
 foreach vt [lrange $vt_order 1 end] {

@@ -28,9 +28,10 @@ PNR          = laypnr
 PNR_FLAGS    = -no_init -no_splash -exit
 PNR_NETLIST  = tools/write_netlist.tcl
 
-# Hold repair pads only the ends that miss the hold margin. Without this
-# option the layout tool also pads ends that already meet it: at the top's
-# global route, 379 hold cells for 14 ends under the margin.
+# Hold repair on routed wires takes only the ends that miss the hold
+# margin. Without this option the layout tool also pads ends that already
+# meet it: at the top's global route, 379 hold cells for 14 ends under the
+# margin, and 619 at the partition's routed ECO for 8.
 PNR_HOLD_MISSED_ONLY = -hold_missed_only
 
 # ----------------------------------------------------------------------------
