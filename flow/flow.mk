@@ -145,14 +145,15 @@ PORT_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(TH
                     OUT_DIR=$(abspath $(PORT_DIR)) NETLIST=$(abspath $(PORT_NETLIST)) \
                     SDC=$(abspath $(PORT_SDC)) SETTINGS=$(abspath $(PORT_SETTINGS)) \
                     $(if $(PORT_SHIFT_SDC),SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))) \
-                    $(if $(PORT_PIN_DEF),PIN_DEF=$(abspath $(PORT_PIN_DEF))) $(if $(ROUTE_ECO),ROUTE_ECO=1))
+                    $(if $(PORT_PIN_DEF),PIN_DEF=$(abspath $(PORT_PIN_DEF))) $(if $(ROUTE_ECO),ROUTE_ECO=1) \
+                    ROUTED_HOLD_ARGS="$(PNR_HOLD_MISSED_ONLY)")
 
 PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 
 $(eval $(call level_rules,$(PORT_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_ENV)))
 
 $(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(PORT_DIR)/5_finish/5_finish.odb
-	cp $(PORT_DIR)/2_place/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
+	cp $(PORT_DIR)/3_cts/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
 
 $(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py $(CELL_GDS) $(CELL_LEFS)
@@ -274,7 +275,7 @@ TOP_ENV          = $(strip PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THR
                    SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
                    BLOCK_LEFS="$(abspath $(TOP_BLOCKS))" \
                    BLOCK_LIBS="$(abspath $(TOP_LIBS))" SETTINGS=$(abspath $(TOP_SETTINGS)) \
-                   $(if $(ROUTE_ECO),ROUTE_ECO=1))
+                   $(if $(ROUTE_ECO),ROUTE_ECO=1) ROUTED_HOLD_ARGS="$(PNR_HOLD_MISSED_ONLY)")
 # The floorplan and placement read the view of the partition without its
 # clock entry (see PORT_14_DIR).
 TOP_PLACE_LIBS  ?= $(PORT_14_DIR)/views/msrx_port_SS.lib

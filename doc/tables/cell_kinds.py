@@ -78,7 +78,7 @@ KINDS = (
     ("logic",          "Logic from synthesis",            "in the floorplan DEF, not a flop, gate, tie or tap"),
     ("flops",          "Flops",                           "sequential master (SDFH after the scan swap)"),
     ("clock_gates",    "Register file clock gates",       "ICG master, from the RTL"),
-    ("ties",           "Tie cells",                       "TIE master (placement repair adds one per load)"),
+    ("ties",           "Tie cells",                       "TIE master (one beside each macro's tied pins)"),
     ("clock_tree",     "Clock tree buffers",              "clkbuf*, clkload*"),
     ("gate_branch",    "Clock gate branch buffers",       "gate_clock_root*, *_clock_branch*"),
     ("macro_balance",  "Macro clock balance buffers",     "PIN_balance*"),

@@ -281,9 +281,14 @@ proc recover_port_hold {ports margin} {
 # Hold repair
 
 # The kit's hold buffers are kept out of everything but hold repair, where
-# they give the most delay for their area.
+# they give the most delay for their area. Repair also pads ends that meet
+# the margin narrowly, which a level may want on the tree stage's estimated
+# wires (tree_hold_padding). On routes a stage sets routed_wires, and repair
+# takes the options in ROUTED_HOLD_ARGS, which keep it to the ends that
+# miss: padding put 619 hold cells on a routed partition whose 8 failing
+# ends missed the margin by 2 ps.
 proc repair_hold {mode} {
-    global hold_margin hold_group_margins hold_buffer_cells
+    global hold_margin hold_group_margins hold_buffer_cells routed_wires tree_hold_padding
     set groups {}
     if {[info exists hold_group_margins] && [dict exists $hold_group_margins $mode]} {
         set groups [dict get $hold_group_margins $mode]
@@ -291,7 +296,12 @@ proc repair_hold {mode} {
     set pins [hold_group_uncertainty $groups]
     set guarded [hold_guard_paths $mode]
     unset_dont_use $hold_buffer_cells
-    repair_timing -hold -hold_margin $hold_margin
+    set options {}
+    set padded [expr {![info exists routed_wires] && $tree_hold_padding}]
+    if {!$padded && [info exists ::env(ROUTED_HOLD_ARGS)]} {
+        set options $::env(ROUTED_HOLD_ARGS)
+    }
+    repair_timing -hold -hold_margin $hold_margin {*}$options
     set_dont_use $hold_buffer_cells
     foreach pin $pins {
         unset_clock_uncertainty -hold $pin

@@ -34,6 +34,7 @@ report_tns
 # pins 2 ps over the 320 ps limit that these wires had just met.
 repair_design -slew_margin 3
 repair_setup_with_port_margins $setup_margin
+set routed_wires 1
 repair_hold func
 repair_shift_hold
 global_route -start_incremental

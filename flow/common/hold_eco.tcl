@@ -67,6 +67,7 @@ foreach port [get_ports {scan_en scan_mode}] {
 }
 repair_design -slew_margin 3
 read_mode_constraints $::env(SDC)
+set routed_wires 1
 repair_hold func
 repair_shift_hold
 # Hold cells on the chains from some inputs are made smaller where the

@@ -88,6 +88,74 @@ if {$output_buffer ne ""} {
         set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
     }
 }
+
+# Tie cells at the macros
+
+# Repair gives each load of a tie cell a tie cell of its own, which at the
+# register files' write masks (64 pins each) costs a cell a pin. Each macro
+# instead gets one tie cell beside its pins, and the net is kept whole: a
+# constant has no slew, and the tie cells have no load limit.
+set block [ord::get_db_block]
+set split 0
+foreach tie [$block getInsts] {
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set macro_pins [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
+            dict lappend macro_pins [$inst getName] $iterm
+        }
+    }
+    dict for {macro_name pins} $macro_pins {
+        set macro [$block findInst $macro_name]
+        set macro_box [$macro getBBox]
+        set gap 0
+        if {[$macro getHalo] ne "NULL"} {
+            set gap [[$macro getHalo] xMin]
+        }
+        set ys [lsort -integer [lmap iterm $pins {[$iterm getBBox] yMin}]]
+        set pin_box [[lindex $pins 0] getBBox]
+        set master [$tie getMaster]
+        if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+        } else {
+            set x [expr {[$macro_box xMax] + $gap}]
+        }
+        set name    [string tolower [regsub {x\d.*} [$master getName] {}]]_[string map {. _ / _} $macro_name]
+        set new_tie [odb::dbInst_create $block $master $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $new_tie setLocation $x [lindex $ys [expr {[llength $ys] / 2}]]
+        $new_tie setPlacementStatus PLACED
+        set_dont_touch [get_nets ${name}_net]
+        incr split
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+if {$split} {
+    global_connect
+    puts "placement: $split tie cells at macro pins"
+}
+
 repair_design
 detailed_placement
 estimate_parasitics -placement

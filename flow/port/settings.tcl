@@ -33,8 +33,9 @@ set output_buffer BUFx6f_ASAP7_75t_R
 set scan_bits        {0 1 2 3 4 5 6 7 8 9}
 set sync_first_stage {*_sync.stage1*}
 
-# Chains keep their placement order.
-set scan_leaf_order 0
+# Chains are stitched again by clock leaf once the tree is built, so that
+# a scan input takes its data from a flop on its own leaf.
+set scan_leaf_order 1
 
 # Clock tree
 
@@ -43,6 +44,11 @@ set scan_leaf_order 0
 # 10 ps.
 set setup_margin 10.0
 set hold_margin  10.0
+
+# Hold repair at the tree stage also pads ends that meet the margin
+# narrowly. Without it the 1.1 GHz partition kept an end behind the
+# guarded desc_ready paths at 5.3 ps, which no later stage could repair.
+set tree_hold_padding 1
 
 # The register files' clock gates hang on a branch of their own from the
 # clock port, balanced so that each macro is clocked 30 ps ahead of the

@@ -51,6 +51,11 @@ set hold_group_margins {
 # The constraints' hold uncertainty, to which a group's extra margin is added
 set sdc_hold_uncertainty 10.0
 
+# Hold repair pads no end that meets its margin, at the tree stage either.
+# Padding there added 244 hold cells to the top of release 1.8 at 1.0 GHz,
+# and the routed top kept the same 10 ps of hold without them.
+set tree_hold_padding 0
+
 # The counter memories and the partitions are held within 15 ps of the
 # registers' mean arrival, the partitions with their view's own latency.
 set balance_macros    1
