@@ -153,9 +153,15 @@ PORT_GDS := $(PORT_DIR)/final/msrx_port.gds
 $(eval $(call level_rules,$(PORT_DIR),port,$(PORT_NETLIST),$(PORT_BASE),$(PORT_ENV)))
 
 $(addprefix $(PORT_DIR)/final/msrx_port,.odb .def .v): $(PORT_DIR)/5_finish/5_finish.odb
-	cp $(PORT_DIR)/3_cts/scan_chains.txt $(PORT_DIR)/final/scan_chains.txt
+	@test -f $@
 
-$(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py FORCE
+# The finish stage writes the final files; the chain order is the tree
+# stage's, after the chains are stitched again by clock leaf.
+$(PORT_DIR)/final/scan_chains.txt: $(PORT_DIR)/5_finish/5_finish.odb
+	cp $(PORT_DIR)/3_cts/scan_chains.txt $@
+
+$(PORT_DIR)/final/gds.stamp: $(PORT_DIR)/final/msrx_port.def $(PORT_DIR)/final/scan_chains.txt \
+                             $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(PORT_DIR)/final/msrx_port.def $(FLOW)/common/gds.py $(CELL_GDS) $(CELL_LEFS)
 
 $(PORT_GDS): $(PORT_DIR)/final/gds.stamp
@@ -291,9 +297,13 @@ TOP_GDS := $(TOP_DIR)/final/msrx_top.gds
 $(eval $(call level_rules,$(TOP_DIR),top,$(TOP_NETLIST),$(TOP_BASE),$(TOP_ENV),$(TOP_PLACE_BASE),$(TOP_PLACE_ENV),$(TOP_TREE_BASE),$(TOP_PLACE_ENV)))
 
 $(addprefix $(TOP_DIR)/final/msrx_top,.odb .def .v): $(TOP_DIR)/5_finish/5_finish.odb
-	cp $(TOP_DIR)/3_cts/scan_chains.txt $(TOP_DIR)/final/scan_chains.txt
+	@test -f $@
 
-$(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(FLOW)/common/gds.py FORCE
+$(TOP_DIR)/final/scan_chains.txt: $(TOP_DIR)/5_finish/5_finish.odb
+	cp $(TOP_DIR)/3_cts/scan_chains.txt $@
+
+$(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/final/msrx_top.def $(TOP_DIR)/final/scan_chains.txt $(PORT_GDS) \
+                            $(FLOW)/common/gds.py FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final/msrx_top.def $(PORT_GDS) $(TOP_BLOCKS) $(FLOW)/common/gds.py \
 	    $(CELL_GDS) $(CELL_LEFS)
 
