@@ -184,7 +184,11 @@ A group's extra margin is applied in the flow alone, as hold uncertainty on
 the clock pins of the registers that capture its paths. The constraints that
 sign-off reads are unchanged. Repair may use the kit's RVT hold buffers
 (``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair with
-the other fractional-drive cells, because their pins crowd M1.
+the other fractional-drive cells, because their pins crowd M1. Synthesis
+may use fractional-drive logic cells, which the router met without a
+violation. On global and detailed routes, hold repair takes only the ends
+below the margin. The partition's tree stage also pads ends that meet it
+narrowly, and the top's pads none.
 
 The counter memories hold their inputs for 50 ps after their clock. Their
 clock pins are aimed 100 ps ahead of the registers' mean arrival at SS, so

@@ -331,10 +331,10 @@ timing-driven placement. The chains of each level are listed below.
    =========  ========================  ======  =========================
    Level      Ports                     Chains  Flops per chain
    =========  ========================  ======  =========================
-   Partition  ``scan_in[9:0]``,         10      425 or 426 (clk)
+   Partition  ``scan_in[9:0]``,         10      451 or 452 (clk)
               ``scan_out[9:0]``
    Top        ``scan_in[47:40]``,       8       540 or 541 (clk, chains 40
-              ``scan_out[47:40]``               to 46), 113 (hclk, chain 47)
+              ``scan_out[47:40]``               to 46), 161 (hclk, chain 47)
    =========  ========================  ======  =========================
 
 Each chain holds flops of one clock and at most 600 of them. Each clock gets
@@ -353,7 +353,7 @@ one with the fewest loads is taken. The partitions' chains reach the top's
 chain. The order of each chain, from scan input to scan output, is written
 to ``2_place/scan_chains.txt`` of each level for the shift bench.
 
-Once the top's clock tree is built, each of its own chains keeps its flops
+Once a level's clock tree is built, each of its own chains keeps its flops
 and ports but is stitched again leaf by leaf (``scan_restitch`` in
 ``scan.tcl``). Leaves follow the mean position of their flops in the
 placement order, and flops keep that order within a leaf, so the chain still
@@ -393,17 +393,19 @@ detailed routing and fill follow. Each level's settings are in its
    Slew kept in hand at routing     3%           3%           sign-off's extraction reads a little higher
    Clock buffers                    BUFx4 to 12  BUFx4 to 12  LVT, short insertion delay
    Longest span of the tree         any          100 um       partition pins along the lower edge
-   Macro clock balance              off          15 ps        memories and partitions against registers
-   Memory clock advance             --           100 ps       memories' 50 ps input hold
-   Hold buffers in hold repair      BUFx2 (1.0)  HB1 to HB4   RVT kit hold buffers, hold repair only
-   Chain order after the tree       placement    clock leaf   scan inputs fed from the same leaf
+   Macro clock balance              15 ps        15 ps        memories and partitions against registers
+   Memory clock advance             30 ps        100 ps       memories' 50 ps input hold
+   Hold buffers in hold repair      HB1 to HB4   HB1 to HB4   RVT kit hold buffers, hold repair only
+   Hold ends padded in repair       tree stage   none         ends that meet the margin narrowly
+   Chain order after the tree       clock leaf   clock leaf   scan inputs fed from the same leaf
    Shift clock balance              none         hclk to clk  one tester clock drives both in shift
    Routing capacity kept back       20%, M6 10%  10%, M6 5%   M6 straps already take 7% of M6
    ===============================  ===========  ===========  ==========================================
 
-The partition's layout is release 1.0's, built by that release's flow, so
-its column gives that flow's settings. The top's hold margins, memory clock
-advance, hold buffers and chain order are those of release 1.2.
+Both levels are laid out afresh by the flow of release 1.8. The top's hold
+margins, memory clock advance and hold buffers are those of release 1.2,
+the partition's register file advance that of release 1.4, and both
+levels' chain order and hold padding those of release 1.8.
 
 The output buffers of the partition are kept at their size, since the
 partition's own slack on an output says nothing of the top's share of the

@@ -22,8 +22,9 @@ levels of both grades out again. Release 1.5 (run R23) keeps release
 1.4's layouts and takes power and drop at line rate, release 1.6 (run
 R24) gives the partition's clock pin a single entry buffer, and release 1.7
 (run R26) repairs four faults at the register port and the replay window
-and lays both levels of both grades out again. Sections 8.1 to 8.7 give
-what each release changes for integration.
+and lays both levels of both grades out again, as does release 1.8 (run
+R28) with fewer cells. Sections 8.1 to 8.8 give what each release changes
+for integration.
 
 1 Outline and pins
 ==================
@@ -627,7 +628,7 @@ files of each grade equal run R22's checksums, and every hand-off file of
 run R23 equals run R22's but for the dates in the GDS and SPEF headers
 (compared record by record and line by line). The sign-off now takes
 power, and the static drop that rests on it, over the line-rate phase of
-each level's workload run (releases document, section 3.2), and the
+each level's workload run (releases document, section 4.2), and the
 figures that a chip's rail and package budget should use are those below.
 Each is at TT (0.70 V, 25 C) in the functional mode; release 1.4's figures
 over the whole run (run R22) stand beside those at line rate (run R23).
@@ -655,7 +656,7 @@ counts with its own run's power; the top's drop is that of the top's own
 sign-off analysis, fed at the bump sites. The limits are
 55 and 60 mW per partition, 260 and 285 mW for the block, 1.0% of drop in
 the partition, 2.0% at the top and 3% for the sum per rail. The groups
-behind these figures are in the releases document, section 3.4.
+behind these figures are in the releases document, section 4.4.
 
 The bump sites of section 5 are unchanged. Spread evenly over the 35
 sites of each rail, the block's current at line rate is 9.4 mA per site at
@@ -723,7 +724,7 @@ their tables, moved as listed below. The latest register keeps release
    ==============  ==========================  ==========================
 
 The other figures of this document that release 1.6 moves are given in
-the releases document, section 2.4. An integrator who holds release 1.5
+the releases document, section 3.4. An integrator who holds release 1.5
 of a grade must take every file of both levels of that grade; the
 floorplan, the pins and the wiring to the block do not change.
 
@@ -739,8 +740,20 @@ before. Both levels of both grades are laid out afresh inside the same
 outlines, pins and LEFs, so every file of both levels of a grade changes.
 The partition's ``clk`` pin stays 1.37 fF at SS, 1.46 fF at TT and 1.60 fF
 at FF, and run R26's top delivers 7.3 to 23.8 ps at the pins at 1.0 GHz.
-Release 1.7 is not signed off (README, section 1), so an integrator keeps
-release 1.6 until it is.
+Release 1.7 is signed off by run R27 on run R26's layouts.
+
+8.8 Changes for release 1.8
+---------------------------
+
+Release 1.8 changes no port, pin, outline, LEF or behaviour. Both levels
+of both grades are synthesized with fractional-drive cells and laid out
+afresh, so every file of both levels of a grade changes. The partition
+holds 17,180 placed cells at 1.0 GHz and 17,520 at 1.1 GHz, the top
+26,632 and 26,724 of its own. The partition's ``clk`` pin stays 1.36 fF at
+SS, 1.45 fF at TT and 1.59 fF at FF. At 1.0 GHz the top delivers 6.9 to
+23.6 ps at the partition pins. At 1.1 GHz ``u_port2/clk`` sees 25.4 ps at
+SS, 0.4 ps over the range of section 8.6, which stays a listed miss of the
+release. Block power at TT at line rate is 229.8 and 252.1 mW.
 
 9 Estimates
 =============

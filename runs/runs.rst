@@ -62,6 +62,9 @@ the core. A dash marks a figure that the stage does not give.
    R26   8ae50e5     both       1.7 g1100 mutants  +42, +9   0         +11.9      0         0      55.7%, 42.2%
    R27   54390ad     both       release 1.7        +82, +62  0         +11.9      0         0      55.6%, 42.3%
    R27   54390ad     both       1.7 at 1.1 GHz     +42, +9   0         +11.9      0         0      55.7%, 42.2%
+   R28   b33f32b     port       trials             +54..+91  0         +5.3..+12  0         0      51.6..55.6%
+   R28   49c53d2     both       release 1.8        +65, +58  0         +5.7       0         0      51.6%, 42.1%
+   R28   49c53d2     both       1.8 at 1.1 GHz     +69, +48  0         +7.6       0         0      51.8%, 42.1%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -94,3 +97,4 @@ The records below give the cause and fix of each.
    r25_release_1_6
    r26_release_1_7
    r27_release_1_7
+   r28_release_1_8

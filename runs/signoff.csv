@@ -2,60 +2,60 @@ name,figure,value
 msrx_port,bench_head_rate_pct,100
 msrx_port,bench_lookup_latency,9
 msrx_port,bench_verdict_rate_pct,100
-msrx_port,cell_area_um2,3214.09
+msrx_port,cell_area_um2,2782.49
 msrx_port,core_area_um2,10964.2
 msrx_port,die_area_um2,11421.4
 msrx_port,excepted_endpoints,0
 msrx_port,exceptions,3
-msrx_port,hold_slack_ns,0.011977
+msrx_port,hold_slack_ns,0.009415
 msrx_port,period_ns,1
-msrx_port,power_mw,46.3423
-msrx_port,setup_slack_ns,0.082017
-msrx_port,synth_cells,17206
+msrx_port,power_mw,46.046
+msrx_port,setup_slack_ns,0.064663
+msrx_port,synth_cells,14757
 msrx_port,timed_endpoints,20269
-msrx_port,wire_length_um,178545
+msrx_port,wire_length_um,169644
 msrx_port_g1100,bench_head_rate_pct,100
 msrx_port_g1100,bench_lookup_latency,9
 msrx_port_g1100,bench_verdict_rate_pct,100
-msrx_port_g1100,cell_area_um2,3226.52
+msrx_port_g1100,cell_area_um2,2803.46
 msrx_port_g1100,core_area_um2,10964.2
 msrx_port_g1100,die_area_um2,11421.4
 msrx_port_g1100,excepted_endpoints,0
 msrx_port_g1100,exceptions,3
-msrx_port_g1100,hold_slack_ns,0.011902
+msrx_port_g1100,hold_slack_ns,0.009486
 msrx_port_g1100,period_ns,0.909
-msrx_port_g1100,power_mw,50.8124
-msrx_port_g1100,setup_slack_ns,0.042414
-msrx_port_g1100,synth_cells,17222
+msrx_port_g1100,power_mw,50.5664
+msrx_port_g1100,setup_slack_ns,0.068725
+msrx_port_g1100,synth_cells,14963
 msrx_port_g1100,timed_endpoints,20269
-msrx_port_g1100,wire_length_um,179591
+msrx_port_g1100,wire_length_um,171841
 msrx_top,bench_lookup_latency,9
 msrx_top,bench_update_rate,3.246
-msrx_top,cell_area_um2,3534.7
+msrx_top,cell_area_um2,3300.8
 msrx_top,core_area_um2,123711
 msrx_top,die_area_um2,127008
 msrx_top,excepted_endpoints,174
 msrx_top,exceptions,10
-msrx_top,hold_slack_ns,0.011876
+msrx_top,hold_slack_ns,0.005701
 msrx_top,max_delays_ns,1
 msrx_top,period_ns,1
-msrx_top,power_mw,231.216
-msrx_top,setup_slack_ns,0.06175
-msrx_top,synth_cells,18714
+msrx_top,power_mw,229.788
+msrx_top,setup_slack_ns,0.057559
+msrx_top,synth_cells,17818
 msrx_top,timed_endpoints,20206
-msrx_top,wire_length_um,303533
+msrx_top,wire_length_um,288940
 msrx_top_g1100,bench_lookup_latency,9
 msrx_top_g1100,bench_update_rate,3.246
-msrx_top_g1100,cell_area_um2,3506.75
+msrx_top_g1100,cell_area_um2,3286.22
 msrx_top_g1100,core_area_um2,123711
 msrx_top_g1100,die_area_um2,127008
 msrx_top_g1100,excepted_endpoints,174
 msrx_top_g1100,exceptions,10
-msrx_top_g1100,hold_slack_ns,0.011902
+msrx_top_g1100,hold_slack_ns,0.007629
 msrx_top_g1100,max_delays_ns,0.909
 msrx_top_g1100,period_ns,0.909
-msrx_top_g1100,power_mw,253.414
-msrx_top_g1100,setup_slack_ns,0.009169
-msrx_top_g1100,synth_cells,18827
+msrx_top_g1100,power_mw,252.141
+msrx_top_g1100,setup_slack_ns,0.048248
+msrx_top_g1100,synth_cells,17977
 msrx_top_g1100,timed_endpoints,20206
-msrx_top_g1100,wire_length_um,302585
+msrx_top_g1100,wire_length_um,288356
