@@ -90,7 +90,12 @@ mode) against the 6.0 to 25.0 ps that the integration notes promise, and
 ahead of the registers at SS, 50.4 ps off their 100 ps aim with a
 tolerance of 50 ps. Both are listed in ``signoff/pending`` and in section
 1.5. Release 1.8 is therefore signed off at 1.0 GHz, and at 1.1 GHz only
-once both checks pass. The release bars (``signoff run --release``) pass at both levels of the 1.0 GHz grade; those of the 1.1 GHz grade and the proofs had not ended when this was written. ``make ci`` on commit 49c53d2 passed 11 of 11
+once both checks pass. The release bars (``signoff run --release``) pass at both levels of both
+grades (4 of 4: each partition 30 passed, each top 31 passed), and ``make
+proofs`` passes every task; ``head_in_valid`` and ``head_in_prove`` stay
+undecided in ``make proof-status`` (step 13 and frame 20 in 60 minutes),
+which is no pass. ``make release`` exits 2 only for the two 1.1 GHz
+project checks. ``make ci`` on commit 49c53d2 passed 11 of 11
 steps with an empty ``HOME`` at 4 threads (1,980 s), the mutation checks
 at 30 of 30 and 20 of 20 for the partition and 26 of 30 and 16 of 20 for
 the top, with release 1.7's survivors.

@@ -145,10 +145,17 @@ The pictures of the routed top and partition at 1.0 GHz are
 -------------------------------
 
 The hand-off of both grades and the documents' tables and pictures were
-written by the run. ``signoff run --release`` passed for ``msrx_port``
-(30 passed) and ``msrx_top`` (31 passed) at 1.0 GHz; the 1.1 GHz release
-bars and the proofs, which run beside them, had not ended when this record
-was written.
+written by the run. ``signoff run --release`` passed at both levels of
+both grades (release checks 4 passed, 0 failed: ``msrx_port`` and
+``msrx_port_g1100`` 30 passed each, ``msrx_top`` and ``msrx_top_g1100`` 31
+passed each). ``make proofs``, beside them, exited 0: the merge bounds of
+128 and 32, both gate proofs with ``scan_mode`` low and free, and
+``head_in_cone_prove`` (by k-induction) passed, and ``reach_24``,
+``gate_wrong_enable`` and ``head_in_raw`` found the differences that they
+must find. ``make proof-status`` left ``head_in_valid`` and
+``head_in_prove`` undecided after 60 minutes (step 13 and frame 20), which
+is no pass. ``make release`` ended at 22:40 UTC with exit 2 for one reason:
+``make signoff`` had failed on the two 1.1 GHz project checks of section 2.
 
 ``make ci`` through ``.ci/run`` with an empty ``HOME`` and 4 threads, on
 a fresh clone of commit 49c53d2 beside the release run, passed 11 of 11
