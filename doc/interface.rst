@@ -294,6 +294,8 @@ first cycle from cycle 3 on in which one of the following holds:
 3. The lookup is stalled, and stage 4 is empty or the next cycle is stalled
    too. A head in stage 4 has its rows read again on the next edge.
 
+Where 1 and 2 both hold, 1 applies and nothing holds.
+
 The slot ends cycle 3, 4 or 5, and ``cfg_done`` is high 3 cycles after the
 slot's cycle, in cycle 6, 7 or 8. ``mac_head_ready`` is also low in cycle 4
 when the slot has not come in cycle 3 and cycle 4 is stalled, so a read
@@ -364,7 +366,7 @@ a window write comes after the edge on which the write reaches copy A.
 A fence entry expires on the 2nd edge after the last verdict numbered below
 its count is accepted. With no such verdict outstanding, it expires on the later
 of the edge on which the write reaches copy A and the edge on which the last
-head that read the old LAPN leaves stage 8. ``FENCE_STATUS`` shows an entry
+head of any SA that read copy A on or before that edge leaves stage 8. ``FENCE_STATUS`` shows an entry
 from the write and clears it on the edge after it expires. A late head that read the old window is counted as a
 drop of its SA, like any late head, because its frame is dropped. The fence table holds four entries; a window
 write while four fences are active has no effect and ends with ``cfg_error``,
@@ -414,7 +416,9 @@ in the ``hclk`` domain with no wait state, and a read of ``STATUS`` in the
 data phase of a write to it returns the value after that write.
 While ``clk`` is stopped (section 1), a transfer that needs the port domain
 ends with the time-out, ``ID`` and ``STATUS`` are still answered, and the
-port finishes the request once ``clk`` runs again.
+port finishes the request once ``clk`` runs again. While ``clk`` stays
+stopped, the first request that times out is performed, the second may or
+may not be, and later ones are not.
 
 5.2 Register map
 ----------------
