@@ -254,6 +254,9 @@ it.
    11   ``STATUS`` write of 1       ``top:meetings``,                ``STATUS[0]`` reads 1 after the write                       R18
         while ``rst_n`` is in       ``port_reset_meeting``
         effect
+   ..                               ``top:repairs``,                 a read in the data phase of each write reads 1, during      R29
+                                    ``status_write_in_reset``        ``rst_n`` and with ``rst_n`` rising in the read's address
+                                                                     phase
    ===  ==========================  ===============================  ==========================================================  ========
 
 4 Not run or not covered
@@ -564,3 +567,31 @@ counter bank's drop sum past 127 (survivor 24) and a kept request's bus
 reset (survivor 106) also survive. The tops catch 26 of 30 and 16 of 20,
 at the bars (run R27's record); the partition bench catches every drawn
 mutant of the port's units.
+
+9 Release 1.9: STATUS during the port reset
+===========================================
+
+Release 1.9 changes the top's RTL (``ahb_slave``), and its test in the
+top bench failed on release 1.8 and passes on release 1.9.
+
+.. table:: Test of release 1.9
+
+   ===========================  ============================  ===================================================
+   Behaviour                    Run                           Test and first failure on release 1.8
+   ===========================  ============================  ===================================================
+   ``STATUS`` read in the data  ``top:repairs``               ``rst_n`` falls just after an ``hclk`` edge; from
+   phase of a write while                                     8 cycles on, writes of 1, 0 and 1 to ``STATUS``,
+   ``rst_n`` is in effect                                     each with a read in its data phase, a read one
+                                                              cycle later, and a last write of 1 whose read's
+                                                              address phase is the ``hclk`` cycle in which
+                                                              ``rst_n`` rises; every read expects 1. Release 1.8
+                                                              read 0 behind the first write of 1, and, in a run
+                                                              with only the last pair, behind the write as
+                                                              ``rst_n`` rises
+   ===========================  ============================  ===================================================
+
+Both failures on release 1.8 were seen in a simulator build of the top
+bench on release 1.8's RTL; the run stops at its first failure, so the
+run with only the last pair used a copy of the bench with the earlier
+pairs left out. The write of 0 and the read one cycle later were not run
+on release 1.8 on their own.

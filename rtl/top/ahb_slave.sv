@@ -162,18 +162,13 @@ module ahb_slave (
     // Read data and request fields
     // ------------------------------------------------------------------------
 
-    // A STATUS read returns the register's next value, so a read in the data
-    // phase of a write to STATUS sees that write, and the port reset keeps
-    // its priority over a write of 1.
-    logic status_next;
-
-    assign status_next = !port_rst_n || (status_bit && !(status_write && hwdata[0]));
+    // A STATUS read returns the register's next value, the port reset included.
 
     always_ff @(posedge hclk) begin
         if (waiting && issued && response_valid)
             hrdata <= response_rdata;
         else if (!waiting && hreadyout && transfer)
-            hrdata <= status_hit ? {31'd0, status_next} : ID_VALUE;
+            hrdata <= status_hit ? {31'd0, !port_rst_n || (status_bit && !(status_write && hwdata[0]))} : ID_VALUE;
     end
 
     always_ff @(posedge hclk) begin
@@ -190,7 +185,10 @@ module ahb_slave (
     // Set by the port reset and not cleared by hresetn, so the record of a
     // port reset survives a bus reset until software clears it.
     always_ff @(posedge hclk) begin
-        status_bit <= status_next;
+        if (!port_rst_n)
+            status_bit <= 1'b1;
+        else if (status_write && hwdata[0])
+            status_bit <= 1'b0;
     end
 
 endmodule
