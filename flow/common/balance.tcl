@@ -191,13 +191,19 @@ proc write_block_arrivals {views file} {
     close $out
 }
 
+# Slowest edge at a pin, rising or falling
+proc pin_edge {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 # Each block's registers are brought back to the arrival that a saved file
 # gives them (write_block_arrivals), within the tolerance where the cells
 # allow. Every pairing of a buffer in front of the pin (none, or one of the
 # buffer cells) with a size of the leaf buffer that drives the pin alone
-# (one of the leaf cells) is tried and undone, and the pairing that leaves
-# the pin nearest its aim is kept.
-proc match_block_arrivals {views file leaf_cells cells tolerance} {
+# (one of the leaf cells) is tried and undone. Of the pairings that keep the
+# pin's edge within the edge limit, the one that leaves the pin nearest its
+# aim is kept; if none does, the one with the fastest edge.
+proc match_block_arrivals {views file leaf_cells cells tolerance edge_limit} {
     set aims [dict create]
     set in [open $file]
     foreach line [split [string trim [read $in]] \n] {
@@ -215,16 +221,17 @@ proc match_block_arrivals {views file leaf_cells cells tolerance} {
         set aim [dict get $aims $pin_name]
         set gap [expr {$aim - [block_register_arrival $pin $views]}]
         set name [string map {/ _ . _ [ _ ] _} $pin_name]_match
+        set edge [pin_edge $pin]
         set leaf [dedicated_driver $pin]
-        if {abs($gap) <= $tolerance || $leaf eq ""} {
-            puts [format "clock balance: %s registers %.1f ps from their saved arrival, left as they are" \
-                      $pin_name [expr {-$gap}]]
+        if {(abs($gap) <= $tolerance && $edge <= $edge_limit) || $leaf eq ""} {
+            puts [format "clock balance: %s registers %.1f ps from their saved arrival, edge %.1f ps, left as they are" \
+                      $pin_name [expr {-$gap}] $edge]
             continue
         }
         set touch [$leaf isDoNotTouch]
         $leaf setDoNotTouch 0
         set original [[$leaf getMaster] getName]
-        set best [list "" $original $gap]
+        set best [list "" $original $gap $edge]
         foreach buffer_cell [concat [list ""] $cells] {
             if {$buffer_cell ne ""} {
                 set inserted [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
@@ -235,8 +242,11 @@ proc match_block_arrivals {views file leaf_cells cells tolerance} {
                 $leaf swapMaster [$db findMaster $leaf_cell]
                 estimate_parasitics -placement
                 set trial [expr {$aim - [block_register_arrival $pin $views]}]
-                if {abs($trial) < abs([lindex $best 2])} {
-                    set best [list $buffer_cell $leaf_cell $trial]
+                set trial_edge [pin_edge $pin]
+                set best_edge [lindex $best 3]
+                if {$best_edge > $edge_limit ? $trial_edge < $best_edge
+                        : $trial_edge <= $edge_limit && abs($trial) < abs([lindex $best 2])} {
+                    set best [list $buffer_cell $leaf_cell $trial $trial_edge]
                 }
             }
             $leaf swapMaster [$db findMaster $original]
@@ -256,11 +266,15 @@ proc match_block_arrivals {views file leaf_cells cells tolerance} {
         }
         estimate_parasitics -placement
         set gap [expr {$aim - [block_register_arrival $pin $views]}]
-        puts [format "clock balance: %s registers %.1f ps from their saved arrival, leaf %s %s to %s, %s" \
-                  $pin_name [expr {-$gap}] [$leaf getName] $original $leaf_cell \
+        set edge [pin_edge $pin]
+        puts [format "clock balance: %s registers %.1f ps from their saved arrival, edge %.1f ps, leaf %s %s to %s, %s" \
+                  $pin_name [expr {-$gap}] $edge [$leaf getName] $original $leaf_cell \
                   [expr {$buffer_cell eq "" ? "no buffer" : "$buffer_cell in front"}]]
         if {abs($gap) > $tolerance} {
             puts "clock balance: $pin_name stays [format %.1f [expr {-$gap}]] ps off its saved arrival"
+        }
+        if {$edge > $edge_limit} {
+            puts "clock balance: $pin_name keeps a [format %.1f $edge] ps edge, over the [format %.1f $edge_limit] ps limit"
         }
     }
     puts "clock balance: $added buffers to match saved block arrivals"

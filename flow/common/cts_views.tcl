@@ -32,7 +32,10 @@ estimate_parasitics -placement
 # boundary paths of release 1.4 were closed with. The lighter pin load of
 # the new view makes the pins earlier. The leaf that drives a pin alone is
 # resized, with a buffer ahead of the pin where that helps, to the pairing
-# that comes nearest, so as to bring the pin within 5 ps.
+# that comes nearest, so as to bring the pin within 5 ps. The pairing must
+# keep the pin's edge within 22 ps at SS on placement wires, since a weak
+# buffer that adds delay there gave 25.5 ps on routed wires (run R30),
+# over the 25 ps that the integration notes promise.
 set views [dict create]
 foreach lib $::env(BLOCK_LIBS) {
     dict set views [string map {_SS.lib ""} [file tail $lib]] $lib
@@ -40,7 +43,7 @@ foreach lib $::env(BLOCK_LIBS) {
 set leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 match_block_arrivals $views $in_dir/block_arrivals.tsv $leaf_cells \
-    {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} 5.0
+    {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} 5.0 22.0
 detailed_placement
 estimate_parasitics -placement
 
