@@ -237,7 +237,7 @@ signoff-grade-top: signoff-grade-port
 # steps after it, and the release still fails at the end. Thread counts are
 # pinned: they enter every stage's stamp, and run R22 used 8.
 RELEASE_THREADS  := 8
-RELEASE_RUN      ?= R30
+RELEASE_RUN      ?= R31
 RELEASE_CONFIGS  := msrx_port msrx_top $(foreach grade,$(GRADES),msrx_port_$(grade) msrx_top_$(grade))
 
 .PHONY: release release-checks release-documents release-proofs

@@ -628,7 +628,7 @@ files of each grade equal run R22's checksums, and every hand-off file of
 run R23 equals run R22's but for the dates in the GDS and SPEF headers
 (compared record by record and line by line). The sign-off now takes
 power, and the static drop that rests on it, over the line-rate phase of
-each level's workload run (releases document, section 4.2), and the
+each level's workload run (releases document, section 5.2), and the
 figures that a chip's rail and package budget should use are those below.
 Each is at TT (0.70 V, 25 C) in the functional mode; release 1.4's figures
 over the whole run (run R22) stand beside those at line rate (run R23).
@@ -656,7 +656,7 @@ counts with its own run's power; the top's drop is that of the top's own
 sign-off analysis, fed at the bump sites. The limits are
 55 and 60 mW per partition, 260 and 285 mW for the block, 1.0% of drop in
 the partition, 2.0% at the top and 3% for the sum per rail. The groups
-behind these figures are in the releases document, section 4.4.
+behind these figures are in the releases document, section 5.4.
 
 The bump sites of section 5 are unchanged. Spread evenly over the 35
 sites of each rail, the block's current at line rate is 9.4 mA per site at
@@ -724,7 +724,7 @@ their tables, moved as listed below. The latest register keeps release
    ==============  ==========================  ==========================
 
 The other figures of this document that release 1.6 moves are given in
-the releases document, section 3.4. An integrator who holds release 1.5
+the releases document, section 4.4. An integrator who holds release 1.5
 of a grade must take every file of both levels of that grade; the
 floorplan, the pins and the wiring to the block do not change.
 

@@ -21,7 +21,7 @@ known weaknesses, newest first. The generated tables that older sections
 include (power by group, slack by path group, placed cells by kind) are
 rewritten by each release run and show run R28's figures.
 
-1 Release 1.8
+2 Release 1.8
 =============
 
 Release 1.8 meets the two targets that release 1.7 missed, the partition's
@@ -33,7 +33,7 @@ figures of this section are those of run R28, ``make release`` on a clean
 checkout of commit 49c53d2 with an empty build folder, against runs R26
 and R27 (release 1.7).
 
-1.1 Cause
+2.1 Cause
 ---------
 
 Release 1.7's partition held 3,285 um2 of standard cells, where 54% of
@@ -48,7 +48,7 @@ of the scan flops, 2,524 of them feeding the AO32 of an enable mux. The
 top's own cells had grown by 1,006 hold cells over release 1.6, again
 mostly padding at global route and at the routed ECO.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Synthesis:
@@ -76,7 +76,7 @@ Tried and left out: an ECO margin of 6 ps (55.3%), no fanout bound in
 placement (a further 10 um2) and power and area recovery at global route
 (2.5 um2 for 10 ps of setup).
 
-1.3 Release
+2.3 Release
 -----------
 
 Run R28 is ``make release`` on a clean clone of commit 49c53d2 with an
@@ -100,7 +100,7 @@ steps with an empty ``HOME`` at 4 threads (1,980 s), the mutation checks
 at 30 of 30 and 20 of 20 for the partition and 26 of 30 and 16 of 20 for
 the top, with release 1.7's survivors.
 
-1.4 The releases compared
+2.4 The releases compared
 -------------------------
 
 The sign-off figures of run R28 are listed below against those of runs R26
@@ -137,7 +137,7 @@ partitions at FF. The partition keeps 490 and 433 hold cells at the two
 grades (release 1.7: 1,675 and 1,770). The 1.1 GHz top gains 39 ps of
 setup. The scan chains keep at most 541 flops (the partition's 451 or 452).
 
-1.5 Known weaknesses
+2.5 Known weaknesses
 --------------------
 
 - At 1.1 GHz the partition pin ``u_port2/clk`` sees a 25.4 ps edge at SS,
@@ -163,10 +163,10 @@ setup. The scan chains keep at most 541 flops (the partition's 451 or 452).
   the top's targets skipped in a trial; run R28's release path copied it.
   The rule is mended after the release commit, with no change to any
   layout.
-- The weaknesses of release 1.7 (section 2.5) still hold, but for its two
+- The weaknesses of release 1.7 (section 3.5) still hold, but for its two
   missed targets.
 
-2 Release 1.7
+3 Release 1.7
 =============
 
 Release 1.7 repairs four faults at the register port and the replay
@@ -178,7 +178,7 @@ on commit 8ae50e5, and of run R27, which signed off both levels of both
 grades on those layouts with the top bench of commit 54390ad (section
 2.3), against run R25, the same target on release 1.6's commit e8b377e.
 
-2.1 Faults
+3.1 Faults
 ----------
 
 The faults of release 1.6 and their causes are listed below.
@@ -201,7 +201,7 @@ The faults of release 1.6 and their causes are listed below.
        1 returned the old 1                        which the write cleared it
    ==  ==========================================  ====================================================
 
-2.2 Changes
+3.2 Changes
 -----------
 
 RTL (interface specification, sections 4.1, 4.2, 4.4 and 5.1; design
@@ -253,7 +253,7 @@ for the partition pins with the register tree delayed at its root (pins
 within 5 ps at SS, but 33 to 55 ps late at FF, and the hold cells that
 followed cost 100 ps of setup at the top).
 
-2.3 Release
+3.3 Release
 -----------
 
 Release 1.7 is signed off at both levels of both grades by run R27 on
@@ -266,11 +266,11 @@ under a running lookup, and both tops caught 26 of 30 and 16 of 20 (run
 R27's record, section 2). Run R27 ran no layout stage: the layouts, and
 every sign-off figure, are run R26's. The project checks passed 10 of 11
 at each grade on those layouts in run R26; ``check-layout-targets`` failed
-on the partition's utilization, which stays a miss (section 2.5). The
+on the partition's utilization, which stays a miss (section 3.5). The
 hand-off, the release bars and the proofs of the release target did not
 run, and neither run is one uninterrupted ``make release``.
 
-2.4 The releases compared
+3.4 The releases compared
 -------------------------
 
 The sign-off figures of runs R26 and R27 (the same layouts) are listed
@@ -301,7 +301,7 @@ The top's own placed cells exceed the plan's 27,000 at both grades
 at the partitions' ``clk`` pins stay within 6.0 to 25.0 ps (7.3 to 23.8 ps
 at 1.0 GHz).
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 - The partition's utilization is 55.6% and 55.7% at both grades, over the 54% that
@@ -333,11 +333,11 @@ at 1.0 GHz).
 - The scan output margin (250 ps) and the 1.1 GHz ``desc_ready`` margin
   (60 ps) were each read off one trial layout.
 - Release 1.7 was not made by one uninterrupted ``make release``
-  (section 2.3), and the release bars, the hand-off, the documents'
+  (section 3.3), and the release bars, the hand-off, the documents'
   generated tables and pictures and the proofs were not run on it.
-- The weaknesses of release 1.6 (section 3.5) still hold.
+- The weaknesses of release 1.6 (section 4.5) still hold.
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 is a clock-structure release of the partition, at both
@@ -348,7 +348,7 @@ both levels' placed DEF files equal run R22's. Each level of each grade is
 laid out again from its clock tree stage, and both LEFs stay equal to
 release 1.2's.
 
-3.1 Cause
+4.1 Cause
 ---------
 
 Since release 1.4 the register file gates' branch root, a BUFx12 at the
@@ -360,7 +360,7 @@ driven by the constraints' driving cell, which gave 59 to 61 ps at SS and
 ps at SS and 31.2 ps at FF (``u_port2``, 1.0 GHz): the partition's timing
 rested on an edge that the top did not promise.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 - The partition's tree stage puts one ``BUFx12_ASAP7_75t_L`` beside the
@@ -391,7 +391,7 @@ rested on an edge that the top did not promise.
 
 The trials behind these choices are in the run record of run R24.
 
-3.3 Release
+4.3 Release
 -----------
 
 Run R24 is ``make release`` on a clean checkout of commit 67edd27 with an
@@ -419,7 +419,7 @@ is built by ``make release`` (or ``make signoff`` alone) on commit 58a586d;
 releases 1.4 and 1.5 by ``make signoff`` on commits f30ecc2 and 654336c. The
 run record gives the trials and the reports.
 
-3.4 The releases compared
+4.4 The releases compared
 -------------------------
 
 The figures of release 1.5 come from run R23 (commit 654336c) and those
@@ -495,7 +495,7 @@ late, that ``check-clock-pins`` read (integration notes, section 8.6).
 The power of each grade by group, the current per rail and the static drop
 at line rate, and the worst slack of the top by path group, are listed
 below for run R24. These tables are written again by every release run,
-and run R23's figures stand in the text of section 4.4 and in the table
+and run R23's figures stand in the text of section 5.4 and in the table
 above.
 
 .. include:: tables/power_line_rate_main.rst
@@ -535,7 +535,7 @@ arrival and each slack, better being no miss), the figures outside are:
   of the registers' mean (release 1.4: within 10 ps), inside the clock
   spread check's 45.5 ps.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 .. table:: Known weaknesses of release 1.6
@@ -546,7 +546,7 @@ arrival and each slack, better being no miss), the figures outside are:
    Release run in two parts                       run R24's ``make release`` stopped at the 1.1 GHz grade's checks on
                                                   a fault of the clock spread check's script (commit 58a586d mends
                                                   it); the rest of the release target ran on that commit in the
-                                                  same build folder (section 3.3), not as one uninterrupted run
+                                                  same build folder (section 4.3), not as one uninterrupted run
    Stated transition not used                     the sign-off's constraint check requires a driving cell on
                                                   ``clk``, so the partition is timed with the driving cell's edge
                                                   (15.3 to 17.0 ps at SS, 7.7 to 8.1 ps at FF), not at the ends of
@@ -554,7 +554,7 @@ arrival and each slack, better being no miss), the figures outside are:
    Range taken from the checked layouts           the promised range was read off the trial tops, which the release
                                                   run rebuilt unchanged; it holds their fastest edges at FF by 0.8
                                                   and 1.2 ps
-   Figures outside the plan's bands               section 3.4: ``u_port2``'s registers 10.0 ps early at SS (1.0
+   Figures outside the plan's bands               section 4.4: ``u_port2``'s registers 10.0 ps early at SS (1.0
                                                   GHz); at 1.1 GHz the FF latency +5.1 ps, three partitions'
                                                   registers 5.1 to 6.6 ps late at FF, top setup -6.5 ps, MAC head
                                                   ports -28.2 ps, AHB-Lite ports -28.6 ps, window loop +77.9 ps in
@@ -581,12 +581,12 @@ arrival and each slack, better being no miss), the figures outside are:
                                                   from the sign-off command
    =============================================  ====================================================================
 
-The weaknesses of release 1.5 (section 4.5) still hold but for the
+The weaknesses of release 1.5 (section 5.5) still hold but for the
 partition's ``clk`` load and the ``head_in`` proofs, which this release
 answers as above.
 
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 is an analysis release on release 1.4's layouts, at both
@@ -599,7 +599,7 @@ workload run in place of the whole run. Each grade stays a drop-in for
 release 1.4 of that grade, and every view but the power figures is
 release 1.4's.
 
-4.1 Cause
+5.1 Cause
 ---------
 
 Release 1.4's sign-off (run R22) took power over the whole workload run of
@@ -611,7 +611,7 @@ read and one window write per copy per verdict). The block's 185.2 mW
 (1.0 GHz) and 202.8 mW (1.1 GHz) were therefore not the figures that a
 chip's rail and package budget needs.
 
-4.2 Measured first
+5.2 Measured first
 ------------------
 
 The traffic phase of each workload run was read from the run itself, since
@@ -657,7 +657,7 @@ about 5 mW at line rate; release 1.4's reason to keep them ungated, the
 100 ps clock advance that keeps their input hold off the data paths,
 stands.
 
-4.3 Changes
+5.3 Changes
 -----------
 
 - Each level's sign-off configuration at each grade sets ``[power]``
@@ -679,7 +679,7 @@ stands.
   the 25 GB that a whole run needs, from run R22's use (I3); the
   partition's ``clk`` load is given in the integration notes (I4).
 
-4.4 The releases compared
+5.4 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22 (commit f30ecc2) over each
@@ -688,7 +688,7 @@ level's whole workload run, and those of release 1.5 from run R23 (commit
 grade by group, the current per rail and the static drop are listed below.
 
 The tables below are written again by every release run, so they give the
-figures of the latest one, run R24 (release 1.6).
+figures of the latest one.
 
 .. include:: tables/power_line_rate_main.rst
    :start-after: Do not edit
@@ -706,7 +706,7 @@ clock pins come to 20.2 mW per partition (22.2 mW at 1.1 GHz). They give
 and the gates and the rest of the register files 0.4 mW. The counter SRAMs,
 whose clocks are not gated, stay at 22.6 mW (24.8 mW at 1.1 GHz). The top's
 own cells count at the top bench's traffic, which runs below line rate
-(section 4.2), and each partition at its own run's line rate.
+(section 5.2), and each partition at its own run's line rate.
 
 The current per rail rises from 264.5 to 327.6 mA at 1.0 GHz and from
 289.7 to 359.0 mA at 1.1 GHz, 9.4 and 10.3 mA per bump site on average.
@@ -721,7 +721,7 @@ files of each grade are R22's, and the slack of every path group, the
 cells, the outlines and the scan chains are those of release 1.4 (section
 5.3).
 
-4.5 Release
+5.5 Release
 -----------
 
 One ``make release`` on a clean checkout of commit 654336c with an empty
@@ -768,17 +768,17 @@ by ``make signoff`` on commit f30ecc2. The run record gives the reports.
                                                   gate proof's equality of the gated and ungated wrappers
    Counter SRAM enable, release 1.4's figure      release 1.4's documents gave the enables as high in at least 81% of
                                                   cycles at the sign-off workload; run R22's activity had them high
-                                                  in about 2% of its whole run (section 4.2)
+                                                  in about 2% of its whole run (section 5.2)
    First start of run R23                         stopped 34 minutes in: its clone stood where the sign-off command
                                                   found no lock, and the proofs would have run after the release
                                                   checks; the run was started again on commit 654336c
    =============================================  ====================================================================
 
-The weaknesses of release 1.4 (section 5.4) still hold but for the
+The weaknesses of release 1.4 (section 6.4) still hold but for the
 ``head_in`` proofs, which run again, and the power that rested on the
 partition bench's whole run.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 gates the clocks of the partition's register files and brings
@@ -793,7 +793,7 @@ grade is a drop-in for release 1.3 of that grade. ``make signoff`` builds
 and signs off release 1.4 at both grades and no longer rebuilds release
 1.2.
 
-5.1 Cause
+6.1 Cause
 ---------
 
 The power reports of run R20 are split by group below
@@ -807,7 +807,7 @@ are run R18's.
 .. include:: tables/power_groups_r20.rst
    :start-after: Do not edit
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes below were made for the cause above and for the findings of
@@ -823,7 +823,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   since the x1 gate's transition into a register file's 25 fF clock pin is
   357 ps at SS, past the 320 ps limit. No other unit changed.
 - The top's eight counter SRAMs stay ungated. Their enable is on in at
-  least 81% of cycles at the sign-off workload (corrected in section 4.2), so a gate would save at
+  least 81% of cycles at the sign-off workload (corrected in section 5.2), so a gate would save at
   most about 4 mW, and it would take away the 100 ps clock advance that
   keeps their input hold off the data paths (release 1.2).
 - Placement puts each gate beside its macro's clock pin, outside the halo,
@@ -846,7 +846,7 @@ document, sections 7 and 8). Run R21's record gives the trials.
   The outline, rows, macros and pins of release 1.2's final DEFs are kept
   in ``flow/shapes`` and start every sign-off's frozen check.
 
-5.3 The releases compared
+6.3 The releases compared
 -------------------------
 
 The figures of release 1.4 come from run R22, one ``make signoff`` on a
@@ -871,7 +871,7 @@ themselves add 0.1 mW per partition, the clock tree and the gates' branch
 0.3 mW less than release 1.3's tree, and the counter SRAMs, the fixed macro
 figure, flops and logic are unchanged. The counter SRAMs stay ungated and
 draw 22.6 mW (24.7 mW at 1.1 GHz), about 2.8 mW per memory. Their enable is
-on in at least 81% of cycles at the sign-off workload (corrected in section 4.2), so a gate would save
+on in at least 81% of cycles at the sign-off workload (corrected in section 5.2), so a gate would save
 at most about 4 mW in all.
 
 The worst slack of both grades by path group is listed below. The four
@@ -879,7 +879,7 @@ gate groups are the gates' enables, timed as clock gating checks against
 the gates' clock pins.
 
 The tables below are written again by every release run, so they give the
-figures of the latest one, run R24 (release 1.6).
+figures of the latest one.
 
 .. include:: tables/setup_groups_port.rst
    :start-after: do not edit.
@@ -934,7 +934,7 @@ The placed cells of each grade by kind are listed below, with the gates and
 their branch buffers apart.
 
 The tables below are written again by every release run, so they give the
-figures of the latest one, run R24 (release 1.6).
+figures of the latest one.
 
 .. include:: tables/cell_kinds_main.rst
    :end-before: .. hold buffers
@@ -950,7 +950,7 @@ and 180 buffers in the two grades, against 189 in release 1.2's partition
 and 204 in release 1.3's 1.1 GHz partition, whose tree gave the register
 files a macro tree of their own.
 
-5.4 Release
+6.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit f30ecc2 with an empty
@@ -996,7 +996,7 @@ hold where this release did not answer them: typical-only memory views,
 DRC on sampled windows, the ``head_in`` unbounded proof, and the window
 read of a PN-0 head that no bench can observe.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 adds the 1.1 GHz speed grade ``g1100``, in which ``clk`` runs
@@ -1009,7 +1009,7 @@ of the top are those of the 1.0 GHz grade (constraints document, section
 7). Release 1.2 stays the main grade, unchanged, and ``make signoff`` still
 builds it to run R18's checksums before it builds the grade.
 
-6.1 What limited the grade
+7.1 What limited the grade
 --------------------------
 
 Both levels were first laid out with release 1.2's flow and settings and
@@ -1026,7 +1026,7 @@ changed its LEF, sign-off read 110 of the scan enable's pins at the top up
 to 331.8 ps of slew against 320 ps, and the hold of the shift mode at SS
 was as thin as in release 1.2 (+7.6 ps on an AHB input).
 
-6.2 Changes
+7.2 Changes
 -----------
 
 The changes below were each made for a report of run R19, and the run
@@ -1055,7 +1055,7 @@ record gives the figures.
 No RTL change was needed, the SLVT share stayed far under its limit, and
 no macro moved.
 
-6.3 The grades compared
+7.3 The grades compared
 -----------------------
 
 The figures of both grades below come from run R20, one ``make signoff``
@@ -1063,7 +1063,7 @@ on a clean checkout of commit a8d0686, which rebuilt release 1.2 to run
 R18's checksums and then built and signed off the grade.
 
 The tables below are written again by every release run, so they give the
-figures of the latest one, run R24 (release 1.6).
+figures of the latest one.
 
 .. include:: tables/setup_groups_port.rst
    :start-after: do not edit.
@@ -1111,10 +1111,10 @@ The drops rise with the current, and their sums keep 1.05 and 1.28 points
 of the 3% per rail.
 
 The grade's placed cells by kind are listed below, and those of release
-1.2 in section 6.
+1.2 in section 8.
 
 The tables below are written again by every release run, so they give the
-figures of the latest one, run R24 (release 1.6).
+figures of the latest one.
 
 .. include:: tables/cell_kinds_g1100.rst
    :end-before: .. hold buffers
@@ -1127,7 +1127,7 @@ fewer slew buffers, and 1,168 hold buffers against release 1.2's 1,762,
 441 of them added on the routed wires in both modes. The top adds 179 hold buffers, 307 of them on the
 routed wires, and 224 fewer slew buffers.
 
-6.4 Release
+7.4 Release
 -----------
 
 One ``make signoff`` on a clean checkout of commit a8d0686 with an empty
@@ -1166,10 +1166,10 @@ views into folders of their own. The run record gives the reports.
                                                   unchanged since release 1.1
    =============================================  ====================================================================
 
-The weaknesses of release 1.2 (section 7) still hold for the 1.0 GHz
+The weaknesses of release 1.2 (section 8) still hold for the 1.0 GHz
 grade, and those of releases 1.0 and 1.1 for both.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.1 placed 36,696 cells at the top, 11,570 of them hold buffers.
@@ -1238,7 +1238,7 @@ sign-off command counts them, and are listed by kind below for release 1.2,
 the partition's ECO of release 1.1 included.
 
 The tables below are written again by every release run, so they give the
-figures of the latest one, run R24 (release 1.6).
+figures of the latest one.
 
 .. include:: tables/cell_kinds.rst
    :end-before: .. hold buffers
@@ -1292,11 +1292,11 @@ commit fefd9af with that commit's own flow into ``build/release_1.0``, and
                                                   repairing hold at both corners
    =============================================  ====================================================================
 
-The weaknesses of release 1.1 (section 8) still hold, except two: the cell
+The weaknesses of release 1.1 (section 9) still hold, except two: the cell
 table is now made from both release layouts with the ECO's cells, and the
 top's frozen check now starts from release 1.1's final top DEF.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.0 dropped every head whose PN field is 0 as malformed. Under the
@@ -1373,9 +1373,9 @@ as the checkout holds that commit.
                                                   cells are counted apart
    =============================================  ====================================================================
 
-The weaknesses of release 1.0 (section 9) still hold.
+The weaknesses of release 1.0 (section 10) still hold.
 
-9 Release 1.0
+10 Release 1.0
 =============
 
 Release 1.0 gives the figures of commit fefd9af, built by run R13.
@@ -1399,7 +1399,7 @@ but each is a known weakness of this release, with its figure.
    Head counters of a port                        no run passes bit 16 of ``NO_SC_COUNT`` and the others (2^31
                                                   heads would be needed)
    Top's cell count off plan                      36,696 placed cells against about 16,000, of which 11,570 are hold
-                                                  buffers; release 1.2 takes the top to 26,469 (section 7)
+                                                  buffers; release 1.2 takes the top to 26,469 (section 8)
    Frozen 2:1 window select                       estimated from the present paths (+509.1 ps at bank A0), since
                                                   no frozen layout exists
    DRC                                            the flow's deck on a sample of windows (36 of 132 in the
