@@ -755,6 +755,20 @@ SS, 1.45 fF at TT and 1.59 fF at FF. At 1.0 GHz the top delivers 6.9 to
 SS, 0.4 ps over the range of section 8.6, which stays a listed miss of the
 release. Block power at TT at line rate is 229.8 and 252.1 mW.
 
+8.9 Changes for release 1.9
+---------------------------
+
+Release 1.9 changes no port, pin, outline or LEF. A ``STATUS`` read in
+the data phase of a write of 1 now returns 1 while the port reset is in
+effect, as section 6 of the interface specification states. The
+partition's files and views are release 1.8's but for the GDS header
+dates, so an integrator who holds release 1.8's partition keeps it. The
+top of each grade is synthesized and laid out afresh, with 26,789 and
+26,531 placed cells of its own. It delivers 6.8 to 18.4 ps at the
+partition pins at 1.0 GHz and 7.1 to 18.2 ps at 1.1 GHz, within the range
+of section 8.6 at both grades. Block power at TT at line rate is 229.8
+and 252.2 mW.
+
 9 Estimates
 =============
 

@@ -8,18 +8,133 @@
 MSRX releases
 =============
 
-MSRX has been released nine times. Releases 1.0 to 1.2 are the 1.0 GHz
+MSRX has been released ten times. Releases 1.0 to 1.2 are the 1.0 GHz
 grade, release 1.3 adds a 1.1 GHz grade of the same design, ``g1100``,
 release 1.4 gates the register files' clocks in both grades, release 1.5
 keeps release 1.4's layouts and judges power and drop at line rate,
 release 1.6 gives the partition's clock pin a single entry buffer, release
-1.7 repairs four faults at the register port and the replay window, and
+1.7 repairs four faults at the register port and the replay window,
 release 1.8 brings the partition's utilization and the top's own cells
-within their targets. Each section below gives what a release changed, the
+within their targets, and release 1.9 repairs a ``STATUS`` read during the
+port reset. Each section below gives what a release changed, the
 figures of its release run against those of the release before, and its
 known weaknesses, newest first. The generated tables that older sections
 include (power by group, slack by path group, placed cells by kind) are
-rewritten by each release run and show run R28's figures.
+rewritten by each release run and show run R31's figures.
+
+1 Release 1.9
+=============
+
+Release 1.9 repairs one fault of the register port at both grades. The
+partitions are release 1.8's, equal to its files but for the GDS header
+dates, and the tops of both grades are synthesized and laid out afresh,
+with the clock match at the partition pins now holding the pins' edge.
+The figures of this section are those of run R31 (``runs/r31_release_1_9.rst``)
+against run R28 (release 1.8).
+
+1.1 Fault
+---------
+
+.. table:: Fault mended in release 1.9
+
+   ==  ==========================================  ====================================================
+   #   Fault                                       Cause
+   ==  ==========================================  ====================================================
+   1   A ``STATUS`` read in the data phase of a    The read data forwarded the write's clear but left
+       write of 1 returned 0 while the port reset  out the port reset, which has priority over the
+       was in effect in the ``hclk`` domain        write in the register
+   ==  ==========================================  ====================================================
+
+1.2 Changes
+-----------
+
+RTL (interface specification, sections 5.1 and 6): ``ahb_slave`` forwards
+``!port_rst_n || (status_bit && !(status_write && hwdata[0]))`` into a
+``STATUS`` read, the register's next value. No other read forwards a write.
+The test is listed in the verification document, section 9.
+
+Flow: the tree stage over the partition views keeps only buffer pairings
+that leave each partition pin's edge within 22 ps at SS on placement
+wires, and the fastest edge where none does.
+
+1.3 Release
+-----------
+
+Run R31 ran the release target's steps on a clean clone of commit 6869e55:
+both grades' tops side by side at 8 threads over a build folder that held
+run R30's partitions and run R29's partition sign-offs, then the hand-off,
+the documents' tables and pictures and the release bars two at a time.
+It is not one uninterrupted ``make release``; the partitions' files and
+views are byte-equal to release 1.8's, rebuilt by the flow's stamps in runs
+R29 to R31. Run R29 (``make release`` on a clean clone) signed off both
+partitions at both grades on commit 3bfb930, whose partition inputs are
+the release's. R31 gives SIGNOFF PASS for ``msrx_top`` and
+``msrx_top_g1100`` with ``--record``, the release bars pass at both levels
+of both grades (4 of 4: each partition 30 passed, each top 31 passed), and
+the project checks pass 11 of 11 at both grades, the 1.1 GHz
+``check-power-window`` in a run of its own after a shared build folder
+clashed (run record, section 3). Release 1.8's two 1.1 GHz clock misses
+pass. ``make proofs`` passes every task on the release's RTL;
+``head_in_valid`` and ``head_in_prove`` stay undecided in ``make
+proof-status`` (step 13 and frame 20 in 60 minutes), which is no pass.
+``make ci`` on commit 72f52c3 passed 11 of 11 steps with an empty ``HOME``
+at 4 threads (2,377 s); the later commits change the tree stage of the top
+and the documents, which CI does not run.
+
+Runs R29 and R30 each missed a target that release 1.8 met (the top's own
+placed cells, 27,145; the edge at ``u_port2/clk`` at 1.0 GHz, 25.5 ps),
+and neither is released.
+
+1.4 The releases compared
+-------------------------
+
+The sign-off figures of run R31 are listed below against those of run R28.
+
+.. table:: Sign-off figures of releases 1.8 and 1.9
+
+   ==============================  ======================  ======================
+   Figure                          1.0 GHz, R28 / R31      1.1 GHz, R28 / R31
+   ==============================  ======================  ======================
+   Partition setup, hold           +64.7 / +64.7 ps,       +68.7 / +68.7 ps,
+                                   +9.4 / +9.4 ps          +9.5 / +9.5 ps
+   Top setup, hold                 +57.6 / +51.3 ps,       +48.2 / +24.4 ps,
+                                   +5.7 / +4.6 ps          +7.6 / +6.0 ps
+   Flat setup, hold (SS, FF)       +41.5 / +39.5 ps,       +25.2 / +3.9 ps,
+                                   +9.4 / +9.4 ps          +7.7 / +8.6 ps
+   Top's own placed cells          26,632 / 26,789         26,724 / 26,531
+   Block power at TT (l)           229.8 / 229.8 mW        252.1 / 252.2 mW
+   Drop, partition + top (VDD)     1.62 / 1.62%            1.79 / 1.78%
+   Edge at the partition pins, SS  6.9 to 23.6 /           12.3 to 25.4 /
+                                   11.9 to 18.4 ps         12.4 to 18.2 ps
+   Counter memories ahead, SS      76.5 to 110.4 /         49.6 to 61.0 /
+                                   57.8 to 74.4 ps         62.3 to 67.5 ps
+   ==============================  ======================  ======================
+
+1.5 Known weaknesses
+--------------------
+
+- The 1.1 GHz flat setup is +3.9 ps, on a functional-mode path from
+  ``scan_in[35]`` to a scan input in ``u_port3``, and the 1.1 GHz top's
+  setup +24.4 ps (release 1.8: +25.2 and +48.2 ps). The tops' hold is +4.6
+  and +6.0 ps. These margins are smaller than release 1.8's.
+- Synthesis maps a one-term RTL change of the top to about 330 more cells,
+  and the top's own placed cells then depend on how repair falls: run R29,
+  with the repair written as one next-value term for register and read,
+  came to 27,145. ``check-layout-targets`` holds the partitions'
+  utilization and the SLVT shares but not the top's own placed cells,
+  which are read from the sign-off report.
+- The release was made by the release target's steps run by hand over
+  kept partition results, not by one ``make release`` (section 1.3).
+- The 1.1 GHz ``check-power-window`` failed in the side-by-side run, since
+  both grades build the partition bench in ``build/power_window``; it
+  passed run alone.
+- The new test's failure on release 1.8 and its pass on the repaired RTL
+  were seen in a simulator build of the top bench; the repaired RTL of that
+  build used one next-value term for register and read (commit 029ccac),
+  and the released form was run by the sign-off's bench and gate-level
+  simulation (``bench`` and ``gatesim`` passed at both grades).
+- The weaknesses of release 1.8 (section 2.5) still hold, but for its two
+  1.1 GHz clock misses.
 
 2 Release 1.8
 =============
@@ -89,7 +204,7 @@ mode) against the 6.0 to 25.0 ps that the integration notes promise, and
 ``check-clock-spread`` reads the counter memories 6 and 7 clocked 49.6 ps
 ahead of the registers at SS, 50.4 ps off their 100 ps aim with a
 tolerance of 50 ps. Both are listed in ``signoff/pending`` and in section
-1.5. Release 1.8 is therefore signed off at 1.0 GHz, and at 1.1 GHz only
+2.5. Release 1.8 is therefore signed off at 1.0 GHz, and at 1.1 GHz only
 once both checks pass. The release bars (``signoff run --release``) pass at both levels of both
 grades (4 of 4: each partition 30 passed, each top 31 passed), and ``make
 proofs`` passes every task; ``head_in_valid`` and ``head_in_prove`` stay
@@ -176,7 +291,7 @@ LEFs stay equal to release 1.2's. The figures of this section are those of
 run R26, ``make release`` on a clean checkout of commit c2adee1 continued
 on commit 8ae50e5, and of run R27, which signed off both levels of both
 grades on those layouts with the top bench of commit 54390ad (section
-2.3), against run R25, the same target on release 1.6's commit e8b377e.
+3.3), against run R25, the same target on release 1.6's commit e8b377e.
 
 3.1 Faults
 ----------
@@ -719,7 +834,7 @@ at 1.1 GHz, within 3%.
 Every other figure of the release run equals run R22's: both final DEF
 files of each grade are R22's, and the slack of every path group, the
 cells, the outlines and the scan chains are those of release 1.4 (section
-5.3).
+6.3).
 
 5.5 Release
 -----------
@@ -1376,7 +1491,7 @@ as the checkout holds that commit.
 The weaknesses of release 1.0 (section 10) still hold.
 
 10 Release 1.0
-=============
+==============
 
 Release 1.0 gives the figures of commit fefd9af, built by run R13.
 ``signoff run --release`` passed at both levels on R13's databases, and

@@ -254,7 +254,7 @@ it.
    11   ``STATUS`` write of 1       ``top:meetings``,                ``STATUS[0]`` reads 1 after the write                       R18
         while ``rst_n`` is in       ``port_reset_meeting``
         effect
-   ..                               ``top:repairs``,                 a read in the data phase of each write reads 1, during      R30
+   ..                               ``top:repairs``,                 a read in the data phase of each write reads 1, during      R31
                                     ``status_write_in_reset``        ``rst_n`` and with ``rst_n`` rising in the read's address
                                                                      phase
    ===  ==========================  ===============================  ==========================================================  ========

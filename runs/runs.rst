@@ -65,6 +65,10 @@ the core. A dash marks a figure that the stage does not give.
    R28   b33f32b     port       trials             +54..+91  0         +5.3..+12  0         0      51.6..55.6%
    R28   49c53d2     both       release 1.8        +65, +58  0         +5.7       0         0      51.6%, 42.1%
    R28   49c53d2     both       1.8 at 1.1 GHz     +69, +48  0         +7.6       0         0      51.8%, 42.1%
+   R29   3bfb930     both       top cells miss     +65, +50  0         +3.0       0         0      51.6%, 42.1%
+   R30   72f52c3     top        1.0 GHz pin edge   +48       0         +4.8       0         0      42.1%
+   R31   6869e55     both       release 1.9        +65, +51  0         +4.6       0         0      51.6%, 42.1%
+   R31   6869e55     both       1.9 at 1.1 GHz     +69, +24  0         +6.0       0         0      51.8%, 42.0%
    ====  ==========  =========  =================  ========  ========  =========  ========  =====  ==============
 
 The records below give the cause and fix of each.
@@ -98,3 +102,4 @@ The records below give the cause and fix of each.
    r26_release_1_7
    r27_release_1_7
    r28_release_1_8
+   r31_release_1_9
